@@ -550,7 +550,7 @@ def classify(design, crossing):
     if bound is None:
         row["problems"].append(f"{kind} crossing {source_clock} -> {destination_clock} is not in the plan")
     if crossing["deepest"] > 0:
-        row["problems"].append(f"logic between the clocks ({crossing['deepest']} levels)")
+        row["problems"].append(f"logic between the clocks (depth {crossing['deepest']})")
     if kind == "gray" and source_group in ("pin", "pll"):
         row["problems"].append("pointer bit without a source flop")
     if bound is not None and crossing["delay"] > bound:
@@ -590,7 +590,7 @@ def check_crossings(netlist, sdf, failures):
     for row in rows:
         for problem in row["problems"]:
             failures.append(f"crossing {row['from']} -> {row['to']} into {row['destination']} "
-                            f"({row['where']}) from {row['source']}: {problem}")
+                            f"({row['where']}): {problem}; worst source {row['source']}")
     return roots, group_rows(rows)
 
 

@@ -20,7 +20,7 @@ route() {
         read_slang --empty-blackboxes $* --top $top; synth_ecp5 -top $top -nowidelut -json $work/$name/$top.json" \
         > /dev/null 2>&1
     timeout 300 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/$name/$top.json" --lpf "$here/$lpf" \
-        --placer static --router router2 --seed 1 --write "$work/$name/routed_s1.json" \
+        --placer static --router router2 --threads 1 --seed 1 --write "$work/$name/routed_s1.json" \
         --sdf "$work/$name/routed_s1.sdf" --report "$work/$name/report_s1.json" \
         -l "$work/$name/pnr_s1.log" > /dev/null 2>&1
     echo $? > "$work/$name/rc_s1"
@@ -58,12 +58,17 @@ PAIR_CLOCKS="rx_clk[0],rx_clk[1],core_clk,clk_ref"
 
 expect good 0 "verdict: PASS" 1 --clocks "$PAIR_CLOCKS"
 expect good 0 "1        rx_clk[0]  core_clk   gray" 1 --clocks "$PAIR_CLOCKS"
-expect stray 1 "g_stray.u_gated.meta (rtl/common/sync_bit.sv:14) from sample[0]: logic between the clocks" \
+expect stray 1 "into g_stray.u_gated.meta (rtl/common/sync_bit.sv:14): logic between the clocks (depth 1)" \
     1 --clocks "$PAIR_CLOCKS"
-expect stray 1 "from count[1]: lands in a flop that is not the first stage of a synchronizer" \
-    1 --clocks "$PAIR_CLOCKS"
-expect stray 1 "from count[4]: lands in a flop that is not the first stage of a synchronizer" \
-    1 --clocks "$PAIR_CLOCKS"
+
+# The stray flops mix both ports (two crossings) and copy one (a third).
+stray=$(grep -c "(tests/cases/timing/tmg_pair.sv:[0-9]*): lands in a flop that is not the first stage" "$work/stray.out")
+if [ "$stray" -ne 3 ]; then
+    echo "FAIL stray: $stray crossings into plain flops, wanted 3"
+    failures=$((failures + 1))
+else
+    echo "pass stray plain flops"
+fi
 expect hold 1 "FAIL 1 hold violations" 1 --clocks clk_ref
 
 # HAND-MADE LOGS AND REPORTS
