@@ -13,17 +13,33 @@ module sram_dc #(
   output logic [WIDTH-1:0]         rd_data
 );
 
+  // Same block RAM rule as sram_dp.
+  localparam bit BLOCK = DEPTH >= 32 && WIDTH * DEPTH >= 1024;
+
   // A read of the address written in the same cycle is undefined by contract, so
   // synthesis must not add bypass logic to mimic either outcome.
-  (* no_rw_check *)
-  logic [WIDTH-1:0] mem [DEPTH];
+  if (BLOCK) begin : g_block
+    (* no_rw_check, ram_style = "block" *)
+    logic [WIDTH-1:0] mem [DEPTH];
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) mem[wr_addr] <= wr_data;
-  end
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+    end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_en) rd_data <= mem[rd_addr];
+    always_ff @(posedge rd_clk) begin
+      if (rd_en) rd_data <= mem[rd_addr];
+    end
+  end else begin : g_any
+    (* no_rw_check *)
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_en) rd_data <= mem[rd_addr];
+    end
   end
 
 endmodule

@@ -12,14 +12,29 @@ module sram_dp #(
   output logic [WIDTH-1:0]         rd_data
 );
 
+  // Memories of 32 words or more and 1 kbit or more go to block RAM. Yosys otherwise picks
+  // distributed RAM for some of them, and a 72 x 32 FIFO in DPR16X4 cells takes about 290
+  // logic cells where the image is short of logic and has block RAMs to spare.
+  localparam bit BLOCK = DEPTH >= 32 && WIDTH * DEPTH >= 1024;
+
   // A read of the address written in the same cycle is undefined by contract, so
   // synthesis must not add bypass logic to mimic either outcome.
-  (* no_rw_check *)
-  logic [WIDTH-1:0] mem [DEPTH];
+  if (BLOCK) begin : g_block
+    (* no_rw_check, ram_style = "block" *)
+    logic [WIDTH-1:0] mem [DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (wr_en) mem[wr_addr] <= wr_data;
-    if (rd_en) rd_data <= mem[rd_addr];
+    always_ff @(posedge clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+      if (rd_en) rd_data <= mem[rd_addr];
+    end
+  end else begin : g_any
+    (* no_rw_check *)
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (wr_en) mem[wr_addr] <= wr_data;
+      if (rd_en) rd_data <= mem[rd_addr];
+    end
   end
 
 endmodule
