@@ -34,30 +34,50 @@ sim-long:
 	flow/ci_sims.sh tb/long_cases.txt 3
 
 # SYNTHESIS AND PACKING
-$(BUILD)/synth/nvt_top.json: $(COMMON) $(FPGA) flow/synth.ys
+# A stage runs again when the content of its inputs or the tool version changes, not their
+# dates, because a new checkout gets new dates while build/ may be kept.
+SYNTH_INPUTS := $(COMMON) $(FPGA) flow/synth.ys flow/ecp5_blackboxes.sv
+
+$(BUILD)/synth/nvt_top.json: synth
+
+synth:
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	{ sha256sum $(SYNTH_INPUTS); yosys -V; } > $(BUILD)/synth/inputs.new
+	if cmp -s $(BUILD)/synth/inputs.new $(BUILD)/synth/inputs.sha && [ -s $(BUILD)/synth/nvt_top.json ]; then \
+	  echo "synth: inputs unchanged, netlist kept"; \
+	else \
+	  rm -f $(BUILD)/synth/inputs.sha && \
+	  yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys && \
+	  mv $(BUILD)/synth/inputs.new $(BUILD)/synth/inputs.sha; \
+	fi
 
-synth: $(BUILD)/synth/nvt_top.json
-
-pack: $(BUILD)/synth/nvt_top.json
+pack: synth
 	mkdir -p $(BUILD)/pnr
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/pnr/pack.log
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/nvt_top.json --lpf $(LPF) --pack-only -l $(BUILD)/pnr/pack.log
 
 # PLACE AND ROUTE, seeds side by side
-# SEED is the committed seed; its routed netlist is kept for the placement picture.
+# SEED is the committed seed, drawn in the placement picture.
 # router2, because router1 left about 235,000 of 337,000 arcs unrouted after 15 minutes on
-# every seed of the full image.
-pnr: $(BUILD)/synth/nvt_top.json
+# every seed of the full image. Three threads a seed keep four seeds inside the machine's cores.
+PNR_FLAGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --threads 3
+
+pnr: synth
 	mkdir -p $(BUILD)/pnr
-	rm -f $(BUILD)/pnr/rc_s*
-	for s in $(SEEDS); do \
-	  if [ $$s = $(SEED) ]; then keep="--write $(BUILD)/pnr/routed_s$$s.json"; else keep=; fi; \
-	  ( nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $$s $$keep \
-	      --report $(BUILD)/pnr/report_s$$s.json --textcfg $(BUILD)/pnr/nvt_top_s$$s.config \
-	      -l $(BUILD)/pnr/pnr_s$$s.log > /dev/null 2>&1; echo $$? > $(BUILD)/pnr/rc_s$$s ) & \
-	done; wait
-	python3 flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt
+	{ sha256sum $(BUILD)/synth/nvt_top.json $(LPF); echo $(PNR_FLAGS) $(SEEDS); nextpnr-ecp5 --version; } \
+	  > $(BUILD)/pnr/inputs.new 2>&1
+	if cmp -s $(BUILD)/pnr/inputs.new $(BUILD)/pnr/inputs.sha; then \
+	  echo "pnr: inputs unchanged, routed results kept"; \
+	else \
+	  rm -f $(BUILD)/pnr/inputs.sha $(BUILD)/pnr/rc_s*; \
+	  for s in $(SEEDS); do \
+	    ( nextpnr-ecp5 $(PNR_FLAGS) --json $(BUILD)/synth/nvt_top.json --seed $$s \
+	        --write $(BUILD)/pnr/routed_s$$s.json --report $(BUILD)/pnr/report_s$$s.json \
+	        --detailed-timing-report --textcfg $(BUILD)/pnr/nvt_top_s$$s.config \
+	        -l $(BUILD)/pnr/pnr_s$$s.log > /dev/null 2>&1; echo $$? > $(BUILD)/pnr/rc_s$$s ) & \
+	  done; wait; \
+	  mv $(BUILD)/pnr/inputs.new $(BUILD)/pnr/inputs.sha; \
+	fi
+	set -o pipefail; python3 flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt
 	python3 flow/placement_png.py $(BUILD)/pnr/routed_s$(SEED).json $(BUILD)/pnr/placement.png
 
 bitstream: $(BUILD)/pnr/nvt_top_s$(SEED).config
