@@ -633,6 +633,8 @@ def main():
                         help="judge by the release rule: the committed seed and one other of four clean")
     args = parser.parse_args()
     committed = args.committed or args.seeds[0]
+    if committed not in args.seeds:
+        parser.error(f"committed seed {committed} is not among the seeds")
     targets = args.clocks.split(",") if args.clocks else TARGETS
 
     clean = {}
@@ -655,7 +657,7 @@ def main():
                 failures.append(f"nextpnr exit status {rc}")
             if hold_count:
                 failures.append(f"{hold_count} hold violations, worst: {'; '.join(hold_paths[:3])}")
-            hold = f"{hold_count} violations in the post-route analysis"
+            hold = f"{hold_count} violations in the post-route analysis (log complete to 'Program finished normally.')"
             netlist = args.folder / f"routed_s{seed}.json"
             crossings = None
             if seed == committed or netlist.exists():
