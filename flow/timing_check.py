@@ -563,15 +563,13 @@ def group_rows(rows):
     for row in rows:
         base = re.sub(r"\[\d+\]$", "", row["destination"])
         key = (row["kind"], row["from"], row["to"], base)
-        group = groups.setdefault(key, dict(row, destination=base, bits=0, problems=[], names=[]))
+        group = groups.setdefault(key, dict(row, destination=base, bits=0, problems=[]))
         group["bits"] += 1
         if row["delay"] >= group["delay"]:
             group["delay"] = row["delay"]
             group["source"] = row["source"]
         group["levels"] = max(group["levels"], row["levels"])
         group["problems"].extend(p for p in row["problems"] if p not in group["problems"])
-        if row["problems"]:
-            group["names"].append(row["destination"])
     order = {"gray": 0, "two-flop": 1, "toggle": 2, "related": 3, "reset": 4, "none": 5}
     return sorted(groups.values(), key=lambda g: (order[g["kind"]], g["from"], g["to"], g["destination"]))
 
