@@ -656,17 +656,23 @@ def main():
             if hold_count:
                 failures.append(f"{hold_count} hold violations, worst: {'; '.join(hold_paths[:3])}")
             hold = f"{hold_count} violations in the post-route analysis (log complete to 'Program finished normally.')"
-            netlist = args.folder / f"routed_s{seed}.json"
-            crossings = None
-            if seed == committed or netlist.exists():
-                crossings = check_crossings(netlist, args.folder / f"routed_s{seed}.sdf", failures)
         except ParseError as error:
             print(f"seed {seed}: CANNOT CHECK: {error}")
             broken.append(seed)
             continue
+
+        # The committed seed must have its crossings checked; the others are checked when kept.
+        netlist = args.folder / f"routed_s{seed}.json"
+        sdf = args.folder / f"routed_s{seed}.sdf"
+        crossings = None
+        if seed == committed or (netlist.exists() and sdf.exists()):
+            try:
+                crossings = check_crossings(netlist, sdf, failures)
+            except ParseError as error:
+                failures.append(f"crossings cannot be checked: {error}")
         print_seed(seed, clocks, hold, related, crossings)
-        if crossings is None:
-            print("  crossings: not checked, no routed netlist kept for this seed")
+        if crossings is None and seed != committed:
+            print("  crossings: not checked, no routed netlist and SDF kept for this seed")
         for failure in failures:
             print(f"  FAIL {failure}")
         clean[seed] = not failures

@@ -195,8 +195,9 @@ sed -i '0,/u_wr_ptr_sync\.meta_TRELLIS_FF_Q[_0-9]*\/\(M\|DI\) /s/([0-9:]*) ([0-9
 expect slow_pointer 1 "ns over the bound of 8 ns" 1 --clocks "$PAIR_CLOCKS"
 
 # RELEASE RULE
-# Seed 1 keeps its netlist, seeds 2 to 4 do not. In the first folder seed 1 and seed 2 are
-# clean and seeds 3 and 4 fail, in the second seed 1 fails and the others are clean.
+# Seed 1 keeps its netlist and SDF, seed 2 only its netlist, seeds 3 and 4 neither. In the first
+# folder seeds 1 and 2 are clean and seeds 3 and 4 fail, in the second seed 1 fails and the
+# others are clean.
 seeds() {
     mkdir -p "$work/$1"
     cp "$work/$2/"* "$work/$1/"
@@ -208,12 +209,15 @@ seeds() {
 }
 
 seeds release good
+cp "$work/good/routed_s1.json" "$work/release/routed_s2.json"
 cp "$work/hold_lines/pnr_s1.log" "$work/release/pnr_s3.log"
 cp "$work/missed/pnr_s1.log" "$work/release/pnr_s4.log"
 cp "$work/missed/report_s1.json" "$work/release/report_s4.json"
 expect release 0 "release rule (committed seed 1 and one other, four seeds reported): met" \
     1 2 3 4 --release --clocks "$PAIR_CLOCKS"
 expect release 1 "verdict: FAIL" 1 2 3 4 --clocks "$PAIR_CLOCKS"
+expect release 0 "crossings: not checked, no routed netlist and SDF kept for this seed" \
+    1 2 3 4 --release --clocks "$PAIR_CLOCKS"
 expect release 1 "four seeds reported): not met" 1 2 --release --clocks "$PAIR_CLOCKS"
 
 seeds release_dirty hold_lines
