@@ -12,7 +12,7 @@ COMMON := $(shell cat rtl/files_common.f)
 ASIC   := $(shell cat rtl/files_asic.f)
 FPGA   := $(shell cat rtl/files_fpga.f)
 
-.PHONY: lint sim sim-ci sim-long synth pack pnr bitstream model full ci clean
+.PHONY: lint sim sim-ci sim-long synth pack pnr timing bitstream model full ci clean
 
 # LINT
 # Verilator checks the common RTL with the ASIC view; slang elaborates the FPGA view.
@@ -63,7 +63,7 @@ PNR_FLAGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --threads 3
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
-	{ sha256sum $(BUILD)/synth/nvt_top.json $(LPF); echo $(PNR_FLAGS) $(SEEDS); nextpnr-ecp5 --version; } \
+	{ sha256sum $(BUILD)/synth/nvt_top.json $(LPF); echo $(PNR_FLAGS) --sdf $(SEEDS); nextpnr-ecp5 --version; } \
 	  > $(BUILD)/pnr/inputs.new 2>&1
 	if cmp -s $(BUILD)/pnr/inputs.new $(BUILD)/pnr/inputs.sha; then \
 	  echo "pnr: inputs unchanged, routed results kept"; \
@@ -71,7 +71,8 @@ pnr: synth
 	  rm -f $(BUILD)/pnr/inputs.sha $(BUILD)/pnr/rc_s*; \
 	  for s in $(SEEDS); do \
 	    ( nextpnr-ecp5 $(PNR_FLAGS) --json $(BUILD)/synth/nvt_top.json --seed $$s \
-	        --write $(BUILD)/pnr/routed_s$$s.json --report $(BUILD)/pnr/report_s$$s.json \
+	        --write $(BUILD)/pnr/routed_s$$s.json --sdf $(BUILD)/pnr/routed_s$$s.sdf \
+	        --report $(BUILD)/pnr/report_s$$s.json \
 	        --detailed-timing-report --textcfg $(BUILD)/pnr/nvt_top_s$$s.config \
 	        -l $(BUILD)/pnr/pnr_s$$s.log > /dev/null 2>&1; echo $$? > $(BUILD)/pnr/rc_s$$s ) & \
 	  done; wait; \
@@ -80,6 +81,12 @@ pnr: synth
 	set -o pipefail; python3 flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt
 	python3 flow/placement_png.py $(BUILD)/pnr/routed_s$(SEED).json $(BUILD)/pnr/placement.png
 
+# ROUTED TIMING
+# Fmax, hold and clock crossings of every seed, judged by the release rule.
+timing:
+	set -o pipefail; python3 flow/timing_check.py $(BUILD)/pnr $(SEEDS) --committed $(SEED) --release \
+	  | tee $(BUILD)/pnr/timing.txt
+
 bitstream: $(BUILD)/pnr/nvt_top_s$(SEED).config
 	ecppack --compress $< $(BUILD)/nvt_top.bit
 
@@ -87,7 +94,7 @@ bitstream: $(BUILD)/pnr/nvt_top_s$(SEED).config
 model:
 	$(MAKE) -C model
 
-full: lint synth pnr bitstream sim-long model
+full: lint synth pnr timing bitstream sim-long model
 
 ci:
 	bash .ci/run
