@@ -155,7 +155,7 @@ Four synchronizer types are used, all from the common cells:
      - frame FIFO reset handshake: write side up (to core), read side clear (to
        ``rx_clk[k]``, as the write side's reset release)
      - two-flop
-     - 20 ns
+     - 20 ns to core; none to ``rx_clk[k]`` (reset path)
    * - 4
      - rx_clk[k] → core
      - MAC events (FCS error, too long, FIFO drop, runt), spaced by a 15-cycle hold-off
@@ -205,8 +205,8 @@ Four synchronizer types are used, all from the common cells:
    * - 13
      - usb reset → core
      - ``usb_alive``
-     - two-flop
-     - 20 ns
+     - two-flop, on the reset of its destination flops
+     - none (reset path)
    * - 14
      - PLLs → core
      - lock of PLL A and B
@@ -233,7 +233,46 @@ two bits of one pointer change between samples. Toggle and two-flop crossings ar
 by one destination period. Rows 8 and 9 carry resets, not data, and need no bound.
 nextpnr times paths between clocks that it takes as related, and
 its ``set_false_path`` has no effect, so these bounds are checked by the project's own pass
-over the routed timing report. That check is not yet written.
+over the routed delays.
+
+Routed crossing check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make timing`` runs ``flow/timing_check.py`` after ``make pnr``. nextpnr writes the routed
+netlist and an SDF file of each seed, and the check rebuilds the timing graph from the two,
+taking the largest value of each SDF delay. It follows every path that starts at a flop, a PLL
+lock output or an input pin and ends, through any logic, at the data input of a flop on
+another clock. Each crossing is sorted by the flop it lands in:
+
+* the first stage of a pointer synchronizer (``u_wr_ptr_sync`` and ``u_rd_ptr_sync`` in
+  ``async_fifo``, ``u_rd_ptr_sync`` and ``u_publish_sync`` in ``mac_frame_fifo``) is a Gray
+  pointer bit, and so is any ``sync_bit`` fed from a register named as a Gray pointer;
+* the first stage of the ``sync_bit`` inside ``pulse_sync`` is a toggle crossing;
+* the first stage of any other ``sync_bit`` is a two-flop crossing;
+* an asynchronous reset pin is a reset path, listed without a bound.
+
+The routed delay of a crossing is the clock-to-output time of its source, the routing and
+logic delays and the setup time of the flop it lands in, without clock skew. A crossing fails
+when it lands in any other flop or block RAM port, when logic lies between the two clocks
+ahead of a synchronizer, when its pair of clocks and synchronizer has no row in the table
+above, or when its delay exceeds the bound of that row. Words written into a FIFO memory leave
+no timing path, because the block RAM registers its read and the distributed RAM is read with
+an address of the read clock, so their pointers cover them.
+
+The same check reads each seed's log and report. Every clock of the table in Clocks must be in
+the post-route timing summary at its own frequency and meet it, and the hold violations of
+nextpnr's post-route analysis are counted. A log counts only when it runs on from
+``Routing complete.`` to ``Program finished normally.``, so a run that stopped early fails
+instead of reading as clean. A release needs the committed seed and one of the three others
+clean, with all four read.
+
+The hold count proves less than it seems. nextpnr 0.11.1 gives the global clock network no
+delay, and at speed grade 8 the shortest clock-to-output time of a flop (0.33 ns) exceeds the
+longest hold time of any cell (0.28 ns), so it cannot report a hold violation between flops of
+one clock. Between related clocks, such as a clock and a copy of it delayed through logic, it
+applies the clock-to-clock delay with the wrong sign, flagging the path whose capture clock is
+early and missing the one whose capture clock is late (``tests/cases/timing/tmg_hold.sv``).
+It takes none of the image's clocks as related, since it traces no path through a PLL.
 
 Resets
 ------
