@@ -98,7 +98,8 @@ module lane_core
   logic        rst_fail, rst_aborted, opened, closed;
   logic [5:0]  cmd_conn, work_conn;
   logic        s4_start, s4_valid, s4_ready, s4_last, s4_done, s4_idle;
-  ctx_t        s4_ctx, s4_ctx_out;
+  logic        chain_shift, walk_hdr_ok;
+  logic [CTX_WORD_W-1:0] chain_down, chain_up;
   logic [63:0] s4_data;
   logic [2:0]  s4_lo;
   logic [3:0]  s4_hi;
@@ -146,10 +147,13 @@ module lane_core
     .ctx_wr_word   (ctx_wr_word),
     .ctx_wr_done   (ctx_wr_done),
     .ctx_busy      (ctx_busy),
+    .chain_shift   (chain_shift),
+    .chain_out     (chain_down),
+    .chain_in      (chain_up),
+    .walk_hdr_ok   (walk_hdr_ok),
     .s4_start      (s4_start),
     .s4_store      (s4_store),
     .s4_addr       (s4_addr),
-    .s4_ctx        (s4_ctx),
     .s4_valid      (s4_valid),
     .s4_ready      (s4_ready),
     .s4_data       (s4_data),
@@ -157,7 +161,6 @@ module lane_core
     .s4_hi         (s4_hi),
     .s4_last       (s4_last),
     .s4_done       (s4_done),
-    .s4_ctx_out    (s4_ctx_out),
     .s4_idle       (s4_idle),
     .wrd_valid     (wrd_valid),
     .wrd_ready     (wrd_ready),
@@ -215,11 +218,14 @@ module lane_core
   lane_pdu u_pdu (
     .clk          (clk),
     .rst_n        (rst_n),
+    .chain_shift  (chain_shift),
+    .chain_in     (chain_down),
+    .chain_out    (chain_up),
+    .walk_hdr_ok  (walk_hdr_ok),
     .start        (s4_start),
-    .start_conn   (work_conn),
+    .conn         (work_conn),
     .start_store  (s4_store),
     .start_addr   (s4_addr),
-    .start_ctx    (s4_ctx),
     .in_valid     (s4i_valid),
     .in_ready     (s4i_ready),
     .in_data      (s4i_data),
@@ -227,7 +233,6 @@ module lane_core
     .in_count     (s4i_count),
     .in_last      (s4i_last),
     .done         (s4_done),
-    .done_ctx     (s4_ctx_out),
     .idle         (s4_idle),
     .reserved     (pdu_reserved),
     .conn_failed  (wb_failed),
@@ -364,7 +369,7 @@ module lane_core
     .sqe_slot  (sqe_slot),
     .sqe_word  (sqe_word),
     .sqe_data  (sqe_data),
-    .cap_doomed(failed[cap_meta.conn]),
+    .cap_doomed(wb_failed),     // a capsule completes in stage 4, whose connection is work_conn
     .done_seq  (done_seq),
     .doom_valid(doom_valid),
     .doom_conn (doom_conn),

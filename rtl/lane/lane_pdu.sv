@@ -7,15 +7,17 @@ module lane_pdu
   input  logic             clk,
   input  logic             rst_n,
 
+  // context words 0 and 1, shifted in by a read and rotated by a write-back
+  input  logic             chain_shift,
+  input  logic [CTX_WORD_W-1:0] chain_in,
+  output logic [CTX_WORD_W-1:0] chain_out,
+  output logic             walk_hdr_ok,
+
   // in-order bytes of one segment or replay chunk
   input  logic             start,
-  input  logic [5:0]       start_conn,
+  input  logic [5:0]       conn,        // held by stage 3 while the stage works
   input  logic             start_store, // store the bytes at start_addr instead of walking them
   input  logic [24:0]      start_addr,
-  // only the walk fields and the settings of the context are used here
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  ctx_t             start_ctx,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [63:0]      in_data,
@@ -23,7 +25,6 @@ module lane_pdu
   input  logic [3:0]       in_count,   // bytes of the word from in_lo on
   input  logic             in_last,
   output logic             done,
-  output ctx_t             done_ctx,   // walk fields, valid with done
   output logic             idle,
   output logic             reserved,   // the capsule in progress holds an entry
 
@@ -96,20 +97,10 @@ module lane_pdu
   state_e      st;
   phase_e      phase;
   logic [13:0] left;
-  logic [5:0]  conn;
-  logic        hd_en;
-  logic        dd_en;
-  logic [5:0]  queue;
-  logic [63:0] ch;
-  logic [13:0] pdu_off;
   logic [13:0] doff;        // data bytes of the capsule walked, or bytes stored
   logic [24:0] wbase;       // staging address of doff 0
   logic [2:0]  wlane;       // byte lane of wbase + doff, kept apart from the address adder
   logic        store;
-  logic [31:0] crc;
-  logic        dig_bad;
-  logic        hdr_ok;
-  logic [5:0]  rsv;
   logic [4:0]  entry;
   logic [63:0] hacc;        // SQE word being assembled
   logic [2:0]  cur_p;
@@ -141,12 +132,31 @@ module lane_pdu
   logic        dlen_ok_q;
   logic [13:0] data_end_q;
 
+  // WALK FIELDS
+  // The walk and the settings are worked on where the context read leaves them. Stage 3
+  // shifts them only while this stage is idle.
+  walk_t walk;
+  logic [WALK_PAD-$bits(walk_t)-1:0] walk_pad;
+
+  wire [WALK_PAD-1:0] walk_flat = {walk_pad, walk};
+  wire [13:0] pdu_off = walk.pdu_off;
+  wire [31:0] crc     = walk.crc;
+  wire        dig_bad = walk.dig_bad;
+  wire        hdr_ok  = walk.hdr_ok;
+  wire        hd_en   = walk.hd_en;
+  wire        dd_en   = walk.dd_en;
+  wire [5:0]  queue   = walk.queue;
+  wire [5:0]  rsv     = walk.rsv;
+
+  assign chain_out   = walk_flat[CTX_WORD_W-1:0];
+  assign walk_hdr_ok = hdr_ok;
+
   // HEADER CHECKS
-  wire [7:0]  pdu_type = ch[7:0];
-  wire [1:0]  flags    = ch[9:8];
-  wire [7:0]  hlen     = ch[23:16];
-  wire [7:0]  pdo      = ch[31:24];
-  wire [31:0] plen     = ch[63:32];
+  wire [7:0]  pdu_type = walk.ch[7:0];
+  wire [1:0]  flags    = walk.ch[9:8];
+  wire [7:0]  hlen     = walk.ch[23:16];
+  wire [7:0]  pdo      = walk.ch[31:24];
+  wire [31:0] plen     = walk.ch[63:32];
   wire [13:0] hdr_end  = hd_en ? 14'd76 : 14'd72;
   wire        has_data = plen[31:7] != '0 || plen[6:0] > hdr_end[6:0];
   wire        dd_eff   = has_data && dd_en;
@@ -319,29 +329,19 @@ module lane_pdu
   assign reserved = (st != ST_IDLE) && hdr_ok;
   assign done     = do_flush;
 
-  always_comb begin
-    done_ctx         = '0;
-    done_ctx.ch      = ch;
-    done_ctx.pdu_off = pdu_off;
-    done_ctx.crc     = crc;
-    done_ctx.dig_bad = dig_bad;
-    done_ctx.hdr_ok  = hdr_ok;
-    done_ctx.rsv     = rsv;
-  end
-
   // SQE MOVER
   // The SQE goes from the header memory to the post FIFO as the capsule completes. Its
   // reads run ahead of any write of the next header of the connection.
 
-  wire load_partial = start && start_ctx.pdu_off[13:3] != '0 && start_ctx.pdu_off < 14'(HDR_LEN)
-                      && start_ctx.pdu_off[2:0] != 3'd0 && !start_ctx.hdr_ok;
+  wire load_partial = start && pdu_off[13:3] != '0 && pdu_off < 14'(HDR_LEN)
+                      && pdu_off[2:0] != 3'd0 && !hdr_ok;
 
   always_comb begin
     hm_rd_en   = 1'b0;
     hm_rd_addr = {mv_conn, mv_next};
     if (load_partial) begin
       hm_rd_en   = 1'b1;
-      hm_rd_addr = {start_conn, 3'(start_ctx.pdu_off[5:3] - 3'd1)};
+      hm_rd_addr = {conn, 3'(pdu_off[5:3] - 3'd1)};
     end else if (end_complete) begin
       hm_rd_en   = 1'b1;
       hm_rd_addr = {conn, 3'd0};
@@ -349,6 +349,10 @@ module lane_pdu
       hm_rd_en = 1'b1;
     end
   end
+
+  // A header memory write comes a cycle after its bytes, when the completed word has
+  // just been loaded into hacc, or after a segment end, which leaves hacc alone.
+  assign hm_wr_data = hacc;
 
   assign sqe_we   = mv_we;
   assign sqe_slot = mv_slot;
@@ -366,20 +370,12 @@ module lane_pdu
       st           <= ST_IDLE;
       phase        <= PH_HEADER;
       left         <= '0;
-      conn         <= '0;
-      hd_en        <= 1'b0;
-      dd_en        <= 1'b0;
-      queue        <= '0;
-      ch           <= '0;
-      pdu_off      <= '0;
+      walk         <= '0;
+      walk_pad     <= '0;
       doff         <= '0;
       wlane        <= '0;
       wbase        <= '0;
       store        <= 1'b0;
-      crc          <= '0;
-      dig_bad      <= 1'b0;
-      hdr_ok       <= 1'b0;
-      rsv          <= '0;
       entry        <= '0;
       hacc         <= '0;
       cur_p        <= '0;
@@ -405,7 +401,6 @@ module lane_pdu
       crc_n_q      <= '0;
       hm_wr_en     <= 1'b0;
       hm_wr_addr   <= '0;
-      hm_wr_data   <= '0;
       mv_active    <= 1'b0;
       mv_next      <= '0;
       mv_we        <= 1'b0;
@@ -413,25 +408,17 @@ module lane_pdu
       mv_slot      <= '0;
       mv_conn      <= '0;
     end else begin
+      if (chain_shift) {walk_pad, walk} <= {chain_in, walk_flat[WALK_PAD-1:CTX_WORD_W]};
+
       failed_q   <= conn_failed;
       queue_full <= 6'(rsv - queue_head[queue]) >= 6'd32;
 
       // segment start
       if (st == ST_IDLE && start) begin
         st           <= ST_PREP;
-        conn         <= start_conn;
-        hd_en        <= start_ctx.hd_en;
-        dd_en        <= start_ctx.dd_en;
-        queue        <= start_ctx.queue;
-        ch           <= start_ctx.ch;
-        pdu_off      <= start_ctx.pdu_off;
-        crc          <= start_ctx.crc;
-        dig_bad      <= start_ctx.dig_bad;
-        hdr_ok       <= start_ctx.hdr_ok;
-        rsv          <= start_ctx.rsv;
-        entry        <= 5'(start_ctx.rsv - 6'd1);
+        entry        <= 5'(rsv - 6'd1);
         store        <= start_store;
-        wbase        <= start_store ? start_addr : slot_addr(start_ctx.queue, 5'(start_ctx.rsv - 6'd1));
+        wbase        <= start_store ? start_addr : slot_addr(queue, 5'(rsv - 6'd1));
         word_started <= 1'b0;
         seg_end      <= 1'b0;
         drop         <= 1'b0;
@@ -500,12 +487,12 @@ module lane_pdu
       if (hdr_fail) drop <= 1'b1;
       if (do_reserve) waiting <= !hdr_fail && queue_full;
       if (hdr_take) begin
-        hdr_ok  <= 1'b1;
-        entry   <= rsv[4:0];
-        wbase   <= slot_addr(queue, rsv[4:0]);
-        rsv     <= rsv + 1'b1;
-        crc     <= CRC32C_INIT;
-        dig_bad <= 1'b0;
+        walk.hdr_ok  <= 1'b1;
+        entry        <= rsv[4:0];
+        wbase        <= slot_addr(queue, rsv[4:0]);
+        walk.rsv     <= rsv + 1'b1;
+        walk.crc     <= CRC32C_INIT;
+        walk.dig_bad <= 1'b0;
         doff    <= '0;
         wlane   <= '0;
         if (!has_data_q) begin
@@ -520,16 +507,17 @@ module lane_pdu
       end
 
       // PDU end: data digest verdict or capsule complete
+      // The common header is not cleared, as each of its bytes is written again before
+      // the next header is checked.
       if (end_ddgst || end_complete) begin
-        ch      <= '0;
-        pdu_off <= '0;
-        crc     <= CRC32C_INIT;
-        dig_bad <= 1'b0;
-        hdr_ok  <= 1'b0;
-        phase   <= PH_HEADER;
-        left    <= 14'd8;
+        walk.pdu_off <= '0;
+        walk.crc     <= CRC32C_INIT;
+        walk.dig_bad <= 1'b0;
+        walk.hdr_ok  <= 1'b0;
+        phase        <= PH_HEADER;
+        left         <= 14'd8;
       end
-      if (end_ddgst) rsv <= rsv - 1'b1;
+      if (end_ddgst) walk.rsv <= rsv - 1'b1;
 
       if (st == ST_RUN) begin
         if (failed_q) drop <= 1'b1;
@@ -541,7 +529,7 @@ module lane_pdu
       crc_en_q <= 1'b0;
       if (do_run) begin
         if (!store) begin
-          pdu_off <= off_next;
+          walk.pdu_off <= off_next;
           left    <= left_next;
         end
         cur_p        <= eff_p + left[2:0];
@@ -555,10 +543,10 @@ module lane_pdu
           crc_n_q    <= n;
         end
         if (phase == PH_HEADER && pdu_off[13:3] == '0) begin
-          for (int i = 0; i < 8; i++) if (rmask[i]) ch[8*i +: 8] <= rot[8*i +: 8];
+          for (int i = 0; i < 8; i++) if (rmask[i]) walk.ch[8*i +: 8] <= rot[8*i +: 8];
         end
         if (phase == PH_HEADER && pdu_off[13:3] != '0) hacc <= hacc_merged;
-        if (digest_phase) dig_bad <= dig_bad || dig_mismatch;
+        if (digest_phase) walk.dig_bad <= dig_bad || dig_mismatch;
         if (writing) begin
           doff      <= doff_next;
           wlane     <= wlane + n[2:0];
@@ -595,12 +583,11 @@ module lane_pdu
           endcase
         end
       end
-      if (crc_en_q) crc <= crc_next;
+      if (crc_en_q) walk.crc <= crc_next;
 
       // header memory writes, one cycle after the bytes
       hm_wr_en   <= sqe_word_done || flush_partial;
       hm_wr_addr <= {conn, 3'(pdu_off[5:3] - 3'd1)};
-      hm_wr_data <= sqe_word_done ? hacc_merged : hacc;
 
       if (done) st <= ST_IDLE;
 

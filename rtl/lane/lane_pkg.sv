@@ -4,16 +4,11 @@
 package lane_pkg;
 
   // CONNECTION CONTEXT
-  // Held in the context memory as CTX_WORDS words of CTX_WORD_W bits, word 0 first.
-  // Islands sit in four slots in no particular order. Their bounds keep sequence bits
-  // [16:0] only: every bound lies within 65,536 bytes above rcv_edge, so the full number
-  // is rcv_edge plus the 17-bit distance.
+  // Held in the context memory as CTX_WORDS words of CTX_WORD_W bits, word 0 first. Words
+  // 0 and 1 hold the PDU walk and the settings, which stage 4 keeps and updates in place,
+  // and words 2 to 4 the stream state of stage 3. A read shifts the words through both
+  // stages and a write-back rotates them.
   typedef struct packed {
-    logic [31:0]      rcv_nxt;
-    logic [31:0]      rcv_edge;
-    logic [3:0]       isl_valid;
-    logic [3:0][16:0] isl_start;
-    logic [3:0][16:0] isl_end;
     logic [63:0]      ch;         // common header bytes as received
     logic [13:0]      pdu_off;    // bytes of the current PDU walked
     logic [31:0]      crc;        // running header or data CRC register
@@ -23,12 +18,25 @@ package lane_pkg;
     logic             dd_en;
     logic [5:0]       queue;
     logic [5:0]       rsv;        // reserve pointer, entries reserved modulo 64
-  } ctx_t;
+  } walk_t;
 
-  localparam int CTX_BITS   = $bits(ctx_t);
-  localparam int CTX_WORD_W = 72;
-  localparam int CTX_WORDS  = (CTX_BITS + CTX_WORD_W - 1) / CTX_WORD_W;
-  localparam int CTX_PAD    = CTX_WORDS * CTX_WORD_W;
+  // Islands sit in four slots in no particular order. Their bounds keep sequence bits
+  // [16:0] only: every bound lies within 65,536 bytes above rcv_edge, so the full number
+  // is rcv_edge plus the 17-bit distance.
+  typedef struct packed {
+    logic [31:0]      rcv_nxt;
+    logic [31:0]      rcv_edge;
+    logic [3:0]       isl_valid;
+    logic [3:0][16:0] isl_start;
+    logic [3:0][16:0] isl_end;
+  } stream_t;
+
+  localparam int CTX_WORD_W   = 72;
+  localparam int WALK_WORDS   = ($bits(walk_t) + CTX_WORD_W - 1) / CTX_WORD_W;
+  localparam int WALK_PAD     = WALK_WORDS * CTX_WORD_W;
+  localparam int STREAM_WORDS = ($bits(stream_t) + CTX_WORD_W - 1) / CTX_WORD_W;
+  localparam int STREAM_PAD   = STREAM_WORDS * CTX_WORD_W;
+  localparam int CTX_WORDS    = WALK_WORDS + STREAM_WORDS;
 
   // PDU LAYOUT
   localparam int HDR_LEN   = 72;   // common header and SQE

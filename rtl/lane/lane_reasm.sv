@@ -47,11 +47,14 @@ module lane_reasm
   input  logic            ctx_wr_done,
   input  logic            ctx_busy,
 
-  // stage 4
+  // stage 4, which holds context words 0 and 1
+  output logic            chain_shift,
+  output logic [CTX_WORD_W-1:0] chain_out,
+  input  logic [CTX_WORD_W-1:0] chain_in,
+  input  logic            walk_hdr_ok,
   output logic            s4_start,
   output logic            s4_store,       // stage 4 stores the segment at s4_addr
   output logic [24:0]     s4_addr,
-  output ctx_t            s4_ctx,
   output logic            s4_valid,
   input  logic            s4_ready,
   output logic [63:0]     s4_data,
@@ -59,10 +62,6 @@ module lane_reasm
   output logic [3:0]      s4_hi,
   output logic            s4_last,
   input  logic            s4_done,
-  // stage 4 returns the whole context but owns only its PDU walk fields
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  ctx_t            s4_ctx_out,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic            s4_idle,
 
   // window reads
@@ -114,14 +113,16 @@ module lane_reasm
   logic        replay;       // work item is a replay chunk
   logic        storing;      // work item stores an out-of-order segment
   logic        wr_started;
-  // Context of the work item, loaded word by word. The padding of the last word is
-  // never used.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [CTX_PAD-1:0] ctx_flat;
-  /* verilator lint_on UNUSEDSIGNAL */
-  ctx_t        ctx;
+  // Stream state of the work item, context words 2 to 4, loaded word by word. The
+  // padding of the last word is never used.
+  localparam int STREAM_BITS = $bits(stream_t);
 
-  assign ctx = ctx_flat[CTX_BITS-1:0];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STREAM_PAD-1:0] ctx_flat;
+  /* verilator lint_on UNUSEDSIGNAL */
+  stream_t     ctx;
+
+  assign ctx = ctx_flat[STREAM_BITS-1:0];
 
   logic        replay_pending;
   logic [5:0]  replay_conn;
@@ -150,20 +151,22 @@ module lane_reasm
 
   // OPEN writes the fresh context straight to the memory, word by word. Most of its
   // bits are constant, so this select is far smaller than loading the stage 3 register.
-  ctx_t fresh;
-  logic [CTX_PAD-1:0] fresh_flat;
+  walk_t   fresh_walk;
+  stream_t fresh;
+  logic [CTX_WORDS*CTX_WORD_W-1:0] fresh_flat;
   logic [CTX_WORD_W-1:0] fresh_word;
   always_comb begin
-    fresh          = '0;
-    fresh.rcv_nxt  = conn_cmd.isn;
-    fresh.rcv_edge = conn_cmd.isn;
-    fresh.crc      = CRC32C_INIT;
-    fresh.hd_en    = conn_cmd.hdgst;
-    fresh.dd_en    = conn_cmd.ddgst;
-    fresh.queue    = conn_cmd.queue;
-    fresh.rsv      = conn_cmd.tail;
-    fresh_flat     = CTX_PAD'(fresh);
-    fresh_word     = '0;
+    fresh_walk       = '0;
+    fresh_walk.crc   = CRC32C_INIT;
+    fresh_walk.hd_en = conn_cmd.hdgst;
+    fresh_walk.dd_en = conn_cmd.ddgst;
+    fresh_walk.queue = conn_cmd.queue;
+    fresh_walk.rsv   = conn_cmd.tail;
+    fresh            = '0;
+    fresh.rcv_nxt    = conn_cmd.isn;
+    fresh.rcv_edge   = conn_cmd.isn;
+    fresh_flat       = {STREAM_PAD'(fresh), WALK_PAD'(fresh_walk)};
+    fresh_word       = '0;
     for (int k = 0; k < CTX_WORDS; k++)
       if (ctx_wr_word == 3'(k)) fresh_word = fresh_flat[CTX_WORD_W*k +: CTX_WORD_W];
   end
@@ -264,8 +267,8 @@ module lane_reasm
     end
   end
 
-  // the context after this segment
-  ctx_t decided;
+  // the stream state after this segment
+  stream_t decided;
   always_comb begin
     logic [3:0]       slot;
     logic [3:0][16:0] ns, ne;
@@ -320,18 +323,10 @@ module lane_reasm
     plan_span    = 11'(ctx.rcv_nxt[2:0]) + 11'(chunk_len);
   end
 
-  ctx_t planned;
-  ctx_t walked;
+  stream_t planned;
   always_comb begin
     planned         = ctx;
     planned.rcv_nxt = ctx.rcv_nxt + 32'(chunk_len);
-    walked          = ctx;
-    walked.ch       = s4_ctx_out.ch;
-    walked.pdu_off  = s4_ctx_out.pdu_off;
-    walked.crc      = s4_ctx_out.crc;
-    walked.dig_bad  = s4_ctx_out.dig_bad;
-    walked.hdr_ok   = s4_ctx_out.hdr_ok;
-    walked.rsv      = s4_ctx_out.rsv;
   end
 
   wire [5:0] room = 6'd32 - 6'(rp_addr[4:0]);
@@ -387,18 +382,20 @@ module lane_reasm
   wire pay_take = pay_valid && pay_ready;
 
   // The context read shifts words in at the top, and the write-back rotates the lowest
-  // word to the top, so both use one shift.
+  // word of stage 4 to the top, so both use one shift through both stages.
   wire                  ctx_shift = (st == ST_READ && ctx_rd_word_valid) || st == ST_WRITE || st == ST_WRITING;
-  wire [CTX_WORD_W-1:0] ctx_top   = (st == ST_READ) ? ctx_rd_data : ctx_flat[CTX_WORD_W-1:0];
+  wire [CTX_WORD_W-1:0] ctx_top   = (st == ST_READ) ? ctx_rd_data : chain_in;
+
+  assign chain_shift = ctx_shift;
+  assign chain_out   = ctx_flat[CTX_WORD_W-1:0];
 
   // CONTEXT HAND-OFF
   assign s4_start     = (st == ST_DECIDE3 && (inorder || (ooo && !fifth))) || (st == ST_ISSUE);
   assign s4_store     = (st == ST_DECIDE3) && !inorder;
   assign s4_addr      = window_addr(conn, seq);
-  assign s4_ctx       = ctx;
   assign ctx_wr_start = (st == ST_OPEN && !wr_started) || (st == ST_WRITE);
   assign ctx_wr_conn  = (st == ST_OPEN) ? conn_cmd.conn : conn;
-  assign ctx_wr_data  = (st == ST_OPEN) ? fresh_word : ctx_flat[CTX_WORD_W-1:0];
+  assign ctx_wr_data  = (st == ST_OPEN) ? fresh_word : chain_in;
 
   // A dropped segment and RST end without a write-back, leaving the stored context as read.
   assign wb_valid = ((st == ST_WRITING) && ctx_wr_done) || (st == ST_DECIDE3 && !s4_start) || rst_fail;
@@ -406,20 +403,20 @@ module lane_reasm
   // the item needs is taken before.
   logic wb_risk_q, wb_held_q, wb_backlog_q;
   wire  ctx_backlog = ctx.rcv_nxt != ctx.rcv_edge;
-  wire  ctx_risk    = ctx.isl_valid != 4'd0 || ctx_backlog || ctx.hdr_ok;
+  wire  ctx_risk    = ctx.isl_valid != 4'd0 || ctx_backlog || walk_hdr_ok;
 
   always_ff @(posedge clk) begin
     if (st == ST_WRITE) begin
       wb_risk_q    <= ctx_risk;
-      wb_held_q    <= ctx.hdr_ok;
+      wb_held_q    <= walk_hdr_ok;
       wb_backlog_q <= ctx_backlog;
     end
   end
 
   assign wb_risk  = (st == ST_WRITING) ? wb_risk_q : ctx_risk;
-  assign wb_held  = (st == ST_WRITING) ? wb_held_q : ctx.hdr_ok;
+  assign wb_held  = (st == ST_WRITING) ? wb_held_q : walk_hdr_ok;
   assign rst_fail    = (st == ST_RESET);
-  assign rst_aborted = rst_fail && ctx.hdr_ok;
+  assign rst_aborted = rst_fail && walk_hdr_ok;
 
   // EVENTS
   always_comb begin
@@ -515,7 +512,7 @@ module lane_reasm
         ST_ISLAND:  if (isl_pick == 3'd4) st <= ST_DECIDE3;
 
         ST_DECIDE3: begin
-          ctx_flat[CTX_BITS-1:0] <= decided;
+          ctx_flat[STREAM_BITS-1:0] <= decided;
           storing    <= ooo && !fifth;
           drop_words <= skip[10:3];
           first_kept <= 1'b1;
@@ -547,7 +544,7 @@ module lane_reasm
           rp_lo        <= ctx.rcv_nxt[2:0];
           rp_hi        <= 4'(((plan_span - 11'd1) & 11'd7) + 11'd1);
           rp_first     <= 1'b1;
-          ctx_flat[CTX_BITS-1:0] <= planned;
+          ctx_flat[STREAM_BITS-1:0] <= planned;
           st           <= ST_REPLAY;
         end
 
@@ -563,12 +560,7 @@ module lane_reasm
           end
         end
 
-        ST_WAIT4: begin
-          if (s4_done) begin
-            ctx_flat[CTX_BITS-1:0] <= walked;
-            st <= ST_WRITE;
-          end
-        end
+        ST_WAIT4: if (s4_done) st <= ST_WRITE;
 
         ST_WRITE: st <= ST_WRITING;
 
@@ -587,7 +579,7 @@ module lane_reasm
 
         default: st <= ST_IDLE;
       endcase
-      if (ctx_shift) ctx_flat <= {ctx_top, ctx_flat[CTX_PAD-1:CTX_WORD_W]};
+      if (ctx_shift) ctx_flat <= {ctx_top, ctx_flat[STREAM_PAD-1:CTX_WORD_W]};
     end
   end
 
