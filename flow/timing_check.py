@@ -60,6 +60,8 @@ SYNC_STAGES = [
     (re.compile(r"(.+)\.meta(?:\[\d+\])?"), "two-flop"),
 ]
 
+UNTIMED_SOURCES = {"pll"}
+FALLBACK = "delays: report net timings + cell table, conservative"
 CLOCK_BUFFERS = {"DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "CLK0", "CLK1", "CLK2", "CLK3"}
 WIRING_CELLS = {"TRELLIS_RAMW"}
@@ -143,14 +145,42 @@ def read_log(path):
     return fmax, related, hold_count or 0, hold_paths
 
 
-def read_report(path):
-    if not path.exists():
-        raise ParseError(f"no report {path}")
-    try:
-        data = json.loads(path.read_text())
-        return {net: (float(f["achieved"]), float(f["constraint"])) for net, f in data["fmax"].items()}
-    except (ValueError, KeyError, TypeError) as error:
-        raise ParseError(f"{path.name}: unreadable report ({error})")
+class Report:
+    def __init__(self, path):
+        if not path.exists():
+            raise ParseError(f"no report {path}")
+        try:
+            with path.open() as report:
+                data = json.load(report)
+            self.fmax = {net: (float(f["achieved"]), float(f["constraint"])) for net, f in data["fmax"].items()}
+        except (ValueError, KeyError, TypeError, AttributeError) as error:
+            raise ParseError(f"{path.name}: unreadable report ({error})")
+
+        # DETAILED NET TIMINGS
+        # nextpnr lists, for every timing endpoint and every pair of launch and capture clock,
+        # the arrival time [min, max] of its worst path from the launch: clock-to-out, routing
+        # and logic, but no setup. The launch clock of an entry is not given, so only the
+        # largest arrival at each pin and the number of entries are kept.
+        self.name = path.name
+        self.arrivals = None
+        self.nets = None
+        timings = data.pop("detailed_net_timings", None)
+        del data
+        if timings is None:
+            return
+        self.arrivals = {}
+        self.nets = []
+        try:
+            for net in timings:
+                sinks = []
+                for endpoint in net["endpoints"]:
+                    pin = (endpoint["cell"], endpoint["port"])
+                    worst, count = self.arrivals.get(pin, (0.0, 0))
+                    self.arrivals[pin] = (max(worst, float(endpoint["delay"][1])), count + 1)
+                    sinks.append(pin)
+                self.nets.append(((net["driver"], net["port"]), sinks))
+        except (KeyError, TypeError, IndexError, ValueError) as error:
+            raise ParseError(f"{path.name}: unreadable detailed_net_timings ({error})")
 
 
 def check_clocks(log_fmax, report_fmax, targets, failures):
@@ -285,10 +315,286 @@ def read_netlist(path):
     return top["cells"], names
 
 
+# CELL TABLE
+# Runs without an SDF take the timing arcs of each cell from this table, keyed by cell type and
+# the parameters that change its arcs. Pin names ending in "*" stand for a bus. The values are
+# the largest in ns that the SDF files of the small designs of tests/cases/timing gave for that
+# cell kind and pin class (nextpnr-ecp5 0.11.1, LFE5UM-85F speed grade 8). The table was derived
+# by "python3 flow/timing_check.py --cell-table" on the routed "good" and "cells" designs of
+# tests/cases/timing/run.sh, which fails when a design it routes needs a pin, an arc or a
+# larger delay than the table has.
+MODE_PARAMETERS = {
+    "TRELLIS_COMB": ("MODE",),
+    "IOLOGIC": ("MODE",),
+    "SIOLOGIC": ("MODE",),
+    "DP16KD": ("DATA_WIDTH_A", "DATA_WIDTH_B", "REGMODE_A", "REGMODE_B"),
+}
+CELL_TABLE = {
+    "DCCA": {
+        "pins": "CLKI CLKO",
+        "arcs": [
+            ("CLKI", "CLKO", 0.000),
+        ],
+        "setup": [],
+    },
+    "DP16KD DATA_WIDTH_A=18 DATA_WIDTH_B=18 REGMODE_A=NOREG REGMODE_B=NOREG": {
+        "pins": "ADA* ADB* CEB CLKA CLKB DIA* DOA* DOB* WEA",
+        "arcs": [
+            ("CLKA", "DOA*", 4.099), ("CLKB", "DOB*", 4.263),
+        ],
+        "setup": [
+            ("ADA*", "CLKA", 0.202), ("ADB*", "CLKB", 0.174), ("CEB", "CLKB", 0.256),
+            ("DIA*", "CLKA", 0.179), ("WEA", "CLKA", 0.129),
+        ],
+    },
+    "DP16KD DATA_WIDTH_A=36 DATA_WIDTH_B=36 REGMODE_A=NOREG REGMODE_B=NOREG": {
+        "pins": "ADA* ADB* CEB CLKA CLKB DIA* DIB* DOA* DOB*",
+        "arcs": [
+            ("CLKB", "DOA*", 4.099), ("CLKB", "DOB*", 4.263),
+        ],
+        "setup": [
+            ("ADA*", "CLKA", 0.202), ("ADB*", "CLKB", 0.174), ("CEB", "CLKB", 0.256),
+            ("DIA*", "CLKA", 0.179), ("DIB*", "CLKA", 0.129),
+        ],
+    },
+    "DP16KD DATA_WIDTH_A=4 DATA_WIDTH_B=4 REGMODE_A=NOREG REGMODE_B=NOREG": {
+        "pins": "ADA* ADB* CEB CLKA CLKB DIA* DOA* DOB* WEA",
+        "arcs": [
+            ("CLKA", "DOA*", 4.099), ("CLKB", "DOB*", 4.263),
+        ],
+        "setup": [
+            ("ADA*", "CLKA", 0.202), ("ADB*", "CLKB", 0.174), ("CEB", "CLKB", 0.256),
+            ("DIA*", "CLKA", 0.179), ("WEA", "CLKA", 0.129),
+        ],
+    },
+    "DP16KD DATA_WIDTH_A=9 DATA_WIDTH_B=9 REGMODE_A=NOREG REGMODE_B=NOREG": {
+        "pins": "ADA* ADB* CEB CLKA CLKB DIA* DOA* DOB* WEA",
+        "arcs": [
+            ("CLKA", "DOA*", 4.099), ("CLKB", "DOB*", 4.263),
+        ],
+        "setup": [
+            ("ADA*", "CLKA", 0.202), ("ADB*", "CLKB", 0.174), ("CEB", "CLKB", 0.256),
+            ("DIA*", "CLKA", 0.179), ("WEA", "CLKA", 0.129),
+        ],
+    },
+    "EHXPLLL": {
+        "pins": "CLKFB CLKI CLKOP CLKOS ENCLKOP ENCLKOS ENCLKOS* LOCK PHASEDIR PHASELOADREG PHASESEL* PHASESTEP PLLWAKESYNC RST STDBY",
+        "arcs": [],
+        "setup": [],
+    },
+    "IOLOGIC MODE=IDDRX1_ODDRX1": {
+        "pins": "CLK IOLDO LSR PADDI RXDATA* TXDATA*",
+        "arcs": [
+            ("CLK", "RXDATA*", 0.500),
+        ],
+        "setup": [
+            ("LSR", "CLK", 0.100), ("TXDATA*", "CLK", 0.100),
+        ],
+    },
+    "IOLOGIC MODE=IREG_OREG": {
+        "pins": "CE CLK INFF IOLDO IOLTO LSR PADDI TSDATA* TXDATA*",
+        "arcs": [
+            ("CLK", "INFF", 0.500),
+        ],
+        "setup": [
+            ("CE", "CLK", 0.100), ("LSR", "CLK", 0.100), ("TSDATA*", "CLK", 0.100),
+            ("TXDATA*", "CLK", 0.100),
+        ],
+    },
+    "SIOLOGIC MODE=IDDRX1_ODDRX1": {
+        "pins": "CLK IOLDO LSR TXDATA*",
+        "arcs": [],
+        "setup": [
+            ("LSR", "CLK", 0.100), ("TXDATA*", "CLK", 0.100),
+        ],
+    },
+    "SIOLOGIC MODE=IREG_OREG": {
+        "pins": "CE CLK INFF IOLDO IOLTO LSR PADDI TSDATA* TXDATA*",
+        "arcs": [
+            ("CLK", "INFF", 0.500),
+        ],
+        "setup": [
+            ("CE", "CLK", 0.100), ("LSR", "CLK", 0.100), ("TSDATA*", "CLK", 0.100),
+            ("TXDATA*", "CLK", 0.100),
+        ],
+    },
+    "TRELLIS_COMB MODE=": {
+        "pins": "A B C D F",
+        "arcs": [
+            ("A", "F", 0.180), ("B", "F", 0.180), ("C", "F", 0.180), ("D", "F", 0.180),
+        ],
+        "setup": [],
+    },
+    "TRELLIS_COMB MODE=CCU2": {
+        "pins": "A B F FCI FCO",
+        "arcs": [
+            ("A", "F", 0.180), ("A", "FCO", 0.355), ("B", "F", 0.180), ("B", "FCO", 0.355),
+            ("FCI", "F", 0.328), ("FCI", "FCO", 0.056),
+        ],
+        "setup": [],
+    },
+    "TRELLIS_COMB MODE=DPRAM": {
+        "pins": "A B C D F WAD* WCK WD WRE",
+        "arcs": [
+            ("A", "F", 0.180), ("B", "F", 0.180), ("C", "F", 0.180), ("D", "F", 0.180),
+        ],
+        "setup": [
+            ("WAD*", "WCK", 0.000), ("WD", "WCK", 0.000), ("WRE", "WCK", 0.266),
+        ],
+    },
+    "TRELLIS_COMB MODE=RAMW_BLOCK": {
+        "pins": "",
+        "arcs": [],
+        "setup": [],
+    },
+    "TRELLIS_FF": {
+        "pins": "CE CLK DI LSR M Q",
+        "arcs": [
+            ("CLK", "Q", 0.395),
+        ],
+        "setup": [
+            ("CE", "CLK", 0.000), ("DI", "CLK", 0.000), ("LSR", "CLK", 0.287), ("M", "CLK", 0.000),
+        ],
+    },
+    "TRELLIS_IO": {
+        "pins": "B I IOLDO IOLTO O",
+        "arcs": [],
+        "setup": [],
+    },
+    "TRELLIS_RAMW": {
+        "pins": "A* B* C* D* WADO* WDO*",
+        "arcs": [
+            ("A0", "WADO3", 0.000), ("A1", "WDO1", 0.000), ("B0", "WADO1", 0.000),
+            ("B1", "WDO3", 0.000), ("C0", "WADO2", 0.000), ("C1", "WDO0", 0.000),
+            ("D0", "WADO0", 0.000), ("D1", "WDO2", 0.000),
+        ],
+        "setup": [],
+    },
+}
+
+
+def cell_kind(cell):
+    params = cell.get("parameters", {})
+    kind = [cell["type"]]
+    for name in MODE_PARAMETERS.get(cell["type"], ()):
+        value = str(params.get(name, "")).strip()
+        if re.fullmatch(r"[01]{32}", value):
+            value = str(int(value, 2))
+        kind.append(f"{name}={value}")
+    return " ".join(kind)
+
+
+def pin_class(port):
+    return re.sub(r"\d+$", "*", port)
+
+
+def connected_ports(cell):
+    return [port for port, bits in cell["connections"].items() if any(isinstance(b, int) for b in bits)]
+
+
+def derive_cell_table(folders):
+    table = {}
+    for folder in folders:
+        cells, _ = read_netlist(folder / "routed_s1.json")
+        _, _, arcs, checks = read_sdf(folder / "routed_s1.sdf")
+        for cell_name, cell in cells.items():
+            entry = table.setdefault(cell_kind(cell), {"pins": set(), "arcs": {}, "setup": {}})
+            entry["pins"].update(pin_class(port) for port in connected_ports(cell))
+
+            # Clock-to-out arcs and setup checks are kept per bus; other arcs pin by pin, since
+            # the write-port wiring of distributed RAM pairs its pins one to one.
+            for source, sink, delay in arcs.get(cell_name, []):
+                key = (source, pin_class(sink)) if source in CLOCK_PORTS else (source, sink)
+                entry["arcs"][key] = max(entry["arcs"].get(key, delay), delay)
+            for data, clock, setup in checks.get(cell_name, []):
+                key = (pin_class(data), clock)
+                entry["setup"][key] = max(entry["setup"].get(key, setup), setup)
+    return {kind: {"pins": " ".join(sorted(entry["pins"])),
+                   "arcs": sorted((a, b, round(d, 3)) for (a, b), d in entry["arcs"].items()),
+                   "setup": sorted((a, b, round(d, 3)) for (a, b), d in entry["setup"].items())}
+            for kind, entry in table.items()}
+
+
+def format_cell_table(table):
+    lines = ["CELL_TABLE = {"]
+    for kind in sorted(table):
+        entry = table[kind]
+        lines.append(f'    "{kind}": {{')
+        lines.append(f'        "pins": "{entry["pins"]}",')
+        for field in ("arcs", "setup"):
+            items = [f'("{a}", "{b}", {d:.3f})' for a, b, d in entry[field]]
+            if not items:
+                lines.append(f'        "{field}": [],')
+                continue
+            lines.append(f'        "{field}": [')
+            line = "           "
+            for item in items:
+                if len(line) + len(item) + 2 > 100:
+                    lines.append(line.rstrip())
+                    line = "           "
+                line += f" {item},"
+            lines.append(line)
+            lines.append("        ],")
+        lines.append("    },")
+    lines.append("}")
+    return "\n".join(lines)
+
+
+def table_covers(table, derived):
+    gaps = []
+    for kind, entry in sorted(derived.items()):
+        known = table.get(kind)
+        if known is None:
+            gaps.append(f"{kind}: not in the table")
+            continue
+        pins = set(entry["pins"].split()) - set(known["pins"].split())
+        if pins:
+            gaps.append(f"{kind}: pins {' '.join(sorted(pins))} not in the table")
+        for field in ("arcs", "setup"):
+            values = {(a, b): d for a, b, d in known[field]}
+            for a, b, d in entry[field]:
+                if (a, b) not in values:
+                    gaps.append(f"{kind}: {field} {a} {b} not in the table")
+                elif values[(a, b)] < d:
+                    gaps.append(f"{kind}: {field} {a} {b} {d:.3f} ns above the table's {values[(a, b)]:.3f} ns")
+    return gaps
+
+
+def table_timing(cells):
+    arcs = defaultdict(list)
+    checks = defaultdict(list)
+    for cell_name, cell in cells.items():
+        kind = cell_kind(cell)
+        entry = CELL_TABLE.get(kind)
+        if entry is None:
+            raise ParseError(f"cell {cell_name} is a {kind}, which the cell table does not have")
+        ports = connected_ports(cell)
+        known = set(entry["pins"].split())
+        unknown = [port for port in ports if pin_class(port) not in known]
+        if unknown:
+            raise ParseError(f"pin {unknown[0]} of {kind} cell {cell_name} is not in the cell table")
+        members = defaultdict(list)
+        for port in ports:
+            members[pin_class(port)].append(port)
+            if pin_class(port) != port:
+                members[port].append(port)
+        for source, sink, delay in entry["arcs"]:
+            if source in members:
+                arcs[cell_name].extend((source, port, delay) for port in members.get(sink, []))
+        for data, clock, setup in entry["setup"]:
+            if clock in members:
+                checks[cell_name].extend((port, clock, setup) for port in members.get(data, []))
+    return set(cells), None, arcs, checks
+
+
 class Design:
-    def __init__(self, netlist, sdf):
+    def __init__(self, netlist, sdf=None):
         self.cells, self.names = read_netlist(netlist)
-        instances, interconnect, arcs, checks = read_sdf(sdf)
+        self.fallback = sdf is None
+        if self.fallback:
+            instances, interconnect, arcs, checks = table_timing(self.cells)
+        else:
+            instances, interconnect, arcs, checks = read_sdf(sdf)
 
         # CONNECTIVITY
         self.driver = {}
@@ -363,6 +669,9 @@ class Design:
             elif cell_type == "EHXPLLL" and port == "LOCK":
                 self.async_source[self.node(cell_name, port)] = "pll"
             for sink in self.sinks.get(bit, []):
+                if interconnect is None:
+                    self.edge(self.node(cell_name, port), self.node(*sink), 0.0, False)
+                    continue
                 delay = interconnect.get(((cell_name, port), sink))
                 if delay is None:
                     if not self.names.get(bit, "").startswith("$PACKER_"):
@@ -451,8 +760,38 @@ class Design:
             foreign = reach[node] & ~(1 << domains[root]) if root in domains else reach[node]
             for bit in range(len(domains)):
                 if foreign >> bit & 1:
-                    found.append(self.worst_path(node, bit, names[bit], reach, setup, root))
+                    crossing = self.worst_path(node, bit, names[bit], reach, setup, root)
+                    crossing["launches"] = [names[b] for b in range(len(domains)) if reach[node] >> b & 1]
+                    found.append(crossing)
         return found
+
+    # REPORT DELAYS
+    # Without an SDF the delay of a crossing is the largest arrival that the report gives at
+    # its capture pin, from any launch clock, plus the largest setup of the cell table. The
+    # arrival holds the launch clock's insertion delay when that clock has no global buffer.
+    def match_report(self, report):
+        for (driver, port), sinks in report.nets:
+            if driver not in self.cells:
+                raise ParseError(f"{report.name} names cell {driver} that the netlist does not have: "
+                                 f"the two files are from different runs")
+            bit = self.bit(driver, port)
+            for cell_name, sink_port in sinks:
+                if cell_name not in self.cells or bit is None or self.bit(cell_name, sink_port) != bit:
+                    raise ParseError(f"{report.name} connects {driver}.{port} to {cell_name}.{sink_port}, "
+                                     f"the netlist does not: the two files are from different runs")
+
+    def report_delay(self, crossing, report):
+        cell_name, port = self.keys[crossing["end"]]
+        if crossing["source"] in UNTIMED_SOURCES:
+            return None, "nextpnr does not time paths from a PLL lock output, so its report bounds none"
+        timed = [d for d in crossing["launches"] if d not in UNTIMED_SOURCES]
+        worst, entries = report.arrivals.get((cell_name, port), (None, 0))
+        if worst is None:
+            return None, f"{report.name} has no arrival at {cell_name}.{port}"
+        if entries < len(timed):
+            return None, (f"{report.name} has {entries} arrivals at {cell_name}.{port}, "
+                          f"but {len(timed)} launch clocks reach it")
+        return worst + self.capture[crossing["end"]][1], None
 
     def worst_path(self, end, bit, source_domain, reach, setup, root):
         cone = set()
@@ -553,9 +892,16 @@ def classify(design, crossing):
         row["problems"].append(f"logic between the clocks (depth {crossing['deepest']})")
     if kind == "gray" and source_group in ("pin", "pll"):
         row["problems"].append("pointer bit without a source flop")
-    if bound is not None and crossing["delay"] > bound:
+    if bound is not None and crossing["delay"] is None:
+        row["problems"].append(f"no routed delay to hold against the bound of {bound:g} ns: "
+                               f"{crossing['unbounded']}")
+    elif bound is not None and crossing["delay"] > bound:
         row["problems"].append(f"{crossing['delay']:.2f} ns over the bound of {bound:g} ns")
     return row
+
+
+def worst_first(delay):
+    return float("inf") if delay is None else delay
 
 
 def group_rows(rows):
@@ -565,7 +911,7 @@ def group_rows(rows):
         key = (row["kind"], row["from"], row["to"], base)
         group = groups.setdefault(key, dict(row, destination=base, bits=0, problems=[]))
         group["bits"] += 1
-        if row["delay"] >= group["delay"]:
+        if worst_first(row["delay"]) >= worst_first(group["delay"]):
             group["delay"] = row["delay"]
             group["source"] = row["source"]
         group["levels"] = max(group["levels"], row["levels"])
@@ -574,8 +920,16 @@ def group_rows(rows):
     return sorted(groups.values(), key=lambda g: (order[g["kind"]], g["from"], g["to"], g["destination"]))
 
 
-def check_crossings(netlist, sdf, failures):
-    design = Design(netlist, sdf)
+def check_crossings(netlist, sdf, report, failures):
+    if sdf.exists():
+        design = Design(netlist, sdf)
+        basis = f"delays: {sdf.name}"
+    elif report.arrivals is not None:
+        design = Design(netlist)
+        design.match_report(report)
+        basis = FALLBACK
+    else:
+        raise ParseError(f"no SDF {sdf} and {report.name} has no detailed_net_timings")
     if design.missing:
         raise ParseError(f"{design.missing} routed arcs of the netlist have no delay in the SDF")
     roots = []
@@ -584,12 +938,17 @@ def check_crossings(netlist, sdf, failures):
         roots.append(f"{root} ({clock or 'not in the plan'})")
         if clock is None:
             failures.append(f"clock net {root} is not a clock of the plan")
-    rows = [classify(design, c) for c in design.crossings()]
+    crossings = design.crossings()
+    if design.fallback:
+        for crossing in crossings:
+            crossing["delay"], crossing["unbounded"] = design.report_delay(crossing, report)
+    rows = [classify(design, c) for c in crossings]
     for row in rows:
         for problem in row["problems"]:
             failures.append(f"crossing {row['from']} -> {row['to']} into {row['destination']} "
-                            f"({row['where']}): {problem}; worst source {row['source']}")
-    return roots, group_rows(rows)
+                            f"({row['where']}): {problem}; worst source {row['source']}"
+                            + (f" ({FALLBACK})" if design.fallback else ""))
+    return basis, roots, group_rows(rows)
 
 
 # REPORT
@@ -606,7 +965,8 @@ def print_seed(seed, clocks, hold, related, crossings):
     print(f"  hold: {hold}")
     if crossings is None:
         return
-    roots, rows = crossings
+    basis, roots, rows = crossings
+    print(f"  {basis}")
     print(f"  clock roots: {', '.join(roots)}")
     print(f"  {'row':8} {'from':10} {'to':10} {'synchronizer':12} {'bits':>4} {'ns':>6} {'bound':>6} "
           f"{'logic':>5}  result  destination (worst source)")
@@ -616,13 +976,22 @@ def print_seed(seed, clocks, hold, related, crossings):
             result = "exempt"
         else:
             result = "FAIL" if row["problems"] else "ok"
+        delay = f"{row['delay']:6.2f}" if row["delay"] is not None else f"{'-':>6}"
         print(f"  {row['rows']:8} {row['from']:10} {row['to']:10} {row['kind']:12} {row['bits']:4} "
-              f"{row['delay']:6.2f} {bound} {row['levels']:5}  {result:6}  {row['destination']} "
+              f"{delay} {bound} {row['levels']:5}  {result:6}  {row['destination']} "
               f"({row['source']})")
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    if sys.argv[1:2] == ["--cell-table"]:
+        try:
+            print(format_cell_table(derive_cell_table([Path(folder) for folder in sys.argv[2:]])))
+        except ParseError as error:
+            sys.exit(f"cell table: {error}")
+        return
+
+    parser = argparse.ArgumentParser(epilog="timing_check.py --cell-table FOLDER... prints the cell table "
+                                            "derived from routed_s1.json and routed_s1.sdf of each folder")
     parser.add_argument("folder", type=Path)
     parser.add_argument("seeds", nargs="+")
     parser.add_argument("--committed", help="seed whose routed netlist is kept (first seed by default)")
@@ -646,8 +1015,8 @@ def main():
                 raise ParseError(f"no exit status {rc_file}")
             rc = rc_file.read_text().strip()
             log_fmax, related, hold_count, hold_paths = read_log(log)
-            report_fmax = read_report(args.folder / f"report_s{seed}.json")
-            clocks = check_clocks(log_fmax, report_fmax, targets, failures)
+            report = Report(args.folder / f"report_s{seed}.json")
+            clocks = check_clocks(log_fmax, report.fmax, targets, failures)
             for source, sink, fmax, verdict in related:
                 if verdict != "PASS":
                     failures.append(f"related clocks {source} -> {sink}: {fmax} MHz")
@@ -661,18 +1030,20 @@ def main():
             broken.append(seed)
             continue
 
-        # The committed seed must have its crossings checked; the others are checked when kept.
+        # The committed seed must have its crossings checked; the others are checked when their
+        # netlist is kept with an SDF or a report with detailed net timings.
         netlist = args.folder / f"routed_s{seed}.json"
         sdf = args.folder / f"routed_s{seed}.sdf"
         crossings = None
-        if seed == committed or (netlist.exists() and sdf.exists()):
+        if seed == committed or (netlist.exists() and (sdf.exists() or report.arrivals is not None)):
             try:
-                crossings = check_crossings(netlist, sdf, failures)
+                crossings = check_crossings(netlist, sdf, report, failures)
             except ParseError as error:
                 failures.append(f"crossings cannot be checked: {error}")
+        del report
         print_seed(seed, clocks, hold, related, crossings)
         if crossings is None and seed != committed:
-            print("  crossings: not checked, no routed netlist and SDF kept for this seed")
+            print("  crossings: not checked, no routed netlist kept with an SDF or detailed net timings")
         for failure in failures:
             print(f"  FAIL {failure}")
         clean[seed] = not failures

@@ -12,7 +12,8 @@ for tool in yosys nextpnr-ecp5 python3; do
 done
 
 # ROUTED DESIGNS
-# Synthesized as the full image is and routed with its nextpnr options on seed 1.
+# Synthesized as the full image is and routed with its nextpnr options on seed 1, with the SDF
+# and the report's detailed net timings that the two delay sources of the check read.
 route() {
     name=$1; top=$2; lpf=$3; shift 3
     mkdir -p "$work/$name"
@@ -21,7 +22,7 @@ route() {
         > /dev/null 2>&1
     timeout 300 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/$name/$top.json" --lpf "$here/$lpf" \
         --placer static --router router2 --threads 1 --seed 1 --write "$work/$name/routed_s1.json" \
-        --sdf "$work/$name/routed_s1.sdf" --report "$work/$name/report_s1.json" \
+        --sdf "$work/$name/routed_s1.sdf" --report "$work/$name/report_s1.json" --detailed-timing-report \
         -l "$work/$name/pnr_s1.log" > /dev/null 2>&1
     echo $? > "$work/$name/rc_s1"
 }
@@ -29,10 +30,15 @@ route() {
 PAIR="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
       rtl/top/clock_monitor.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
       tests/cases/timing/tmg_pair.sv"
+CELLS="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
+       rtl/wrap/fpga/sram_dp.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
+       tests/cases/timing/tmg_cells.sv"
 route good tmg_pair tmg_pair.lpf $PAIR &
 route stray tmg_pair tmg_pair.lpf $PAIR -G UNSYNCHRONIZED=1 &
 wait
-route hold tmg_hold tmg_hold.lpf tests/cases/timing/lut4_blackbox.sv tests/cases/timing/tmg_hold.sv
+route hold tmg_hold tmg_hold.lpf tests/cases/timing/lut4_blackbox.sv tests/cases/timing/tmg_hold.sv &
+route cells tmg_cells tmg_cells.lpf $CELLS &
+wait
 
 # CASES
 # Each case names the exit status and one line of the check's output that it must give.
@@ -160,7 +166,14 @@ expect no_report 1 "no report" 1 --clocks "$PAIR_CLOCKS"
 # HAND-MADE NETLISTS AND DELAYS
 variant no_sdf
 rm "$work/no_sdf/routed_s1.sdf"
+python3 - "$work/no_sdf/report_s1.json" << 'EOF'
+import json, sys
+data = json.load(open(sys.argv[1]))
+del data["detailed_net_timings"]
+json.dump(data, open(sys.argv[1], "w"))
+EOF
 expect no_sdf 1 "no SDF" 1 --clocks "$PAIR_CLOCKS"
+expect no_sdf 1 "report_s1.json has no detailed_net_timings" 1 --clocks "$PAIR_CLOCKS"
 
 variant other_sdf
 cp "$work/stray/routed_s1.sdf" "$work/other_sdf/routed_s1.sdf"
@@ -194,6 +207,134 @@ sed -i '0,/u_wr_ptr_sync\.meta_TRELLIS_FF_Q[_0-9]*\/\(M\|DI\) /s/([0-9:]*) ([0-9
     "$work/slow_pointer/routed_s1.sdf"
 expect slow_pointer 1 "ns over the bound of 8 ns" 1 --clocks "$PAIR_CLOCKS"
 
+# DELAYS FROM THE REPORT
+# Copies without the SDF, which the check then bounds from the report's detailed net timings
+# and its cell table.
+no_sdf() {
+    rm -rf "${work:?}/$1"
+    cp -r "$work/$2" "$work/$1"
+    rm "$work/$1/routed_s1.sdf"
+}
+
+CELLS_CLOCKS="rx_clk[0],rx_clk[1],tx_clk,core_clk,clk_ref"
+
+no_sdf good_report good
+expect good_report 0 "delays: report net timings + cell table, conservative" 1 --clocks "$PAIR_CLOCKS"
+expect good_report 0 "1        rx_clk[0]  core_clk   gray" 1 --clocks "$PAIR_CLOCKS"
+
+no_sdf stray_report stray
+expect stray_report 1 "into g_stray.u_gated.meta (rtl/common/sync_bit.sv:14): logic between the clocks (depth 1)" \
+    1 --clocks "$PAIR_CLOCKS"
+stray=$(grep -c "lands in a flop that is not the first stage.*(delays: report net timings + cell table, conservative)$" \
+    "$work/stray_report.out")
+if [ "$stray" -ne 3 ]; then
+    echo "FAIL stray_report: $stray crossings into plain flops, wanted 3"
+    failures=$((failures + 1))
+else
+    echo "pass stray_report plain flops"
+fi
+
+# The lock output of the PLL has no timing in nextpnr, so the report bounds no delay from it.
+expect cells 0 "14       pll        core_clk   two-flop        1" 1 --clocks "$CELLS_CLOCKS"
+no_sdf cells_report cells
+expect cells_report 1 "nextpnr does not time paths from a PLL lock output" 1 --clocks "$CELLS_CLOCKS"
+
+# The arrival at one pointer synchronizer is stretched to 9 ns, past the 8 ns of its row.
+no_sdf slow_report good
+python3 - "$work/slow_report/report_s1.json" << 'EOF'
+import json, re, sys
+data = json.load(open(sys.argv[1]))
+pins = [e for n in data["detailed_net_timings"] for e in n["endpoints"]
+        if re.search(r"u_wr_ptr_sync\.meta_TRELLIS_FF_Q(_\d+)?$", e["cell"]) and e["port"] in ("M", "DI")]
+pins[0]["delay"] = [9.0, 9.0]
+json.dump(data, open(sys.argv[1], "w"))
+EOF
+expect slow_report 1 "ns over the bound of 8 ns" 1 --clocks "$PAIR_CLOCKS"
+
+no_sdf lost_arrival good
+python3 - "$work/lost_arrival/report_s1.json" << 'EOF'
+import json, re, sys
+data = json.load(open(sys.argv[1]))
+for net in data["detailed_net_timings"]:
+    net["endpoints"] = [e for e in net["endpoints"] if not re.search(r"u_rd_ptr_sync\.meta_TRELLIS_FF_Q$", e["cell"])]
+json.dump(data, open(sys.argv[1], "w"))
+EOF
+expect lost_arrival 1 "report_s1.json has no arrival at" 1 --clocks "$PAIR_CLOCKS"
+
+no_sdf other_report good
+cp "$work/stray/report_s1.json" "$work/other_report/report_s1.json"
+expect other_report 1 "the two files are from different runs" 1 --clocks "$PAIR_CLOCKS"
+
+no_sdf garbled_report good
+sed -i 's/"endpoints"/"sinks"/' "$work/garbled_report/report_s1.json"
+expect garbled_report 1 "unreadable detailed_net_timings" 1 --clocks "$PAIR_CLOCKS"
+
+# A block RAM width that none of the table's designs has cannot be timed from the table.
+no_sdf new_width good
+python3 - "$work/new_width/routed_s1.json" << 'EOF'
+import json, sys
+data = json.load(open(sys.argv[1]))
+for module in data["modules"].values():
+    for cell in module["cells"].values():
+        if cell["type"] == "DP16KD":
+            cell["parameters"]["DATA_WIDTH_B"] = format(2, "032b")
+json.dump(data, open(sys.argv[1], "w"))
+EOF
+expect new_width 1 "which the cell table does not have" 1 --clocks "$PAIR_CLOCKS"
+
+# Both delay sources build the same timing graph, the report's delays are never below the
+# SDF's, and the committed cell table covers what the routed designs need.
+python3 - "$root/flow" "$work" << 'EOF'
+import sys
+from pathlib import Path
+sys.path.insert(0, sys.argv[1])
+import timing_check as tc
+
+work = Path(sys.argv[2])
+bad = 0
+for name in ("good", "stray", "cells", "hold"):
+    folder = work / name
+    by_sdf = tc.Design(folder / "routed_s1.json", folder / "routed_s1.sdf")
+    by_table = tc.Design(folder / "routed_s1.json")
+    graphs = []
+    for design in (by_sdf, by_table):
+        graphs.append(({(design.keys[a], design.keys[b], logic)
+                        for a, succ in enumerate(design.succ) for b, _, logic in succ},
+                       {(design.keys[n], root) for n, (root, _) in design.launch.items()},
+                       {(design.keys[n], root) for n, (root, _) in design.capture.items()}))
+    if graphs[0] != graphs[1]:
+        print(f"FAIL {name}: the cell table gives another timing graph than the SDF")
+        bad += 1
+        continue
+    report = tc.Report(folder / "report_s1.json")
+    by_table.match_report(report)
+    sdf_delays = {(by_sdf.keys[c["end"]], c["source"]): c["delay"] for c in by_sdf.crossings()}
+    margins = []
+    untimed = 0
+    for crossing in by_table.crossings():
+        delay, _ = by_table.report_delay(crossing, report)
+        if delay is None:
+            untimed += 1
+        else:
+            margins.append(delay - sdf_delays[(by_table.keys[crossing["end"]], crossing["source"])])
+    if len(margins) + untimed != len(sdf_delays) or min(margins) < -1e-6:
+        print(f"FAIL {name}: report delays below the SDF's, worst by {-min(margins):.3f} ns")
+        bad += 1
+    else:
+        print(f"pass {name} report delays: {len(margins)} crossings at {min(margins):.3f} to {max(margins):.3f} ns "
+              f"above the SDF's, {untimed} from a PLL lock without a report delay")
+
+gaps = tc.table_covers(tc.CELL_TABLE, tc.derive_cell_table([work / "good", work / "cells"]))
+for gap in gaps:
+    print(f"FAIL cell table: {gap}")
+if gaps:
+    print("derive it again with: python3 flow/timing_check.py --cell-table FOLDER...")
+else:
+    print("pass cell table covers the good and cells designs")
+sys.exit(1 if bad or gaps else 0)
+EOF
+[ $? -eq 0 ] || failures=$((failures + 1))
+
 # RELEASE RULE
 # Seed 1 keeps its netlist and SDF, seed 2 only its netlist, seeds 3 and 4 neither. In the first
 # folder seeds 1 and 2 are clean and seeds 3 and 4 fail, in the second seed 1 fails and the
@@ -216,8 +357,9 @@ cp "$work/missed/report_s1.json" "$work/release/report_s4.json"
 expect release 0 "release rule (committed seed 1 and one other, four seeds reported): met" \
     1 2 3 4 --release --clocks "$PAIR_CLOCKS"
 expect release 1 "verdict: FAIL" 1 2 3 4 --clocks "$PAIR_CLOCKS"
-expect release 0 "crossings: not checked, no routed netlist and SDF kept for this seed" \
+expect release 0 "crossings: not checked, no routed netlist kept with an SDF or detailed net timings" \
     1 2 3 4 --release --clocks "$PAIR_CLOCKS"
+expect release 0 "delays: report net timings + cell table, conservative" 1 2 3 4 --release --clocks "$PAIR_CLOCKS"
 expect release 1 "four seeds reported): not met" 1 2 --release --clocks "$PAIR_CLOCKS"
 
 seeds release_dirty hold_lines
