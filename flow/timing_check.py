@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 from collections import defaultdict, deque
@@ -791,7 +792,9 @@ class Design:
         if entries < len(timed):
             return None, (f"{report.name} has {entries} arrivals at {cell_name}.{port}, "
                           f"but {len(timed)} launch clocks reach it")
-        return worst + self.capture[crossing["end"]][1], None
+        # nextpnr keeps delays in single precision, so the arrival is rounded up to the whole
+        # picosecond of the SDF, past a rounding error of up to 0.01 ps.
+        return math.ceil(worst * 1000 - 0.01) / 1000 + self.capture[crossing["end"]][1], None
 
     def worst_path(self, end, bit, source_domain, reach, setup, root):
         cone = set()

@@ -317,11 +317,11 @@ for name in ("good", "stray", "cells", "hold"):
             untimed += 1
         else:
             margins.append(delay - sdf_delays[(by_table.keys[crossing["end"]], crossing["source"])])
-    if len(margins) + untimed != len(sdf_delays) or min(margins) < -1e-6:
+    if len(margins) + untimed != len(sdf_delays) or min(margins) < -1e-9:
         print(f"FAIL {name}: report delays below the SDF's, worst by {-min(margins):.3f} ns")
         bad += 1
     else:
-        print(f"pass {name} report delays: {len(margins)} crossings at {min(margins):.3f} to {max(margins):.3f} ns "
+        print(f"pass {name} report delays: {len(margins)} crossings at {round(min(margins), 3) + 0.0:.3f} to {max(margins):.3f} ns "
               f"above the SDF's, {untimed} from a PLL lock without a report delay")
 
 gaps = tc.table_covers(tc.CELL_TABLE, tc.derive_cell_table([work / "good", work / "cells"]))
