@@ -61,7 +61,7 @@ SYNC_STAGES = [
     (re.compile(r"(.+)\.meta(?:\[\d+\])?"), "two-flop"),
 ]
 
-UNTIMED_SOURCES = {"pll"}
+UNTIMED_SOURCES = {"pll"}  # nextpnr gives a PLL lock output no timing
 FALLBACK = "delays: report net timings + cell table, conservative"
 CLOCK_BUFFERS = {"DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "CLK0", "CLK1", "CLK2", "CLK3"}
@@ -317,13 +317,13 @@ def read_netlist(path):
 
 
 # CELL TABLE
-# Runs without an SDF take the timing arcs of each cell from this table, keyed by cell type and
-# the parameters that change its arcs. Pin names ending in "*" stand for a bus. The values are
-# the largest in ns that the SDF files of the small designs of tests/cases/timing gave for that
-# cell kind and pin class (nextpnr-ecp5 0.11.1, LFE5UM-85F speed grade 8). The table was derived
-# by "python3 flow/timing_check.py --cell-table" on the routed "good" and "cells" designs of
-# tests/cases/timing/run.sh, which fails when a design it routes needs a pin, an arc or a
-# larger delay than the table has.
+# Without an SDF the timing arcs of each cell come from this table, keyed by cell type and the
+# parameters that change its arcs. A pin name ending in "*" stands for a bus. Each value is the
+# largest in ns that the SDF files of the test designs give (nextpnr-ecp5 0.11.1, LFE5UM-85F,
+# speed grade 8). Generated, with the list below it, by
+#   sh tests/cases/timing/run.sh build/timing_cases
+#   python3 flow/timing_check.py --cell-table build/timing_cases/good build/timing_cases/cells
+# and run.sh fails when a design it routes needs a pin, an arc or a delay the table lacks.
 MODE_PARAMETERS = {
     "TRELLIS_COMB": ("MODE",),
     "IOLOGIC": ("MODE",),

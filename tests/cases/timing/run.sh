@@ -2,9 +2,16 @@
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 check="$root/flow/timing_check.py"
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
 failures=0
+
+# A folder given as argument keeps the routed designs, from which the cell table of the check
+# is derived.
+if [ -n "$1" ]; then
+    mkdir -p "$1" && work=$(cd "$1" && pwd) || exit 1
+else
+    work=$(mktemp -d)
+    trap 'rm -rf "$work"' EXIT
+fi
 cd "$root" || exit 1
 
 for tool in yosys nextpnr-ecp5 python3; do
@@ -334,6 +341,23 @@ else:
 sys.exit(1 if bad or gaps else 0)
 EOF
 [ $? -eq 0 ] || failures=$((failures + 1))
+
+# An SDF written afterwards from the routed netlist, without packing, placing or routing again,
+# has the same routing delays and gives the same crossings.
+variant reloaded
+rm "$work/reloaded/routed_s1.sdf"
+timeout 120 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/good/routed_s1.json" --lpf "$here/tmg_pair.lpf" \
+    --no-pack --no-place --no-route --sdf "$work/reloaded/routed_s1.sdf" -l "$work/reloaded/sdf.log" > /dev/null 2>&1
+grep "(INTERCONNECT " "$work/good/routed_s1.sdf" | sort > "$work/interconnect_routed.txt"
+grep "(INTERCONNECT " "$work/reloaded/routed_s1.sdf" | sort > "$work/interconnect_reloaded.txt"
+if [ ! -s "$work/interconnect_routed.txt" ] || ! cmp -s "$work/interconnect_routed.txt" "$work/interconnect_reloaded.txt"; then
+    echo "FAIL reloaded: the SDF written from the routed netlist has other routing delays"
+    failures=$((failures + 1))
+else
+    echo "pass reloaded routing delays"
+fi
+expect reloaded 0 "delays: routed_s1.sdf" 1 --clocks "$PAIR_CLOCKS"
+expect reloaded 0 "1        rx_clk[0]  core_clk   gray" 1 --clocks "$PAIR_CLOCKS"
 
 # RELEASE RULE
 # Seed 1 keeps its netlist and SDF, seed 2 only its netlist, seeds 3 and 4 neither. In the first
