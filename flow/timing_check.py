@@ -324,12 +324,15 @@ def read_netlist(path):
 #   sh tests/cases/timing/run.sh build/timing_cases
 #   python3 flow/timing_check.py --cell-table build/timing_cases/good build/timing_cases/cells
 # and run.sh fails when a design it routes needs a pin, an arc or a delay the table lacks.
+# ROUTING_ALLOWANCE is the largest amount by which a routed arc's minimum delay exceeds its
+# maximum in those SDF files.
 MODE_PARAMETERS = {
     "TRELLIS_COMB": ("MODE",),
     "IOLOGIC": ("MODE",),
     "SIOLOGIC": ("MODE",),
     "DP16KD": ("DATA_WIDTH_A", "DATA_WIDTH_B", "REGMODE_A", "REGMODE_B"),
 }
+ROUTING_ALLOWANCE = 0.018
 CELL_TABLE = {
     "DCCA": {
         "pins": "CLKI CLKO",
@@ -493,11 +496,29 @@ def connected_ports(cell):
     return [port for port, bits in cell["connections"].items() if any(isinstance(b, int) for b in bits)]
 
 
+def routing_allowance(path):
+    worst = 0.0
+    scale = 1e-3
+    with path.open() as sdf:
+        for line in sdf:
+            line = line.strip()
+            if line == "(TIMESCALE 1ns)":
+                scale = 1.0
+            match = SDF_INTERCONNECT.match(line)
+            if match:
+                for triple in match.group(3, 4):
+                    values = [float(v) for v in triple.split(":") if v]
+                    worst = max(worst, (values[0] - values[-1]) * scale)
+    return round(worst, 3)
+
+
 def derive_cell_table(folders):
     table = {}
+    allowance = 0.0
     for folder in folders:
         cells, _ = read_netlist(folder / "routed_s1.json")
         _, _, arcs, checks = read_sdf(folder / "routed_s1.sdf")
+        allowance = max(allowance, routing_allowance(folder / "routed_s1.sdf"))
         for cell_name, cell in cells.items():
             entry = table.setdefault(cell_kind(cell), {"pins": set(), "arcs": {}, "setup": {}})
             entry["pins"].update(pin_class(port) for port in connected_ports(cell))
@@ -510,14 +531,14 @@ def derive_cell_table(folders):
             for data, clock, setup in checks.get(cell_name, []):
                 key = (pin_class(data), clock)
                 entry["setup"][key] = max(entry["setup"].get(key, setup), setup)
-    return {kind: {"pins": " ".join(sorted(entry["pins"])),
-                   "arcs": sorted((a, b, round(d, 3)) for (a, b), d in entry["arcs"].items()),
-                   "setup": sorted((a, b, round(d, 3)) for (a, b), d in entry["setup"].items())}
-            for kind, entry in table.items()}
+    return allowance, {kind: {"pins": " ".join(sorted(entry["pins"])),
+                              "arcs": sorted((a, b, round(d, 3)) for (a, b), d in entry["arcs"].items()),
+                              "setup": sorted((a, b, round(d, 3)) for (a, b), d in entry["setup"].items())}
+                       for kind, entry in table.items()}
 
 
-def format_cell_table(table):
-    lines = ["CELL_TABLE = {"]
+def format_cell_table(allowance, table):
+    lines = [f"ROUTING_ALLOWANCE = {allowance:.3f}", "CELL_TABLE = {"]
     for kind in sorted(table):
         entry = table[kind]
         lines.append(f'    "{kind}": {{')
@@ -770,6 +791,9 @@ class Design:
     # Without an SDF the delay of a crossing is the largest arrival that the report gives at
     # its capture pin, from any launch clock, plus the largest setup of the cell table. The
     # arrival holds the launch clock's insertion delay when that clock has no global buffer.
+    # Some routed arcs into LSR have a minimum delay above their maximum, which nextpnr times
+    # and the SDF check does not, so ROUTING_ALLOWANCE is added for each arc on the longest
+    # path.
     def match_report(self, report):
         for (driver, port), sinks in report.nets:
             if driver not in self.cells:
@@ -794,7 +818,8 @@ class Design:
                           f"but {len(timed)} launch clocks reach it")
         # nextpnr keeps delays in single precision, so the arrival is rounded up to the whole
         # picosecond of the SDF, past a rounding error of up to 0.01 ps.
-        return math.ceil(worst * 1000 - 0.01) / 1000 + self.capture[crossing["end"]][1], None
+        arrival = math.ceil(worst * 1000 - 0.01) / 1000
+        return arrival + crossing["hops"] * ROUTING_ALLOWANCE + self.capture[crossing["end"]][1], None
 
     def worst_path(self, end, bit, source_domain, reach, setup, root):
         cone = set()
@@ -811,24 +836,25 @@ class Design:
         for node in sorted(cone, key=self.position.get):
             start = None
             if node in self.launch and self.launch[node][0] == source_domain:
-                start = (self.launch[node][1], None, 0, 0)
+                start = (self.launch[node][1], None, 0, 0, 0)
             elif self.async_source.get(node) == source_domain:
-                start = (0.0, None, 0, 0)
+                start = (0.0, None, 0, 0, 0)
             candidates = [start] if start else []
             for source, delay, logic in self.pred[node]:
                 if source in best:
-                    arrival, _, levels, deepest = best[source]
-                    candidates.append((arrival + delay, source, levels + logic, deepest + logic))
+                    arrival, _, levels, deepest, hops = best[source]
+                    candidates.append((arrival + delay, source, levels + logic, deepest + logic, hops + (not logic)))
             if candidates:
                 worst = max(candidates, key=lambda c: c[0])
-                best[node] = (worst[0], worst[1], worst[2], max(c[3] for c in candidates))
-        arrival, _, levels, deepest = best[end]
+                best[node] = (worst[0], worst[1], worst[2], max(c[3] for c in candidates),
+                              max(c[4] for c in candidates))
+        arrival, _, levels, deepest, hops = best[end]
         node = end
         while best[node][1] is not None:
             node = best[node][1]
         return {
             "start": node, "end": end, "source": source_domain, "destination": root,
-            "delay": arrival + setup, "levels": levels, "deepest": deepest,
+            "delay": arrival + setup, "levels": levels, "deepest": deepest, "hops": hops,
         }
 
 
@@ -988,7 +1014,7 @@ def print_seed(seed, clocks, hold, related, crossings):
 def main():
     if sys.argv[1:2] == ["--cell-table"]:
         try:
-            print(format_cell_table(derive_cell_table([Path(folder) for folder in sys.argv[2:]])))
+            print(format_cell_table(*derive_cell_table([Path(folder) for folder in sys.argv[2:]])))
         except ParseError as error:
             sys.exit(f"cell table: {error}")
         return

@@ -331,7 +331,10 @@ for name in ("good", "stray", "cells", "hold"):
         print(f"pass {name} report delays: {len(margins)} crossings at {round(min(margins), 3) + 0.0:.3f} to {max(margins):.3f} ns "
               f"above the SDF's, {untimed} from a PLL lock without a report delay")
 
-gaps = tc.table_covers(tc.CELL_TABLE, tc.derive_cell_table([work / "good", work / "cells"]))
+allowance, derived = tc.derive_cell_table([work / "good", work / "cells"])
+gaps = tc.table_covers(tc.CELL_TABLE, derived)
+if allowance > tc.ROUTING_ALLOWANCE:
+    gaps.append(f"routing allowance {allowance:.3f} ns above the table's {tc.ROUTING_ALLOWANCE:.3f} ns")
 for gap in gaps:
     print(f"FAIL cell table: {gap}")
 if gaps:
