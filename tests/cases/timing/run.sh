@@ -331,6 +331,18 @@ for name in ("good", "stray", "cells", "hold"):
         print(f"pass {name} report delays: {len(margins)} crossings at {round(min(margins), 3) + 0.0:.3f} to {max(margins):.3f} ns "
               f"above the SDF's, {untimed} from a PLL lock without a report delay")
 
+# One arrival taken away at a pin that two launch clocks reach leaves that pin without a delay.
+design = tc.Design(work / "good" / "routed_s1.json")
+report = tc.Report(work / "good" / "report_s1.json")
+shared = [c for c in design.crossings() if report.arrivals.get(design.keys[c["end"]], (0, 0))[1] == 2]
+worst, entries = report.arrivals[design.keys[shared[0]["end"]]]
+report.arrivals[design.keys[shared[0]["end"]]] = (worst, 1)
+if "has 1 arrivals at" in str(design.report_delay(shared[0], report)[1]):
+    print("pass arrival count")
+else:
+    print("FAIL arrival count: a pin with fewer arrivals than launch clocks still has a delay")
+    bad += 1
+
 allowance, derived = tc.derive_cell_table([work / "good", work / "cells"])
 gaps = tc.table_covers(tc.CELL_TABLE, derived)
 if allowance > tc.ROUTING_ALLOWANCE:
