@@ -108,6 +108,7 @@ module lane_reasm
   state_e     st;
   logic [5:0] conn;
   logic [31:0] seq;
+  logic [31:0] seq_end;
   logic [10:0] len;
   logic        rst_flag;
   logic        replay;       // work item is a replay chunk
@@ -184,16 +185,15 @@ module lane_reasm
   // Offsets are taken from rcv_edge. Islands neither overlap nor touch, so at most one
   // island reaches below a segment's start and at most one beyond its end, and the new
   // bounds are picked from those without sorting. The islands are compared one a cycle
-  // through one pair of subtractors, in a two-step pipeline.
+  // through one pair of subtractors, in a two-step pipeline. An in-order segment starts
+  // at offset 0, so the islands it touches are those it reaches, and the end of the
+  // merged island is its new edge.
   logic [31:0]      ds, de;
   logic [3:0]       isl_valid;
-  logic             backlog;
   logic             dup, trim, beyond, inorder, ooo;
   logic [16:0]      ds17, de17;
   logic [10:0]      skip;
-  logic [3:0]       reach;      // island starts at or below the segment's end
   logic [3:0]       touch;      // island overlaps or touches the segment
-  logic [16:0]      edge_off;   // new edge above the old one, for an in-order segment
   logic [16:0]      new_s, new_e;   // bounds of the merged island
   logic [2:0]       isl_pick;   // island entering the subtractors
   logic [1:0]       isl_cmp;    // island in the compares
@@ -210,8 +210,7 @@ module lane_reasm
   always_ff @(posedge clk) begin
     if (st == ST_DECIDE1) begin
       ds        <= seq - ctx.rcv_edge;
-      de        <= seq + 32'(len) - ctx.rcv_edge;
-      backlog   <= ctx.rcv_nxt != ctx.rcv_edge;
+      de        <= seq_end - ctx.rcv_edge;
       isl_valid <= ctx.isl_valid;
     end
   end
@@ -250,18 +249,13 @@ module lane_reasm
       cmp_valid <= 1'b0;
     end
     if (st == ST_ISLAND && isl_pick == 3'd0) begin
-      reach    <= '0;
-      touch    <= '0;
-      new_s    <= ds17;
-      new_e    <= de17;
-      edge_off <= de17;
+      touch <= '0;
+      new_s <= ds17;
+      new_e <= de17;
     end else if (cmp_valid) begin
-      logic r, t;
-      r = so <= de17;
-      t = r && eo >= ds17;
-      reach[isl_cmp] <= r;
+      logic t;
+      t = so <= de17 && eo >= ds17;
       touch[isl_cmp] <= t;
-      if (r && eo > de17) edge_off <= eo;
       if (t && so < ds17) new_s <= so;
       if (t && eo > de17) new_e <= eo;
     end
@@ -269,6 +263,7 @@ module lane_reasm
 
   // the stream state after this segment
   stream_t decided;
+  wire [31:0] edge_sum = ctx.rcv_edge + 32'(new_e);
   always_comb begin
     logic [3:0]       slot;
     logic [3:0][16:0] ns, ne;
@@ -280,15 +275,17 @@ module lane_reasm
     for (int i = 3; i >= 0; i--) begin
       if (touch != 4'd0 ? touch[i] : !isl_valid[i]) slot = 4'd1 << i;
     end
+    // A live segment never finds a backlog (see the check at the end), so an in-order
+    // one goes straight to delineation.
     if (inorder) begin
-      decided.rcv_edge  = ctx.rcv_edge + 32'(edge_off);
-      if (!backlog) decided.rcv_nxt = ctx.rcv_edge + 32'(de17);
-      decided.isl_valid = isl_valid & ~reach;
+      decided.rcv_edge  = edge_sum;
+      decided.rcv_nxt   = seq_end;
+      decided.isl_valid = isl_valid & ~touch;
     end else if (ooo && !fifth) begin
       for (int i = 0; i < 4; i++) begin
         if (slot[i]) begin
           ns[i] = ctx.rcv_edge[16:0] + new_s;
-          ne[i] = ctx.rcv_edge[16:0] + new_e;
+          ne[i] = edge_sum[16:0];
         end
       end
       decided.isl_valid = (isl_valid & ~touch) | slot;
@@ -307,7 +304,7 @@ module lane_reasm
   logic [3:0]  rp_hi;
   logic        rp_first;
 
-  logic [31:0] plan_backlog;
+  logic [17:0] plan_backlog;    // at most 65,536, the island reach above rcv_edge
   logic [17:0] plan_to_wrap;
   logic [9:0]  plan_len;
   logic [9:0]  chunk_len;
@@ -315,10 +312,10 @@ module lane_reasm
   logic [24:3] plan_addr;
   always_comb begin
     plan_addr    = {WINDOW_BASE[24:17] | {2'b00, conn}, ctx.rcv_nxt[16:3]};
-    plan_backlog = ctx.rcv_edge - ctx.rcv_nxt;
+    plan_backlog = 18'(ctx.rcv_edge - ctx.rcv_nxt);
     plan_to_wrap = 18'd131072 - 18'(ctx.rcv_nxt[16:0]);
     plan_len     = 10'd512;
-    if (plan_backlog < 32'(plan_len)) plan_len = 10'(plan_backlog);
+    if (plan_backlog < 18'(plan_len)) plan_len = 10'(plan_backlog);
     if (plan_to_wrap < 18'(plan_len)) plan_len = 10'(plan_to_wrap);
     plan_span    = 11'(ctx.rcv_nxt[2:0]) + 11'(chunk_len);
   end
@@ -439,6 +436,7 @@ module lane_reasm
       st             <= ST_IDLE;
       conn           <= '0;
       seq            <= '0;
+      seq_end        <= '0;
       len            <= '0;
       rst_flag       <= 1'b0;
       replay         <= 1'b0;
@@ -477,6 +475,7 @@ module lane_reasm
           end else if (seg_take) begin
             conn     <= desc.conn;
             seq      <= desc.seq;
+            seq_end  <= desc.seq + 32'(desc.len);
             len      <= desc.len;
             rst_flag <= desc.rst;
             replay   <= 1'b0;
@@ -587,7 +586,7 @@ module lane_reasm
   // Replay drains every backlog before the next live segment, so a live segment never
   // finds one and never has to be stored behind it.
   always_ff @(posedge clk) begin
-    if (st == ST_DECIDE3 && !replay && backlog && !dup && !beyond)
+    if (st == ST_DECIDE3 && !replay && ctx_backlog && !dup && !beyond)
       $error("lane_reasm: live segment of connection %0d found a replay backlog", conn);
   end
 `endif

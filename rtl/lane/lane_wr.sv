@@ -82,15 +82,14 @@ module lane_wr
 
   // INPUT SPLIT
   // Bytes at or above the next lane finish the current word, and bytes that wrapped
-  // below it start the following one.
+  // below it start the following one. A byte under a clear strobe carries no data, so
+  // every input byte is kept in the accumulator at its lane, and the word sent takes the
+  // input only where it finishes the current word.
   logic [2:0]  lane0;
   logic [21:0] word0;
   logic [7:0]  at_or_above;
   logic [7:0]  lo_mask;
   logic [7:0]  hi_mask;
-  logic [63:0] lo_bytes;
-  logic [63:0] hi_bytes;
-  logic [63:0] merged_data;
   logic [7:0]  merged_strb;
   logic        completes;
   logic [3:0]  in_count;
@@ -101,11 +100,6 @@ module lane_wr
     at_or_above = ~8'((9'd1 << lane0) - 9'd1);
     lo_mask     = s_mask & at_or_above;
     hi_mask     = s_mask & ~at_or_above;
-    for (int i = 0; i < 8; i++) begin
-      lo_bytes[8*i +: 8] = lo_mask[i] ? s_data[8*i +: 8] : (s.first ? 8'd0 : acc_data[8*i +: 8]);
-      hi_bytes[8*i +: 8] = hi_mask[i] ? s_data[8*i +: 8] : 8'd0;
-    end
-    merged_data = lo_bytes;
     merged_strb = lo_mask | (s.first ? 8'd0 : acc_strb);
     completes   = lo_mask[7];
     in_count    = '0;
@@ -130,13 +124,13 @@ module lane_wr
   always_comb begin
     emit       = 1'b0;
     emit_word  = word0;
-    emit_data  = merged_data;
     emit_strb  = merged_strb;
     emit_close = 1'b0;
+    for (int i = 0; i < 8; i++)
+      emit_data[8*i +: 8] = (!flush_pending && lo_mask[i]) ? s_data[8*i +: 8] : acc_data[8*i +: 8];
     if (flush_pending) begin
       emit       = w_ready && q_ready;
       emit_word  = cur_word;
-      emit_data  = acc_data;
       emit_strb  = acc_strb;
       emit_close = 1'b1;
     end else if (take) begin
@@ -174,13 +168,12 @@ module lane_wr
           conn_q <= s.conn;
         end
         cur_lane <= lane0 + in_count[2:0];
+        for (int i = 0; i < 8; i++) if (s_mask[i]) acc_data[8*i +: 8] <= s_data[8*i +: 8];
         if (completes) begin
           cur_word <= word_next;
-          acc_data <= hi_bytes;
           acc_strb <= hi_mask;
         end else begin
           cur_word <= word0;
-          acc_data <= merged_data;
           acc_strb <= merged_strb;
         end
         if (s.last && completes && hi_mask != 8'd0) begin
