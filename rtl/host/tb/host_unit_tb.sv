@@ -379,6 +379,89 @@ module host_unit_tb;
     else core_cycles++;
   end
 
+  // SOURCE RATES
+  // The testbench's own copy of the largest rate of each event source, as the fewest
+  // core cycles between two events, 0 for a bit that is tied off.
+  function automatic int source_spacing(input int n);
+    int m;
+    m = n % 32;
+    if (n < 128) begin
+      if (m <= 3) return 16;
+      if (m == 4) return 5;
+      if (m <= 7) return 0;
+      if (m <= 23) return 16;
+      if (m == 29 || m == 31) return 1;
+      return 8;
+    end
+    if (n < 144) begin
+      if (m <= 1) return 1;
+      if (m == 4) return 8;
+      if (m <= 5) return 3;
+      return 0;
+    end
+    if (n >= 160 && n < 176) begin
+      if (m <= 5) return 1;
+      if (m == 6) return 16;
+      return 0;
+    end
+    if (n >= 176 && n < 192) begin
+      if (n - 176 <= 3) return 500;
+      if (n - 176 == 4) return 1;
+      if (n - 176 == 5) return 4096;
+    end
+    return 0;
+  endfunction
+
+  // COUNTERS AT THEIR LARGEST RATES
+  // A second instance, driven straight from the testbench, so that every event can fire
+  // at its largest rate while reads come as fast as the bus allows.
+  logic [NUM_EVENTS-1:0] rate_events = '0;
+  logic                  rate_req = 1'b0;
+  logic                  rate_we = 1'b0;
+  logic [23:0]           rate_addr = '0;
+  logic                  rate_ack;
+  logic [31:0]           rate_rdata;
+  logic                  rate_saturated;
+
+  event_counters #(.NUM_EVENTS(NUM_EVENTS)) u_rate (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .events    (rate_events),
+    .rb_req    (rate_req),
+    .rb_we     (rate_we),
+    .rb_addr   (rate_addr),
+    .rb_ack    (rate_ack),
+    .rb_rdata  (rate_rdata),
+    .saturated (rate_saturated)
+  );
+
+  // Each swept event fires once every source_spacing cycles from its own phase.
+  bit rate_running = 1'b0;
+  int rate_phase [NUM_EVENTS];
+
+  always @(negedge core_clk) begin
+    for (int i = 0; i < NUM_EVENTS; i++)
+      rate_events[i] = rate_running && source_spacing(i) != 0 &&
+                       (rate_cycle + rate_phase[i]) % source_spacing(i) == 0;
+  end
+
+  // Expected counts, and their values over the last 256 cycles for reads in flight
+  longint rate_count [NUM_EVENTS];
+  longint rate_history [256][NUM_EVENTS];
+  longint rate_cycle = 0;     // edges seen, the index of rate_history
+
+  initial foreach (rate_count[i]) rate_count[i] = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      foreach (rate_count[i]) rate_count[i] = 0;
+    end else begin
+      for (int i = 0; i < NUM_EVENTS; i++) if (rate_events[i]) rate_count[i]++;
+    end
+    rate_cycle++;
+    rate_history[rate_cycle % 256] = rate_count;
+  end
+
   // RING SLAVE STUB
   // Answers after a random delay with data made from the address. ECC addresses can be
   // made silent so that the decoder's time-out is reached.
@@ -387,13 +470,18 @@ module host_unit_tb;
   logic [23:0] ring_last_addr;
   logic        ring_last_we;
   logic [31:0] ring_last_wdata;
+  logic        ring_ack = 1'b0;
+  logic [31:0] ring_rdata = '0;
+
+  // The stub drives its own variables. Written straight into s_ack and s_rdata, beside the
+  // port drivers of the other bits, its acknowledge was sometimes lost in Verilator.
+  assign s_ack[SLAVE_RING]   = ring_ack;
+  assign s_rdata[SLAVE_RING] = ring_rdata;
 
   initial begin
-    s_ack[SLAVE_RING]   = 1'b0;
-    s_rdata[SLAVE_RING] = '0;
     forever begin
       @(posedge core_clk);
-      s_ack[SLAVE_RING] <= 1'b0;
+      ring_ack <= 1'b0;
       if (s_req[SLAVE_RING]) begin
         ring_requests++;
         ring_last_addr  = s_addr;
@@ -401,8 +489,8 @@ module host_unit_tb;
         ring_last_wdata = s_wdata;
         if (!(ring_silent_ecc && s_addr[23:16] == 8'h05)) begin
           repeat ($urandom_range(8)) @(posedge core_clk);
-          s_ack[SLAVE_RING]   <= 1'b1;
-          s_rdata[SLAVE_RING] <= {8'hA5, ring_last_addr};
+          ring_ack   <= 1'b1;
+          ring_rdata <= {8'hA5, ring_last_addr};
         end
       end
     end
@@ -783,17 +871,19 @@ module host_unit_tb;
   endtask
 
   // BACKGROUND HELPERS
-  // Counter 7 counts at random while the host reads it, with its expected count kept per cycle.
-  bit     counter7_running = 1'b0;
-  longint counter7_history [longint];
-  longint counter7_read_cycles[$];
+  // Counter 29 counts at random while the host reads it, with its expected count kept per cycle.
+  localparam int BUSY_COUNTER = 29;
 
-  always @(negedge core_clk) if (counter7_running) ev_lane[7] = ($urandom_range(5) == 0);
+  bit     busy_running = 1'b0;
+  longint busy_history [longint];
+  longint busy_read_cycles[$];
+
+  always @(negedge core_clk) if (busy_running) ev_lane[BUSY_COUNTER] = ($urandom_range(5) == 0);
 
   always @(posedge core_clk) begin
-    if (counter7_running) begin
-      counter7_history[cycle] = exp_count[7];
-      if (s_req[SLAVE_COUNT]) counter7_read_cycles.push_back(cycle);
+    if (busy_running) begin
+      busy_history[cycle] = exp_count[BUSY_COUNTER];
+      if (s_req[SLAVE_COUNT]) busy_read_cycles.push_back(cycle);
     end
   end
 
@@ -840,6 +930,7 @@ module host_unit_tb;
     test_conn_failed();
     test_conn_field_race();
     test_counters();
+    test_counter_rates();
     test_staging();
     test_timeout();
     test_unmapped();

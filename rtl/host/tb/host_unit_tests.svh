@@ -561,9 +561,9 @@
     end
   endtask
 
-  // Stub-driven counter indices
+  // Stub-driven counter indices, those of the lanes, the ring and staging that are swept
   function automatic bit stub_index(int i);
-    return (i < 144) || (i >= 160 && i < 176);
+    return ((i < 144) || (i >= 160 && i < 176)) && source_spacing(i) != 0;
   endfunction
 
   task automatic pulse_event(input int i, input bit value);
@@ -577,24 +577,47 @@
     logic [31:0] first[$];
     logic [31:0] value;
 
-    // Random events on every stub index, about one cycle in ten
-    repeat (3000) begin
+    int last_fire [NUM_EVENTS];
+    int next_fire [NUM_EVENTS];
+    int fired [NUM_EVENTS];
+    int order[$];
+
+    // Random events on every stub index, about one cycle in ten, none closer than its source allows
+    foreach (last_fire[i]) last_fire[i] = -10000;
+    for (int t = 0; t < 3000; t++) begin
       @(negedge core_clk);
-      for (int i = 0; i < NUM_EVENTS; i++)
-        if (stub_index(i)) pulse_event(i, $urandom_range(9) == 0);
+      for (int i = 0; i < NUM_EVENTS; i++) begin
+        if (!stub_index(i)) continue;
+        if ($urandom_range(9) == 0 && t - last_fire[i] >= source_spacing(i)) begin
+          pulse_event(i, 1'b1);
+          last_fire[i] = t;
+        end else begin
+          pulse_event(i, 1'b0);
+        end
+      end
     end
     @(negedge core_clk);
     ev_lane = '0; ev_ring = '0; ev_stg = '0;
     read_all_counters("count_random_exact");
 
-    // A burst of 20 consecutive cycles on each index in turn, neighbours overlapping
-    for (int i = 0; i < NUM_EVENTS; i++) begin
-      if (!stub_index(i)) continue;
-      for (int n = 0; n < 20; n++) begin
-        @(negedge core_clk);
-        ev_lane = '0; ev_ring = '0; ev_stg = '0;
-        pulse_event(i, 1'b1);
-        if (n >= 10 && i + 1 < NUM_EVENTS && stub_index(i + 1)) pulse_event(i + 1, 1'b1);
+    // 20 events at the largest rate on each index in turn, the next index starting at the tenth
+    order = {};
+    for (int i = 0; i < NUM_EVENTS; i++) if (stub_index(i)) order.push_back(i);
+    foreach (fired[i]) fired[i] = 0;
+    foreach (next_fire[i]) next_fire[i] = -1;
+    next_fire[order[0]] = 0;
+    for (int t = 0; fired[order[order.size() - 1]] < 20; t++) begin
+      @(negedge core_clk);
+      ev_lane = '0; ev_ring = '0; ev_stg = '0;
+      foreach (order[k]) begin
+        int j;
+        j = order[k];
+        if (next_fire[j] == t && fired[j] < 20) begin
+          pulse_event(j, 1'b1);
+          fired[j]++;
+          next_fire[j] = t + source_spacing(j);
+          if (fired[j] == 10 && k + 1 < order.size()) next_fire[order[k + 1]] = t + 1;
+        end
       end
     end
     @(negedge core_clk);
@@ -604,10 +627,10 @@
     // Every cycle on one counter for 60 cycles
     for (int n = 0; n < 60; n++) begin
       @(negedge core_clk);
-      ev_lane[5] = 1'b1;
+      ev_lane[BUSY_COUNTER] = 1'b1;
     end
     @(negedge core_clk);
-    ev_lane[5] = 1'b0;
+    ev_lane[BUSY_COUNTER] = 1'b0;
     read_all_counters("count_every_cycle_exact");
 
     // Reading never changes them
@@ -616,16 +639,16 @@
     foreach (first[i]) check("count_read_unchanged", words[i], first[i]);
 
     // Fixed reads of a counter while it counts, to meet the sweep's write of it
-    counter7_running = 1'b1;
+    busy_running = 1'b1;
     for (int round = 0; round < 6; round++) begin
-      reg_fixed(24'h02_001C, 200, words);
+      reg_fixed(24'h02_0000 + 24'(4 * BUSY_COUNTER), 200, words);
       for (int i = 0; i < words.size(); i++) begin
         longint at;
         longint low_bound;
         longint high_bound;
-        at = (counter7_read_cycles.size() != 0) ? counter7_read_cycles.pop_front() : cycle;
-        low_bound = counter7_history.exists(at - 450) ? counter7_history[at - 450] : 0;
-        high_bound = counter7_history.exists(at + 2) ? counter7_history[at + 2] : exp_count[7];
+        at = (busy_read_cycles.size() != 0) ? busy_read_cycles.pop_front() : cycle;
+        low_bound = busy_history.exists(at - 450) ? busy_history[at - 450] : 0;
+        high_bound = busy_history.exists(at + 2) ? busy_history[at + 2] : exp_count[BUSY_COUNTER];
         check_true("count_read_while_counting", longint'(words[i]) <= high_bound && longint'(words[i]) >= low_bound,
                    $sformatf("read 0x%0h at cycle %0d, count %0d, count one sweep before %0d",
                              words[i], at, high_bound, low_bound));
@@ -634,7 +657,7 @@
                      $sformatf("0x%0h after 0x%0h", words[i], words[i-1]));
       end
     end
-    counter7_running = 1'b0;
+    busy_running = 1'b0;
     @(negedge core_clk);
     @(negedge core_clk);
     read_all_counters("count_after_concurrent_reads");
@@ -643,6 +666,65 @@
 
     reg_read(24'h00_0010, value);
     check("count_no_loss_flag", value[12], 0);
+  endtask
+
+  // COUNTERS AT THEIR LARGEST RATES
+  // Every swept event fires at its largest rate from a random phase while reads of random
+  // counters come one every three cycles, from a master that registers the acknowledge.
+  // A read must lie between the expected count RATE_LAG cycles before its request and the
+  // count at it. Once the events stop, every counter must read exactly.
+  localparam int RATE_LAG = 220;    // a sweep with reads one cycle in three is 203 cycles
+
+  task automatic rate_read(input int n, output logic [31:0] value, output longint at);
+    @(negedge core_clk);
+    rate_req  = 1'b1;
+    rate_addr = 24'h02_0000 + 24'(4 * n);
+    at        = rate_cycle + 1;
+    @(negedge core_clk);
+    rate_req = 1'b0;
+    while (!rate_ack) @(negedge core_clk);
+    value = rate_rdata;
+  endtask
+
+  task automatic test_counter_rates();
+    logic [31:0] value;
+    longint      at;
+    longint      low;
+    longint      high;
+    int          n;
+    int          slow;
+
+    foreach (rate_phase[i]) rate_phase[i] = $urandom_range(source_spacing(i) > 1 ? source_spacing(i) - 1 : 0);
+    rate_running = 1'b1;
+    for (int r = 0; r < 3000; r++) begin
+      n = $urandom_range(255);
+      rate_read(n, value, at);
+      if (n >= NUM_EVENTS) begin
+        check("count_rate_unmapped_zero", value, 0);
+      end else begin
+        low  = rate_history[(at - RATE_LAG) % 256][n];
+        high = rate_history[at % 256][n];
+        check_true("count_rate_in_flight", longint'(value) >= low && longint'(value) <= high,
+                   $sformatf("counter %0d read 0x%0h at cycle %0d, count %0d, %0d cycles before %0d",
+                             n, value, at, high, RATE_LAG, low));
+      end
+    end
+    rate_running = 1'b0;
+
+    // The counts one sweep behind show whether every source ran at its rate
+    slow = 0;
+    for (int i = 0; i < NUM_EVENTS; i++)
+      if (source_spacing(i) != 0 && rate_count[i] < 8000 / source_spacing(i)) slow++;
+    check("count_rate_sources_at_rate", slow, 0);
+
+    repeat (2 * RATE_LAG) @(negedge core_clk);
+    for (int i = 0; i < NUM_EVENTS; i++) begin
+      rate_read(i, value, at);
+      check("count_rate_exact", value, 32'(rate_count[i]));
+    end
+    check("count_rate_no_loss_flag", rate_saturated, 0);
+    $display("NOTE largest-rate run: counter 29 at %0d, counter 0 at %0d, counter 180 at %0d",
+             rate_count[29], rate_count[0], rate_count[180]);
   endtask
 
   // HOST STAGING ACCESS
