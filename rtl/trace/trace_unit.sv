@@ -226,7 +226,7 @@ module trace_unit
   logic [3:0]  read_word;
   logic [3:0]  read_stage;      // address taken, high half divided, low half divided, RAM read
 
-  assign buffer_access = rb_addr[15:14] != 2'b00;
+  assign buffer_access = rb_addr[15:0] >= BUFFER_BASE;
   assign read_enable   = read_stage[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +235,7 @@ module trace_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rb_req) word_address <= {rb_addr[15:14] - 2'd1, rb_addr[13:2]};
+    if (rb_req) word_address <= rb_addr[15:2] - BUFFER_BASE[15:2];
     if (read_stage[0]) begin
       // The sample index is below 1,024, so the two top quotient bits are always 0.
       {quotient_high, remainder_high} <= 6'(divide_by_3(word_address[13:8], 2'd0));

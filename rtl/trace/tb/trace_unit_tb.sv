@@ -84,7 +84,6 @@ module trace_unit_tb;
   // BUS PROTOCOL MONITOR
   // One access at a time, one ack a request, and the answer latency of the interface table.
   int request_cycle;
-  int ack_cycle;
   bit outstanding = 1'b0;
   bit expect_long = 1'b0;
 
@@ -98,7 +97,6 @@ module trace_unit_tb;
     if (rb_ack) begin
       check(outstanding, "ack without a request");
       outstanding <= 1'b0;
-      ack_cycle   <= cycle;
     end
   end
 
@@ -708,9 +706,9 @@ module trace_unit_tb;
     idle_cycles(3);
     rst_n <= 1'b1;
     idle_cycles(2);
-    for (int offset = 0; offset < 16'h0040; offset += 4) begin
-      read_reg(16'(offset), data, at);
-      if (offset != int'(REG_INFO)) check(data == 32'd0, $sformatf("offset 0x%04h after reset: 0x%08h", offset, data));
+    for (int address = 0; address < 16'h0040; address += 4) begin
+      read_reg(16'(address), data, at);
+      if (address != int'(REG_INFO)) check(data == 32'd0, $sformatf("offset 0x%04h after reset: 0x%08h", address, data));
     end
     foreach (model_written[i]) model_written[i] = 1'b0;
     end_test("reset_during_capture");
