@@ -62,7 +62,10 @@ module lane_core
   logic        ctx_rd_start, ctx_rd_done, ctx_wr_start, ctx_wr_done, ctx_busy;
   logic [5:0]  ctx_rd_conn, ctx_wr_conn;
   logic        ctx_rd_word_valid;
+  logic [2:0]  ctx_rd_word;
   logic [CTX_WORD_W-1:0] ctx_rd_data;
+  logic        ctx_wr_extra;
+  logic [2:0]  ctx_wr_extra_word;
   logic [CTX_WORD_W-1:0] ctx_wr_data;
   logic [2:0]  ctx_wr_word;
   logic        hm_wr_en, hm_rd_en;
@@ -75,13 +78,14 @@ module lane_core
     .rd_start  (ctx_rd_start),
     .rd_conn   (ctx_rd_conn),
     .rd_word_valid(ctx_rd_word_valid),
-    .rd_word   (),
+    .rd_word   (ctx_rd_word),
     .rd_data   (ctx_rd_data),
     .rd_done   (ctx_rd_done),
     .wr_start  (ctx_wr_start),
     .wr_conn   (ctx_wr_conn),
+    .wr_extra  (ctx_wr_extra),
+    .wr_extra_word(ctx_wr_extra_word),
     .wr_data   (ctx_wr_data),
-    .wr_shift  (),
     .wr_index  (ctx_wr_word),
     .wr_done   (ctx_wr_done),
     .busy      (ctx_busy),
@@ -127,7 +131,6 @@ module lane_core
     .conn_cmd_valid(conn_cmd_valid),
     .conn_cmd_ready(conn_cmd_ready),
     .cmd_hold      (cmd_hold),
-    .failed        (failed),
     .work_failed   (wb_failed),
     .conn_open     (conn_open),
     .rst_fail      (rst_fail),
@@ -139,10 +142,13 @@ module lane_core
     .ctx_rd_start  (ctx_rd_start),
     .ctx_rd_conn   (ctx_rd_conn),
     .ctx_rd_word_valid(ctx_rd_word_valid),
+    .ctx_rd_word   (ctx_rd_word),
     .ctx_rd_data   (ctx_rd_data),
     .ctx_rd_done   (ctx_rd_done),
     .ctx_wr_start  (ctx_wr_start),
     .ctx_wr_conn   (ctx_wr_conn),
+    .ctx_wr_extra  (ctx_wr_extra),
+    .ctx_wr_extra_word(ctx_wr_extra_word),
     .ctx_wr_data   (ctx_wr_data),
     .ctx_wr_word   (ctx_wr_word),
     .ctx_wr_done   (ctx_wr_done),

@@ -13,12 +13,13 @@ module lane_ctx
   output logic [CTX_WORD_W-1:0] rd_data,
   output logic        rd_done,
 
-  // context write-back, CTX_WORDS cycles from wr_start to wr_done, word 0 first; the
-  // writer presents the next word after each cycle with wr_shift
+  // context write-back of words 0 to CHAIN_WORDS - 1 from wr_start, one a cycle, and then
+  // of word wr_extra_word if wr_extra is set with wr_start; wr_done comes with the last
   input  logic        wr_start,
   input  logic [5:0]  wr_conn,
+  input  logic        wr_extra,
+  input  logic [2:0]  wr_extra_word,
   input  logic [CTX_WORD_W-1:0] wr_data,
-  output logic        wr_shift,
   output logic [2:0]  wr_index,   // word being written
   output logic        wr_done,
 
@@ -65,39 +66,48 @@ module lane_ctx
   assign rd_done = rd_word_valid && rd_word == 3'(CTX_WORDS - 1);
 
   // WRITE SEQUENCE
-  logic [CW-1:0]      wr_count;
-  logic               wr_active;
-  logic [5:0]         wr_conn_q;
+  logic [1:0] wr_count;
+  logic       wr_active;
+  logic [5:0] wr_conn_q;
+  logic       extra_q;
+  logic [2:0] extra_word_q;
 
-  wire [CW-1:0]         wr_word  = wr_start ? '0 : wr_count;
-  wire [5:0]            wr_c     = wr_start ? wr_conn : wr_conn_q;
-  wire                  mem_wr   = wr_start || wr_active;
+  wire [1:0] wr_step  = wr_start ? '0 : wr_count;
+  wire [5:0] wr_c     = wr_start ? wr_conn : wr_conn_q;
+  wire       mem_wr   = wr_start || wr_active;
+  wire       extra    = wr_start ? wr_extra : extra_q;
+  wire       wr_last  = wr_step == (extra ? 2'(CHAIN_WORDS) : 2'(CHAIN_WORDS - 1));
 
-  assign wr_shift = mem_wr;
-  assign wr_index = 3'(wr_word);
+  assign wr_index = (wr_step == 2'(CHAIN_WORDS)) ? extra_word_q : 3'(wr_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_count  <= '0;
-      wr_active <= 1'b0;
-      wr_conn_q <= '0;
+      wr_count     <= '0;
+      wr_active    <= 1'b0;
+      wr_conn_q    <= '0;
+      extra_q      <= 1'b0;
+      extra_word_q <= '0;
     end else begin
-      if (wr_start) wr_conn_q <= wr_conn;
+      if (wr_start) begin
+        wr_conn_q    <= wr_conn;
+        extra_q      <= wr_extra;
+        extra_word_q <= wr_extra_word;
+      end
       if (mem_wr) begin
-        wr_count  <= wr_word + 1'b1;
-        wr_active <= (wr_word != CW'(CTX_WORDS - 1));
+        wr_count  <= wr_step + 1'b1;
+        wr_active <= !wr_last;
       end
     end
   end
 
-  assign wr_done = mem_wr && wr_word == CW'(CTX_WORDS - 1);
+  assign wr_done = mem_wr && wr_last;
   assign busy    = rd_active || rd_word_valid || wr_active;
 
   // MEMORIES
   sram_dp #(.WIDTH(CTX_WORD_W), .DEPTH(64 * 8)) u_context (
     .clk    (clk),
     .wr_en  (mem_wr),
-    .wr_addr({wr_c, 3'(wr_word)}),
+    .wr_addr({wr_c, wr_index}),
     .wr_data(wr_data),
     .rd_en  (mem_rd),
     .rd_addr({rd_c, 3'(rd_next)}),

@@ -98,8 +98,8 @@ module lane_pdu
   phase_e      phase;
   logic [13:0] left;
   logic [13:0] doff;        // data bytes of the capsule walked, or bytes stored
-  logic [24:0] wbase;       // staging address of doff 0
-  logic [2:0]  wlane;       // byte lane of wbase + doff, kept apart from the address adder
+  logic [24:0] wbase;       // window address of the stored bytes
+  logic [2:0]  wlane;       // byte lane of the next byte written
   logic        store;
   logic [4:0]  entry;
   logic [63:0] hacc;        // SQE word being assembled
@@ -299,7 +299,9 @@ module lane_pdu
   // OUTPUTS
   assign wr_valid = (do_run && writing) || close_region;
   assign wr_first = !data_open;
-  assign wr_addr  = wbase + 25'(doff);
+  // A slot region starts below 8,192 data bytes, and a stored segment is one region
+  // from its first byte, so neither needs an address adder.
+  assign wr_addr  = store ? wbase : slot_addr(queue, entry) | 25'(doff[12:0]);
   assign wr_kind  = store ? 2'(KIND_WWRITE) : 2'(KIND_SWRITE);
   assign wr_conn  = conn;
   assign wr_data  = rot;
@@ -418,7 +420,7 @@ module lane_pdu
         st           <= ST_PREP;
         entry        <= 5'(rsv - 6'd1);
         store        <= start_store;
-        wbase        <= start_store ? start_addr : slot_addr(queue, 5'(rsv - 6'd1));
+        wbase        <= start_addr;
         word_started <= 1'b0;
         seg_end      <= 1'b0;
         drop         <= 1'b0;
@@ -489,7 +491,6 @@ module lane_pdu
       if (hdr_take) begin
         walk.hdr_ok  <= 1'b1;
         entry        <= rsv[4:0];
-        wbase        <= slot_addr(queue, rsv[4:0]);
         walk.rsv     <= rsv + 1'b1;
         walk.crc     <= CRC32C_INIT;
         walk.dig_bad <= 1'b0;

@@ -6,8 +6,9 @@ package lane_pkg;
   // CONNECTION CONTEXT
   // Held in the context memory as CTX_WORDS words of CTX_WORD_W bits, word 0 first. Words
   // 0 and 1 hold the PDU walk and the settings, which stage 4 keeps and updates in place,
-  // and words 2 to 4 the stream state of stage 3. A read shifts the words through both
-  // stages and a write-back rotates them.
+  // and word 2 the stream state that stage 3 keeps. A read shifts these three words in
+  // through stage 3 into stage 4, and a write-back shifts them out at the far end of
+  // stage 4. Words 3 to 6 hold one island each and are only compared as they are read.
   typedef struct packed {
     logic [63:0]      ch;         // common header bytes as received
     logic [13:0]      pdu_off;    // bytes of the current PDU walked
@@ -20,23 +21,26 @@ package lane_pkg;
     logic [5:0]       rsv;        // reserve pointer, entries reserved modulo 64
   } walk_t;
 
-  // Islands sit in four slots in no particular order. Their bounds keep sequence bits
-  // [16:0] only: every bound lies within 65,536 bytes above rcv_edge, so the full number
-  // is rcv_edge plus the 17-bit distance.
   typedef struct packed {
     logic [31:0]      rcv_nxt;
     logic [31:0]      rcv_edge;
     logic [3:0]       isl_valid;
-    logic [3:0][16:0] isl_start;
-    logic [3:0][16:0] isl_end;
   } stream_t;
 
-  localparam int CTX_WORD_W   = 72;
-  localparam int WALK_WORDS   = ($bits(walk_t) + CTX_WORD_W - 1) / CTX_WORD_W;
-  localparam int WALK_PAD     = WALK_WORDS * CTX_WORD_W;
-  localparam int STREAM_WORDS = ($bits(stream_t) + CTX_WORD_W - 1) / CTX_WORD_W;
-  localparam int STREAM_PAD   = STREAM_WORDS * CTX_WORD_W;
-  localparam int CTX_WORDS    = WALK_WORDS + STREAM_WORDS;
+  // Islands sit in their four words in no particular order. Their bounds keep sequence
+  // bits [16:0] only: every bound lies within 65,536 bytes above rcv_edge, so the full
+  // number is rcv_edge plus the 17-bit distance.
+  typedef struct packed {
+    logic [16:0]      first;      // first byte
+    logic [16:0]      limit;      // one past the last byte
+  } island_t;
+
+  localparam int CTX_WORD_W  = 72;
+  localparam int WALK_WORDS  = ($bits(walk_t) + CTX_WORD_W - 1) / CTX_WORD_W;
+  localparam int WALK_PAD    = WALK_WORDS * CTX_WORD_W;
+  localparam int CHAIN_WORDS = WALK_WORDS + 1;
+  localparam int ISLAND_WORD = CHAIN_WORDS;         // island i is word ISLAND_WORD + i
+  localparam int CTX_WORDS   = CHAIN_WORDS + 4;
 
   // PDU LAYOUT
   localparam int HDR_LEN   = 72;   // common header and SQE

@@ -24,7 +24,6 @@ module lane_reasm
   output logic            cmd_hold,       // a command is next: no post may start
 
   // connection state
-  input  logic [63:0]     failed,
   input  logic            work_failed,    // failed bit of work_conn
   output logic [63:0]     conn_open,
   output logic            rst_fail,       // RST on an open connection
@@ -38,10 +37,13 @@ module lane_reasm
   output logic            ctx_rd_start,
   output logic [5:0]      ctx_rd_conn,
   input  logic            ctx_rd_word_valid,
+  input  logic [2:0]      ctx_rd_word,
   input  logic [CTX_WORD_W-1:0] ctx_rd_data,
   input  logic            ctx_rd_done,
   output logic            ctx_wr_start,
   output logic [5:0]      ctx_wr_conn,
+  output logic            ctx_wr_extra,   // the merged island follows the chain words
+  output logic [2:0]      ctx_wr_extra_word,
   output logic [CTX_WORD_W-1:0] ctx_wr_data,
   input  logic [2:0]      ctx_wr_word,
   input  logic            ctx_wr_done,
@@ -88,12 +90,10 @@ module lane_reasm
   typedef enum logic [4:0] {
     ST_IDLE,
     ST_OPEN,      // fresh context being written
-    ST_READ,
+    ST_READ,      // islands classified one a cycle as they are read
     ST_RESET,     // RST on an open connection
-    ST_DECIDE1,
-    ST_DECIDE2,
-    ST_ISLAND,    // islands classified one a cycle
-    ST_DECIDE3,
+    ST_ISLAND,    // last island compared
+    ST_DECIDE,
     ST_DRAIN,     // payload thrown away
     ST_LIVE,      // payload to stage 4
     ST_STORE,     // payload to the window
@@ -114,19 +114,17 @@ module lane_reasm
   logic        replay;       // work item is a replay chunk
   logic        storing;      // work item stores an out-of-order segment
   logic        wr_started;
-  // Stream state of the work item, context words 2 to 4, loaded word by word. The
-  // padding of the last word is never used.
+  // Stream state of the work item, context word 2. Its padding is never used.
   localparam int STREAM_BITS = $bits(stream_t);
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [STREAM_PAD-1:0] ctx_flat;
+  logic [CTX_WORD_W-1:0] ctx_flat;
   /* verilator lint_on UNUSEDSIGNAL */
   stream_t     ctx;
 
   assign ctx = ctx_flat[STREAM_BITS-1:0];
 
-  logic        replay_pending;
-  logic [5:0]  replay_conn;
+  logic        replay_pending;   // for the connection in conn
 
   assign work_conn   = conn;
   assign work_active = (st != ST_IDLE) && (st != ST_OPEN);
@@ -137,16 +135,20 @@ module lane_reasm
   // then a command, then the next live segment. The context of a new item is read only
   // after the previous write-back has finished.
   wire free      = (st == ST_IDLE) && s4_idle && !ctx_busy;
-  // A pending replay belongs to an open connection, since CLOSE and OPEN of that
-  // connection cancel it, so only its failed bit is looked at.
-  wire rp_dead   = failed[replay_conn];
+  // A pending replay is left by an item of conn, and no other item runs until it is
+  // done, so conn still holds its connection. That connection is open, since CLOSE and
+  // OPEN of it cancel the replay, so only its failed bit is looked at.
+  wire rp_dead   = work_failed;
   wire rp_live   = replay_pending && !rp_dead;
   wire cmd_take  = free && !rp_live && conn_cmd_valid && cmd_clear && wr_idle;
   wire is_open   = conn_cmd.cmd == CONN_CMD_OPEN;
   wire is_close  = conn_cmd.cmd == CONN_CMD_CLOSE;
   wire rp_take   = free && rp_live;
-  wire seg_take  = free && !conn_cmd_valid && !replay_pending && desc_valid;
-  wire seg_dead  = !conn_open[desc.conn] || failed[desc.conn];
+  // The connection of the segment at the input is loaded into conn while the stage is
+  // idle, so that its failed bit comes from the pick of the work item's, and the
+  // segment is taken once it is there.
+  wire seg_take  = free && !conn_cmd_valid && !replay_pending && desc_valid && conn == desc.conn;
+  wire seg_dead  = !conn_open[conn] || work_failed;
 
   assign desc_ready = seg_take;
 
@@ -154,7 +156,7 @@ module lane_reasm
   // bits are constant, so this select is far smaller than loading the stage 3 register.
   walk_t   fresh_walk;
   stream_t fresh;
-  logic [CTX_WORDS*CTX_WORD_W-1:0] fresh_flat;
+  logic [CHAIN_WORDS*CTX_WORD_W-1:0] fresh_flat;
   logic [CTX_WORD_W-1:0] fresh_word;
   always_comb begin
     fresh_walk       = '0;
@@ -166,9 +168,9 @@ module lane_reasm
     fresh            = '0;
     fresh.rcv_nxt    = conn_cmd.isn;
     fresh.rcv_edge   = conn_cmd.isn;
-    fresh_flat       = {STREAM_PAD'(fresh), WALK_PAD'(fresh_walk)};
+    fresh_flat       = {CTX_WORD_W'(fresh), WALK_PAD'(fresh_walk)};
     fresh_word       = '0;
-    for (int k = 0; k < CTX_WORDS; k++)
+    for (int k = 0; k < CHAIN_WORDS; k++)
       if (ctx_wr_word == 3'(k)) fresh_word = fresh_flat[CTX_WORD_W*k +: CTX_WORD_W];
   end
 
@@ -179,79 +181,80 @@ module lane_reasm
   assign conn_cmd_ready = opened || (cmd_take && !is_open);
 
   assign ctx_rd_start = rp_take || (seg_take && !seg_dead);
-  assign ctx_rd_conn  = rp_take ? replay_conn : desc.conn;
+  assign ctx_rd_conn  = conn;
 
   // DECISION
   // Offsets are taken from rcv_edge. Islands neither overlap nor touch, so at most one
   // island reaches below a segment's start and at most one beyond its end, and the new
-  // bounds are picked from those without sorting. The islands are compared one a cycle
-  // through one pair of subtractors, in a two-step pipeline. An in-order segment starts
-  // at offset 0, so the islands it touches are those it reaches, and the end of the
-  // merged island is its new edge.
+  // bounds are picked from those without sorting. The segment is placed against the edge
+  // when the stream word is read, and each island word then passes one pair of
+  // subtractors, with its compares a cycle behind. An in-order segment starts at offset
+  // 0, so the islands it touches are those it reaches, and the end of the merged island
+  // is its new edge.
   logic [31:0]      ds, de;
-  logic [3:0]       isl_valid;
   logic             dup, trim, beyond, inorder, ooo;
   logic [16:0]      ds17, de17;
   logic [10:0]      skip;
   logic [3:0]       touch;      // island overlaps or touches the segment
   logic [16:0]      new_s, new_e;   // bounds of the merged island
-  logic [2:0]       isl_pick;   // island entering the subtractors
   logic [1:0]       isl_cmp;    // island in the compares
   logic             cmp_valid;
   logic [16:0]      so, eo;
-  logic [3:0][16:0] isl_start, isl_end;
+  island_t          isl_word;   // merged island as written back
+  logic [1:0]       isl_slot;
 
-  assign isl_start = ctx.isl_start;
-  assign isl_end   = ctx.isl_end;
+  // only rcv_edge of the stream word is needed as it is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  stream_t rd_stream;
+  /* verilator lint_on UNUSEDSIGNAL */
+  island_t rd_island;
+  assign rd_stream = ctx_rd_data[STREAM_BITS-1:0];
+  assign rd_island = ctx_rd_data[$bits(island_t)-1:0];
 
-  wire fifth = ooo && touch == 4'd0 && isl_valid == 4'hF;
+  wire rd_at_stream = st == ST_READ && ctx_rd_word_valid && ctx_rd_word == 3'(CHAIN_WORDS - 1);
+  wire rd_at_first  = st == ST_READ && ctx_rd_word_valid && ctx_rd_word == 3'(ISLAND_WORD);
+  wire rd_at_island = st == ST_READ && ctx_rd_word_valid && ctx_rd_word >= 3'(ISLAND_WORD);
+  wire fifth        = ooo && touch == 4'd0 && ctx.isl_valid == 4'hF;
 
-  // stage 1: distances
+  // distances, as the stream word arrives
   always_ff @(posedge clk) begin
-    if (st == ST_DECIDE1) begin
-      ds        <= seq - ctx.rcv_edge;
-      de        <= seq_end - ctx.rcv_edge;
-      isl_valid <= ctx.isl_valid;
+    if (rd_at_stream) begin
+      ds <= seq - rd_stream.rcv_edge;
+      de <= seq_end - rd_stream.rcv_edge;
     end
   end
 
-  // stage 2: the segment against the edge
+  // the segment against the edge, with the first island word; the stream word is in
+  // place by then
+  wire        d_dup    = $signed(de) <= 0;
+  wire        d_trim   = !d_dup && $signed(ds) < 0;
+  wire        d_beyond = !d_dup && $signed(de) > 32'sd65536;
+  wire        d_in     = !d_dup && !d_beyond && (d_trim || ds == 32'd0);
+  wire [16:0] d_s17    = d_trim ? 17'd0 : ds[16:0];
+
   always_ff @(posedge clk) begin
-    if (st == ST_DECIDE2) begin
-      logic        d_dup, d_trim, d_beyond, d_in;
-      logic [16:0] s17;
-      d_dup    = $signed(de) <= 0;
-      d_trim   = !d_dup && $signed(ds) < 0;
-      d_beyond = !d_dup && $signed(de) > 32'sd65536;
-      d_in     = !d_dup && !d_beyond && (d_trim || ds == 32'd0);
-      s17      = d_trim ? 17'd0 : ds[16:0];
-      dup      <= d_dup;
-      trim     <= d_trim;
-      beyond   <= d_beyond;
-      inorder  <= d_in;
-      ooo      <= !d_dup && !d_beyond && !d_in;
-      ds17     <= s17;
-      de17     <= de[16:0];
-      skip     <= d_trim ? 11'(ctx.rcv_edge - seq) : 11'd0;
+    if (rd_at_first) begin
+      dup     <= d_dup;
+      trim    <= d_trim;
+      beyond  <= d_beyond;
+      inorder <= d_in;
+      ooo     <= !d_dup && !d_beyond && !d_in;
+      ds17    <= d_s17;
+      de17    <= de[16:0];
+      skip    <= d_trim ? 11'(ctx.rcv_edge - seq) : 11'd0;
     end
   end
 
-  // stage 3: one island a cycle, the compares a cycle behind the subtractors
+  // one island a cycle, the compares a cycle behind the subtractors
   always_ff @(posedge clk) begin
-    if (st == ST_ISLAND) begin
-      so        <= isl_start[isl_pick[1:0]] - ctx.rcv_edge[16:0];
-      eo        <= isl_end[isl_pick[1:0]] - ctx.rcv_edge[16:0];
-      isl_cmp   <= isl_pick[1:0];
-      cmp_valid <= !isl_pick[2] && isl_valid[isl_pick[1:0]];
-      isl_pick  <= isl_pick + 3'd1;
-    end else begin
-      isl_pick  <= '0;
-      cmp_valid <= 1'b0;
-    end
-    if (st == ST_ISLAND && isl_pick == 3'd0) begin
+    so        <= rd_island.first - ctx.rcv_edge[16:0];
+    eo        <= rd_island.limit - ctx.rcv_edge[16:0];
+    isl_cmp   <= 2'(ctx_rd_word - 3'(ISLAND_WORD));
+    cmp_valid <= rd_at_island && ctx.isl_valid[2'(ctx_rd_word - 3'(ISLAND_WORD))];
+    if (rd_at_first) begin
       touch <= '0;
-      new_s <= ds17;
-      new_e <= de17;
+      new_s <= d_s17;
+      new_e <= de[16:0];
     end else if (cmp_valid) begin
       logic t;
       t = so <= de17 && eo >= ds17;
@@ -261,37 +264,34 @@ module lane_reasm
     end
   end
 
-  // the stream state after this segment
+  // the stream state after this segment, and the merged island of an out-of-order one
   stream_t decided;
+  logic [3:0] slot;
   wire [31:0] edge_sum = ctx.rcv_edge + 32'(new_e);
   always_comb begin
-    logic [3:0]       slot;
-    logic [3:0][16:0] ns, ne;
     decided  = ctx;
-    ns       = isl_start;
-    ne       = isl_end;
     slot     = '0;
     // the new island goes to the lowest touched slot, or else the lowest free one
     for (int i = 3; i >= 0; i--) begin
-      if (touch != 4'd0 ? touch[i] : !isl_valid[i]) slot = 4'd1 << i;
+      if (touch != 4'd0 ? touch[i] : !ctx.isl_valid[i]) slot = 4'd1 << i;
     end
     // A live segment never finds a backlog (see the check at the end), so an in-order
     // one goes straight to delineation.
     if (inorder) begin
       decided.rcv_edge  = edge_sum;
       decided.rcv_nxt   = seq_end;
-      decided.isl_valid = isl_valid & ~touch;
+      decided.isl_valid = ctx.isl_valid & ~touch;
     end else if (ooo && !fifth) begin
-      for (int i = 0; i < 4; i++) begin
-        if (slot[i]) begin
-          ns[i] = ctx.rcv_edge[16:0] + new_s;
-          ne[i] = edge_sum[16:0];
-        end
-      end
-      decided.isl_valid = (isl_valid & ~touch) | slot;
+      decided.isl_valid = (ctx.isl_valid & ~touch) | slot;
     end
-    decided.isl_start = ns;
-    decided.isl_end   = ne;
+  end
+
+  always_ff @(posedge clk) begin
+    if (st == ST_DECIDE) begin
+      isl_word.first <= ctx.rcv_edge[16:0] + new_s;
+      isl_word.limit <= edge_sum[16:0];
+      isl_slot       <= {slot[3] || slot[2], slot[3] || slot[1]};
+    end
   end
 
   // REPLAY CHUNK
@@ -378,24 +378,29 @@ module lane_reasm
 
   wire pay_take = pay_valid && pay_ready;
 
-  // The context read shifts words in at the top, and the write-back rotates the lowest
-  // word of stage 4 to the top, so both use one shift through both stages.
-  wire                  ctx_shift = (st == ST_READ && ctx_rd_word_valid) || st == ST_WRITE || st == ST_WRITING;
-  wire [CTX_WORD_W-1:0] ctx_top   = (st == ST_READ) ? ctx_rd_data : chain_in;
+  // The context read shifts words in here and on into stage 4, and the write-back
+  // takes them from the far end of stage 4 by the same shift. Nothing of the chain is
+  // used once the write-back has begun, so what is shifted in behind them is left as it
+  // comes.
+  wire ctx_shift = (st == ST_READ && ctx_rd_word_valid && ctx_rd_word < 3'(CHAIN_WORDS))
+                   || ((st == ST_WRITE || st == ST_WRITING) && ctx_wr_word < 3'(CHAIN_WORDS));
 
   assign chain_shift = ctx_shift;
-  assign chain_out   = ctx_flat[CTX_WORD_W-1:0];
+  assign chain_out   = ctx_flat;
 
   // CONTEXT HAND-OFF
-  assign s4_start     = (st == ST_DECIDE3 && (inorder || (ooo && !fifth))) || (st == ST_ISSUE);
-  assign s4_store     = (st == ST_DECIDE3) && !inorder;
+  assign s4_start     = (st == ST_DECIDE && (inorder || (ooo && !fifth))) || (st == ST_ISSUE);
+  assign s4_store     = (st == ST_DECIDE) && !inorder;
   assign s4_addr      = window_addr(conn, seq);
   assign ctx_wr_start = (st == ST_OPEN && !wr_started) || (st == ST_WRITE);
   assign ctx_wr_conn  = (st == ST_OPEN) ? conn_cmd.conn : conn;
-  assign ctx_wr_data  = (st == ST_OPEN) ? fresh_word : chain_in;
+  assign ctx_wr_extra      = storing;
+  assign ctx_wr_extra_word = 3'(ISLAND_WORD) + 3'(isl_slot);
+  assign ctx_wr_data       = (st == ST_OPEN) ? fresh_word
+                           : (ctx_wr_word >= 3'(ISLAND_WORD)) ? CTX_WORD_W'(isl_word) : chain_in;
 
   // A dropped segment and RST end without a write-back, leaving the stored context as read.
-  assign wb_valid = ((st == ST_WRITING) && ctx_wr_done) || (st == ST_DECIDE3 && !s4_start) || rst_fail;
+  assign wb_valid = ((st == ST_WRITING) && ctx_wr_done) || (st == ST_DECIDE && !s4_start) || rst_fail;
   // The context rotates through its words while it is written back, so what the end of
   // the item needs is taken before.
   logic wb_risk_q, wb_held_q, wb_backlog_q;
@@ -419,7 +424,7 @@ module lane_reasm
   always_comb begin
     ev = '0;
     ev[EV_DEAD] = seg_take && seg_dead;
-    if (st == ST_DECIDE3) begin
+    if (st == ST_DECIDE) begin
       ev[EV_IN_ORDER]  = inorder;
       ev[EV_OUT_ORDER] = ooo && !fifth;
       ev[EV_DUPLICATE] = dup;
@@ -444,7 +449,6 @@ module lane_reasm
       ctx_flat       <= '0;
       conn_open      <= '0;
       replay_pending <= 1'b0;
-      replay_conn    <= '0;
       wr_started     <= 1'b0;
       words_left     <= '0;
       chunk_len      <= '0;
@@ -464,16 +468,14 @@ module lane_reasm
             if (is_open) st <= ST_OPEN;
             if (is_close) begin
               conn_open[conn_cmd.conn] <= 1'b0;
-              if (replay_conn == conn_cmd.conn) replay_pending <= 1'b0;
+              if (conn == conn_cmd.conn) replay_pending <= 1'b0;
             end
           end else if (free && replay_pending && rp_dead) begin
             replay_pending <= 1'b0;
           end else if (rp_take) begin
             st     <= ST_READ;
-            conn   <= replay_conn;
             replay <= 1'b1;
           end else if (seg_take) begin
-            conn     <= desc.conn;
             seq      <= desc.seq;
             seq_end  <= desc.seq + 32'(desc.len);
             len      <= desc.len;
@@ -482,13 +484,14 @@ module lane_reasm
             if (!seg_dead) st <= ST_READ;
             else if (desc.len != 11'd0) st <= ST_DRAIN;
           end
+          if (!replay_pending) conn <= desc.conn;
         end
 
         ST_OPEN: begin
           wr_started <= 1'b1;
           if (ctx_wr_done) begin
             conn_open[conn_cmd.conn] <= 1'b1;
-            if (replay_conn == conn_cmd.conn) replay_pending <= 1'b0;
+            if (conn == conn_cmd.conn) replay_pending <= 1'b0;
             st <= ST_IDLE;
           end
         end
@@ -496,7 +499,7 @@ module lane_reasm
         ST_READ: begin
           if (ctx_rd_done) begin
             if (replay) st <= ST_PLAN;
-            else if (!rst_flag) st <= ST_DECIDE1;
+            else if (!rst_flag) st <= ST_ISLAND;
             else st <= ST_RESET;
           end
         end
@@ -506,11 +509,9 @@ module lane_reasm
           else st <= ST_IDLE;
         end
 
-        ST_DECIDE1: st <= ST_DECIDE2;
-        ST_DECIDE2: st <= ST_ISLAND;
-        ST_ISLAND:  if (isl_pick == 3'd4) st <= ST_DECIDE3;
+        ST_ISLAND: st <= ST_DECIDE;
 
-        ST_DECIDE3: begin
+        ST_DECIDE: begin
           ctx_flat[STREAM_BITS-1:0] <= decided;
           storing    <= ooo && !fifth;
           drop_words <= skip[10:3];
@@ -567,18 +568,13 @@ module lane_reasm
           if (ctx_wr_done) begin
             st <= ST_IDLE;
             // the connection stays open while its item is in the stages
-            if (!work_failed && wb_backlog_q) begin
-              replay_pending <= 1'b1;
-              replay_conn    <= conn;
-            end else if (replay_conn == conn) begin
-              replay_pending <= 1'b0;
-            end
+            replay_pending <= !work_failed && wb_backlog_q;
           end
         end
 
         default: st <= ST_IDLE;
       endcase
-      if (ctx_shift) ctx_flat <= {ctx_top, ctx_flat[STREAM_PAD-1:CTX_WORD_W]};
+      if (ctx_shift) ctx_flat <= ctx_rd_data;
     end
   end
 
@@ -586,7 +582,7 @@ module lane_reasm
   // Replay drains every backlog before the next live segment, so a live segment never
   // finds one and never has to be stored behind it.
   always_ff @(posedge clk) begin
-    if (st == ST_DECIDE3 && !replay && ctx_backlog && !dup && !beyond)
+    if (st == ST_DECIDE && !replay && ctx_backlog && !dup && !beyond)
       $error("lane_reasm: live segment of connection %0d found a replay backlog", conn);
   end
 `endif
