@@ -327,8 +327,9 @@ System (0x00_0000)
      - [0] core PLL locked, [1] SDRAM PLL locked, [7:4] receive clock k present
        (toggles seen for 100 µs without a 10 µs gap, 0 from power-on until then),
        [10:8] SDRAM channel N initialized, [11] staging ready (every channel
-       initialized and the SDRAM domain out of reset), [12] an event count was lost
-       because events came faster than the counter sweep, [16:13] port k link up and
+       initialized and the SDRAM domain out of reset), [12] a pending event count
+       reached its limit, because a source raised events faster than its count was sized
+       for, so a count may have been lost, [16:13] port k link up and
        [24:17] port k speed (2 bits a port: 0 10, 1 100, 2 1000 Mb/s) from the RGMII
        in-band status
    * - 0x014
@@ -433,10 +434,11 @@ Event counters (0x02_0000 + 4n)
 Counters are 32 bits, read-only, free-running and wrapping, and are cleared only by a
 core-domain reset. Reading never changes them. Lane k owns n = 32k to 32k + 31, and the
 table gives n for lane 0. Indices not listed read 0. A count can lag its events by one
-sweep of the counter memory (192 core cycles plus the cycles of any host reads in
-between), so a testbench reads counters at least 10 µs after the last event it expects.
-A core-domain reset clears each counter as the first sweep after it passes, so a read in
-the first 192 cycles after the reset may return the count from before it.
+sweep of the counter memory (135 core cycles, one for each counter that exists, plus one for
+each host read in between, at most 203), so a testbench reads counters at least 10 µs after
+the last event it expects. A core-domain reset clears each counter as the first sweep after
+it passes, so a read in the first 135 cycles after the reset may return the count from before
+it.
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,45 @@ multiplexers take the left half of the die, next to the RGMII pins, so the lanes
 middle and the right and their receive paths cross the ring manager. The SDRAM logic holds
 the right edge beside its pins. This is the first input for the floorplan.
 
+## Second attempt at 89 % (06007d2)
+
+The tree of commit 06007d2 (block RAM wrapper before its size rule, event counters before
+their cut) was synthesized again (56,321 LUT4, 4,592 CCU2C, 929 DPR16X4, 150 DP16KD) and placed
+and routed with the same flow plus `--threads 3`, four seeds side by side. Packing gave 74,773
+of 83,640 logic cells (89 %). Placement took about 25 minutes a seed with the machine shared.
+Router2 no longer approached convergence: overused wires fell for four iterations and then
+rose again.
+
+| Router2 iteration | Seed 1 overused wires | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 1 | 121,159 | 130,539 | 130,644 | 126,460 |
+| 2 | 84,977 | 99,625 | 99,712 | 93,106 |
+| 3 | 65,861 | | 86,832 | 76,894 |
+| 4 | 58,166 | | 84,248 | 71,271 |
+| 5 | 57,197 | | | 72,153 |
+| 6 | 58,383 | | | |
+| 7 | 61,910 | | | |
+| 8 | 66,707 | | | |
+
+Seeds 2 and 3 were stopped after their second and fourth iterations, seeds 1 and 4 after the
+eighth and fifth, when the trend was plain. The placer's estimates were again short of the
+core and SDRAM clocks:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 38.47 | 40.91 | 40.96 | 41.23 |
+| sdram_clk | 142.857 | 89.16 | 73.01 | 78.33 | 73.01 |
+| tx_clk | 125 | 121.29 | 106.83 | 131.15 | 120.38 |
+| rgmii_rxc[0] | 125 | 132.31 | 96.69 | 104.80 | 108.32 |
+| rgmii_rxc[1] | 125 | 95.49 | 87.23 | 112.08 | 97.22 |
+| rgmii_rxc[2] | 125 | 150.88 | 99.62 | 100.19 | 123.21 |
+| rgmii_rxc[3] | 125 | 181.46 | 80.72 | 134.52 | 120.45 |
+| usb_clk | 60 | 145.22 | 135.46 | 144.97 | 131.06 |
+
+We read the plateau as demand above the routing supply in parts of the die, so we did not try
+router settings on this netlist and cut the logic instead. The block RAM wrapper rule and the cut of the event
+counters took the next netlist to 81 % (below).
+
 ## What failed or went unchecked
 
 - No seed finished routing in this session, so there is no routed Fmax, no hold figure and no
