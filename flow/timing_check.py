@@ -239,13 +239,20 @@ def split_pin(text):
     return unescape(match.group(1)), unescape(match.group(2))
 
 
-def sdf_value(triple, scale):
-    if not triple:
+def sdf_value(triple, scale, corner=max):
+    values = [float(v) for v in triple.split(":") if v]
+    if not values:
         raise ParseError("SDF delay without a value")
-    return max(float(v) for v in triple.split(":") if v) * scale
+    return corner(values) * scale
 
 
-def read_sdf(path):
+# The crossing check takes the largest of an SDF triple. nextpnr times the last (maximum) value,
+# which some routed arcs into LSR have below their minimum, so the path report takes that one.
+def slow_corner(values):
+    return values[-1]
+
+
+def read_sdf(path, corner=max):
     if not path.exists():
         raise ParseError(f"no SDF {path}")
     interconnect = {}
@@ -275,18 +282,19 @@ def read_sdf(path):
             match = SDF_INTERCONNECT.match(line)
             if match:
                 interconnect[(split_pin(match.group(1)), split_pin(match.group(2)))] = max(
-                    sdf_value(match.group(3), scale), sdf_value(match.group(4), scale))
+                    sdf_value(match.group(3), scale, corner), sdf_value(match.group(4), scale, corner))
                 continue
             match = SDF_IOPATH.match(line)
             if match:
                 source = unescape(match.group(1) or match.group(2))
                 arcs[cell].append((source, unescape(match.group(3)),
-                                   max(sdf_value(match.group(4), scale), sdf_value(match.group(5), scale))))
+                                   max(sdf_value(match.group(4), scale, corner),
+                                       sdf_value(match.group(5), scale, corner))))
                 continue
             match = SDF_SETUPHOLD.match(line)
             if match:
                 checks[cell].append((unescape(match.group(1)), unescape(match.group(2)),
-                                     sdf_value(match.group(3), scale)))
+                                     sdf_value(match.group(3), scale, corner)))
                 continue
             if not SDF_FRAME.match(line):
                 raise ParseError(f"{path.name}:{number}: unparsed line: {line[:120]}")
@@ -610,13 +618,13 @@ def table_timing(cells):
 
 
 class Design:
-    def __init__(self, netlist, sdf=None):
+    def __init__(self, netlist, sdf=None, corner=max):
         self.cells, self.names = read_netlist(netlist)
         self.fallback = sdf is None
         if self.fallback:
             instances, interconnect, arcs, checks = table_timing(self.cells)
         else:
-            instances, interconnect, arcs, checks = read_sdf(sdf)
+            instances, interconnect, arcs, checks = read_sdf(sdf, corner)
 
         # CONNECTIVITY
         self.driver = {}
@@ -658,6 +666,7 @@ class Design:
         self.pred = []
         self.launch = {}       # node -> (clock root bit, clock-to-out ns)
         self.capture = {}      # node -> (clock root bit, setup ns)
+        self.clock_pin = {}    # launch or capture node -> clock port of its cell
         self.async_source = {} # node -> group
         self.missing = 0
         for cell_name, entries in arcs.items():
@@ -670,6 +679,7 @@ class Design:
                 bit = self.bit(cell_name, source)
                 if bit is not None and bit in self.root:
                     self.launch[self.node(cell_name, sink)] = (self.root[bit], delay)
+                    self.clock_pin[self.node(cell_name, sink)] = source
                 else:
                     self.edge(self.node(cell_name, source), self.node(cell_name, sink), delay,
                               cell_type not in WIRING_CELLS)
@@ -681,6 +691,7 @@ class Design:
                 node = self.node(cell_name, data)
                 if node not in self.capture or self.capture[node][1] < setup:
                     self.capture[node] = (self.root[bit], setup)
+                    self.clock_pin[node] = clock
         clock_nets = set(self.root) | set(self.root.values())
         for bit, (cell_name, port) in self.driver.items():
             if bit in clock_nets:
