@@ -24,6 +24,7 @@ module ring_consumer
 
   output logic              free_valid,
   output logic [5:0]        free_queue,
+  output logic [5:0]        free_position,
   input  logic [63:0]       lost,          // the head entry of the queue has lost its data
 
   input  logic              stat_req,      // held until stat_valid
@@ -48,6 +49,7 @@ module ring_consumer
 
   typedef struct packed {
     logic [5:0]  queue_id;
+    logic [5:0]  position;
     logic [13:0] dlen;
     logic [31:0] dcrc;
     logic [31:0] sqe_crc;
@@ -122,7 +124,7 @@ module ring_consumer
   always_ff @(posedge clk) begin
     if (in_take) begin
       cur_queue <= in_entry.queue_id;
-      cur_entry <= in_entry.entry;
+      cur_entry <= in_entry.position[4:0];
       cur_words <= in_words;
       cur_chunk <= '0;
     end
@@ -292,12 +294,10 @@ module ring_consumer
   logic   done_pop;
   logic [31:0] computed;
   logic        unused_done_full;
-  logic [4:0]  unused_entry;
-
-  assign unused_entry = s4_entry.entry;
 
   assign computed          = s4_zero ? 32'd0 : ~data_crc;
   assign done_new.queue_id = s4_entry.queue_id;
+  assign done_new.position = s4_entry.position;
   assign done_new.dlen     = s4_entry.dlen;
   assign done_new.dcrc     = s4_entry.dcrc;
   assign done_new.sqe_crc  = s4_entry.sqe_crc;
@@ -420,7 +420,10 @@ module ring_consumer
       partial    <= crc_advance_sqe(~stats_rdata[31:0]) ^ done_head.sqe_crc;
       count_next <= stats_rdata[63:32] + 32'd1;
     end
-    if (acc_state == ACC_CALC) free_queue <= done_head.queue_id;
+    if (acc_state == ACC_CALC) begin
+      free_queue    <= done_head.queue_id;
+      free_position <= done_head.position;
+    end
   end
 
   assign stat_valid     = acc_state == ACC_HOST;

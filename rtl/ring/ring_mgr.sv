@@ -53,25 +53,6 @@ module ring_mgr
   assign wdata  = '0;
   assign wstrb  = '0;
 
-  // QUEUE BINDING COPIES
-  // Binding changes only while a queue is unbound, so a one-cycle lag is harmless
-  // and keeps the register block's outputs off the block RAM paths.
-  logic [63:0][1:0] own;
-  logic [63:0]      bound;
-  logic [63:0][5:0] conn;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      own   <= '0;
-      bound <= '0;
-      conn  <= '0;
-    end else begin
-      own   <= queue_lane;
-      bound <= queue_bound;
-      conn  <= queue_conn;
-    end
-  end
-
   // POST BUSES
   // Bus 0 carries lanes 0 and 1, bus 1 lanes 2 and 3. When both buses have a
   // word for one pair, bus 0 writes and bus 1 waits a cycle, and after such a
@@ -142,63 +123,129 @@ module ring_mgr
   end
 
   // QUEUE POINTERS
+  // Each pointer array has one write port: a value shared by all queues and a
+  // one-hot load, so that a queue holds flops and no adder or multiplexer. The
+  // low tail bits come from the posted entry and the top bit toggles in place.
   logic [63:0][5:0] fetch;
   logic [63:0]      enable;
-  logic             fetch_inc;
-  logic [5:0]       fetch_queue;
+  logic             fetch_load;
+  logic [63:0]      fetch_hit;
+  logic [5:0]       fetch_next;
   logic             free_valid;
   logic [5:0]       free_queue;
+  logic [5:0]       free_position;
   logic             head_write;
   logic             lost_clear;
   logic             enable_write;
   logic [5:0]       write_queue;
   logic [5:0]       write_value;
+  logic [63:0]      look_hit;
+
+  function automatic logic [63:0] one_hot(input logic valid, input logic [5:0] queue);
+    logic [7:0] high;
+    logic [7:0] low;
+    logic [63:0] hit;
+    high = valid ? 8'd1 << queue[5:3] : 8'd0;
+    low  = 8'd1 << queue[2:0];
+    for (int q = 0; q < 64; q++) hit[q] = high[q / 8] && low[q % 8];
+    return hit;
+  endfunction
+
+  // A host head write takes the head and fetch ports in the first cycle that a
+  // free or a fetch load leaves free. Neither comes in two cycles running, so it
+  // waits at most one cycle, while the register slave still names the queue.
+  logic        head_host_wait;
+  logic        fetch_host_wait;
+  logic        head_host;
+  logic        fetch_host;
+  logic        clear_wait;
+  logic [63:0] head_hit;
+  logic [5:0]  head_value;
+  logic [63:0] fetch_port_hit;
+  logic [5:0]  fetch_value;
+
+  assign head_host      = (head_write || head_host_wait) && !free_valid;
+  assign fetch_host     = (head_write || fetch_host_wait) && !fetch_load;
+  assign head_hit       = one_hot(free_valid, free_queue) | (head_host ? look_hit : 64'd0);
+  assign head_value     = free_valid ? free_position + 6'd1 : write_value;
+  assign fetch_port_hit = fetch_hit | (fetch_host ? look_hit : 64'd0);
+  assign fetch_value    = fetch_load ? fetch_next : write_value;
+
+  // Bus 1 waits a cycle when both buses move a tail together.
+  logic        tail_wait;
+  logic [5:0]  wait_queue;
+  logic [4:0]  wait_entry;
+  logic        tail_go;
+  logic [5:0]  tail_pick_queue;
+  logic [4:0]  tail_pick_entry;
+  logic [63:0] tail_hit;
+  logic [4:0]  tail_low;
+  logic        tail_wrap;
+
+  assign tail_go         = tail_inc != 2'b00 || tail_wait;
+  assign tail_pick_queue = tail_inc[0] ? tail_queue[0] : tail_inc[1] ? tail_queue[1] : wait_queue;
+  assign tail_pick_entry = tail_inc[0] ? tail_entry[0] : tail_inc[1] ? tail_entry[1] : wait_entry;
+  assign tail_hit        = one_hot(tail_go, tail_pick_queue);
+  assign tail_low        = tail_pick_entry + 5'd1;
+  assign tail_wrap       = tail_pick_entry == 5'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      fetch      <= '0;
-      enable     <= '0;
+      head_host_wait  <= 1'b0;
+      fetch_host_wait <= 1'b0;
+      clear_wait      <= 1'b0;
+      tail_wait       <= 1'b0;
     end else begin
-      for (int q = 0; q < 64; q++) begin
-        for (int b = 0; b < 2; b++)
-          if (tail_inc[b] && tail_queue[b] == 6'(q)) queue_tail[q] <= queue_tail[q] + 6'd1;
-        if (fetch_inc && fetch_queue == 6'(q)) fetch[q] <= fetch[q] + 6'd1;
-        if (free_valid && free_queue == 6'(q)) queue_head[q] <= queue_head[q] + 6'd1;
-        if (head_write && write_queue == 6'(q)) begin
-          queue_head[q] <= write_value;
-          fetch[q]      <= write_value;
-        end
-        if (enable_write && write_queue == 6'(q)) enable[q] <= write_value[0];
+      head_host_wait  <= (head_write || head_host_wait) && free_valid;
+      fetch_host_wait <= (head_write || fetch_host_wait) && fetch_load;
+      if (head_write) clear_wait <= lost_clear;
+      tail_wait       <= tail_inc == 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_queue <= tail_queue[1];
+    wait_entry <= tail_entry[1];
+  end
+
+  for (genvar q = 0; q < 64; q++) begin : g_pointer
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head[q] <= '0;
+        queue_tail[q] <= '0;
+        fetch[q]      <= '0;
+        enable[q]     <= 1'b0;
+      end else begin
+        if (tail_hit[q]) queue_tail[q] <= {queue_tail[q][5] ^ tail_wrap, tail_low};
+        if (head_hit[q]) queue_head[q] <= head_value;
+        if (fetch_port_hit[q]) fetch[q] <= fetch_value;
+        if (enable_write && look_hit[q]) enable[q] <= write_value[0];
       end
     end
   end
 
   // Queues with entries for the consumer
-  logic [63:0]      work;
-  logic [63:0][4:0] fetch_entry;
+  logic [63:0] work;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) work <= '0;
     else for (int q = 0; q < 64; q++) work[q] <= enable[q] && fetch[q] != queue_tail[q];
   end
 
-  for (genvar q = 0; q < 64; q++) begin : g_fetch
-    assign fetch_entry[q] = fetch[q][4:0];
-  end
-
   // LOST MARKS
   // When the far side of the staging port goes into reset, every entry from the
   // head up to the tail has lost its slot data. The mark is cleared once the head
-  // reaches it, or passes it through a host head write.
+  // reaches it, or passes it through a host head write. The consumer reads the
+  // mark of a queue only while freeing its head entry, which lies before the mark
+  // whenever the mark is set, so no compare is needed there.
   logic             far_reset_seen;
   logic             far_reset_rise;
   logic [63:0][5:0] lost_mark;
   logic [63:0]      lost_set;
-  logic [63:0]      lost;
+  logic             lost_clear_now;
 
   assign far_reset_rise = stg_far_reset && !far_reset_seen;
+  assign lost_clear_now = head_host && (head_write ? lost_clear : clear_wait);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,18 +255,14 @@ module ring_mgr
       far_reset_seen <= stg_far_reset;
       for (int q = 0; q < 64; q++) begin
         if (far_reset_rise) lost_set[q] <= 1'b1;
-        else if (queue_head[q] == lost_mark[q] ||
-                 (lost_clear && write_queue == 6'(q))) lost_set[q] <= 1'b0;
+        else if (queue_head[q] == lost_mark[q] || (lost_clear_now && look_hit[q]))
+          lost_set[q] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (far_reset_rise) lost_mark <= queue_tail;
-  end
-
-  for (genvar q = 0; q < 64; q++) begin : g_lost
-    assign lost[q] = lost_set[q] && queue_head[q] != lost_mark[q];
   end
 
   // STATUS LOOKUP
@@ -232,7 +275,6 @@ module ring_mgr
   logic [2:0]   look_pipe;
   logic         look_valid;
   qstat_t       look_stat;
-  logic [63:0]  look_hit;
   qstat_t [63:0] look_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,7 +285,7 @@ module ring_mgr
   assign look_valid = look_pipe[2];
 
   always_ff @(posedge clk) begin
-    look_hit <= 64'd1 << look_queue;
+    look_hit <= one_hot(1'b1, look_queue);
   end
 
   for (genvar q = 0; q < 64; q++) begin : g_look
@@ -253,9 +295,9 @@ module ring_mgr
     assign status.tail   = queue_tail[q];
     assign status.fetch  = fetch[q];
     assign status.enable = enable[q];
-    assign status.lane   = own[q];
-    assign status.bound  = bound[q];
-    assign status.conn   = conn[q];
+    assign status.lane   = queue_lane[q];
+    assign status.bound  = queue_bound[q];
+    assign status.conn   = queue_conn[q];
     assign status.lost   = lost_set[q];
     assign status.mark   = lost_mark[q];
 
@@ -334,9 +376,10 @@ module ring_mgr
     .clk               (clk),
     .rst_n             (rst_n),
     .work              (work),
-    .fetch_entry       (fetch_entry),
-    .fetch_inc         (fetch_inc),
-    .fetch_queue       (fetch_queue),
+    .fetch             (fetch),
+    .fetch_load        (fetch_load),
+    .fetch_hit         (fetch_hit),
+    .fetch_next        (fetch_next),
     .rd_valid          (rd_valid),
     .rd_hit            (rd_hit),
     .rd_addr           (rd_addr),
@@ -392,7 +435,8 @@ module ring_mgr
     .rsp_abort      (rsp_abort),
     .free_valid     (free_valid),
     .free_queue     (free_queue),
-    .lost           (lost),
+    .free_position  (free_position),
+    .lost           (lost_set),
     .stat_req       (stat_req),
     .stat_queue     (stat_queue),
     .stat_valid     (stat_valid),
@@ -493,6 +537,17 @@ module ring_mgr
   initial reset_seen = 1'b0;
   always @(posedge clk or negedge rst_n) if (!rst_n) reset_seen <= 1'b1;
 
+  function automatic logic [5:0] head_of(input logic [5:0] queue);
+    return queue_head[queue];
+  endfunction
+
+  function automatic logic [5:0] fetch_of(input logic [63:0] hit);
+    logic [5:0] value;
+    value = '0;
+    for (int q = 0; q < 64; q++) if (hit[q]) value = fetch[q];
+    return value;
+  endfunction
+
   // Queue written this cycle, and by which bus
   logic [63:0] written;
   logic [63:0] written_bus;
@@ -502,21 +557,33 @@ module ring_mgr
     assign written[q]     = (wr_hit[0][q / 2] && wr_addr[0][8] == 1'(q % 2)) ||
                             (wr_hit[1][q / 2] && wr_addr[1][8] == 1'(q % 2));
     assign written_bus[q] = !(wr_hit[0][q / 2] && wr_addr[0][8] == 1'(q % 2));
-    assign owner_bus[q]   = own[q][1];
+    assign owner_bus[q]   = queue_lane[q][1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n && reset_seen) begin
-      for (int b = 0; b < 2; b++) begin
+      begin
         logic [5:0] tail;
         logic [5:0] head;
-        tail = queue_tail[tail_queue[b]];
-        head = queue_head[tail_queue[b]];
-        if (tail_inc[b] && tail_entry[b] != tail[4:0])
-          $error("ring_mgr: bus %0d posts entry %0d of queue %0d, tail is %0d",
-                 b, tail_entry[b], tail_queue[b], tail);
-        if (tail_inc[b] && 6'(tail - head) >= 6'd32)
-          $error("ring_mgr: bus %0d posts into full queue %0d", b, tail_queue[b]);
+        tail = queue_tail[tail_pick_queue];
+        head = queue_head[tail_pick_queue];
+        if (tail_go && tail_pick_entry != tail[4:0])
+          $error("ring_mgr: entry %0d of queue %0d posted, tail is %0d",
+                 tail_pick_entry, tail_pick_queue, tail);
+        if (tail_go && 6'(tail - head) >= 6'd32)
+          $error("ring_mgr: post into full queue %0d", tail_pick_queue);
+        if (tail_wait && tail_inc != 2'b00)
+          $error("ring_mgr: a bus moves a tail while the other waits");
+        if (free_valid && free_position != head_of(free_queue))
+          $error("ring_mgr: queue %0d frees position %0d, head is %0d",
+                 free_queue, free_position, head_of(free_queue));
+        if (fetch_load && fetch_next != 6'(fetch_of(fetch_hit) + 1))
+          $error("ring_mgr: fetch load of %0d does not follow the pointer", fetch_next);
+        if (head_write && look_hit != one_hot(1'b1, write_queue))
+          $error("ring_mgr: head write to queue %0d, lookup names another", write_queue);
+        if ((head_write && (head_host_wait || fetch_host_wait)) ||
+            (head_host_wait && free_valid) || (fetch_host_wait && fetch_load))
+          $error("ring_mgr: host head write waits more than a cycle");
       end
       if ((wr_hit[0] & wr_hit[1]) != '0) $error("ring_mgr: both buses write one pair");
       if ((written & (owner_bus ^ written_bus)) != '0)

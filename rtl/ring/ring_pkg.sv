@@ -166,7 +166,7 @@ package ring_pkg;
   // Entry handed from the read channels to the consumer
   typedef struct packed {
     logic [5:0]  queue_id;
-    logic [4:0]  entry;
+    logic [5:0]  position; // count mod 64 of the entry, entry in [4:0]
     logic [13:0] dlen;
     logic [31:0] dcrc;
     logic [31:0] sqe_crc;  // CRC32C of the SQE from a zero register

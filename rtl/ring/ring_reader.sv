@@ -6,9 +6,10 @@ module ring_reader
   input  logic              rst_n,
 
   input  logic [63:0]       work,          // queues with entries to fetch
-  input  logic [63:0][4:0]  fetch_entry,   // next entry to fetch of each queue
-  output logic              fetch_inc,
-  output logic [5:0]        fetch_queue,
+  input  logic [63:0][5:0]  fetch,         // next position to fetch of each queue
+  output logic              fetch_load,
+  output logic [63:0]       fetch_hit,     // one-hot queue of the load
+  output logic [5:0]        fetch_next,
 
   output logic [1:0]        rd_valid,
   output logic [1:0][31:0]  rd_hit,
@@ -46,7 +47,7 @@ module ring_reader
 
   typedef struct packed {
     logic [5:0]  queue_id;
-    logic [4:0]  entry;
+    logic [5:0]  position;
     logic [13:0] dlen;
     logic [31:0] dcrc;
   } pick_t;
@@ -73,13 +74,10 @@ module ring_reader
   logic        can_pick;
   logic        picked;
   logic [5:0]  picked_queue;
-  logic [63:0] picked_hit;
-  logic        copied;
-  logic [5:0]  copied_queue;
-  logic [63:0][4:0] fetch_copy;
+  logic [63:0][5:0] fetch_copy;
+  logic [5:0]  fetch_read;
   logic        entry_valid;
-  logic [5:0]  entry_queue;
-  logic [4:0]  entry_index;
+  logic [5:0]  entry_position;
 
   // Queues above the previous pick, from two 8-bit masks rather than 64 comparators
   logic [7:0] high_above;
@@ -104,7 +102,7 @@ module ring_reader
       if (lowest[i]) pick_index |= 6'(i);
   end
 
-  // The work vector follows a fetch increment three cycles later, hence the gap.
+  // The work vector follows a fetch load three cycles later, hence the gap.
   assign can_pick = gap == 2'd0 && candidates != '0 && !entry_valid &&
                     {1'b0, picks_open} + {1'b0, pick_count} < 4'(PICKS);
 
@@ -115,8 +113,7 @@ module ring_reader
       gap         <= 2'd0;
       picks_open  <= 3'd0;
       picked      <= 1'b0;
-      copied      <= 1'b0;
-      fetch_inc   <= 1'b0;
+      fetch_hit   <= '0;
       entry_valid <= 1'b0;
     end else begin
       if ((preferred & above) != '0) candidates <= preferred & above;
@@ -125,8 +122,7 @@ module ring_reader
       else candidates <= work;
 
       picked    <= can_pick;
-      copied    <= picked;
-      fetch_inc <= can_pick;
+      fetch_hit <= can_pick ? lowest : 64'd0;
       if (can_pick) begin
         last_queue <= pick_index;
         gap        <= 2'd3;
@@ -135,43 +131,41 @@ module ring_reader
       end
       picks_open <= picks_open + (can_pick ? 3'd1 : 3'd0) - (side_valid ? 3'd1 : 3'd0);
 
-      if (copied) entry_valid <= 1'b1;
+      if (picked) entry_valid <= 1'b1;
       else if (side_gnt) entry_valid <= 1'b0;
     end
   end
 
   // The picked queue's fetch pointer is read through zero-held copies and an OR,
-  // like the status lookup, a cycle before the fetch increment lands.
+  // like the status lookup, and written back one higher in the next cycle.
   always_ff @(posedge clk) begin
-    logic [4:0] merged;
-    picked_hit <= can_pick ? lowest : 64'd0;
     if (can_pick) picked_queue <= pick_index;
-    if (picked) copied_queue <= picked_queue;
-    for (int q = 0; q < 64; q++) fetch_copy[q] <= picked_hit[q] ? fetch_entry[q] : 5'd0;
-    merged = '0;
-    for (int q = 0; q < 64; q++) merged = merged | fetch_copy[q];
-    if (copied) begin
-      entry_queue <= copied_queue;
-      entry_index <= merged;
-    end
+    for (int q = 0; q < 64; q++) fetch_copy[q] <= (can_pick && lowest[q]) ? fetch[q] : 6'd0;
+    if (picked) entry_position <= fetch_read;
   end
 
-  assign fetch_queue = picked_queue;
+  always_comb begin
+    fetch_read = '0;
+    for (int q = 0; q < 64; q++) fetch_read = fetch_read | fetch_copy[q];
+  end
+
+  assign fetch_load = picked;
+  assign fetch_next = fetch_read + 6'd1;
 
   // SIDE ENTRIES
-  logic [10:0] wait_slot;
+  logic [11:0] wait_slot;
   logic        unused_wait_empty;
   logic        unused_wait_full;
   logic [1:0]  unused_wait_count;
 
   assign side_req        = entry_valid;
-  assign side_addr       = {entry_queue, entry_index};
+  assign side_addr       = {picked_queue, entry_position[4:0]};
 
-  ring_fifo #(.WIDTH(11), .DEPTH(2)) u_wait (
+  ring_fifo #(.WIDTH(12), .DEPTH(2)) u_wait (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (side_req && side_gnt),
-    .push_data (side_addr),
+    .push_data ({picked_queue, entry_position}),
     .pop       (side_valid),
     .empty     (unused_wait_empty),
     .full      (unused_wait_full),
@@ -185,8 +179,8 @@ module ring_reader
   logic  unused_pick_full;
   logic  pick_pop;
 
-  assign pick_new.queue_id = wait_slot[10:5];
-  assign pick_new.entry    = wait_slot[4:0];
+  assign pick_new.queue_id = wait_slot[11:6];
+  assign pick_new.position = wait_slot[5:0];
   assign pick_new.dlen     = side_data.dlen;
   assign pick_new.dcrc     = side_data.dcrc;
 
@@ -307,7 +301,7 @@ module ring_reader
     always_ff @(posedge clk) begin
       if (take[c]) begin
         cur_queue[c] <= pick_head.queue_id;
-        cur_entry[c] <= pick_head.entry;
+        cur_entry[c] <= pick_head.position[4:0];
       end
       if (host_here) begin
         rd_addr[c] <= {host_slot[5:0], host_word};
@@ -406,7 +400,7 @@ module ring_reader
   assign result_pop[0]       = order_pop && !order_head.channel;
   assign result_pop[1]       = order_pop && order_head.channel;
   assign out_entry.queue_id  = order_head.pick.queue_id;
-  assign out_entry.entry     = order_head.pick.entry;
+  assign out_entry.position  = order_head.pick.position;
   assign out_entry.dlen      = order_head.pick.dlen;
   assign out_entry.dcrc      = order_head.pick.dcrc;
   assign out_entry.sqe_crc   = result_head[order_head.channel];
