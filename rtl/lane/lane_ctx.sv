@@ -5,7 +5,7 @@ module lane_ctx
   input  logic        clk,
   input  logic        rst_n,
 
-  // context read, one word a cycle, the last with rd_done
+  // context read, one word a cycle, the last with rd_done; rd_conn is held until then
   input  logic        rd_start,
   input  logic [5:0]  rd_conn,
   output logic        rd_word_valid,
@@ -16,7 +16,7 @@ module lane_ctx
   // context write-back of words 0 to CHAIN_WORDS - 1 from wr_start, one a cycle, and then
   // of word wr_extra_word if wr_extra is set with wr_start; wr_done comes with the last
   input  logic        wr_start,
-  input  logic [5:0]  wr_conn,
+  input  logic [5:0]  wr_conn,    // held until wr_done
   input  logic        wr_extra,
   input  logic [2:0]  wr_extra_word,
   input  logic [CTX_WORD_W-1:0] wr_data,
@@ -39,23 +39,19 @@ module lane_ctx
   // READ SEQUENCE
   logic [CW-1:0] rd_count;
   logic          rd_active;
-  logic [5:0]    rd_conn_q;
 
   wire [CW-1:0] rd_next = rd_start ? '0 : rd_count;
-  wire [5:0]    rd_c    = rd_start ? rd_conn : rd_conn_q;
   wire          mem_rd  = rd_start || rd_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_count      <= '0;
       rd_active     <= 1'b0;
-      rd_conn_q     <= '0;
       rd_word_valid <= 1'b0;
       rd_word       <= '0;
     end else begin
       rd_word_valid <= mem_rd;
       rd_word       <= 3'(rd_next);
-      if (rd_start) rd_conn_q <= rd_conn;
       if (mem_rd) begin
         rd_count  <= rd_next + 1'b1;
         rd_active <= (rd_next != CW'(CTX_WORDS - 1));
@@ -68,12 +64,10 @@ module lane_ctx
   // WRITE SEQUENCE
   logic [1:0] wr_count;
   logic       wr_active;
-  logic [5:0] wr_conn_q;
   logic       extra_q;
   logic [2:0] extra_word_q;
 
   wire [1:0] wr_step  = wr_start ? '0 : wr_count;
-  wire [5:0] wr_c     = wr_start ? wr_conn : wr_conn_q;
   wire       mem_wr   = wr_start || wr_active;
   wire       extra    = wr_start ? wr_extra : extra_q;
   wire       wr_last  = wr_step == (extra ? 2'(CHAIN_WORDS) : 2'(CHAIN_WORDS - 1));
@@ -84,12 +78,10 @@ module lane_ctx
     if (!rst_n) begin
       wr_count     <= '0;
       wr_active    <= 1'b0;
-      wr_conn_q    <= '0;
       extra_q      <= 1'b0;
       extra_word_q <= '0;
     end else begin
       if (wr_start) begin
-        wr_conn_q    <= wr_conn;
         extra_q      <= wr_extra;
         extra_word_q <= wr_extra_word;
       end
@@ -107,10 +99,10 @@ module lane_ctx
   sram_dp #(.WIDTH(CTX_WORD_W), .DEPTH(64 * 8)) u_context (
     .clk    (clk),
     .wr_en  (mem_wr),
-    .wr_addr({wr_c, wr_index}),
+    .wr_addr({wr_conn, wr_index}),
     .wr_data(wr_data),
     .rd_en  (mem_rd),
-    .rd_addr({rd_c, 3'(rd_next)}),
+    .rd_addr({rd_conn, 3'(rd_next)}),
     .rd_data(rd_data)
   );
 

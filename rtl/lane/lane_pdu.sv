@@ -97,11 +97,10 @@ module lane_pdu
   state_e      st;
   phase_e      phase;
   logic [13:0] left;
-  logic [13:0] doff;        // data bytes of the capsule walked, or bytes stored
+  logic [12:0] doff;        // data bytes of the capsule walked when its region opened
   logic [24:0] wbase;       // window address of the stored bytes
   logic [2:0]  wlane;       // byte lane of the next byte written
   logic        store;
-  logic [4:0]  entry;
   logic [63:0] hacc;        // SQE word being assembled
   logic [2:0]  cur_p;
   logic [3:0]  cur_avail;   // bytes of the current word not yet walked
@@ -147,6 +146,7 @@ module lane_pdu
   wire        dd_en   = walk.dd_en;
   wire [5:0]  queue   = walk.queue;
   wire [5:0]  rsv     = walk.rsv;
+  wire [4:0]  entry   = 5'(rsv - 6'd1);   // the entry reserved last
 
   assign chain_out   = walk_flat[CTX_WORD_W-1:0];
   assign walk_hdr_ok = hdr_ok;
@@ -219,14 +219,13 @@ module lane_pdu
   logic [3:0]  n;
   logic [3:0]  p_after;
   logic        word_done;     // this run takes the rest of the word
-  logic [13:0] off_next, doff_next, left_next;
+  logic [13:0] off_next, left_next;
   logic [2:0]  dest;          // destination lane of the run's first byte
   logic        stop;          // this run reaches the next stop
   logic [2:0]  rot_amt;
   logic [63:0] rot;
   logic [7:0]  rmask;
   logic        dig_mismatch;
-  logic [63:0] hacc_merged;
 
   // A digest run is rotated to the lanes of its digest bytes (lane i for byte i), so it
   // is compared with the CRC register in place and needs no shifter of its own.
@@ -238,7 +237,6 @@ module lane_pdu
     stop      = (left[13:4] == '0 && left[3:0] <= avail);
     p_after   = 4'(eff_p) + n;
     off_next  = pdu_off + 14'(n);
-    doff_next = doff + 14'(n);
     left_next = left - 14'(n);
 
     if (writing) dest = wlane;
@@ -247,7 +245,6 @@ module lane_pdu
     rot_amt = dest - eff_p;
     rot     = rotate_bytes(in_data, rot_amt);
     rmask   = rotate_mask(low_lanes(n), dest);
-    for (int i = 0; i < 8; i++) hacc_merged[8*i +: 8] = rmask[i] ? rot[8*i +: 8] : hacc[8*i +: 8];
 
     dig_mismatch = 1'b0;
     for (int i = 0; i < 4; i++)
@@ -299,9 +296,10 @@ module lane_pdu
   // OUTPUTS
   assign wr_valid = (do_run && writing) || close_region;
   assign wr_first = !data_open;
-  // A slot region starts below 8,192 data bytes, and a stored segment is one region
-  // from its first byte, so neither needs an address adder.
-  assign wr_addr  = store ? wbase : slot_addr(queue, entry) | 25'(doff[12:0]);
+  // The address is used only where a region opens. A slot region opens below 8,192
+  // data bytes, and a stored segment is one region from its first byte, so neither
+  // needs an address adder, and doff need not count the bytes after the first.
+  assign wr_addr  = store ? wbase : slot_addr(queue, entry) | 25'(doff);
   assign wr_kind  = store ? 2'(KIND_WWRITE) : 2'(KIND_SWRITE);
   assign wr_conn  = conn;
   assign wr_data  = rot;
@@ -378,7 +376,6 @@ module lane_pdu
       wlane        <= '0;
       wbase        <= '0;
       store        <= 1'b0;
-      entry        <= '0;
       hacc         <= '0;
       cur_p        <= '0;
       cur_avail    <= '0;
@@ -418,7 +415,6 @@ module lane_pdu
       // segment start
       if (st == ST_IDLE && start) begin
         st           <= ST_PREP;
-        entry        <= 5'(rsv - 6'd1);
         store        <= start_store;
         wbase        <= start_addr;
         word_started <= 1'b0;
@@ -438,7 +434,7 @@ module lane_pdu
         has_data_q <= has_data;
         dd_eff_q   <= dd_eff;
         data_end_q <= plen[13:0] - (dd_eff ? 14'd4 : 14'd0);
-        doff       <= pdu_off - 14'(pdo);
+        doff       <= 13'(pdu_off - 14'(pdo));
         wlane      <= pdu_off[2:0] - pdo[2:0];
       end
       if (st == ST_PLACE) begin
@@ -490,7 +486,6 @@ module lane_pdu
       if (do_reserve) waiting <= !hdr_fail && queue_full;
       if (hdr_take) begin
         walk.hdr_ok  <= 1'b1;
-        entry        <= rsv[4:0];
         walk.rsv     <= rsv + 1'b1;
         walk.crc     <= CRC32C_INIT;
         walk.dig_bad <= 1'b0;
@@ -546,10 +541,11 @@ module lane_pdu
         if (phase == PH_HEADER && pdu_off[13:3] == '0) begin
           for (int i = 0; i < 8; i++) if (rmask[i]) walk.ch[8*i +: 8] <= rot[8*i +: 8];
         end
-        if (phase == PH_HEADER && pdu_off[13:3] != '0) hacc <= hacc_merged;
+        if (phase == PH_HEADER && pdu_off[13:3] != '0) begin
+          for (int i = 0; i < 8; i++) if (rmask[i]) hacc[8*i +: 8] <= rot[8*i +: 8];
+        end
         if (digest_phase) walk.dig_bad <= dig_bad || dig_mismatch;
         if (writing) begin
-          doff      <= doff_next;
           wlane     <= wlane + n[2:0];
           data_open <= !wr_last;
         end

@@ -58,7 +58,7 @@ package lane_pkg;
   typedef struct packed {
     logic [1:0]  kind;
     logic [5:0]  conn;
-    logic [24:0] addr;       // 8-byte aligned
+    logic [24:3] addr;       // byte address of a word
     logic [4:0]  words_m1;
   } lane_req_t;
 

@@ -155,6 +155,6 @@ module lane_post
   assign posted     = finish;
   assign busy       = beating;
   assign discarded    = discard;
-  assign discard_conn = owner[rd_idx];
+  assign discard_conn = head_meta.conn;
 
 endmodule

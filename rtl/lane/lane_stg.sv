@@ -96,7 +96,7 @@ module lane_stg
   assign req_valid    = head_valid && (outstanding != 5'd16);
   assign head_ready   = issue;
   assign req.write    = is_write;
-  assign req.addr     = head.addr;
+  assign req.addr     = {head.addr, 3'd0};
   assign req.words_m1 = head.words_m1;
   assign req.tag      = issue_tag;
 

@@ -216,13 +216,13 @@ module lane_wr
       q_valid        = 1'b1;
       q_req.kind     = emit_kind;
       q_req.conn     = emit_conn;
-      q_req.addr     = {blk_open ? blk_start : emit_word, 3'd0};
+      q_req.addr     = blk_open ? blk_start : emit_word;
       q_req.words_m1 = blk_open ? blk_words_m1 + 1'b1 : 5'd0;
     end else if (rd_valid && rd_ready) begin
       q_valid        = 1'b1;
       q_req.kind     = KIND_WREAD;
       q_req.conn     = rd_conn;
-      q_req.addr     = {rd_addr, 3'd0};
+      q_req.addr     = rd_addr;
       q_req.words_m1 = rd_words_m1;
     end
   end

@@ -10,7 +10,7 @@ COMMON := $(RTL)/common/nvt_pkg.sv $(RTL)/common/crc32c_pkg.sv $(RTL)/lane/lane_
 LANE   := $(RTL)/lane/lane_skid.sv $(RTL)/lane/lane_fifo.sv $(RTL)/lane/lane_crc.sv $(RTL)/lane/lane_ctx.sv \
           $(RTL)/lane/lane_wr.sv $(RTL)/lane/lane_stg.sv $(RTL)/lane/lane_post.sv \
           $(RTL)/lane/lane_pdu.sv $(RTL)/lane/lane_reasm.sv $(RTL)/lane/lane_core.sv
-CASES  := inorder split reorder errors abort portdown minimum decay
+CASES  := inorder split reorder errors abort portdown minimum minimum_mixed decay
 SEED   ?= 1
 
 .PHONY: test lint elab ooc crc wr post core
@@ -18,18 +18,22 @@ SEED   ?= 1
 test: crc wr post core
 
 crc:
+	mkdir -p $(BUILD)
 	verilator $(SIMFLAGS) --top-module tb_lane_crc -Mdir $(BUILD)/crc -o tb $(COMMON) $(LANE) $(TB)/tb_lane_crc.sv
 	$(SIMTIME) $(BUILD)/crc/tb
 
 wr:
+	mkdir -p $(BUILD)
 	verilator $(SIMFLAGS) --top-module tb_lane_wr -Mdir $(BUILD)/wr -o tb $(COMMON) $(LANE) $(TB)/stg_model.sv $(TB)/tb_lane_wr.sv
 	$(SIMTIME) $(BUILD)/wr/tb
 
 post:
+	mkdir -p $(BUILD)
 	verilator $(SIMFLAGS) --top-module tb_lane_post -Mdir $(BUILD)/post -o tb $(COMMON) $(LANE) $(TB)/tb_lane_post.sv
 	$(SIMTIME) $(BUILD)/post/tb
 
 core:
+	mkdir -p $(BUILD)
 	python3 $(TB)/lane_cases.py --out $(BUILD)/cases --seed $(SEED) $(CASES)
 	verilator $(SIMFLAGS) --top-module tb_lane_core -Mdir $(BUILD)/core -o tb $(COMMON) $(LANE) $(TB)/stg_model.sv $(TB)/tb_lane_core.sv
 	status=0; for c in $(CASES); do \

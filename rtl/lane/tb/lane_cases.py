@@ -528,6 +528,24 @@ def case_minimum(seed):
     return case
 
 
+def case_minimum_mixed(seed):
+    """Back-to-back minimum segments of four connections taken in turn, so that every
+    segment comes for a connection other than the one before."""
+    case = Case("minimum_mixed", seed)
+    streams = []
+    for c in range(4):
+        case.open(c, case.rng.getrandbits(32), 10 + c, 0, 0)
+        streams.append((case.lane.conns[c].rcv_edge, stream(case, 0, 0, 6, max_data=8)))
+    offsets = [0] * 4
+    while any(off < len(data) for off, (_, data) in zip(offsets, streams)):
+        for c, (isn, data) in enumerate(streams):
+            off = offsets[c]
+            if off < len(data):
+                case.seg(c, isn + off, data[off:off + 6])
+                offsets[c] = off + 6
+    return case
+
+
 def case_portdown(seed):
     """The port goes down in mid-traffic: its open connections fail and nothing hangs."""
     case = Case("portdown", seed)
@@ -571,8 +589,9 @@ def case_decay(seed):
     return case
 
 
-CASES = {"decay": case_decay, "portdown": case_portdown, "minimum": case_minimum, "inorder": case_inorder, "split": case_split, "reorder": case_reorder,
-         "errors": case_errors, "abort": case_abort}
+CASES = {"decay": case_decay, "portdown": case_portdown, "minimum": case_minimum,
+         "minimum_mixed": case_minimum_mixed, "inorder": case_inorder, "split": case_split,
+         "reorder": case_reorder, "errors": case_errors, "abort": case_abort}
 
 
 def main():
