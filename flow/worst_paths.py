@@ -48,6 +48,26 @@ def edge(design, node):
     return "negedge" if inverted else "posedge"
 
 
+# CARRY HALVES
+# nextpnr times the upper half of a carry cell, on the odd LUT of a slice, with a shorter carry
+# path than the lower half. A netlist read back into nextpnr has lost its carry chains, and the
+# SDF written from it gives every half the lower half's delays, 91 ps too much for each upper
+# half on a path, so such an SDF is refused.
+def check_carry_halves(design):
+    delays = {"0": set(), "1": set()}
+    for name, cell in design.cells.items():
+        if cell["type"] != "TRELLIS_COMB" or str(cell.get("parameters", {}).get("MODE", "")).strip() != "CCU2":
+            continue
+        half = re.search(r"\.K([01])$", str(cell.get("attributes", {}).get("NEXTPNR_BEL", "")))
+        node = design.index.get((name, "FCI"))
+        if not half or node is None:
+            continue
+        delays[half.group(1)].update(d for s, d, _ in design.succ[node] if design.keys[s] == (name, "FCO"))
+    if delays["0"] and delays["1"] and max(delays["1"]) >= min(delays["0"]):
+        raise ParseError("the SDF gives the upper half of each carry cell the carry delay of the lower half, "
+                         "as nextpnr does for a netlist read back in; write the SDF in the run that places")
+
+
 # WORST PATHS
 # One pass per launch clock and edge carries the latest arrival and its predecessor forward in
 # topological order. Each capture pin of the same clock is an endpoint with its worst path, and
@@ -164,8 +184,8 @@ def print_groups(design, clock, paths, depth):
         roles[destination][1] += 1
         for through in {unit(design.keys[n][0], depth) for n in path["nodes"]}:
             roles[through][2] += 1
-    print(f"{clock}: units of the {len(paths)} worst endpoints, {paths[0]['delay']:.3f} to "
-          f"{paths[-1]['delay']:.3f} ns")
+    print(f"{clock}: units of the {len(paths)} worst endpoints, slack {paths[0]['slack']:.3f} to "
+          f"{paths[-1]['slack']:.3f} ns")
     print(f"  {'paths':>5} {'worst ns':>8}  source unit -> destination unit")
     for (source, destination), (count, worst) in sorted(pairs.items(), key=lambda p: (-p[1][0], -p[1][1])):
         print(f"  {count:5} {worst:8.3f}  {source} -> {destination}")
@@ -268,6 +288,7 @@ def main():
         design = Design(args.netlist, args.sdf, slow_corner)
         if design.missing:
             raise ParseError(f"{design.missing} arcs of the netlist have no delay in the SDF")
+        check_carry_halves(design)
         clocks = endpoints(design, max(args.paths, args.group))
         references = []
         if args.report:
