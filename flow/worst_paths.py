@@ -20,11 +20,13 @@ def clock_label(net):
 
 
 # HIERARCHY
-# A cell is named after the net it drives, so its scope is the name without the last part. The
-# unit is that scope cut after its depth-th instance (u_*); generate blocks (g_*) between two
-# instances stay, those after the last kept instance go.
-def unit(cell_name, depth):
-    parts = PART.findall(cell_name)[:-1]
+# yosys names a cell after a net it connects, and an unnamed net after a chain of the cells it
+# passes, so the scope in a cell's name (the name without its last part) may belong to another
+# unit. The source line of the cell names its RTL file, and the RTL gives the module of every
+# instance, so a cell goes to the instance of its own file that lies nearest to its name. The
+# unit is that instance path cut after its depth-th instance (u_*); generate blocks (g_*)
+# between two kept instances stay.
+def cut(parts, depth):
     kept = 0
     instances = 0
     for i, part in enumerate(parts):
@@ -34,6 +36,116 @@ def unit(cell_name, depth):
             if instances == depth:
                 break
     return ".".join(parts[:kept]) or "(top)"
+
+
+def source_file(cell, files):
+    for entry in str(cell.get("attributes", {}).get("src", "")).split("|"):
+        name = entry.split(":")[0]
+        if name in files:
+            return name
+    return None
+
+
+def source_line(cell):
+    entries = [re.match(r"([^:]+):(\d+)", e) for e in str(cell.get("attributes", {}).get("src", "")).split("|")]
+    entries = [e for e in entries if e]
+    if not entries:
+        return "-"
+    best = next((e for e in entries if not Path(e.group(1)).is_absolute()), entries[0])
+    return f"{Path(best.group(1)).name}:{best.group(2)}"
+
+
+def read_modules(lists):
+    modules = {}
+    instances = defaultdict(dict)
+    for listing in lists:
+        for line in listing.read_text().split():
+            text = Path(line).read_text()
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+            for body in re.split(r"\bendmodule\b", text):
+                declared = re.search(r"\bmodule\s+(\w+)", body)
+                if not declared:
+                    continue
+                module = declared.group(1)
+                modules[module] = line
+                for match in re.finditer(r"\b(u_\w+)\s*(?:\[[^\]]*\]\s*)?\(", body):
+                    before = body[:match.start()].rstrip()
+                    if before.endswith(")"):
+                        depth = 0
+                        for i in range(len(before) - 1, -1, -1):
+                            depth += {")": 1, "(": -1}.get(before[i], 0)
+                            if depth == 0:
+                                break
+                        before = before[:i].rstrip().rstrip("#").rstrip()
+                    kind = re.search(r"(\w+)$", before)
+                    if kind:
+                        instances[module].setdefault(match.group(1), kind.group(1))
+    return modules, instances
+
+
+class Hierarchy:
+    def __init__(self, cells, lists):
+        self.cells = cells
+        self.files = set()
+        self.scope_file = {}
+        self.by_file = defaultdict(list)
+        if not lists:
+            return
+        try:
+            modules, instances = read_modules(lists)
+        except OSError as error:
+            raise ParseError(f"RTL file list: {error}")
+        self.files = set(modules.values())
+        scopes = {tuple(PART.findall(name)[:-1]) for name in cells}
+        scopes |= {scope[:i] for scope in scopes for i in range(len(scope))}
+
+        def resolve(top):
+            found = {}
+            for scope in scopes:
+                module = top
+                for part in scope:
+                    if INSTANCE.fullmatch(part):
+                        module = instances.get(module, {}).get(re.sub(r"\[\d+\]", "", part))
+                        if module is None:
+                            break
+                if module in modules:
+                    found[scope] = modules[module]
+            return found
+
+        # The top is the module under which most scopes of the netlist resolve.
+        children = {kind for table in instances.values() for kind in table.values()}
+        tops = [m for m in modules if m not in children]
+        self.scope_file = max((resolve(top) for top in tops), key=len, default={})
+        if len(self.scope_file) <= 1:
+            raise ParseError("no module of the RTL file lists holds the instances of the netlist")
+        for scope, name in self.scope_file.items():
+            self.by_file[name].append(scope)
+
+    def unit(self, cell_name, depth):
+        scope = tuple(PART.findall(cell_name)[:-1])
+        own = source_file(self.cells[cell_name], self.files)
+        if own is None:
+            return cut(scope, depth)
+        for i in range(len(scope), -1, -1):
+            if self.scope_file.get(scope[:i]) == own:
+                return cut(scope[:i], depth)
+
+        # Among the instances of the cell's own file, those sharing the longest prefix with its
+        # name; several differing only in generate indices are shown with "*" for the index.
+        def shared(other):
+            n = 0
+            while n < min(len(other), len(scope)) and other[n] == scope[n]:
+                n += 1
+            return n
+        candidates = self.by_file.get(own, [])
+        if not candidates:
+            return cut(scope, depth)
+        best = max(shared(c) for c in candidates)
+        units = sorted({cut(c, depth) for c in candidates if shared(c) == best})
+        if len(units) == 1:
+            return units[0]
+        merged = {re.sub(r"\[\d+\]", "[*]", u) for u in units}
+        return merged.pop() if len(merged) == 1 else f"{Path(own).stem} ({len(units)} instances)"
 
 
 def location(cell):
@@ -145,44 +257,46 @@ def place(design, cell_name):
     return f"({where[0]},{where[1]})" if where else "(-,-)"
 
 
-def print_path(design, clock, number, count, path):
+def print_path(design, hierarchy, depth, clock, number, count, path):
     slack = f"slack {path['slack']:.3f} ns" if path["required"] is not None else "no target"
     print(f"{clock} path {number} of {count}: {path['delay']:.3f} ns, {slack}, {path['edges']}, "
           f"{levels(design, path)} logic levels")
-    print(f"  {'type':8} {'delay':>7} {'total':>8}  {'X,Y':16} cell and pin, or net")
+    start, end = design.keys[path["nodes"][0]][0], design.keys[path["nodes"][-1]][0]
+    print(f"  from {hierarchy.unit(start, depth)} to {hierarchy.unit(end, depth)}")
+    print(f"  {'type':8} {'delay':>7} {'total':>8}  {'X,Y':16} cell and pin [source line], or net")
     total = 0.0
     for kind, delay, source, sink in steps(design, path):
         total += delay
         cell_name, port = design.keys[source]
         if kind == "clk-to-q":
             where = place(design, cell_name)
-            text = f"{cell_name} {design.clock_pin[source]} -> {port}"
+            text = f"{cell_name} {design.clock_pin[source]} -> {port} [{source_line(design.cells[cell_name])}]"
         elif kind == "logic":
             where = place(design, cell_name)
-            text = f"{cell_name} {port} -> {design.keys[sink][1]}"
+            text = f"{cell_name} {port} -> {design.keys[sink][1]} [{source_line(design.cells[cell_name])}]"
         elif kind == "routing":
             sink_cell, sink_port = design.keys[sink]
             where = f"{place(design, cell_name)}->{place(design, sink_cell)}"
             text = f"net {design.net_name(cell_name, port)} to {sink_port}"
         else:
             where = place(design, cell_name)
-            text = f"{cell_name} {port}"
+            text = f"{cell_name} {port} [{source_line(design.cells[cell_name])}]"
         print(f"  {kind:8} {delay:7.3f} {total:8.3f}  {where:16} {text}")
     print()
 
 
-def print_groups(design, clock, paths, depth):
+def print_groups(design, hierarchy, clock, paths, depth):
     pairs = defaultdict(lambda: [0, 0.0])
     roles = defaultdict(lambda: [0, 0, 0])
     for path in paths:
-        source = unit(design.keys[path["nodes"][0]][0], depth)
-        destination = unit(design.keys[path["nodes"][-1]][0], depth)
+        source = hierarchy.unit(design.keys[path["nodes"][0]][0], depth)
+        destination = hierarchy.unit(design.keys[path["nodes"][-1]][0], depth)
         pair = pairs[(source, destination)]
         pair[0] += 1
         pair[1] = max(pair[1], path["delay"])
         roles[source][0] += 1
         roles[destination][1] += 1
-        for through in {unit(design.keys[n][0], depth) for n in path["nodes"]}:
+        for through in {hierarchy.unit(design.keys[n][0], depth) for n in path["nodes"]}:
             roles[through][2] += 1
     print(f"{clock}: units of the {len(paths)} worst endpoints, slack {paths[0]['slack']:.3f} to "
           f"{paths[-1]['slack']:.3f} ns")
@@ -278,6 +392,8 @@ def main():
     parser.add_argument("--paths", type=int, default=10, help="paths printed per clock")
     parser.add_argument("--group", type=int, default=200, help="worst endpoints grouped by unit per clock")
     parser.add_argument("--depth", type=int, default=3, help="instances kept in a unit name")
+    parser.add_argument("--rtl", type=Path, action="append",
+                        help="RTL file list, whose modules place each cell in the unit of its source line")
     parser.add_argument("--clock", action="append", help="clock to report (all by default)")
     parser.add_argument("--report", type=Path, help="nextpnr JSON report of the same run to agree with")
     parser.add_argument("--log", type=Path, help="nextpnr log of the same run whose Fmax to agree with")
@@ -289,6 +405,7 @@ def main():
         if design.missing:
             raise ParseError(f"{design.missing} arcs of the netlist have no delay in the SDF")
         check_carry_halves(design)
+        hierarchy = Hierarchy(design.cells, args.rtl)
         clocks = endpoints(design, max(args.paths, args.group))
         references = []
         if args.report:
@@ -316,8 +433,8 @@ def main():
     for clock in wanted:
         paths = clocks[clock]
         for number, path in enumerate(paths[:args.paths], 1):
-            print_path(design, clock, number, min(args.paths, len(paths)), path)
-        print_groups(design, clock, paths[:args.group], args.depth)
+            print_path(design, hierarchy, args.depth, clock, number, min(args.paths, len(paths)), path)
+        print_groups(design, hierarchy, clock, paths[:args.group], args.depth)
 
     failures = []
     for reference in references:
