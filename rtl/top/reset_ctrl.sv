@@ -89,15 +89,20 @@ module reset_ctrl (
   end
 
   // DOMAIN RELEASE
+  logic core_rst_n_sync;
+  logic sdram_rst_n_sync;
+
   sync_bit u_core_rst (
-    .clk(core_clk), .rst_n(por_n & pll_core_locked & !core_hold), .d(1'b1), .q(core_rst_n)
+    .clk(core_clk), .rst_n(por_n & pll_core_locked & !core_hold), .d(1'b1), .q(core_rst_n_sync)
   );
+  reset_buf u_core_rst_buf (.rst_n_in(core_rst_n_sync), .rst_n_out(core_rst_n));
   sync_bit u_tx_rst (
     .clk(tx_clk), .rst_n(por_n & pll_core_locked & !hold_tx), .d(1'b1), .q(tx_rst_n)
   );
   sync_bit u_sdram_rst (
-    .clk(sdram_clk), .rst_n(por_n & pll_sdram_locked & !hold_sdram), .d(1'b1), .q(sdram_rst_n)
+    .clk(sdram_clk), .rst_n(por_n & pll_sdram_locked & !hold_sdram), .d(1'b1), .q(sdram_rst_n_sync)
   );
+  reset_buf u_sdram_rst_buf (.rst_n_in(sdram_rst_n_sync), .rst_n_out(sdram_rst_n));
   sync_bit u_usb_rst (
     .clk(usb_clk), .rst_n(por_n & !usb_hold), .d(1'b1), .q(usb_rst_n)
   );
