@@ -278,7 +278,11 @@ Resets
 ------
 
 Every reset is active low, asserted asynchronously and released through a two-flop
-synchronizer in its own clock (``reset_ctrl``).
+synchronizer in its own clock (``reset_ctrl``). In the FPGA view ``core_rst_n`` and
+``sdram_rst_n`` then pass through ``reset_buf``, a DCCA that puts each on a global network,
+because the core reset alone reaches about 16,400 flip-flops and was the most congested net
+of the routed image when it ran on fabric wires. The ASIC view's ``reset_buf`` is a wire, and
+the reset tree is built there with the clock trees.
 
 .. list-table::
    :header-rows: 1
