@@ -23,9 +23,11 @@ module ring_consumer
   input  logic              rsp_abort,
 
   output logic              free_valid,
-  output logic [5:0]        free_queue,
+  output logic [63:0]       free_hit,      // one-hot queue of the entry being freed
   output logic [5:0]        free_position,
-  input  logic [63:0]       lost,          // the head entry of the queue has lost its data
+  output logic              free_read,     // the freed queue's status is copied next cycle
+  output logic              free_look,     // and this cycle
+  input  logic              free_lost,     // with free_valid: the entry lies before its lost mark
 
   input  logic              stat_req,      // held until stat_valid
   input  logic [5:0]        stat_queue,
@@ -197,7 +199,7 @@ module ring_consumer
   logic [18:0][7:0] s2_bytes;
   logic [3:0]    s2_pad;
   centry_t       s2_entry;
-  logic [127:0]  previous;
+  logic [119:0]  previous;       // bytes 1 to 15 of the previous word
 
   // Stage 3: fine realignment
   logic          s3_valid;
@@ -231,14 +233,22 @@ module ring_consumer
   end
 
   // The pad count z puts z zero bytes ahead of the data, so the last byte of the
-  // entry ends a 16-byte word and the CRC starts from PAD_INIT[z] instead.
-  logic [31:0][7:0] joined;
-  logic [1:0]       coarse;
-  logic [1:0]       fine;
+  // entry ends a 16-byte word and the CRC starts from PAD_INIT[z] instead. Each
+  // bit of z is a level of 2:1 byte choices, which maps to about 600 LUTs where
+  // two levels of 4:1 choices took about 990.
+  logic [30:0][7:0] joined;
+  logic [22:0][7:0] by_eight;
+  logic [16:0][7:0] by_two;
 
-  assign joined = {s1_data, s1_first ? 128'd0 : previous};
-  assign coarse = s1_pad[3:2];
-  assign fine   = s2_pad[1:0];
+  assign joined = {s1_data, s1_first ? 120'd0 : previous};
+
+  for (genvar i = 0; i < 23; i++) begin : g_by_eight
+    assign by_eight[i] = s1_pad[3] ? joined[i] : joined[i + 8];
+  end
+
+  for (genvar i = 0; i < 17; i++) begin : g_by_two
+    assign by_two[i] = s2_pad[1] ? s2_bytes[i] : s2_bytes[i + 2];
+  end
 
   always_ff @(posedge clk) begin
     s1_first <= act_first;
@@ -249,15 +259,8 @@ module ring_consumer
     s1_pad   <= act_pad;
     s1_entry <= act_entry;
 
-    if (s1_valid && !s1_zero) previous <= s1_data;
-    for (int m = 0; m < 19; m++) begin
-      case (coarse)
-        2'd0:    s2_bytes[m] <= joined[13 + m];
-        2'd1:    s2_bytes[m] <= joined[9 + m];
-        2'd2:    s2_bytes[m] <= joined[5 + m];
-        default: s2_bytes[m] <= joined[1 + m];
-      endcase
-    end
+    if (s1_valid && !s1_zero) previous <= s1_data[127:8];
+    for (int m = 0; m < 19; m++) s2_bytes[m] <= s1_pad[2] ? by_eight[m] : by_eight[m + 4];
     s2_first <= s1_first;
     s2_last  <= s1_last;
     s2_zero  <= s1_zero;
@@ -265,14 +268,7 @@ module ring_consumer
     s2_pad   <= s1_pad;
     s2_entry <= s1_entry;
 
-    for (int k = 0; k < 16; k++) begin
-      case (fine)
-        2'd0:    s3_data[8*k +: 8] <= s2_bytes[k + 3];
-        2'd1:    s3_data[8*k +: 8] <= s2_bytes[k + 2];
-        2'd2:    s3_data[8*k +: 8] <= s2_bytes[k + 1];
-        default: s3_data[8*k +: 8] <= s2_bytes[k];
-      endcase
-    end
+    for (int k = 0; k < 16; k++) s3_data[8*k +: 8] <= s2_pad[0] ? by_two[k] : by_two[k + 1];
     s3_first <= s2_first;
     s3_last  <= s2_last;
     s3_zero  <= s2_zero;
@@ -340,11 +336,15 @@ module ring_consumer
   logic [31:0] signature_next;
 
   // The entry being freed is the head of its queue, since each queue is freed in
-  // ring order, so the queue's lost state applies to it. It is sampled at the
-  // free itself because a far-side reset may come while the entry's reads run.
+  // ring order. Its queue's lost mark is looked up at the free itself, because a
+  // far-side reset may come while the entry's reads run.
+  logic free_aborted;
+  logic free_crc_bad;
   logic entry_lost;
 
-  assign entry_lost     = done_head.aborted || lost[done_head.queue_id];
+  assign entry_lost     = free_aborted || free_lost;
+  assign free_read      = acc_state == ACC_READ;
+  assign free_look      = acc_state == ACC_CALC;
   assign signature_next = ~crc_update6(partial, {done_head.dcrc, 2'b00, done_head.dlen});
 
   always_comb begin
@@ -407,11 +407,13 @@ module ring_consumer
           acc_state   <= ACC_IDLE;
           free_valid  <= 1'b1;
           ev_consumed <= 1'b1;
-          ev_mismatch <= !entry_lost && done_head.crc_bad;
-          ev_lost     <= entry_lost;
         end
         default: acc_state <= ACC_IDLE;
       endcase
+      if (free_valid) begin
+        ev_mismatch <= !entry_lost && free_crc_bad;
+        ev_lost     <= entry_lost;
+      end
     end
   end
 
@@ -420,9 +422,11 @@ module ring_consumer
       partial    <= crc_advance_sqe(~stats_rdata[31:0]) ^ done_head.sqe_crc;
       count_next <= stats_rdata[63:32] + 32'd1;
     end
+    if (acc_state == ACC_READ) free_hit <= 64'd1 << done_head.queue_id;
     if (acc_state == ACC_CALC) begin
-      free_queue    <= done_head.queue_id;
       free_position <= done_head.position;
+      free_aborted  <= done_head.aborted;
+      free_crc_bad  <= done_head.crc_bad;
     end
   end
 

@@ -132,7 +132,7 @@ module ring_mgr
   logic [63:0]      fetch_hit;
   logic [5:0]       fetch_next;
   logic             free_valid;
-  logic [5:0]       free_queue;
+  logic [63:0]      free_hit;
   logic [5:0]       free_position;
   logic             head_write;
   logic             lost_clear;
@@ -166,7 +166,7 @@ module ring_mgr
 
   assign head_host      = (head_write || head_host_wait) && !free_valid;
   assign fetch_host     = (head_write || fetch_host_wait) && !fetch_load;
-  assign head_hit       = one_hot(free_valid, free_queue) | (head_host ? look_hit : 64'd0);
+  assign head_hit       = (free_valid ? free_hit : 64'd0) | (head_host ? look_hit : 64'd0);
   assign head_value     = free_valid ? free_position + 6'd1 : write_value;
   assign fetch_port_hit = fetch_hit | (fetch_host ? look_hit : 64'd0);
   assign fetch_value    = fetch_load ? fetch_next : write_value;
@@ -234,28 +234,41 @@ module ring_mgr
 
   // LOST MARKS
   // When the far side of the staging port goes into reset, every entry from the
-  // head up to the tail has lost its slot data. The mark is cleared once the head
-  // reaches it, or passes it through a host head write. The consumer reads the
-  // mark of a queue only while freeing its head entry, which lies before the mark
-  // whenever the mark is set, so no compare is needed there.
+  // head up to the tail has lost its slot data. The consumer looks up the mark
+  // of the queue it frees through the status lookup: the entry is lost if the
+  // mark is set and the entry is not the mark itself, and the mark is cleared
+  // when the head reaches it. A host head write past the mark clears it too.
   logic             far_reset_seen;
   logic             far_reset_rise;
+  logic             far_reset_rose;
   logic [63:0][5:0] lost_mark;
   logic [63:0]      lost_set;
   logic             lost_clear_now;
+  logic             free_read;
+  logic             free_look;
+  logic             free_lost;
+  logic             free_clear;
+  qstat_t           merged;
 
   assign far_reset_rise = stg_far_reset && !far_reset_seen;
   assign lost_clear_now = head_host && (head_write ? lost_clear : clear_wait);
+  assign free_lost      = merged.lost && free_position != merged.mark;
+
+  // A rise in the previous cycle set a new mark after the lookup was taken.
+  assign free_clear = free_valid && !far_reset_rose &&
+                      (free_position == merged.mark || free_position + 6'd1 == merged.mark);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       far_reset_seen <= 1'b0;
+      far_reset_rose <= 1'b0;
       lost_set       <= '0;
     end else begin
       far_reset_seen <= stg_far_reset;
+      far_reset_rose <= far_reset_rise;
       for (int q = 0; q < 64; q++) begin
         if (far_reset_rise) lost_set[q] <= 1'b1;
-        else if (queue_head[q] == lost_mark[q] || (lost_clear_now && look_hit[q]))
+        else if ((free_clear && free_hit[q]) || (lost_clear_now && look_hit[q]))
           lost_set[q] <= 1'b0;
       end
     end
@@ -266,10 +279,12 @@ module ring_mgr
   end
 
   // STATUS LOOKUP
-  // The register slave's view of one queue, three cycles after it names the
-  // queue. Each queue's status is copied into flops that are held at zero
-  // unless the queue is named, a synchronous reset rather than a LUT, and the
-  // 64 copies are ORed: 21 LUTs a bit against 63 for a 64:1 multiplexer.
+  // One queue's status, for the register slave three cycles after it names the
+  // queue, and for the consumer in the cycle after it frees an entry. Each
+  // queue's status is copied into flops that are held at zero unless the queue
+  // is named, a synchronous reset rather than a LUT, and the 64 copies are ORed:
+  // 21 LUTs a bit against 63 for a 64:1 multiplexer. The register slave starts a
+  // lookup only when the consumer does not take the copies in the next cycle.
   logic         look_req;
   logic [5:0]   look_queue;
   logic [2:0]   look_pipe;
@@ -279,7 +294,7 @@ module ring_mgr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) look_pipe <= '0;
-    else look_pipe <= {look_pipe[1:0], look_req && look_pipe == 3'd0};
+    else look_pipe <= {look_pipe[1:0], look_req && look_pipe == 3'd0 && !free_read};
   end
 
   assign look_valid = look_pipe[2];
@@ -302,14 +317,16 @@ module ring_mgr
     assign status.mark   = lost_mark[q];
 
     always_ff @(posedge clk) begin
-      look_copy[q] <= look_hit[q] ? status : '0;
+      look_copy[q] <= ((look_pipe[0] && look_hit[q]) || (free_look && free_hit[q])) ? status : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    qstat_t merged;
+  always_comb begin
     merged = '0;
     for (int q = 0; q < 64; q++) merged = merged | look_copy[q];
+  end
+
+  always_ff @(posedge clk) begin
     look_stat <= merged;
   end
 
@@ -434,9 +451,11 @@ module ring_mgr
     .rsp_last       (rsp_last),
     .rsp_abort      (rsp_abort),
     .free_valid     (free_valid),
-    .free_queue     (free_queue),
+    .free_hit       (free_hit),
     .free_position  (free_position),
-    .lost           (lost_set),
+    .free_read      (free_read),
+    .free_look      (free_look),
+    .free_lost      (free_lost),
     .stat_req       (stat_req),
     .stat_queue     (stat_queue),
     .stat_valid     (stat_valid),
@@ -537,8 +556,11 @@ module ring_mgr
   initial reset_seen = 1'b0;
   always @(posedge clk or negedge rst_n) if (!rst_n) reset_seen <= 1'b1;
 
-  function automatic logic [5:0] head_of(input logic [5:0] queue);
-    return queue_head[queue];
+  function automatic logic [5:0] head_of(input logic [63:0] hit);
+    logic [5:0] value;
+    value = '0;
+    for (int q = 0; q < 64; q++) if (hit[q]) value = queue_head[q];
+    return value;
   endfunction
 
   function automatic logic [5:0] fetch_of(input logic [63:0] hit);
@@ -574,9 +596,11 @@ module ring_mgr
           $error("ring_mgr: post into full queue %0d", tail_pick_queue);
         if (tail_wait && tail_inc != 2'b00)
           $error("ring_mgr: a bus moves a tail while the other waits");
-        if (free_valid && free_position != head_of(free_queue))
-          $error("ring_mgr: queue %0d frees position %0d, head is %0d",
-                 free_queue, free_position, head_of(free_queue));
+        if (free_valid && free_position != head_of(free_hit))
+          $error("ring_mgr: a queue frees position %0d, its head is %0d",
+                 free_position, head_of(free_hit));
+        if (free_look && look_pipe[0])
+          $error("ring_mgr: consumer and register slave take the lookup together");
         if (fetch_load && fetch_next != 6'(fetch_of(fetch_hit) + 1))
           $error("ring_mgr: fetch load of %0d does not follow the pointer", fetch_next);
         if (head_write && look_hit != one_hot(1'b1, write_queue))

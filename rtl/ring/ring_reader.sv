@@ -58,15 +58,20 @@ module ring_reader
   } order_t;
 
   // SCHEDULER
-  // Round robin over the queues with work. The pair of the previous pick is
-  // skipped while another pair has work, so that the two channels, which take
-  // picks in turn, seldom meet on one pair.
+  // Round robin over the pairs with work, starting after the pair of the previous
+  // pick, so that the two channels, which take picks in turn, seldom meet on one
+  // pair. Within a pair the lower queue goes first, except in the previous pick's
+  // own pair, where the other queue goes first. This is the queue round robin
+  // that skips the previous pick's pair while another pair has work, computed on
+  // 32 pairs instead of 64 queues.
   (* fsm_encoding = "none" *) logic [5:0] last_queue;
-  logic [63:0] above;
-  logic [63:0] avoid;
-  logic [63:0] preferred;
-  logic [63:0] candidates;             // registered, from work and the previous pick
-  logic [63:0] lowest;
+  logic [4:0]  last_pair;
+  logic [31:0] pair_work;
+  logic [31:0] pair_above;
+  logic [31:0] candidates;             // registered, from work and the previous pick
+  logic [31:0] upper;                  // registered: the pair's upper queue goes first
+  logic [31:0] lowest;
+  logic [63:0] pick_hit;
   logic [5:0]  pick_index;
   logic [1:0]  gap;
   logic [2:0]  picks_open;             // picked, side entry not yet returned
@@ -79,27 +84,29 @@ module ring_reader
   logic        entry_valid;
   logic [5:0]  entry_position;
 
-  // Queues above the previous pick, from two 8-bit masks rather than 64 comparators
-  logic [7:0] high_above;
-  logic [7:0] high_equal;
+  // Pairs above the previous pick's pair, from two masks rather than 32 comparators
+  logic [3:0] high_above;
+  logic [3:0] high_equal;
   logic [7:0] low_above;
 
-  assign high_above = 8'hFE << last_queue[5:3];
-  assign high_equal = 8'h01 << last_queue[5:3];
-  assign low_above  = 8'hFE << last_queue[2:0];
+  assign last_pair  = last_queue[5:1];
+  assign high_above = 4'hE << last_pair[4:3];
+  assign high_equal = 4'h1 << last_pair[4:3];
+  assign low_above  = 8'hFE << last_pair[2:0];
 
-  for (genvar q = 0; q < 64; q++) begin : g_mask
-    assign above[q] = high_above[q / 8] || (high_equal[q / 8] && low_above[q % 8]);
-    assign avoid[q] = q / 2 == int'(last_queue[5:1]);
+  for (genvar j = 0; j < 32; j++) begin : g_pair
+    assign pair_work[j]    = work[2*j] || work[2*j + 1];
+    assign pair_above[j]   = high_above[j / 8] || (high_equal[j / 8] && low_above[j % 8]);
+    assign pick_hit[2*j]     = lowest[j] && !upper[j];
+    assign pick_hit[2*j + 1] = lowest[j] && upper[j];
   end
 
-  assign preferred = work & ~avoid;
-  assign lowest    = candidates & (~candidates + 64'd1);
+  assign lowest = candidates & (~candidates + 32'd1);
 
   always_comb begin
-    pick_index = '0;
-    for (int i = 0; i < 64; i++)
-      if (lowest[i]) pick_index |= 6'(i);
+    pick_index = {5'd0, (lowest & upper) != '0};
+    for (int j = 0; j < 32; j++)
+      if (lowest[j]) pick_index[5:1] |= 5'(j);
   end
 
   // The work vector follows a fetch load three cycles later, hence the gap.
@@ -110,19 +117,20 @@ module ring_reader
     if (!rst_n) begin
       last_queue  <= 6'd63;
       candidates  <= '0;
+      upper       <= '0;
       gap         <= 2'd0;
       picks_open  <= 3'd0;
       picked      <= 1'b0;
       fetch_hit   <= '0;
       entry_valid <= 1'b0;
     end else begin
-      if ((preferred & above) != '0) candidates <= preferred & above;
-      else if (preferred != '0) candidates <= preferred;
-      else if ((work & above) != '0) candidates <= work & above;
-      else candidates <= work;
+      if ((pair_work & pair_above) != '0) candidates <= pair_work & pair_above;
+      else candidates <= pair_work;
+      for (int j = 0; j < 32; j++)
+        upper[j] <= (5'(j) == last_pair && !last_queue[0]) ? work[2*j + 1] : !work[2*j];
 
       picked    <= can_pick;
-      fetch_hit <= can_pick ? lowest : 64'd0;
+      fetch_hit <= can_pick ? pick_hit : 64'd0;
       if (can_pick) begin
         last_queue <= pick_index;
         gap        <= 2'd3;
@@ -140,7 +148,7 @@ module ring_reader
   // like the status lookup, and written back one higher in the next cycle.
   always_ff @(posedge clk) begin
     if (can_pick) picked_queue <= pick_index;
-    for (int q = 0; q < 64; q++) fetch_copy[q] <= (can_pick && lowest[q]) ? fetch[q] : 6'd0;
+    for (int q = 0; q < 64; q++) fetch_copy[q] <= (can_pick && pick_hit[q]) ? fetch[q] : 6'd0;
     if (picked) entry_position <= fetch_read;
   end
 

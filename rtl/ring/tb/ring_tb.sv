@@ -450,6 +450,7 @@ module ring_tb;
   localparam int QUEUE_ABORT  = 13;
   localparam int QUEUE_LOST   = 20;
   localparam int QUEUE_FREE   = 33;
+  localparam int QUEUE_EMPTY  = 50;   // empty with its consumer on at the far-side reset
   localparam int QUEUE_PAIR   = 4;    // lane 1; queue 5 of the same pair is lane 2
 
   initial begin
@@ -698,6 +699,8 @@ module ring_tb;
       int lost_before;
       int mismatch_before;
       int head;
+      lost_before     = event_count[5];
+      mismatch_before = event_count[2];
       rb_write(queue_reg(QUEUE_LOST, 8), 32'd0);
       rb_write(queue_reg(QUEUE_FREE, 8), 32'd0);
       first_lost = ring[QUEUE_LOST].size();
@@ -722,6 +725,11 @@ module ring_tb;
       end
       for (int i = 0; i < 2; i++) post_entry(int'(lane_of(QUEUE_LOST)), QUEUE_LOST,
                                              make_entry(QUEUE_LOST, 0, 1'b0));
+
+      // Entries posted after the reset to a queue that was empty keep their data,
+      // so their wrong dcrc must count as mismatches.
+      for (int i = 0; i < 3; i++) post_entry(int'(lane_of(QUEUE_EMPTY)), QUEUE_EMPTY,
+                                             make_entry(QUEUE_EMPTY, 0, 1'b1));
       wait_cycles(20);
 
       // Host frees two lost entries of one queue: the other two stay lost.
@@ -750,21 +758,19 @@ module ring_tb;
       if (value[10] != 1'b0) bad++;
       check("lost-side", bad == 0, $sformatf("%0d lost-data bits wrong", bad));
 
-      lost_before     = event_count[5];
-      mismatch_before = event_count[2];
       rb_write(queue_reg(QUEUE_LOST, 8), 32'd1);
       rb_write(queue_reg(QUEUE_FREE, 8), 32'd1);
       wait_drained(20000);
       wait_cycles(20);
       check("lost-count", event_count[5] - lost_before == (broken("lost-count") ? 4 : 5) &&
-                          event_count[2] == mismatch_before,
+                          event_count[2] - mismatch_before == 3,
             $sformatf("%0d lost entries consumed, %0d mismatches", event_count[5] - lost_before,
                       event_count[2] - mismatch_before));
 
       bad = 0;
       foreach (ring[q]) begin
         logic [31:0] signature;
-        if (q != QUEUE_LOST && q != QUEUE_FREE) continue;
+        if (q != QUEUE_LOST && q != QUEUE_FREE && q != QUEUE_EMPTY) continue;
         signature = 32'd0;
         for (int i = 0; i < ring[q].size(); i++) begin
           model_entry_t e;
