@@ -138,6 +138,7 @@ module lane_pdu
   logic [WALK_PAD-$bits(walk_t)-1:0] walk_pad;
 
   wire [WALK_PAD-1:0] walk_flat = {walk_pad, walk};
+  wire [63:0] ch      = walk.ch;
   wire [13:0] pdu_off = walk.pdu_off;
   wire [31:0] crc     = walk.crc;
   wire        dig_bad = walk.dig_bad;
@@ -152,11 +153,11 @@ module lane_pdu
   assign walk_hdr_ok = hdr_ok;
 
   // HEADER CHECKS
-  wire [7:0]  pdu_type = walk.ch[7:0];
-  wire [1:0]  flags    = walk.ch[9:8];
-  wire [7:0]  hlen     = walk.ch[23:16];
-  wire [7:0]  pdo      = walk.ch[31:24];
-  wire [31:0] plen     = walk.ch[63:32];
+  wire [7:0]  pdu_type = ch[7:0];
+  wire [1:0]  flags    = ch[9:8];
+  wire [7:0]  hlen     = ch[23:16];
+  wire [7:0]  pdo      = ch[31:24];
+  wire [31:0] plen     = ch[63:32];
   wire [13:0] hdr_end  = hd_en ? 14'd76 : 14'd72;
   wire        has_data = plen[31:7] != '0 || plen[6:0] > hdr_end[6:0];
   wire        dd_eff   = has_data && dd_en;
@@ -226,6 +227,7 @@ module lane_pdu
   logic [63:0] rot;
   logic [7:0]  rmask;
   logic        dig_mismatch;
+  logic [63:0] ch_merged;     // the run's bytes in the common header
 
   // A digest run is rotated to the lanes of its digest bytes (lane i for byte i), so it
   // is compared with the CRC register in place and needs no shifter of its own.
@@ -245,6 +247,7 @@ module lane_pdu
     rot_amt = dest - eff_p;
     rot     = rotate_bytes(in_data, rot_amt);
     rmask   = rotate_mask(low_lanes(n), dest);
+    for (int i = 0; i < 8; i++) ch_merged[8*i +: 8] = rmask[i] ? rot[8*i +: 8] : ch[8*i +: 8];
 
     dig_mismatch = 1'b0;
     for (int i = 0; i < 4; i++)
@@ -538,9 +541,7 @@ module lane_pdu
           crc_end_q  <= p_after;
           crc_n_q    <= n;
         end
-        if (phase == PH_HEADER && pdu_off[13:3] == '0) begin
-          for (int i = 0; i < 8; i++) if (rmask[i]) walk.ch[8*i +: 8] <= rot[8*i +: 8];
-        end
+        if (phase == PH_HEADER && pdu_off[13:3] == '0) walk.ch <= ch_merged;
         if (phase == PH_HEADER && pdu_off[13:3] != '0) begin
           for (int i = 0; i < 8; i++) if (rmask[i]) hacc[8*i +: 8] <= rot[8*i +: 8];
         end

@@ -214,7 +214,8 @@ module lane_reasm
   wire rd_at_stream = st == ST_READ && ctx_rd_word_valid && ctx_rd_word == 3'(CHAIN_WORDS - 1);
   wire rd_at_first  = st == ST_READ && ctx_rd_word_valid && ctx_rd_word == 3'(ISLAND_WORD);
   wire rd_at_island = st == ST_READ && ctx_rd_word_valid && ctx_rd_word >= 3'(ISLAND_WORD);
-  wire fifth        = ooo && touch == 4'd0 && ctx.isl_valid == 4'hF;
+  wire [3:0] isl_valid = ctx.isl_valid;   // a plain vector, so Icarus takes its variable selects
+  wire fifth        = ooo && touch == 4'd0 && isl_valid == 4'hF;
 
   // distances, as the stream word arrives
   always_ff @(posedge clk) begin
@@ -250,7 +251,7 @@ module lane_reasm
     so        <= rd_island.first - ctx.rcv_edge[16:0];
     eo        <= rd_island.limit - ctx.rcv_edge[16:0];
     isl_cmp   <= 2'(ctx_rd_word - 3'(ISLAND_WORD));
-    cmp_valid <= rd_at_island && ctx.isl_valid[2'(ctx_rd_word - 3'(ISLAND_WORD))];
+    cmp_valid <= rd_at_island && isl_valid[2'(ctx_rd_word - 3'(ISLAND_WORD))];
     if (rd_at_first) begin
       touch <= '0;
       new_s <= d_s17;
@@ -273,16 +274,16 @@ module lane_reasm
     slot     = '0;
     // the new island goes to the lowest touched slot, or else the lowest free one
     for (int i = 3; i >= 0; i--) begin
-      if (touch != 4'd0 ? touch[i] : !ctx.isl_valid[i]) slot = 4'd1 << i;
+      if (touch != 4'd0 ? touch[i] : !isl_valid[i]) slot = 4'd1 << i;
     end
     // A live segment never finds a backlog (see the check at the end), so an in-order
     // one goes straight to delineation.
     if (inorder) begin
       decided.rcv_edge  = edge_sum;
       decided.rcv_nxt   = seq_end;
-      decided.isl_valid = ctx.isl_valid & ~touch;
+      decided.isl_valid = isl_valid & ~touch;
     end else if (ooo && !fifth) begin
-      decided.isl_valid = (ctx.isl_valid & ~touch) | slot;
+      decided.isl_valid = (isl_valid & ~touch) | slot;
     end
   end
 
