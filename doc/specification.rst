@@ -434,9 +434,12 @@ has returned, since the response always comes.
 The context (328 bits: ``rcv_nxt``, ``rcv_edge``, the island count and four islands as
 17-bit distances above ``rcv_edge``, the 8 common header bytes, the walk position in the
 PDU, one running CRC for the header or the data, a digest-mismatch flag, the digest
-settings, queue and reserve pointer) is held as five 72-bit words in the lane's context
-memory, read in 6 cycles and written back in 5. The SQE of a capsule in progress sits in
-a separate header memory of 64 × 8 words.
+settings, queue and reserve pointer) is held as seven 72-bit words in the lane's context
+memory: the walk and the settings in words 0 and 1, ``rcv_nxt``, ``rcv_edge`` and the island
+valid bits in word 2, and one island a word in words 3 to 6. Stage 3 reads all seven and
+compares each island as it arrives. The write-back covers three words, plus the merged island
+after an out-of-order segment, and OPEN writes three words. The SQE of a capsule in progress
+sits in a separate header memory of 64 × 8 words.
 
 The open and failed states are held outside the context, as bits per connection. The lane
 sets the sticky failed bit on every failure. Stage 3 checks it with the context, and stage 4
@@ -660,18 +663,20 @@ from the unit testbenches with back-to-back minimum frames or segments.
      - decision stage: the 18-cycle table search with the checksum folds beside it,
        20 cycles in all. Parse (11) and output overlap with the next frame.
    * - Stages 3 and 4
-     - 23
-     - 23 to 24.9
-     - context read (6) and write-back (5), islands one a cycle (5), decision (3),
-       position decode (2), the payload word and the wait for its CRC (2)
+     -
+     - 17 to 19.8
+     - context read of seven words with the islands compared as they arrive, decision,
+       position decode, the payload word and the wait for its CRC, write-back of three
+       words
    * - Post
      - 8 beats (16 ring cycles)
      - 
      - only frames that complete a capsule post
 
 The steering figure is from its unit testbench (300 frames of 6 payload bytes, output
-always ready). The stage 3 and 4 figure is from the lane core testbench (``minimum``
-case: 23 cycles at best, 24.9 on average, see the run record Lane core, out of context).
+always ready). The stage 3 and 4 figure is from the lane core testbench: 17 cycles at best and 19.0 on
+average in the ``minimum`` case, 18 and 19.8 in ``minimum_mixed``, where four connections
+take turns.
 The MAC and steering together take 20,000 minimum frames and 400 full frames at line
 rate, with the receive clock 100 ppm fast and the core clock 100 ppm slow, without a
 drop (run record Out-of-context runs of the lane front end). A line-rate run of the
