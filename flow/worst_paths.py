@@ -8,6 +8,7 @@ from pathlib import Path
 
 from timing_check import LOG_FMAX, Design, ParseError, plan_clock, slow_corner
 
+RESET_PINS = {"LSR", "RSTA", "RSTB"}
 INSTANCE = re.compile(r"u_\w+(\[\d+\])*")
 PART = re.compile(r"(?:[^.\[\\]|\\.|\[[^\]]*\])+")
 
@@ -145,7 +146,10 @@ class Hierarchy:
         if len(units) == 1:
             return units[0]
         merged = {re.sub(r"\[\d+\]", "[*]", u) for u in units}
-        return merged.pop() if len(merged) == 1 else f"{Path(own).stem} ({len(units)} instances)"
+        if len(merged) == 1:
+            return merged.pop()
+        group = f"{{{Path(own).stem} x{len(units)}}}"
+        return ".".join(scope[:best] + (group,))
 
 
 def location(cell):
@@ -184,14 +188,15 @@ def check_carry_halves(design):
 # One pass per launch clock and edge carries the latest arrival and its predecessor forward in
 # topological order. Each capture pin of the same clock is an endpoint with its worst path, and
 # the endpoints are ranked by slack, so a wide register shows once per bit.
-def endpoints(design, keep):
+def endpoints(design, keep, skipped=()):
     clocks = defaultdict(list)
     launches = defaultdict(list)
     for node, (root, delay) in design.launch.items():
         launches[(root, edge(design, node))].append((node, delay))
     captures = defaultdict(list)
     for node, (root, setup) in design.capture.items():
-        captures[root].append((node, setup, edge(design, node)))
+        if design.keys[node][1] not in skipped:
+            captures[root].append((node, setup, edge(design, node)))
 
     for (root, launch_edge), starts in launches.items():
         if root not in captures:
@@ -395,6 +400,8 @@ def main():
     parser.add_argument("--rtl", type=Path, action="append",
                         help="RTL file list, whose modules place each cell in the unit of its source line")
     parser.add_argument("--clock", action="append", help="clock to report (all by default)")
+    parser.add_argument("--skip-resets", action="store_true",
+                        help="leave out endpoints at reset pins (LSR, RSTA, RSTB), for the data paths behind them")
     parser.add_argument("--report", type=Path, help="nextpnr JSON report of the same run to agree with")
     parser.add_argument("--log", type=Path, help="nextpnr log of the same run whose Fmax to agree with")
     parser.add_argument("--tolerance", type=float, default=0.002, help="ns")
@@ -406,7 +413,8 @@ def main():
             raise ParseError(f"{design.missing} arcs of the netlist have no delay in the SDF")
         check_carry_halves(design)
         hierarchy = Hierarchy(design.cells, args.rtl)
-        clocks = endpoints(design, max(args.paths, args.group))
+        clocks = endpoints(design, max(args.paths, args.group),
+                           RESET_PINS if args.skip_resets else ())
         references = []
         if args.report:
             references.append(("report", report_paths(args.report)))
@@ -420,7 +428,7 @@ def main():
     if missing:
         sys.exit(f"worst paths: CANNOT REPORT: no register-to-register path of {', '.join(missing)}")
 
-    print(f"delays: {args.sdf.name}, slow corner")
+    print(f"delays: {args.sdf.name}, slow corner" + (", endpoints at reset pins left out" if args.skip_resets else ""))
     print(f"  {'clock':14} {'target':>8} {'worst ns':>9} {'Fmax':>8} {'slack ns':>9}  clock net")
     for clock in wanted:
         worst = clocks[clock][0]

@@ -43,7 +43,23 @@ CELLS="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv r
 route good tmg_pair tmg_pair.lpf $PAIR &
 route stray tmg_pair tmg_pair.lpf $PAIR -G UNSYNCHRONIZED=1 &
 wait
-route hold tmg_hold tmg_hold.lpf tests/cases/timing/lut4_blackbox.sv tests/cases/timing/tmg_hold.sv &
+
+# PLACED DESIGN
+# The first pair placed only, with the SDF of the same run, which carries nextpnr's estimate for
+# every unrouted arc, and a second SDF written afterwards from the placed netlist. It follows
+# the short routing of the hold design, so that two jobs run at a time.
+place() {
+    mkdir -p "$work/placed" "$work/placed_reloaded"
+    timeout 300 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/good/tmg_pair.json" --lpf "$here/tmg_pair.lpf" \
+        --placer static --threads 1 --seed 1 --no-route --write "$work/placed/placed.json" --sdf "$work/placed/placed.sdf" \
+        -l "$work/placed/place.log" > /dev/null 2>&1
+    cp "$work/placed/placed.json" "$work/placed_reloaded/"
+    timeout 120 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/placed/placed.json" --lpf "$here/tmg_pair.lpf" \
+        --no-pack --no-place --no-route --sdf "$work/placed_reloaded/placed.sdf" -l "$work/placed_reloaded/sdf.log" \
+        > /dev/null 2>&1
+}
+
+(route hold tmg_hold tmg_hold.lpf tests/cases/timing/lut4_blackbox.sv tests/cases/timing/tmg_hold.sv; place) &
 route cells tmg_cells tmg_cells.lpf $CELLS &
 wait
 
@@ -373,6 +389,99 @@ else
 fi
 expect reloaded 0 "delays: routed_s1.sdf" 1 --clocks "$PAIR_CLOCKS"
 expect reloaded 0 "1        rx_clk[0]  core_clk   gray" 1 --clocks "$PAIR_CLOCKS"
+
+# WORST PATHS
+# The worst path of each clock, rebuilt from the SDF, has the delay of the critical path that
+# nextpnr reports in the same run, routed or placed.
+expect_paths() {
+    name=$1; wanted=$2; message=$3; shift 3
+    python3 "$root/flow/worst_paths.py" "$@" > "$work/$name.out" 2>&1
+    status=$?
+    if [ "$status" -ne "$wanted" ] || ! grep -qF -- "$message" "$work/$name.out"; then
+        echo "FAIL $name: exit $status, wanted $wanted with '$message'"
+        tail -n 40 "$work/$name.out" | sed 's/^/    /'
+        failures=$((failures + 1))
+    else
+        echo "pass $name"
+    fi
+}
+
+for name in good stray cells hold; do
+    expect_paths "paths_$name" 0 "verdict: PASS" "$work/$name/routed_s1.json" "$work/$name/routed_s1.sdf" \
+        --report "$work/$name/report_s1.json" --log "$work/$name/pnr_s1.log"
+done
+expect_paths paths_placed 0 "verdict: PASS" "$work/placed/placed.json" "$work/placed/placed.sdf" \
+    --log "$work/placed/place.log"
+printf '%s\n' $PAIR > "$work/pair.f"
+expect_paths paths_listing 0 "core_clk: units of the 200 worst endpoints" "$work/placed/placed.json" \
+    "$work/placed/placed.sdf" --clock core_clk --rtl "$work/pair.f"
+
+# A flop of the first port's FIFO, renamed into that port's clock monitor, still goes to the
+# FIFO, the nearest instance of its source file.
+python3 - "$root/flow" "$work" << 'EOF'
+import sys
+from pathlib import Path
+sys.path.insert(0, sys.argv[1])
+import worst_paths as wp
+from timing_check import read_netlist
+
+work = Path(sys.argv[2])
+cells, _ = read_netlist(work / "placed" / "placed.json")
+fifo = "rtl/common/async_fifo.sv"
+name = next(n for n, c in sorted(cells.items()) if c["type"] == "TRELLIS_FF" and n.startswith("g_port[0].u_fifo.")
+            and wp.source_file(c, {fifo}) == fifo)
+moved = name.replace("g_port[0].u_fifo.", "g_port[0].u_monitor.", 1)
+cells[moved] = cells.pop(name)
+by_name = wp.Hierarchy(cells, []).unit(moved, 3)
+by_source = wp.Hierarchy(cells, [work / "pair.f"]).unit(moved, 3)
+if (by_name, by_source) != ("g_port[0].u_monitor", "g_port[0].u_fifo"):
+    sys.exit(f"FAIL paths_units: {moved} goes to {by_name} by its name and {by_source} by its source line")
+print("pass paths_units")
+EOF
+[ $? -eq 0 ] || failures=$((failures + 1))
+
+# The longest routed arc of nextpnr's core_clk critical path is made 100 ps slower in the SDF.
+variant slow_path
+python3 - "$work/slow_path" << 'EOF'
+import json, re, sys
+folder = sys.argv[1]
+data = json.load(open(f"{folder}/report_s1.json"))
+path = next(p["path"] for p in data["critical_paths"] if p["from"] == p["to"] == "posedge $glbnet$core_clk")
+step = max((s for s in path if s["type"] == "routing"), key=lambda s: s["delay"])
+def pin(end):
+    return re.sub(r"([^A-Za-z0-9_.])", r"\\\1", end["cell"]) + "/" + end["port"]
+arc = f"(INTERCONNECT {pin(step['from'])} {pin(step['to'])} "
+lines = open(f"{folder}/routed_s1.sdf").read().split("\n")
+hits = [i for i, line in enumerate(lines) if line.strip().startswith(arc)]
+if len(hits) != 1:
+    sys.exit(f"{len(hits)} SDF lines for {arc}")
+lines[hits[0]] = arc + re.sub(r"\d+", lambda m: str(int(m.group()) + 100), lines[hits[0]].strip()[len(arc):])
+open(f"{folder}/routed_s1.sdf", "w").write("\n".join(lines))
+EOF
+expect_paths paths_slow_path 1 "FAIL core_clk: worst path" "$work/slow_path/routed_s1.json" \
+    "$work/slow_path/routed_s1.sdf" --report "$work/slow_path/report_s1.json"
+
+rm -rf "${work:?}/placed_fmax"
+cp -r "$work/placed" "$work/placed_fmax"
+sed -i "s/^\(Info: Max frequency for clock.*core_clk'\): [0-9.]* MHz/\1: 100.00 MHz/" "$work/placed_fmax/place.log"
+expect_paths paths_placed_fmax 1 "FAIL core_clk: worst path" "$work/placed_fmax/placed.json" \
+    "$work/placed_fmax/placed.sdf" --log "$work/placed_fmax/place.log"
+
+# The SDF written from the placed netlist read back in has the estimates of the placement run,
+# but the lower half's carry delays in both halves of every carry cell.
+grep "(INTERCONNECT " "$work/placed/placed.sdf" | sort > "$work/interconnect_placed.txt"
+grep "(INTERCONNECT " "$work/placed_reloaded/placed.sdf" | sort > "$work/interconnect_placed_reloaded.txt"
+if [ ! -s "$work/interconnect_placed.txt" ] || ! cmp -s "$work/interconnect_placed.txt" "$work/interconnect_placed_reloaded.txt"; then
+    echo "FAIL placed_reloaded: the SDF written from the placed netlist has other routing estimates"
+    failures=$((failures + 1))
+else
+    echo "pass placed_reloaded routing estimates"
+fi
+expect_paths paths_placed_reloaded 1 "carry delay of the lower half" "$work/placed_reloaded/placed.json" \
+    "$work/placed_reloaded/placed.sdf"
+
+expect_paths paths_lost_arc 1 "CANNOT REPORT: 1 arcs of the netlist have no delay in the SDF" \
+    "$work/lost_arc/routed_s1.json" "$work/lost_arc/routed_s1.sdf"
 
 # RELEASE RULE
 # Seed 1 keeps its netlist and SDF, seed 2 only its netlist, seeds 3 and 4 neither. In the first
