@@ -9,16 +9,20 @@ seeds=${*:-1 2}
 mkdir -p "$out"
 
 # CONSTRAINTS
-# The pins are taken from the image's own constraint file, so they cannot drift from it.
-# 172 ports (oscillator, button, two LEDs, 3 x 56 SDRAM pins) give a LOCATE and an IOBUF
-# line each, and the oscillator has its FREQUENCY line.
-grep -E '^(LOCATE COMP|IOBUF PORT|FREQUENCY PORT) "(clk25|rst_btn_n|led\[[01]\]|sd[0-2]_[a-z_]+(\[[0-9]+\])?)"' \
+# The pins are taken from the image's own constraint file, so they cannot drift from it:
+# a LOCATE and an IOBUF line for each of 172 ports (oscillator, button, two LEDs and
+# 3 x 56 SDRAM pins). The full image has about 75,000 cells around this logic, so the
+# oscillator is constrained a third faster than its 25 MHz, which puts the SDRAM clock at
+# 190.5 MHz and the core clock at 66.7 MHz through the PLLs.
+grep -E '^(LOCATE COMP|IOBUF PORT) "(clk25|rst_btn_n|led\[[01]\]|sd[0-2]_[a-z_]+(\[[0-9]+\])?)"' \
   constraints/nvt_top.lpf > "$out/sdram_image.lpf"
 lines=$(wc -l < "$out/sdram_image.lpf")
-if [ "$lines" -ne 345 ]; then
-  echo "FAIL: $lines constraint lines taken from constraints/nvt_top.lpf, 345 expected"
+if [ "$lines" -ne 344 ]; then
+  echo "FAIL: $lines constraint lines taken from constraints/nvt_top.lpf, 344 expected"
   exit 1
 fi
+echo 'FREQUENCY PORT "clk25" 33.333 MHZ;' >> "$out/sdram_image.lpf"
+aim=190
 
 # SYNTHESIS
 yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
@@ -26,7 +30,7 @@ yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v +
     rtl/common/nvt_pkg.sv rtl/staging/stg_pkg.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv \
     rtl/staging/stg_port.sv rtl/staging/stg_arbiter.sv rtl/staging/stg_seq.sv rtl/staging/sdram_ctrl.sv \
     rtl/staging/stg_sdram_side.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv \
-    rtl/wrap/fpga/staging_mem.sv flow/sdram_image/sdram_image.sv --top sdram_image; \
+    rtl/wrap/fpga/reset_buf.sv rtl/wrap/fpga/staging_mem.sv flow/sdram_image/sdram_image.sv --top sdram_image; \
   synth_ecp5 -top sdram_image -nowidelut -json $out/sdram_image.json; \
   tee -o $out/utilization.txt stat"
 
@@ -35,6 +39,7 @@ for seed in $seeds; do
   ( set +e
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static --router router2 --threads 1 \
       --json "$out/sdram_image.json" --lpf "$out/sdram_image.lpf" --seed "$seed" \
+      --write "$out/routed_s$seed.json" --sdf "$out/routed_s$seed.sdf" \
       --report "$out/report_s$seed.json" -l "$out/pnr_s$seed.log" > /dev/null 2>&1
     echo $? > "$out/rc_s$seed" ) &
 done
@@ -44,7 +49,6 @@ wait
 # nextpnr ends with an error whenever a clock misses its constraint, so its return code
 # does not tell a finished run from a broken one. A run counts once the log has the routed
 # critical paths and the normal end. The last Fmax lines are the routed ones.
-aim=190
 status=0
 for seed in $seeds; do
   log=$out/pnr_s$seed.log

@@ -67,11 +67,14 @@ module sdram_image
   );
 
   // RESETS
-  logic core_rst_n;
-  logic sdram_rst_n;
+  // Both go out on global networks, as the reset controller of the full image sends them.
+  logic core_rst_n, core_rst_n_sync;
+  logic sdram_rst_n, sdram_rst_n_sync;
 
-  sync_bit u_core_reset  (.clk(core_clk),  .rst_n(rst_btn_n && core_locked),  .d(1'b1), .q(core_rst_n));
-  sync_bit u_sdram_reset (.clk(sdram_clk), .rst_n(rst_btn_n && sdram_locked), .d(1'b1), .q(sdram_rst_n));
+  sync_bit u_core_reset  (.clk(core_clk),  .rst_n(rst_btn_n && core_locked),  .d(1'b1), .q(core_rst_n_sync));
+  sync_bit u_sdram_reset (.clk(sdram_clk), .rst_n(rst_btn_n && sdram_locked), .d(1'b1), .q(sdram_rst_n_sync));
+  reset_buf u_core_rst_buf  (.rst_n_in(core_rst_n_sync),  .rst_n_out(core_rst_n));
+  reset_buf u_sdram_rst_buf (.rst_n_in(sdram_rst_n_sync), .rst_n_out(sdram_rst_n));
 
   // TRAFFIC SOURCE
   // Each requester draws its requests from its own LFSR. Lanes and the host ask for
