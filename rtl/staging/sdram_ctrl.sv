@@ -43,8 +43,8 @@ module sdram_ctrl
   // REQUESTER DATA
   output logic [NUM_REQ-1:0]                issue,
   input  logic [NUM_REQ-1:0][TURNS-1:0]     perm,         // per requester and op turn
-  input  logic [NUM_REQ-1:0][31:0]          wr_data,
-  input  logic [NUM_REQ-1:0][3:0]           wr_mask,
+  input  logic [31:0]                       wr_data,      // of the requester writing this channel
+  input  logic [3:0]                        wr_strb,
   output logic [NUM_REQ-1:0]                ret_valid,
   output logic                              ret_wack,
   output logic [2:0]                        ret_idx,
@@ -65,7 +65,8 @@ module sdram_ctrl
 
   localparam int CL         = 3;
   localparam int BL         = 8;
-  localparam int MARKS      = CAPTURE_LATENCY + 5;   // stages from the registered command to rd_word
+  localparam int CMD_STAGES = 7;                                // ahead of the command output register
+  localparam int MARKS      = CAPTURE_LATENCY + CMD_STAGES + 2;  // from the registered command to rd_word
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_011;  // burst write, CL 3, sequential, BL 8
 
   typedef enum logic [3:0] {
@@ -105,12 +106,42 @@ module sdram_ctrl
   logic [10:0] ref_cnt;
   logic        ref_zero;
 
+  // INPUT REGISTERS
+  // Everything from the arbiter and the sequencers is registered on arrival, with
+  // no logic in front, so the long paths across the die end in a register. The
+  // granted op lands in ld_op the same way. The epoch copy is kept apart from the
+  // other channels' copies by synthesis.
+  logic               in_granted;
+  logic [NUM_REQ-1:0] epoch_q;
+  logic [NUM_REQ-1:0][TURNS-1:0] perm_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_granted <= 1'b0;
+      perm_q     <= '0;
+    end else begin
+      in_granted <= granted;
+      perm_q     <= perm;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) epoch_q <= '0;
+    else epoch_q <= epoch;
+  end
+
   // OP LOAD
   // The granted op is registered, compared with the open rows, and then becomes the op
   // under way (n_*) with its own copies of the bank timers, so the command
   // decision reads only registers of that op.
   op_t                ld_op;
   logic               ld_valid;
+  op_t                back_op;      // stale op sent back from the wait stage
+  logic               back_valid;
+  op_t                src_op;
+  logic               n_prev_valid;
+  logic [1:0]         n_prev_bank;
   op_t                cmp_op;
   logic               cmp_valid;
   logic [3:0]         cmp_row_lo, cmp_row_hi;
@@ -125,7 +156,7 @@ module sdram_ctrl
   logic [7:0]         hs_words;
   logic [3:0]         hs_pre_cnt, hs_act_cnt;
   logic               hs_pre_ok, hs_act_ok;
-  logic               ld_stale, cmp_stale, hs_stale;   // the op under way used the same bank
+  logic               cmp_stale, hs_stale;   // the op under way used the same bank
   logic               go_n, go_back;
   /* verilator lint_off UNUSEDSIGNAL */
   op_t                n_op;         // first and last are used as the word mask n_words
@@ -136,10 +167,6 @@ module sdram_ctrl
   logic [NUM_REQ-1:0] n_issue;      // owner, if its epoch still matches
   logic [7:0]         n_words;      // words of the burst the owner takes
   logic               n_perm;       // the owner lets this op start its burst
-  // Each channel keeps its own copy next to its decision logic. The copy is
-  // gated with the channel's own init_done, so synthesis cannot merge the three
-  // copies into one register far from two of the channels.
-  logic [NUM_REQ-1:0][TURNS-1:0] perm_q;
   logic [NUM_REQ-1:0][TURNS-1:0] hs_sel;   // owner and turn, one-hot
   logic [NUM_REQ-1:0][TURNS-1:0] n_sel;
 
@@ -154,12 +181,32 @@ module sdram_ctrl
   logic [3:0]         bank_open;
   logic [12:0]        bank_row [4];
   logic               ref_pending;
-  logic [1:0]         ref_armed;
+  logic [2:0]         ref_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ld_op       <= '0;
-      ld_valid    <= 1'b0;
+      ld_op        <= '0;
+      ld_valid     <= 1'b0;
+      back_op      <= '0;
+      back_valid   <= 1'b0;
+      n_prev_valid <= 1'b0;
+      n_prev_bank  <= '0;
+    end else begin
+      // The granted op crosses from the arbiter into ld_op before the row
+      // compare. An op whose bank state went stale while it waited comes back
+      // through back_op for a fresh compare. Only one op is ever on its way
+      // between the arbiter and the wait stage, so the two never meet.
+      ld_valid   <= gop_valid;
+      ld_op      <= gop;
+      back_valid <= go_back;
+      if (go_back) back_op <= hs_op;
+      n_prev_valid <= n_valid;
+      n_prev_bank  <= n_op.bank;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cmp_op      <= '0;
       cmp_valid   <= 1'b0;
       cmp_row_lo  <= '0;
@@ -169,33 +216,30 @@ module sdram_ctrl
       cmp_act_cnt <= '0;
       cmp_pre_ok  <= 1'b1;
       cmp_act_ok  <= 1'b1;
-      ld_stale    <= 1'b0;
       cmp_stale   <= 1'b0;
     end else begin
-      // The granted op crosses from the arbiter into a register of its own
-      // before the row compare. An op whose bank state went stale while it
-      // waited comes back here for a fresh compare.
-      ld_valid <= gop_valid || go_back;
-      if (gop_valid) ld_op <= gop;
-      if (go_back) ld_op <= hs_op;
-      ld_stale  <= gop_valid && n_valid && (gop.bank == n_op.bank);
-      cmp_stale <= ld_stale || (n_valid && ld_op.bank == n_op.bank);
+      // The bank state follows a command two cycles later, so the compare
+      // misses what the op under way did in this cycle and the one before.
+      cmp_stale    <= (n_valid && src_op.bank == n_op.bank) ||
+                      (n_prev_valid && src_op.bank == n_prev_bank);
 
-      cmp_valid <= ld_valid;
-      if (ld_valid) begin
+      cmp_valid <= ld_valid || back_valid;
+      if (ld_valid || back_valid) begin
         for (int b = 0; b < 4; b++) begin
-          cmp_row_lo[b] <= (bank_row[b][6:0] == ld_op.row[6:0]);
-          cmp_row_hi[b] <= (bank_row[b][12:7] == ld_op.row[12:7]);
+          cmp_row_lo[b] <= (bank_row[b][6:0] == src_op.row[6:0]);
+          cmp_row_hi[b] <= (bank_row[b][12:7] == src_op.row[12:7]);
         end
-        cmp_op      <= ld_op;
-        cmp_bank_oh <= 4'b0001 << ld_op.bank;
-        cmp_pre_cnt <= pre_cnt[ld_op.bank];
-        cmp_act_cnt <= act_cnt[ld_op.bank];
-        cmp_pre_ok  <= pre_ok[ld_op.bank];
-        cmp_act_ok  <= act_ok[ld_op.bank];
+        cmp_op      <= src_op;
+        cmp_bank_oh <= 4'b0001 << src_op.bank;
+        cmp_pre_cnt <= pre_cnt[src_op.bank];
+        cmp_act_cnt <= act_cnt[src_op.bank];
+        cmp_pre_ok  <= pre_ok[src_op.bank];
+        cmp_act_ok  <= act_ok[src_op.bank];
       end
     end
   end
+
+  assign src_op = back_valid ? back_op : ld_op;
 
   // The op under way may issue commands while the next op loads. An op that
   // shares its bank is marked stale and compared again once the bank is free,
@@ -262,10 +306,11 @@ module sdram_ctrl
   logic [1:0]  cmd_ba;
   logic [12:0] cmd_a;
 
-  // accept is registered, so it drops a cycle after ref_pending rises. Refresh
-  // waits one more cycle, by which time a last grant has reached gop_valid. The
-  // precharge-all condition is registered too, which is safe because nothing is
-  // issued while the channel sits idle.
+  // accept is registered, and the arbiter registers it again, so a grant can
+  // still be made in the cycle after accept drops for ref_pending. Refresh waits
+  // until such a grant shows in in_granted. The precharge-all condition is
+  // registered too, which is safe because nothing is issued while the channel
+  // sits idle.
 
   assign do_pre  = n_want_pre && n_pre_ok;
   assign do_act  = n_want_act && n_act_ok && rrd_ok;
@@ -295,11 +340,9 @@ module sdram_ctrl
     else cmd_a = 13'b0_0100_0000_0000;   // A10 selects all banks for PRECHARGE
   end
 
-  // STATE, BANKS AND THE OP UNDER WAY
+  // THE OP UNDER WAY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= ST_POWER;
-      init_done   <= 1'b0;
       n_op        <= '0;
       n_valid     <= 1'b0;
       n_want_pre  <= 1'b0;
@@ -309,8 +352,50 @@ module sdram_ctrl
       n_issue     <= '0;
       n_words     <= '0;
       n_perm      <= 1'b0;
-      perm_q      <= '0;
       n_sel       <= '0;
+    end else begin
+      if (go_n) begin
+        n_op       <= hs_op;
+        n_valid    <= 1'b1;
+        n_bank_oh  <= hs_bank_oh;
+        n_want_pre <= hs_open && !hs_hit;
+        n_want_act <= !hs_open;
+        n_want_rw  <= hs_hit;
+        n_words    <= hs_words;
+      end else begin
+        if (do_pre) begin
+          n_want_pre <= 1'b0;
+          n_want_act <= 1'b1;
+        end
+        if (do_act) begin
+          n_want_act <= 1'b0;
+          n_want_rw  <= 1'b1;
+        end
+        if (do_rw) begin
+          n_valid   <= 1'b0;
+          n_want_rw <= 1'b0;
+        end
+      end
+
+      // The epoch is compared every cycle, so an op that waits across a core-domain
+      // reset of its owner never signals the new sequencer.
+      if (go_n) n_issue <= (NUM_REQ'(1) << hs_op.owner) & ~(epoch_q ^ {NUM_REQ{hs_op.epoch}});
+      else n_issue <= (NUM_REQ'(1) << n_op.owner) & ~(epoch_q ^ {NUM_REQ{n_op.epoch}});
+
+      // The permission arrives four cycles after the issue pulse that changes
+      // it. A stale copy still names the turn of the op that has just started,
+      // so it never lets the next op go. n_perm is held low in the op's first
+      // cycle, before n_sel names it.
+      if (go_n) n_sel <= hs_sel;
+      n_perm <= !go_n && |(n_sel & perm_q);
+    end
+  end
+
+  // STATE AND BANKS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= ST_POWER;
+      init_done   <= 1'b0;
       bank_open   <= '0;
       for (int b = 0; b < 4; b++) bank_row[b] <= '0;
       ref_pending <= 1'b0;
@@ -332,7 +417,7 @@ module sdram_ctrl
       ref_cnt     <= 11'(REF_INTERVAL - 1 - CHAN * REF_INTERVAL / 3);
       ref_zero    <= 1'b0;
     end else begin
-      ref_armed <= {ref_armed[0], ref_pending};
+      ref_armed <= {ref_armed[1:0], ref_pending};
       lc_act     <= do_act;
       lc_pre     <= do_pre;
       lc_rd      <= do_rd;
@@ -344,12 +429,12 @@ module sdram_ctrl
       lc_epoch   <= n_op.epoch;
       lc_words   <= n_words;
       lc_owner   <= NUM_REQ'(1) << n_op.owner;
-      accept    <= (state == ST_RUN) && !ref_pending && !granted && !gop_valid && !ld_valid &&
-                   !cmp_valid && !hs_valid && !go_back;
-      accept_idle <= (state == ST_RUN) && !ref_pending && !granted && !gop_valid && !ld_valid &&
+      accept    <= (state == ST_RUN) && !ref_pending && !in_granted && !ld_valid && !back_valid &&
+                   !cmp_valid && (!hs_valid || go_n);
+      accept_idle <= (state == ST_RUN) && !ref_pending && !in_granted && !ld_valid && !back_valid &&
                      !cmp_valid && !hs_valid && !go_back && !n_valid;
-      pall_ready <= (state == ST_RUN) && !do_pall && ref_armed[1] && !gop_valid && !ld_valid &&
-                    !cmp_valid && !hs_valid && !n_valid && !lc_rd && !lc_wr && (&pre_ok);
+      pall_ready <= (state == ST_RUN) && !do_pall && ref_armed[2] && !in_granted && !ld_valid &&
+                    !back_valid && !cmp_valid && !hs_valid && !n_valid && !lc_rd && !lc_wr && (&pre_ok);
 
       case (state)
         ST_POWER: if (power_zero) state <= ST_IPALL;
@@ -378,41 +463,6 @@ module sdram_ctrl
       end
       if (ref_zero) ref_pending <= 1'b1;
       if (do_ref && state == ST_RREF) ref_pending <= 1'b0;
-
-      if (go_n) begin
-        n_op       <= hs_op;
-        n_valid    <= 1'b1;
-        n_bank_oh  <= hs_bank_oh;
-        n_want_pre <= hs_open && !hs_hit;
-        n_want_act <= !hs_open;
-        n_want_rw  <= hs_hit;
-        n_words    <= hs_words;
-      end else begin
-        if (do_pre) begin
-          n_want_pre <= 1'b0;
-          n_want_act <= 1'b1;
-        end
-        if (do_act) begin
-          n_want_act <= 1'b0;
-          n_want_rw  <= 1'b1;
-        end
-        if (do_rw) begin
-          n_valid   <= 1'b0;
-          n_want_rw <= 1'b0;
-        end
-      end
-
-      // The epoch is compared every cycle, so an op that waits across a core-domain
-      // reset of its owner never signals the new sequencer.
-      if (go_n) n_issue <= (NUM_REQ'(1) << hs_op.owner) & ~(epoch ^ {NUM_REQ{hs_op.epoch}});
-      else n_issue <= (NUM_REQ'(1) << n_op.owner) & ~(epoch ^ {NUM_REQ{n_op.epoch}});
-
-      // The permission arrives two cycles late. A stale copy still names the
-      // turn of the op that has just started, so it never lets the next op go.
-      // n_perm is held low in the op's first cycle, before n_sel names it.
-      perm_q <= init_done ? perm : '0;
-      if (go_n) n_sel <= hs_sel;
-      n_perm <= !go_n && |(n_sel & perm_q);
 
       if (lc_pall) bank_open <= '0;
       for (int b = 0; b < 4; b++) begin
@@ -570,82 +620,73 @@ module sdram_ctrl
   end
 
   // COMMAND PIPELINE
-  // Three stages ahead of the output register give the requester's write data
-  // shifter time to present word 0 with the WRITE command.
-  logic [3:0]  c1_cmd, c2_cmd, c3_cmd;
-  logic [1:0]  c1_ba, c2_ba, c3_ba;
-  logic [12:0] c1_a, c2_a, c3_a;
+  // Word 0 of a write reaches wr_data_q seven cycles after the decision: the
+  // issue register, the sequencer's input register, shifter, hold and data
+  // registers, the write data select and wr_data_q. Seven stages ahead of the
+  // output register let the WRITE command leave with it.
+  logic [CMD_STAGES-1:0][3:0]  c_cmd;
+  logic [CMD_STAGES-1:0][1:0]  c_ba;
+  logic [CMD_STAGES-1:0][12:0] c_a;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c1_cmd <= 4'b1111;
-      c2_cmd <= 4'b1111;
-      c3_cmd <= 4'b1111;
-      c1_ba  <= '0;
-      c2_ba  <= '0;
-      c3_ba  <= '0;
-      c1_a   <= '0;
-      c2_a   <= '0;
-      c3_a   <= '0;
-      {cs_n, ras_n, cas_n, we_n} <= 4'b1111;
-      ba     <= '0;
-      a      <= '0;
+      c_cmd  <= {CMD_STAGES{4'b1111}};
+      c_ba   <= '0;
+      c_a    <= '0;
     end else begin
-      c1_cmd <= cmd;
-      c1_ba  <= cmd_ba;
-      c1_a   <= cmd_a;
-      c2_cmd <= c1_cmd;
-      c2_ba  <= c1_ba;
-      c2_a   <= c1_a;
-      c3_cmd <= c2_cmd;
-      c3_ba  <= c2_ba;
-      c3_a   <= c2_a;
-      {cs_n, ras_n, cas_n, we_n} <= c3_cmd;
-      ba     <= c3_ba;
-      a      <= c3_a;
+      c_cmd  <= {c_cmd[CMD_STAGES-2:0], cmd};
+      c_ba   <= {c_ba[CMD_STAGES-2:0], cmd_ba};
+      c_a    <= {c_a[CMD_STAGES-2:0], cmd_a};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {cs_n, ras_n, cas_n, we_n} <= 4'b1111;
+      ba <= '0;
+      a  <= '0;
+    end else begin
+      {cs_n, ras_n, cas_n, we_n} <= c_cmd[CMD_STAGES-1];
+      ba <= c_ba[CMD_STAGES-1];
+      a  <= c_a[CMD_STAGES-1];
     end
   end
 
   // WRITE DATA
-  logic [3:0]         wr_burst;
-  logic               wr_stage2;
-  logic [NUM_REQ-1:0] wr_owner1, wr_owner2;
+  // The selected data is registered once more beside the pins, so the DQ output
+  // register takes it from a neighbour. A burst whose owner is no longer there
+  // gets no strobes and writes nothing.
+  logic [3:0]            wr_burst;
+  logic [CMD_STAGES-3:0] wr_stage;
+  logic [31:0]           wr_data_q;
+  logic [3:0]            wr_strb_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue     <= '0;
       wr_burst  <= '0;
-      wr_stage2 <= 1'b0;
-      wr_owner1 <= '0;
-      wr_owner2 <= '0;
-      dq_out    <= '0;
-      dq_oe     <= 1'b0;
-      dqm       <= 4'hF;
+      wr_stage  <= '0;
+      wr_data_q <= '0;
+      wr_strb_q <= '0;
     end else begin
       issue <= (do_rd || do_wr) ? n_issue : '0;
-      if (lc_wr) begin
-        wr_burst  <= 4'(BL);
-        wr_owner1 <= lc_owner;
-      end else if (wr_burst != '0) begin
-        wr_burst <= wr_burst - 1'b1;
-      end
-      wr_stage2 <= (wr_burst != '0);
-      wr_owner2 <= wr_owner1;
+      if (lc_wr) wr_burst <= 4'(BL);
+      else if (wr_burst != '0) wr_burst <= wr_burst - 1'b1;
+      wr_stage  <= {wr_stage[CMD_STAGES-4:0], wr_burst != '0};
+      wr_data_q <= wr_data;
+      wr_strb_q <= wr_strb;
+    end
+  end
 
-      begin
-        logic [31:0] data;
-        logic [3:0]  mask;
-        data = '0;
-        mask = '0;
-        for (int r = 0; r < NUM_REQ; r++)
-          if (wr_owner2[r]) begin
-            data = data | wr_data[r];
-            mask = mask | wr_mask[r];
-          end
-        dq_out <= data;
-        dq_oe  <= wr_stage2;
-        dqm    <= wr_stage2 ? mask : {4{!init_done}};
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dq_out <= '0;
+      dq_oe  <= 1'b0;
+      dqm    <= 4'hF;
+    end else begin
+      dq_out <= wr_data_q;
+      dq_oe  <= wr_stage[CMD_STAGES-3];
+      dqm    <= wr_stage[CMD_STAGES-3] ? ~wr_strb_q : {4{!init_done}};
     end
   end
 
@@ -662,7 +703,10 @@ module sdram_ctrl
     logic               epoch;
   } mark_t;
 
-  mark_t              marks [MARKS];
+  localparam int HALF = MARKS / 2;
+
+  mark_t              marks_a [HALF];
+  mark_t              marks_b [MARKS-1-HALF];
   /* verilator lint_off UNUSEDSIGNAL */
   mark_t              mark_end;     // its epoch was matched one stage before
   /* verilator lint_on UNUSEDSIGNAL */
@@ -672,11 +716,34 @@ module sdram_ctrl
   logic [2:0]         walk_idx;
   logic [31:0]        rd_word;
 
-  assign mark_end = marks[MARKS-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < MARKS; k++) marks[k] <= '0;
+      for (int k = 0; k < HALF; k++) marks_a[k] <= '0;
+    end else begin
+      mark_t first;
+      first.valid = lc_rd || (lc_wr && lc_wack);
+      first.wack  = lc_wr;
+      first.words = lc_words;
+      first.owner = lc_owner;
+      first.epoch = lc_epoch;
+      marks_a[0] <= first;
+      for (int k = 1; k < HALF; k++) marks_a[k] <= marks_a[k-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < MARKS - 1 - HALF; k++) marks_b[k] <= '0;
+    end else begin
+      marks_b[0] <= marks_a[HALF-1];
+      for (int k = 1; k < MARKS - 1 - HALF; k++) marks_b[k] <= marks_b[k-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_end   <= '0;
       walk_words <= '0;
       walk_owner <= '0;
       walk_wack  <= 1'b0;
@@ -687,19 +754,10 @@ module sdram_ctrl
       ret_idx    <= '0;
       ret_data   <= '0;
     end else begin
-      begin
-        mark_t first, last;
-        first.valid = lc_rd || (lc_wr && lc_wack);
-        first.wack  = lc_wr;
-        first.words = lc_words;
-        first.owner = lc_owner;
-        first.epoch = lc_epoch;
-        last        = marks[MARKS-2];
-        last.owner  = last.owner & ~(epoch ^ {NUM_REQ{last.epoch}});
-        marks[0]       <= first;
-        marks[MARKS-1] <= last;
-      end
-      for (int k = 1; k < MARKS - 1; k++) marks[k] <= marks[k-1];
+      mark_t last;
+      last       = marks_b[MARKS-2-HALF];
+      last.owner = last.owner & ~(epoch_q ^ {NUM_REQ{last.epoch}});
+      mark_end   <= last;
       rd_word <= dq_in;
 
       if (mark_end.valid) begin

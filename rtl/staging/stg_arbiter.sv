@@ -17,6 +17,11 @@ module stg_arbiter
   // The pick is split over two cycles. A candidate stays one until it is
   // granted, and a channel takes no op for three cycles after a grant, so the
   // one-cycle-old first stage never grants twice.
+  // accept is registered here on arrival from the channel, and the channel
+  // registers granted on arrival too, so accept_q still shows an accept for
+  // three cycles after a grant. Those cycles are blocked by the grant history.
+  logic [NUM_CHAN-1:0]              accept_q, accept_idle_q;
+  logic [NUM_CHAN-1:0]              granted_1, granted_2;   // granted one and two cycles before
   logic [NUM_CHAN-1:0][NUM_REQ-1:0] grant;     // one-hot per channel
   logic [NUM_CHAN-1:0][NUM_REQ-1:0] above;     // requesters after the last winner
   logic [NUM_CHAN-1:0][NUM_REQ-1:0] rot_grant;
@@ -62,20 +67,32 @@ module stg_arbiter
   end
 
   // SECOND STAGE
+  logic [NUM_CHAN-1:0][NUM_REQ-1:0] pick;
+  logic [NUM_CHAN-1:0]              take;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      take[c] = accept_q[c] && !granted[c] && !granted_1[c] && !granted_2[c];
+      pick[c] = !take[c] ? '0 : accept_idle_q[c] ? prop[c] : prop_early[c];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant     <= '0;
-      granted   <= '0;
-      above     <= '0;
-      rot_grant <= '0;
-      req_grant <= '0;
+      accept_q      <= '0;
+      accept_idle_q <= '0;
+      granted_1     <= '0;
+      granted_2     <= '0;
+      grant         <= '0;
+      granted       <= '0;
+      above         <= '0;
+      rot_grant     <= '0;
+      req_grant     <= '0;
     end else begin
-      logic [NUM_CHAN-1:0][NUM_REQ-1:0] pick;
+      accept_q      <= accept;
+      accept_idle_q <= accept_idle;
       for (int c = 0; c < NUM_CHAN; c++) begin
-        logic take;
-        take = accept[c] && !granted[c];
-        pick[c] = !take ? '0 : accept_idle[c] ? prop[c] : prop_early[c];
-        granted[c] <= take && (accept_idle[c] ? prop_any[c] : early_any[c]);
+        granted[c] <= take[c] && (accept_idle_q[c] ? prop_any[c] : early_any[c]);
         // The rotation moves a cycle after the grant, and the consumer's grants
         // leave it alone.
         rot_grant[c] <= grant[c] & ~(NUM_REQ'(1) << nvt_pkg::REQ_CONSUMER);
@@ -85,6 +102,8 @@ module stg_arbiter
           above[c] <= after;
         end
       end
+      granted_1 <= granted;
+      granted_2 <= granted_1;
       grant     <= pick;
       req_grant <= grant[0] | grant[1] | grant[2];
     end
@@ -93,17 +112,43 @@ module stg_arbiter
   // GRANTED OP
   // A sequencer holds its op for two cycles after the grant, so the op is muxed
   // here, next to the sequencers, and travels to its channel as one register.
+  // Each half of the op has its own copy of the grant, kept apart by synthesis,
+  // since one grant bit to all 36 multiplexers is too long a net.
+  localparam int OP_W   = $bits(op_t);
+  localparam int HALF_W = OP_W / 2;
+
+  logic [NUM_CHAN-1:0][NUM_REQ-1:0] grant_lo, grant_hi;
+  logic [NUM_REQ*OP_W-1:0]          ops_flat;
+
+  assign ops_flat = ops;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) grant_lo <= '0;
+    else grant_lo <= pick;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) grant_hi <= '0;
+    else grant_hi <= pick;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gop_valid <= '0;
       gop       <= '0;
     end else begin
       for (int c = 0; c < NUM_CHAN; c++) begin
-        op_t                sel;
-        logic [NUM_REQ-1:0] winner;
-        sel = '0;
-        winner = grant[c];
-        for (int r = 0; r < NUM_REQ; r++) if (winner[r]) sel = sel | ops[r];
+        logic [OP_W-1:0]    sel;
+        logic [NUM_REQ-1:0] low, high;
+        sel  = '0;
+        low  = grant_lo[c];
+        high = grant_hi[c];
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (low[r]) sel[HALF_W-1:0] = sel[HALF_W-1:0] | ops_flat[r * OP_W +: HALF_W];
+          if (high[r]) sel[OP_W-1:HALF_W] = sel[OP_W-1:HALF_W] | ops_flat[r * OP_W + HALF_W +: OP_W - HALF_W];
+        end
         gop_valid[c] <= (grant[c] != '0);
         gop[c]       <= sel;
       end

@@ -6,7 +6,7 @@ module stg_sdram_side
   parameter int REF_INTERVAL    = 1000,
   parameter int CAPTURE_LATENCY = 4,
   parameter int RSP_DEPTH       = 32,
-  parameter int LANE_GAP        = 4
+  parameter int LANE_GAP        = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -40,20 +40,37 @@ module stg_sdram_side
   // REQUESTER RESET AND EPOCH
   // A core-domain reset resets the sequencers only. Ops already handed to a channel
   // still run on the SDRAM, and the epoch bit keeps their data and returns away
-  // from the requester's next requests.
-  logic                seq_rst_n;
+  // from the requester's next requests. The channels compare against their own
+  // copies of the epoch, which follow it a cycle late, and a return passes their
+  // check up to four cycles before it reaches a sequencer, so the sequencers leave
+  // reset eight cycles after the epoch has changed. Each sequencer has its own
+  // reset register, since one net to all of them is too long to reach in a cycle.
   logic                core_alive_q;
   logic [NUM_REQ-1:0]  epoch;
-
-  assign seq_rst_n = rst_n && core_alive;
+  logic [2:0]          release_count;
+  logic                seq_release;
+  logic [NUM_REQ-1:0]  seq_rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_alive_q <= 1'b0;
-      epoch        <= '0;
+      core_alive_q  <= 1'b0;
+      epoch         <= '0;
+      release_count <= '0;
+      seq_release   <= 1'b0;
     end else begin
       core_alive_q <= core_alive;
       if (core_alive && !core_alive_q) epoch <= ~epoch;
+      if (!core_alive) release_count <= '0;
+      else if (release_count != '1) release_count <= release_count + 1'b1;
+      seq_release <= core_alive && (release_count == '1);
+    end
+  end
+
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_seq_rst
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) seq_rst_n[r] <= 1'b0;
+      else seq_rst_n[r] <= seq_release && core_alive;
     end
   end
 
@@ -71,20 +88,29 @@ module stg_sdram_side
   logic [NUM_CHAN-1:0]                ch_ret_wack;
   logic [NUM_CHAN-1:0][2:0]           ch_ret_idx;
   logic [NUM_CHAN-1:0][31:0]          ch_ret_data;
+  logic [NUM_CHAN-1:0][NUM_REQ-1:0]   ret_valid_q;
+  logic [NUM_CHAN-1:0]                ret_wack_q;
+  logic [NUM_CHAN-1:0][2:0]           ret_idx_q;
+  logic [NUM_CHAN-1:0][31:0]          ret_data_q;
   logic [NUM_REQ-1:0][31:0]           wr_data;
-  logic [NUM_REQ-1:0][TURNS-1:0]      perm;
-  logic [NUM_REQ-1:0][3:0]            wr_mask;
+  logic [NUM_REQ-1:0][3:0]            wr_strb;
+  logic [NUM_REQ-1:0][NUM_CHAN-1:0]   wr_chan;
+  logic [NUM_CHAN-1:0][31:0]          ch_wdata;
+  logic [NUM_CHAN-1:0][3:0]           ch_wstrb;
+  logic [NUM_REQ-1:0][NUM_CHAN-1:0][TURNS-1:0] seq_perm;
+  logic [NUM_CHAN-1:0][NUM_REQ-1:0][TURNS-1:0] ch_perm;
 
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_seq
     localparam int W = (r == nvt_pkg::REQ_CONSUMER) ? 128 : 64;
     logic [NUM_CHAN-1:0] ret_valid;
-    logic                issue;
+    logic [NUM_CHAN-1:0] issue;
     logic [W:0]          rsp_word;
 
     for (genvar c = 0; c < NUM_CHAN; c++) begin : g_ret
-      assign ret_valid[c] = ch_ret_valid[c][r];
+      assign ret_valid[c]   = ret_valid_q[c][r];
+      assign issue[c]       = ch_issue[c][r];
+      assign ch_perm[c][r]  = seq_perm[r][c];
     end
-    assign issue = ch_issue[0][r] || ch_issue[1][r] || ch_issue[2][r];
 
     stg_seq #(
       .WORD_W    (W),
@@ -95,7 +121,7 @@ module stg_sdram_side
       .OWNER     (3'(r))
     ) u_seq (
       .clk        (clk),
-      .rst_n      (seq_rst_n),
+      .rst_n      (seq_rst_n[r]),
       .epoch      (epoch[r]),
       .req_valid  (req_valid[r]),
       .req_pop    (req_pop[r]),
@@ -109,13 +135,14 @@ module stg_sdram_side
       .op         (ops[r]),
       .grant      (req_grant[r]),
       .issue      (issue),
-      .perm       (perm[r]),
+      .perm       (seq_perm[r]),
       .wr_data    (wr_data[r]),
-      .wr_mask    (wr_mask[r]),
+      .wr_strb    (wr_strb[r]),
+      .wr_chan    (wr_chan[r]),
       .ret_valid  (ret_valid),
-      .ret_wack   (ch_ret_wack),
-      .ret_idx    (ch_ret_idx),
-      .ret_data   (ch_ret_data)
+      .ret_wack   (ret_wack_q),
+      .ret_idx    (ret_idx_q),
+      .ret_data   (ret_data_q)
     );
 
     assign rsp[r] = 129'({rsp_word[W], 128'(rsp_word[W-1:0])});
@@ -135,6 +162,49 @@ module stg_sdram_side
     .gop       (gop)
   );
 
+  // BETWEEN THE SEQUENCERS AND THE CHANNELS
+  // Write data is selected per channel here, next to the sequencers, and read
+  // returns are registered here before they fan out to the six packers. The
+  // channels sit beside their own pins, so every path between them and this
+  // logic runs from register to register.
+  logic [NUM_REQ*NUM_CHAN-1:0] wr_chan_flat;
+  assign wr_chan_flat = wr_chan;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_wdata <= '0;
+      ch_wstrb <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CHAN; c++) begin
+        logic [31:0] data;
+        logic [3:0]  strb;
+        data = '0;
+        strb = '0;
+        for (int r = 0; r < NUM_REQ; r++)
+          if (wr_chan_flat[r * NUM_CHAN + c]) begin
+            data = data | wr_data[r];
+            strb = strb | wr_strb[r];
+          end
+        ch_wdata[c] <= data;
+        ch_wstrb[c] <= strb;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ret_valid_q <= '0;
+      ret_wack_q  <= '0;
+      ret_idx_q   <= '0;
+      ret_data_q  <= '0;
+    end else begin
+      ret_valid_q <= ch_ret_valid;
+      ret_wack_q  <= ch_ret_wack;
+      ret_idx_q   <= ch_ret_idx;
+      ret_data_q  <= ch_ret_data;
+    end
+  end
+
   // CHANNELS
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_chan
     sdram_ctrl #(
@@ -153,9 +223,9 @@ module stg_sdram_side
       .accept_idle (accept_idle[c]),
       .init_done (init_done[c]),
       .issue     (ch_issue[c]),
-      .perm      (perm),
-      .wr_data   (wr_data),
-      .wr_mask   (wr_mask),
+      .perm      (ch_perm[c]),
+      .wr_data   (ch_wdata[c]),
+      .wr_strb   (ch_wstrb[c]),
       .ret_valid (ch_ret_valid[c]),
       .ret_wack  (ch_ret_wack[c]),
       .ret_idx   (ch_ret_idx[c]),

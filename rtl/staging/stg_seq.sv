@@ -4,7 +4,7 @@ module stg_seq
 #(
   parameter int         WORD_W    = 64,
   parameter int         RSP_DEPTH = 32,
-  parameter int         LANE_GAP  = 4,     // cycles from the issue pulse to the next permission
+  parameter int         LANE_GAP  = 2,     // cycles from the registered issue to the next permission
   parameter int         MAX_PEND  = 3,     // granted ops waiting for their bursts
   parameter int         TURN_W    = 2,     // turns in use, 2**TURN_W above MAX_PEND and at most TURNS
   parameter logic [2:0] OWNER     = 3'd0
@@ -29,10 +29,11 @@ module stg_seq
   output logic [NUM_CHAN-1:0]           op_cand,    // op waiting for this channel
   output op_t                           op,
   input  logic                          grant,
-  input  logic                          issue,      // one cycle after the burst decision
-  output logic [TURNS-1:0]              perm,       // the waiting op of this turn may start its burst
+  input  logic [NUM_CHAN-1:0]           issue,      // one cycle after a channel's burst decision
+  output logic [NUM_CHAN-1:0][TURNS-1:0] perm,      // the waiting op of this turn may start its burst
   output logic [31:0]                   wr_data,
-  output logic [3:0]                    wr_mask,
+  output logic [3:0]                    wr_strb,
+  output logic [NUM_CHAN-1:0]           wr_chan,    // channel whose write burst wr_data belongs to
 
   // RETURN FROM THE CHANNELS
   input  logic [NUM_CHAN-1:0]           ret_valid,  // already matched to owner and epoch
@@ -47,6 +48,22 @@ module stg_seq
 
   typedef enum logic [1:0] {S_IDLE, S_CALC, S_FILL, S_OP} state_e;
   state_e state;
+
+  // LOCAL RESETS
+  // Each register group takes the reset through a copy of its own, kept apart by
+  // synthesis, so no reset net reaches more than about a hundred flops.
+  localparam int R_SPLIT = 0, R_CREDIT = 1, R_TURN = 2, R_SHIFT = 3, R_HOLD = 4, R_SEL = 5, R_RSP = 6;
+  localparam int PARTS = 7;
+
+  logic [PARTS-1:0] part_rst_n;
+
+  for (genvar g = 0; g < PARTS; g++) begin : g_rst
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) part_rst_n[g] <= 1'b0;
+      else part_rst_n[g] <= 1'b1;
+    end
+  end
 
   // BLOCK SPLIT
   logic                cur_write;
@@ -64,19 +81,21 @@ module stg_seq
   logic [3:0]          c_used;
 
   logic [2:0]          pend;          // granted ops whose burst has not started
+  logic [NUM_CHAN-1:0] issue_in;
+  logic                issued;
   logic [TURN_W-1:0]   grant_turn;
   logic [2:0]          perm_timer;
   logic                perm_ok;
   logic [TURN_W-1:0]   perm_turn;
   logic [CW-1:0]       reserved;
   logic [CW-1:0]       used_q, free_q;
-  logic                push_q;
+  logic [2:0]          push_q;
   logic                credit_ok;
 
 
 
   assign req_pop  = (state == S_IDLE) && req_valid;
-  assign perm     = perm_ok ? (TURNS'(1) << perm_turn) : '0;
+  assign issued   = |issue_in;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] op_turn;     // only the turns in use are kept
@@ -84,8 +103,8 @@ module stg_seq
   assign op_turn = op.turn;
   assign op_valid = (state == S_OP) && (pend != 3'(MAX_PEND)) && credit_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n[R_SPLIT]) begin
+    if (!part_rst_n[R_SPLIT]) begin
       state      <= S_IDLE;
       cur_write  <= 1'b0;
       cur_block  <= '0;
@@ -152,9 +171,12 @@ module stg_seq
   // the op whose turn matches perm_turn may start its burst, and only once
   // perm_ok is back, so bursts start in op order and at least eight cycles
   // apart, and read data and acknowledgments of all three channels reach the
-  // packer one at a time and in order.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // packer one at a time and in order. The issue pulses of the channels are
+  // registered on arrival, and the permission leaves in one registered copy
+  // per channel, so both long paths run from register to register.
+  always_ff @(posedge clk or negedge part_rst_n[R_CREDIT]) begin
+    if (!part_rst_n[R_CREDIT]) begin
+      issue_in     <= '0;
       pend         <= '0;
       grant_turn   <= '0;
       perm_turn    <= '0;
@@ -163,15 +185,16 @@ module stg_seq
       reserved   <= '0;
       used_q     <= '0;
       free_q     <= '0;
-      push_q     <= 1'b0;
+      push_q     <= '0;
       credit_ok  <= 1'b0;
       op_cand    <= '0;
     end else begin
-      op_cand <= (op_valid && !grant) ? op_chan : '0;
-      pend    <= pend + 3'(grant) - 3'(issue);
+      issue_in <= issue;
+      op_cand  <= (op_valid && !grant) ? op_chan : '0;
+      pend     <= pend + 3'(grant) - 3'(issued);
       if (grant) grant_turn <= grant_turn + 1'b1;
 
-      if (issue) begin
+      if (issued) begin
         perm_turn   <= perm_turn + 1'b1;
         perm_timer  <= 3'(LANE_GAP);
         perm_ok     <= 1'b0;
@@ -180,55 +203,126 @@ module stg_seq
         perm_ok    <= (perm_timer == 3'd1);
       end
 
-      // The FIFO count is registered once, so a pushed word leaves the
-      // reservation in the same cycle as it shows in used_q.
-      push_q    <= rsp_push;
+      // The FIFO registers the pushed word and its count, and the count is
+      // registered once more here, so a pushed word leaves the reservation in
+      // the same cycle as it shows in used_q.
+      push_q    <= {push_q[1:0], rsp_push};
       used_q    <= rsp_used;
-      reserved  <= reserved + (grant ? op_words : '0) - CW'(push_q);
+      reserved  <= reserved + (grant ? op_words : '0) - CW'(push_q[2]);
       free_q    <= CW'(RSP_DEPTH) - used_q - reserved;
       credit_ok <= free_q >= CW'(8 / RATIO);
     end
   end
 
+  // Synthesis must keep the three copies apart, since each one is placed next to
+  // its own channel's decision logic.
+  for (genvar c = 0; c < NUM_CHAN; c++) begin : g_perm
+    (* keep *)
+    always_ff @(posedge clk or negedge part_rst_n[R_CREDIT]) begin
+      if (!part_rst_n[R_CREDIT]) perm[c] <= TURNS'(1);
+      else perm[c] <= perm_ok ? (TURNS'(1) << perm_turn) : '0;
+    end
+  end
+
   // WRITE DATA SHIFTER
-  // The word masks of the granted op are ready before its burst, so the shifter
-  // runs from registers only. Word 0 leaves wr_data two cycles after the issue
-  // pulse, in step with the command pipeline of the channel.
+  // The word masks of the granted op are ready before its burst, and those of
+  // the turn allowed next wait in registers, so the shifter runs from registers
+  // only. Each requester word is taken from the FIFO into wd_hold in the cycle
+  // of its first 32-bit word, so the path from the FIFO's output register is a
+  // plain one, and the FIFO has two cycles to show the next word. Word 0 leaves
+  // wr_data three cycles after the registered issue, in step with the command
+  // pipeline of the channel, and wr_chan names the channel for all eight words
+  // of a write burst.
   logic [7:0]           g_mask [2**TURN_W];     // by op turn
   logic [7:0]           g_pop  [2**TURN_W];
+  logic                 g_write [2**TURN_W];
+  logic [7:0]           next_mask, next_pop;
+  logic                 next_write;
   logic [7:0]           sh_mask, sh_pop;
   logic [LOG_RATIO-1:0] sh_sub;
+  logic [NUM_CHAN-1:0]  sh_chan;
+  logic [3:0]           sh_left;
+  logic [WORD_W*9/8-1:0] wd_hold;
+  logic                 hold_mask;
+  logic [LOG_RATIO-1:0] hold_sub;
+  logic                 hold_left;
+  logic [NUM_CHAN-1:0]  hold_chan;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n[R_TURN]) begin
+    if (!part_rst_n[R_TURN]) begin
       for (int i = 0; i < 2**TURN_W; i++) begin
-        g_mask[i] <= '0;
-        g_pop[i]  <= '0;
+        g_mask[i]  <= '0;
+        g_pop[i]   <= '0;
+        g_write[i] <= 1'b0;
       end
-      sh_mask <= '0;
-      sh_pop  <= '0;
-      sh_sub  <= '0;
-      wr_data <= '0;
-      wr_mask <= 4'hF;
+      next_mask  <= '0;
+      next_pop   <= '0;
+      next_write <= 1'b0;
     end else begin
       if (grant) begin
+        g_write[op_turn[TURN_W-1:0]] <= op.write;
         for (int p = 0; p < 8; p++) begin
           g_mask[op_turn[TURN_W-1:0]][p] <= op.write && (3'(p) >= op.first) && (3'(p) <= op.last);
           g_pop[op_turn[TURN_W-1:0]][p]  <= op.write && (3'(p) >= op.first) && (3'(p) <= op.last) &&
-                                  ((p % RATIO) == RATIO - 1);
+                                  ((p % RATIO) == 0);
         end
       end
-      if (issue) begin
-        sh_mask <= g_mask[perm_turn];
-        sh_pop  <= g_pop[perm_turn];
+      // perm_turn moves only at an issue, and an op is granted several cycles
+      // before its burst, so these are current whenever the next issue comes.
+      next_mask  <= g_mask[perm_turn];
+      next_pop   <= g_pop[perm_turn];
+      next_write <= g_write[perm_turn];
+    end
+  end
+
+  always_ff @(posedge clk or negedge part_rst_n[R_SHIFT]) begin
+    if (!part_rst_n[R_SHIFT]) begin
+      sh_mask <= '0;
+      sh_pop  <= '0;
+      sh_sub  <= '0;
+      sh_chan <= '0;
+      sh_left <= '0;
+    end else begin
+      if (issued) begin
+        sh_mask <= next_mask;
+        sh_pop  <= next_pop;
         sh_sub  <= '0;
+        sh_chan <= issue_in;
+        sh_left <= next_write ? 4'd8 : 4'd0;
       end else begin
         sh_mask <= sh_mask >> 1;
         sh_pop  <= sh_pop >> 1;
         sh_sub  <= sh_sub + 1'b1;
+        if (sh_left != '0) sh_left <= sh_left - 1'b1;
       end
-      wr_data <= sh_mask[0] ? wd[32*sh_sub +: 32] : 32'd0;
-      wr_mask <= sh_mask[0] ? ~wd[WORD_W + 4*sh_sub +: 4] : 4'hF;
+    end
+  end
+
+  always_ff @(posedge clk or negedge part_rst_n[R_HOLD]) begin
+    if (!part_rst_n[R_HOLD]) begin
+      wd_hold   <= '0;
+      hold_mask <= 1'b0;
+      hold_sub  <= '0;
+      hold_left <= 1'b0;
+      hold_chan <= '0;
+    end else begin
+      if (sh_pop[0]) wd_hold <= wd;
+      hold_mask <= sh_mask[0];
+      hold_sub  <= sh_sub;
+      hold_left <= (sh_left != '0);
+      hold_chan <= sh_chan;
+    end
+  end
+
+  always_ff @(posedge clk or negedge part_rst_n[R_SHIFT]) begin
+    if (!part_rst_n[R_SHIFT]) begin
+      wr_data <= '0;
+      wr_strb <= '0;
+      wr_chan <= '0;
+    end else begin
+      wr_data <= hold_mask ? wd_hold[32*hold_sub +: 32] : 32'd0;
+      wr_strb <= hold_mask ? wd_hold[WORD_W + 4*hold_sub +: 4] : 4'h0;
+      wr_chan <= hold_left ? hold_chan : '0;
     end
   end
 
@@ -241,15 +335,13 @@ module stg_seq
   logic [31:0]       sel_data;
   logic [WORD_W-33:0] pack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge part_rst_n[R_SEL]) begin
+    if (!part_rst_n[R_SEL]) begin
       sel_valid <= 1'b0;
       sel_wack  <= 1'b0;
       sel_end   <= 1'b0;
       sel_data  <= '0;
       pack      <= '0;
-      rsp_push  <= 1'b0;
-      rsp       <= '0;
     end else begin
       logic [31:0] data;
       logic        word_end;
@@ -267,6 +359,14 @@ module stg_seq
       sel_data  <= data;
 
       if (sel_valid && !sel_wack) pack <= (WORD_W-32)'({sel_data, pack} >> 32);
+    end
+  end
+
+  always_ff @(posedge clk or negedge part_rst_n[R_RSP]) begin
+    if (!part_rst_n[R_RSP]) begin
+      rsp_push <= 1'b0;
+      rsp      <= '0;
+    end else begin
       rsp_push <= sel_valid && (sel_wack || sel_end);
       rsp      <= sel_wack ? {1'b1, WORD_W'(0)} : {1'b0, sel_data, pack};
     end

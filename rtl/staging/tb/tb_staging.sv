@@ -627,10 +627,10 @@ module tb_staging #(
     end
   end
 
-  // Write words must be waiting when the shifter needs them.
+  // Write words must be waiting when the shifter takes them.
   for (genvar r = 0; r < 6; r++) begin : g_wcheck
     always @(posedge sdram_clk) begin
-      if (sdram_rst_n && dut.u_sdram_side.g_seq[r].u_seq.sh_mask[0] && !dut.g_req[r].wd_valid_unused)
+      if (sdram_rst_n && dut.u_sdram_side.g_seq[r].u_seq.wd_pop && !dut.g_req[r].wd_valid_unused)
         fail("wdata", $sformatf("requester %0d: write word missing at the burst", r));
     end
   end

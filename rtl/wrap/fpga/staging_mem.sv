@@ -138,7 +138,7 @@ module staging_mem
 
     /* verilator lint_off PINCONNECTEMPTY */
     // request, core to SDRAM
-    async_fifo #(.WIDTH($bits(xreq_t)), .DEPTH(4)) u_req_fifo (
+    stg_cdc_fifo #(.WIDTH($bits(xreq_t)), .DEPTH(4)) u_req_fifo (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
       .wr_valid (x_req_valid[r]),
@@ -155,7 +155,7 @@ module staging_mem
     // write data, core to SDRAM
     // A request is forwarded only once its words are in this FIFO, so the SDRAM
     // side pops words without looking at the valid flag.
-    async_fifo #(.WIDTH(W*9/8), .DEPTH(WD)) u_wd_fifo (
+    stg_cdc_fifo #(.WIDTH(W*9/8), .DEPTH(WD), .OUT_STAGE(1'b1)) u_wd_fifo (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
       .wr_valid (x_wvalid[r]),
@@ -176,7 +176,7 @@ module staging_mem
     // responses, SDRAM to core
     // The sequencer reserves space for every response before it issues the
     // burst, so the write side never meets a full FIFO and ignores wr_ready.
-    async_fifo #(.WIDTH(W + 1), .DEPTH(RD)) u_rsp_fifo (
+    stg_cdc_fifo #(.WIDTH(W + 1), .DEPTH(RD), .IN_STAGE(1'b1)) u_rsp_fifo (
       .wr_clk   (sdram_clk),
       .wr_rst_n (sdram_rst_n),
       .wr_valid (s_rsp_push[r]),
@@ -266,5 +266,262 @@ module staging_mem
       );
     end
   end
+
+endmodule
+
+// Dual-clock FIFO of the staging memory, with every flag and count registered.
+module stg_cdc_fifo #(
+  parameter int WIDTH     = 72,
+  parameter int DEPTH     = 512,    // power of two, 4 or more
+  parameter bit IN_STAGE  = 1'b0,   // write port registered, space reserved by the writer
+  parameter bit OUT_STAGE = 1'b0    // memory output and pop registered
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [$clog2(DEPTH):0] wr_used,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] bin);
+    return bin ^ (bin >> 1);
+  endfunction
+
+  // Gray to binary in two register stages. Synthesis turns a one-stage
+  // conversion into a chain through every bit, whatever form it is written in.
+  // The first stage takes each bit's part of its group of four, the second adds
+  // the parity of every higher group.
+  function automatic logic [AW:0] group_part(input logic [AW:0] gray);
+    logic [AW:0] part;
+    for (int i = 0; i <= AW; i++) begin
+      part[i] = 1'b0;
+      for (int j = i; j <= AW && j < (i / 4) * 4 + 4; j++) part[i] = part[i] ^ gray[j];
+    end
+    return part;
+  endfunction
+
+  function automatic logic [AW:0] group_total(input logic [AW:0] part);
+    logic [AW:0] bin;
+    for (int i = 0; i <= AW; i++) begin
+      bin[i] = part[i];
+      for (int k = (i / 4 + 1) * 4; k <= AW; k += 4) bin[i] = bin[i] ^ part[k];
+    end
+    return bin;
+  endfunction
+
+  // RESET HANDSHAKE
+  // Either side's reset resets both sides at once, and each side is released by
+  // a synchronizer of its own clock. Synthesis must keep every FIFO's
+  // synchronizers apart, or one merged copy would drive the resets of all the
+  // FIFOs of a clock across the die. The data registers of the two optional
+  // stages have reset copies of their own, since they are as wide as the word.
+  logic       wr_side_rst_n;
+  logic       rd_side_rst_n;
+  logic       both_rst_n;
+  (* async_reg = "true" *) logic wr_side_meta;
+  (* async_reg = "true" *) logic rd_side_meta;
+
+  assign both_rst_n = wr_rst_n & rd_rst_n;
+
+  (* keep *)
+  always_ff @(posedge wr_clk or negedge both_rst_n) begin
+    if (!both_rst_n) {wr_side_rst_n, wr_side_meta} <= 2'b00;
+    else {wr_side_rst_n, wr_side_meta} <= {wr_side_meta, 1'b1};
+  end
+
+  (* keep *)
+  always_ff @(posedge rd_clk or negedge both_rst_n) begin
+    if (!both_rst_n) {rd_side_rst_n, rd_side_meta} <= 2'b00;
+    else {rd_side_rst_n, rd_side_meta} <= {rd_side_meta, 1'b1};
+  end
+
+
+  // WRITE PORT
+  // With IN_STAGE the word is registered before it reaches the memory. The
+  // writer must then have reserved the space, since wr_ready cannot stop a word
+  // already in the stage, and the count lags a cycle more.
+  logic             in_valid;
+  logic [WIDTH-1:0] in_data;
+
+  if (IN_STAGE) begin : g_in
+    logic wr_data_rst_n;
+
+    (* keep *)
+    always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+      if (!wr_side_rst_n) wr_data_rst_n <= 1'b0;
+      else wr_data_rst_n <= 1'b1;
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_data_rst_n) begin
+      if (!wr_data_rst_n) begin
+        in_valid <= 1'b0;
+        in_data  <= '0;
+      end else begin
+        in_valid <= wr_valid;
+        in_data  <= wr_data;
+      end
+    end
+  end else begin : g_in_direct
+    assign in_valid = wr_valid;
+    assign in_data  = wr_data;
+  end
+
+  // WRITE SIDE
+  // The full flag compares Gray pointers for both outcomes of this cycle's
+  // write, and the pointer's successor is kept in a register, so neither a carry
+  // chain nor a conversion lies in front of it. Only the count needs the read
+  // pointer in binary, and its conversion lags, which only understates the
+  // free space. The count covers the writes up to two cycles before, three with
+  // IN_STAGE.
+  logic [AW:0] wr_ptr_bin, wr_ptr_next, wr_ptr_gray, wr_next_gray;
+  logic [AW:0] rd_ptr_gray_w, rd_ptr_part_w, rd_ptr_bin_w, wr_limit;
+  logic [AW:0] rd_ptr_next, rd_ptr_gray, rd_next_gray;
+  logic        full;
+  logic        do_write;
+
+  assign wr_ready = wr_side_rst_n && !full;
+  assign do_write = in_valid && wr_ready;
+  assign wr_limit = {~rd_ptr_gray_w[AW:AW-1], rd_ptr_gray_w[AW-2:0]};
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_ptr_bin    <= '0;
+      wr_ptr_next   <= (AW+1)'(1);
+      wr_ptr_gray   <= '0;
+      wr_next_gray  <= to_gray((AW+1)'(1));
+      rd_ptr_part_w <= '0;
+      rd_ptr_bin_w  <= '0;
+      wr_used       <= '0;
+      full          <= 1'b0;
+    end else begin
+      if (do_write) begin
+        wr_ptr_bin   <= wr_ptr_next;
+        wr_ptr_next  <= wr_ptr_next + 1'b1;
+        wr_ptr_gray  <= wr_next_gray;
+        wr_next_gray <= to_gray(wr_ptr_next + 1'b1);
+      end
+      full          <= do_write ? (wr_next_gray == wr_limit) : (wr_ptr_gray == wr_limit);
+      rd_ptr_part_w <= group_part(rd_ptr_gray_w);
+      rd_ptr_bin_w  <= group_total(rd_ptr_part_w);
+      wr_used       <= wr_ptr_bin - rd_ptr_bin_w;
+    end
+  end
+
+  sync_bit #(.WIDTH(AW+1)) u_rd_ptr_sync (
+    .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_ptr_gray), .q(rd_ptr_gray_w)
+  );
+
+  // READ SIDE
+  // Whether a word waits in the memory is a registered flag, again worked out
+  // from Gray pointers for both outcomes of the fetch.
+  logic [AW:0]      wr_ptr_gray_r;
+  logic [AW-1:0]    rd_addr;
+  logic             waiting;
+  logic             mem_valid;
+  logic             mem_take;     // the word read from the memory moves on
+  logic             fetch;
+  logic [WIDTH-1:0] mem_data;
+
+  sync_bit #(.WIDTH(AW+1)) u_wr_ptr_sync (
+    .clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_ptr_gray), .q(wr_ptr_gray_r)
+  );
+
+  assign fetch = waiting && (!mem_valid || mem_take);
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      rd_addr      <= '0;
+      rd_ptr_next  <= (AW+1)'(1);
+      rd_ptr_gray  <= '0;
+      rd_next_gray <= to_gray((AW+1)'(1));
+      waiting      <= 1'b0;
+      mem_valid    <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_addr      <= rd_ptr_next[AW-1:0];
+        rd_ptr_next  <= rd_ptr_next + 1'b1;
+        rd_ptr_gray  <= rd_next_gray;
+        rd_next_gray <= to_gray(rd_ptr_next + 1'b1);
+      end
+      waiting <= fetch ? (rd_next_gray != wr_ptr_gray_r) : (rd_ptr_gray != wr_ptr_gray_r);
+      if (fetch) mem_valid <= 1'b1;
+      else if (mem_take) mem_valid <= 1'b0;
+    end
+  end
+
+  // READ PORT
+  // A block RAM read takes about 4 ns from the clock, too long to go on into
+  // logic or far across the die at the SDRAM clock. With OUT_STAGE the memory
+  // output goes first into mem_copy, which loads every cycle and has nothing
+  // else on its input, so it can sit beside the memory, and from there into the
+  // output register. A word is taken from mem_copy only once it has been there
+  // for a cycle (ripe), and the memory keeps its output until then. rd_ready is
+  // registered too, so nothing from the reader reaches the memory in the same
+  // cycle. The word shown with rd_ready is taken and the next one shows two
+  // cycles later, so the reader takes at most every other cycle and must not
+  // take in the cycle after a take.
+  if (OUT_STAGE) begin : g_out
+    logic             out_valid;
+    logic             pop_q;
+    logic             ripe;
+    logic [WIDTH-1:0] mem_copy;
+    logic             rd_data_rst_n;
+
+    (* keep *)
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) rd_data_rst_n <= 1'b0;
+      else rd_data_rst_n <= 1'b1;
+    end
+
+    assign mem_take = ripe && (!out_valid || pop_q);
+    assign rd_valid = out_valid;
+
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) begin
+        out_valid <= 1'b0;
+        pop_q     <= 1'b0;
+        ripe      <= 1'b0;
+      end else begin
+        pop_q <= rd_ready && out_valid && !pop_q;
+        ripe  <= mem_valid && !mem_take && !fetch;
+        if (mem_take) out_valid <= 1'b1;
+        else if (pop_q) out_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_data_rst_n) begin
+      if (!rd_data_rst_n) begin
+        mem_copy <= '0;
+        rd_data  <= '0;
+      end else begin
+        mem_copy <= mem_data;
+        if (mem_take) rd_data <= mem_copy;
+      end
+    end
+  end else begin : g_out_direct
+    assign mem_take = rd_ready;
+    assign rd_valid = mem_valid;
+    assign rd_data  = mem_data;
+  end
+
+  sram_dc #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_mem (
+    .wr_clk  (wr_clk),
+    .wr_en   (do_write),
+    .wr_addr (wr_ptr_bin[AW-1:0]),
+    .wr_data (in_data),
+    .rd_clk  (rd_clk),
+    .rd_en   (fetch),
+    .rd_addr (rd_addr),
+    .rd_data (mem_data)
+  );
 
 endmodule
