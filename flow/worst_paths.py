@@ -406,6 +406,8 @@ def main():
     parser.add_argument("--log", type=Path, help="nextpnr log of the same run whose Fmax to agree with")
     parser.add_argument("--tolerance", type=float, default=0.002, help="ns")
     args = parser.parse_args()
+    if args.skip_resets and (args.report or args.log):
+        parser.error("--skip-resets leaves out paths that nextpnr times, so its paths cannot agree with nextpnr's")
 
     try:
         design = Design(args.netlist, args.sdf, slow_corner)
