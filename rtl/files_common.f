@@ -4,6 +4,7 @@ rtl/lane/lane_pkg.sv
 rtl/ring/ring_pkg.sv
 rtl/staging/stg_pkg.sv
 rtl/steer/steer_pkg.sv
+rtl/trace/trace_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/pulse_sync.sv
 rtl/common/async_fifo.sv
@@ -46,6 +47,7 @@ rtl/host/sys_regs.sv
 rtl/host/conn_mgr.sv
 rtl/host/event_counters.sv
 rtl/host/host_stage.sv
+rtl/trace/trace_unit.sv
 rtl/top/reset_ctrl.sv
 rtl/top/clock_monitor.sv
 rtl/top/nvt_top.sv

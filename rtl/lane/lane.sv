@@ -47,7 +47,8 @@ module lane
 
   output logic [31:0]     events,
   output logic            link_up,
-  output logic [1:0]      speed
+  output logic [1:0]      speed,
+  output logic [59:0]     probe     // trace: segment descriptor and stream handshakes
 );
 
   // MAC
@@ -147,5 +148,9 @@ module lane
     .post_meta     (post_meta),
     .events        (events[31:16])
   );
+
+  // TRACE PROBE
+  assign probe = {mac_word.last, mac_ready, mac_valid, pay.last, pay_ready, pay_valid,
+                  desc_ready, desc_valid, desc.psh, desc.rst, desc.fin, desc.conn, desc.len, desc.seq};
 
 endmodule

@@ -178,6 +178,7 @@ module nvt_top
   logic [3:0]             post_last;
   post_meta_t [3:0]       post_meta;
   logic [3:0][31:0]       lane_events;
+  logic [3:0][59:0]       lane_probe;
   logic [3:0]             link_up;
   logic [3:0][1:0]        link_speed;
   logic [63:0][5:0]       queue_head;
@@ -225,7 +226,8 @@ module nvt_top
       .post_meta      (post_meta[k]),
       .events         (lane_events[k]),
       .link_up        (link_up[k]),
-      .speed          (link_speed[k])
+      .speed          (link_speed[k]),
+      .probe          (lane_probe[k])
     );
 
     assign stg_wdata[k][127:64] = '0;
@@ -238,7 +240,8 @@ module nvt_top
   localparam int SLAVE_COUNT = 2;
   localparam int SLAVE_RING  = 3;
   localparam int SLAVE_STAGE = 4;
-  localparam int NUM_SLAVES  = 5;
+  localparam int SLAVE_TRACE = 5;
+  localparam int NUM_SLAVES  = 6;
 
   logic                         host_rst_n;
   logic                         usb_alive;
@@ -296,6 +299,7 @@ module nvt_top
       8'h10, 8'h11,
       8'h12:            s_hit[SLAVE_RING]  = 1'b1;
       8'h04:            s_hit[SLAVE_STAGE] = 1'b1;
+      8'h08:            s_hit[SLAVE_TRACE] = 1'b1;
       default: ;
     endcase
   end
@@ -511,6 +515,52 @@ module nvt_top
     .rb_ack    (s_ack[SLAVE_COUNT]),
     .rb_rdata  (s_rdata[SLAVE_COUNT]),
     .saturated (counters_saturated)
+  );
+
+  // TRACE
+  // Group 0: per lane k at bit 88k, the segment descriptor and the stream handshakes.
+  // Group 1: per lane k at bit 88k, the ring post bus.
+  // Group 2: per requester r at bit 56r, the staging requests and responses.
+  // Group 3: the register bus, connection commands and every event pulse.
+  logic [3:0][359:0] trace_probe;
+
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : g_probe_lane
+    assign trace_probe[0][88*k +: 88] = {18'd0, link_up[k], conn_cmd_ready[k], conn_cmd_valid[k],
+                                          post_last[k], post_ready[k], post_valid[k],
+                                          stg_rsp_ready[k], stg_rsp_valid[k], stg_req_ready[k],
+                                          stg_req_valid[k], lane_probe[k]};
+    assign trace_probe[1][88*k +: 88] = {2'd0, post_last[k], post_ready[k], post_valid[k],
+                                          post_meta[k].ddgst, post_meta[k].hdgst, post_meta[k].conn,
+                                          post_meta[k].entry, post_meta[k].queue, post_data[k]};
+  end
+
+  assign trace_probe[0][359:352] = {3'd0, rx_clock_present, stg_far_reset};
+  assign trace_probe[1][359:352] = ring_events[7:0];
+
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_probe_staging
+    assign trace_probe[2][56*r +: 56] = {7'd0, stg_rsp_abort[r], stg_rsp_last[r], stg_rsp_tag[r],
+                                          stg_rsp_kind[r], stg_rsp_ready[r], stg_rsp_valid[r],
+                                          stg_wready[r], stg_wvalid[r], stg_req_ready[r], stg_req_valid[r],
+                                          stg_req[r].write, stg_req[r].tag, stg_req[r].words_m1,
+                                          stg_req[r].addr};
+  end
+
+  assign trace_probe[2][359:336] = {4'd0, stg_init_done, stg_far_reset, stg_events};
+
+  assign trace_probe[3] = {8'd0, sys_events, ring_events, lane_events,
+                           7'd0, tbl_valid, tbl_conn, tbl_we, conn_cmd_ready, conn_cmd_valid, conn_cmd,
+                           s_ack, s_req, bus_timeout, m_ack, m_we, m_req, m_rdata, m_wdata, 8'd0, m_addr};
+
+  trace_unit #(.NUM_GROUPS(4)) u_trace (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .probe    (trace_probe),
+    .rb_req   (s_req[SLAVE_TRACE]),
+    .rb_we    (s_we),
+    .rb_addr  (s_addr),
+    .rb_wdata (s_wdata),
+    .rb_ack   (s_ack[SLAVE_TRACE]),
+    .rb_rdata (s_rdata[SLAVE_TRACE])
   );
 
   // RGMII TRANSMIT, IDLE
