@@ -601,8 +601,118 @@ data unchanged (with the data bits as flipped).
 Trace (0x08_0000)
 ~~~~~~~~~~~~~~~~~
 
-The trace registers are not yet defined. Until they are, the region reads 0 and ignores
-writes.
+While a capture runs, the trace unit stores the probe group named by ``GROUP`` every core
+cycle, as one sample of 360 bits, in a buffer of 1,024 samples used as a ring. The groups
+are listed in the specification. The unit answers only on the register bus and shares no
+memory, FIFO, staging requester or wait state with the engine, so arming, capturing and
+reading the trace leave every engine cycle unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 8 11 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - COMMAND
+     - WO
+     -
+     - [0] ARM, [1] FORCE, [2] STOP. Reads 0. When bit 2 is set, bits 0 and 1 are ignored.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [1:0] state (0 idle, 1 armed, 2 triggered, 3 done), [2] wrapped (1,024 or more
+       samples stored since ARM), [25:16] write pointer, the index of the next sample
+   * - 0x008
+     - TRIGGER
+     - RO
+     - 0
+     - [9:0] index of the last trigger sample, [16] that trigger came from FORCE (cleared
+       by ARM)
+   * - 0x00C
+     - MATCHES
+     - RO
+     - 0
+     - [15:0] matches counted since ARM
+   * - 0x010
+     - GROUP
+     - RW
+     - 0
+     - [3:0] probe group. Groups 4 to 15 store zeros.
+   * - 0x014
+     - FIELD_OFFSET
+     - RW
+     - 0
+     - [5:0] byte offset of the trigger field in the sample
+   * - 0x018
+     - PRE_DEPTH
+     - RW
+     - 0
+     - [9:0] samples stored before a match can count
+   * - 0x01C
+     - POST_COUNT
+     - RW
+     - 0
+     - [9:0] samples stored after the trigger sample
+   * - 0x020
+     - OCCURRENCE
+     - RW
+     - 0
+     - [15:0] number of the match that triggers. 0 acts as 1.
+   * - 0x024
+     - INFO
+     - RO
+     - 0x04000C04
+     - [7:0] probe groups, [15:8] bus words a sample, [31:16] samples in the buffer
+   * - 0x030, 0x034
+     - VALUE_LO, VALUE_HI
+     - RW
+     - 0
+     - trigger value, field bits [31:0] and [63:32]
+   * - 0x038, 0x03C
+     - MASK_LO, MASK_HI
+     - RW
+     - 0
+     - trigger mask, 1 for each field bit that is compared
+   * - 0x4000 + 4 × (12s + w)
+     - BUFFER
+     - RO
+     -
+     - word w (0 to 11) of sample s (0 to 1,023), sample bits [32w + 31:32w]. Word 11
+       holds bits [359:352] in [7:0] and reads 0 above them.
+
+A capture follows these rules:
+
+* The sample stored in cycle c is the probe group of cycle c − 2. ARM, in any state,
+  sets the state to armed and clears the write pointer, the wrapped bit, ``MATCHES`` and
+  ``TRIGGER[16]``. Sample n of the capture is stored at index n mod 1,024, and sample 0
+  is the probe group of the cycle before the ARM request.
+* Bit i of the 64-bit trigger field is sample bit 8 × ``FIELD_OFFSET`` + i, or 0 beyond
+  bit 359. A sample matches when every field bit whose ``MASK`` bit is 1 equals its
+  ``VALUE`` bit, so a mask of 0 matches every sample.
+* While the unit is armed, sample n is counted as a match only if n ≥ ``PRE_DEPTH``. The
+  match that brings ``MATCHES`` to ``OCCURRENCE`` is the trigger sample. The unit stores
+  ``POST_COUNT`` more samples and goes to done, with the write pointer one past the last
+  sample.
+* FORCE while armed makes the sample stored in the cycle after the request the trigger
+  sample, whatever ``PRE_DEPTH`` and the matches, so the trigger sample is the probe
+  group of the cycle before the request. If the unit is no longer armed in that cycle,
+  FORCE has no effect. ARM and FORCE in one write trigger on sample 0.
+* STOP sets the state to idle from any state. A command applies after the sample of its
+  own cycle, which is stored and can still be the trigger.
+* After a capture the newest sample is at the write pointer − 1, and the oldest at the
+  write pointer if ``STATUS[2]`` is set, otherwise at index 0. When ``PRE_DEPTH`` +
+  ``POST_COUNT`` + 1 exceeds 1,024, the oldest pre-trigger samples have been overwritten.
+* Writes to ``GROUP``, ``FIELD_OFFSET``, ``PRE_DEPTH``, ``POST_COUNT``, ``OCCURRENCE``,
+  ``VALUE`` and ``MASK`` are ignored in the armed and triggered states.
+* Registers answer in the cycle after the request. A buffer read answers five cycles
+  after the request, or in the next cycle with 0 in the armed and triggered states.
+* A core-domain reset returns every register to its reset value and leaves the buffer
+  as it was. Buffer words that no capture has written are undefined.
 
 Ring windows (0x10_0000 and 0x12_0000)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,6 +838,14 @@ both. The reference model predicts everything else.
        word, it is that post's entry that is changed (order free at the boundary).
    * - ECC injection against the host or the consumer reading
      - The flip changes only what is written, so reads of older entries are unaffected.
+   * - Host read of the trace buffer against a capture
+     - The read returns 0 and the capture goes on. The buffer is read in the idle and done
+       states.
+   * - Host write of a trace setting against a capture
+     - The write is ignored, and the capture keeps the settings it was armed with.
+   * - FORCE or STOP against the trigger of the sample stored in the request's cycle
+     - The trigger stands, and ``TRIGGER`` holds it. FORCE then has no effect, and after
+       STOP the state is idle.
 
 Resets against traffic and accesses
 -----------------------------------

@@ -561,6 +561,116 @@ block decodes the regions, and holds the connection fields, the commands, the co
 the host staging requester. Counters are kept in one block RAM and updated by a sweep from
 small per-event counts, so a read can lag by one sweep.
 
+Trace unit
+----------
+
+The trace unit (``trace_unit``) sits in the core domain. Every cycle each probe group is
+loaded into its own bank of 360 flops, which is held at zero unless the group is chosen
+(a synchronous reset), and the four banks are ORed into the sample. The engine therefore
+drives flop inputs only, and the choice costs one LUT4 a bit against three for a 4:1
+multiplexer. The sample is registered once more and written at the write pointer into ten
+RAMs of 1,024 × 36 bits (``sram_dp``, two DP16KD each, 20 in all). The trigger field is
+taken from the same ORed sample and registered beside it, so a sample is written and
+judged in the same cycle and the post-trigger count is exact.
+
+The trigger field starts at a byte offset. Any field of up to 57 bits lies inside some
+byte-aligned 64-bit window, so only fields of 58 to 64 bits must start on a byte in the
+probe group, and the groups below place them so. The shifter takes the coarse steps
+first, which makes each later stage narrower, and needs 840 two-input multiplexers. A bit
+offset would add three stages and about 240 multiplexers and reach no field that the
+byte offset misses. The comparison is ((field XOR value) AND mask) = 0, and the unit counts
+matches against a 16-bit occurrence number.
+
+The host reads word w of sample s at 4 × (12s + w), so one BURST of 12,288 words returns
+the whole buffer. The unit splits the word address into sample and word with a division
+by 3 of its upper 12 bits, in two register stages, and reads the RAMs only while no
+capture runs, so a read never meets a write to the same address.
+
+The unit's only outputs are its register bus answer. It shares no RAM, FIFO, staging
+requester or wait state with the engine, and the engine has no clear-on-read register, so
+arming, capturing and reading the trace cannot change an engine cycle.
+
+Probe groups
+~~~~~~~~~~~~
+
+Group 0 holds 88 bits for each lane k from bit 88k, and groups 1 and 2 repeat a block in
+the same way. Every field of more than 57 bits starts on a byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Group
+     - Bits
+     - Contents
+   * - 0
+     - 88k to 88k + 87
+     - [31:0] descriptor sequence number, [42:32] length, [48:43] connection, [51:49] FIN,
+       RST, PSH, [53:52] descriptor valid and ready, [56:54] payload valid, ready and
+       last, [59:57] MAC stream valid, ready and last, [63:60] staging request valid and
+       ready and response valid and ready, [66:64] post valid, ready and last, [68:67]
+       connection command valid and ready, [69] link up, [87:70] zero
+   * - 0
+     - 352 to 359
+     - [0] ``stg_far_reset``, [4:1] receive clock present
+   * - 1
+     - 88k to 88k + 87
+     - [63:0] ``post_data``, [69:64] queue, [74:70] entry, [80:75] connection, [81]
+       header digest, [82] data digest, [85:83] post valid, ready and last
+   * - 1
+     - 352 to 359
+     - ring manager events 0 to 7
+   * - 2
+     - 56r to 56r + 55, requester r
+     - [24:0] address, [29:25] words minus one, [33:30] tag, [34] write, [36:35] request
+       valid and ready, [38:37] write data valid and ready, [40:39] response valid and
+       ready, [42:41] response kind, [46:43] response tag, [47] last, [48] abort
+   * - 2
+     - 336 to 359
+     - [15:0] staging events, [16] ``stg_far_reset``, [19:17] SDRAM channel initialized
+   * - 3
+     - 0 to 359
+     - [23:0] register bus address, [63:32] write data, [95:64] read data, [96] request,
+       [97] write, [98] ack, [99] time-out, [105:100] slave requests, [111:106] slave
+       acks, [165:112] connection command, [169:166] command valid, [173:170] command
+       ready, [177:174] table write, [183:178] table connection, [184] table valid,
+       [319:192] lane events, [335:320] ring events, [351:336] system events
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Out of context (``make -C rtl/trace pnr SEED=n``, yosys ``synth_ecp5 -nowidelut``, nextpnr at
+67 MHz on the 85k part, grade 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - LUT4, CCU2C
+     - 1,765, 31
+   * - Flip-flops
+     - 2,169, of which 1,440 hold the four probe groups
+   * - DP16KD
+     - 20
+   * - Fmax, seeds 1, 2 and 3
+     - 103.3, 108.0 and 106.9 MHz (target 67 MHz)
+
+The critical path runs from a DP16KD output through the 12-to-1 word multiplexer to
+``rb_rdata``. The image with the trace unit has not yet been placed and routed.
+
+Next release
+~~~~~~~~~~~~
+
+The next release adds a second trigger set and a 36-bit cycle timestamp per sample, within
+a tenth of the unit (350 LUTs and 2 block RAMs). The second set compares the same 64-bit
+field with its own value, mask and occurrence count. A trial synthesis of it, not kept in the
+project, cost 120 LUT4 and 16 CCU2C, plus 143 LUT4 when its five registers can be read back,
+which leaves little of the budget for the timestamp counter and its read path. The timestamps
+fill two more DP16KD (1,024 × 36 bits) and are read in a window of their own, two words a
+sample at 0x08_2000 + 8s, which the register map leaves free.
+
 Clock loss
 ----------
 
