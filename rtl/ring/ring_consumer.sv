@@ -24,6 +24,7 @@ module ring_consumer
 
   output logic              free_valid,
   output logic [63:0]       free_hit,      // one-hot queue of the entry being freed
+  output logic [5:0]        free_queue,
   output logic [5:0]        free_position,
   output logic              free_read,     // the freed queue's status is copied next cycle
   output logic              free_look,     // and this cycle
@@ -424,6 +425,7 @@ module ring_consumer
     end
     if (acc_state == ACC_READ) free_hit <= 64'd1 << done_head.queue_id;
     if (acc_state == ACC_CALC) begin
+      free_queue    <= done_head.queue_id;
       free_position <= done_head.position;
       free_aborted  <= done_head.aborted;
       free_crc_bad  <= done_head.crc_bad;

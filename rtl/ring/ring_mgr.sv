@@ -130,9 +130,11 @@ module ring_mgr
   logic [63:0]      enable;
   logic             fetch_load;
   logic [63:0]      fetch_hit;
+  logic [5:0]       fetch_queue;
   logic [5:0]       fetch_next;
   logic             free_valid;
   logic [63:0]      free_hit;
+  logic [5:0]       free_queue;
   logic [5:0]       free_position;
   logic             head_write;
   logic             lost_clear;
@@ -140,6 +142,7 @@ module ring_mgr
   logic [5:0]       write_queue;
   logic [5:0]       write_value;
   logic [63:0]      look_hit;
+  logic [5:0]       look_queue;
 
   function automatic logic [63:0] one_hot(input logic valid, input logic [5:0] queue);
     logic [7:0] high;
@@ -232,6 +235,61 @@ module ring_mgr
     else for (int q = 0; q < 64; q++) work[q] <= enable[q] && fetch[q] != queue_tail[q];
   end
 
+  // POINTER COPIES
+  // Head, fetch and the low tail bits are also written through the same ports
+  // into 64-word RAMs, for the status lookup and the scheduler's fetch read, which
+  // would otherwise take a zero-held copy of every queue and an OR tree each.
+  // Distributed RAM in the FPGA and flops in the ASIC, not a macro. They are
+  // cleared in the 64 cycles after reset, while no port can write: no queue has
+  // work or entries, and lookups wait.
+  logic       init_active;
+  logic [5:0] init_queue;
+  logic       head_load;
+  logic       fetch_port_load;
+  logic [5:0] head_address;
+  logic [5:0] fetch_address;
+  logic [5:0] tail_address;
+  logic [5:0] fetch_read_queue;
+  logic [5:0] fetch_read;
+  logic [5:0] head_ram  [64];
+  logic [5:0] fetch_ram [64];
+  logic [4:0] tail_ram  [64];
+
+  assign head_load        = free_valid || head_host;
+  assign fetch_port_load  = fetch_load || fetch_host;
+  assign head_address     = init_active ? init_queue : free_valid ? free_queue : write_queue;
+  assign fetch_address    = init_active ? init_queue : fetch_load ? fetch_queue : write_queue;
+  assign tail_address     = init_active ? init_queue : tail_pick_queue;
+  assign fetch_read_queue = fetch_load ? fetch_queue : look_queue;
+  assign fetch_read       = fetch_ram[fetch_read_queue];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_queue  <= '0;
+    end else if (init_active) begin
+      init_queue <= init_queue + 6'd1;
+      if (init_queue == 6'd63) init_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active || head_load) head_ram[head_address] <= init_active ? 6'd0 : head_value;
+    if (init_active || fetch_port_load) fetch_ram[fetch_address] <= init_active ? 6'd0 : fetch_value;
+    if (init_active || tail_go) tail_ram[tail_address] <= init_active ? 5'd0 : tail_low;
+  end
+
+  // Status fields that the lookup takes from per-queue copies
+  typedef struct packed {
+    logic       tail_top;
+    logic       enable;
+    logic [1:0] lane;
+    logic       bound;
+    logic [5:0] conn;
+    logic       lost;
+    logic [5:0] mark;
+  } copy_t;
+
   // LOST MARKS
   // When the far side of the staging port goes into reset, every entry from the
   // head up to the tail has lost its slot data. The consumer looks up the mark
@@ -248,7 +306,7 @@ module ring_mgr
   logic             free_look;
   logic             free_lost;
   logic             free_clear;
-  qstat_t           merged;
+  copy_t            merged;
 
   assign far_reset_rise = stg_far_reset && !far_reset_seen;
   assign lost_clear_now = head_host && (head_write ? lost_clear : clear_wait);
@@ -281,20 +339,25 @@ module ring_mgr
   // STATUS LOOKUP
   // One queue's status, for the register slave three cycles after it names the
   // queue, and for the consumer in the cycle after it frees an entry. Each
-  // queue's status is copied into flops that are held at zero unless the queue
-  // is named, a synchronous reset rather than a LUT, and the 64 copies are ORed:
-  // 21 LUTs a bit against 63 for a 64:1 multiplexer. The register slave starts a
-  // lookup only when the consumer does not take the copies in the next cycle.
+  // queue's other fields are copied into flops that are held at zero unless the
+  // queue is named, a synchronous reset rather than a LUT, and the 64 copies are
+  // ORed: 21 LUTs a bit against 63 for a 64:1 multiplexer. The register slave
+  // starts a lookup only when neither the consumer nor the scheduler takes the
+  // copies or the fetch RAM's read port in the next cycle.
   logic         look_req;
-  logic [5:0]   look_queue;
   logic [2:0]   look_pipe;
   logic         look_valid;
   qstat_t       look_stat;
-  qstat_t [63:0] look_copy;
+  copy_t [63:0] look_copy;
+  logic         pick_soon;
+  logic [5:0]   snap_head;
+  logic [5:0]   snap_fetch;
+  logic [4:0]   snap_tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) look_pipe <= '0;
-    else look_pipe <= {look_pipe[1:0], look_req && look_pipe == 3'd0 && !free_read};
+    else look_pipe <= {look_pipe[1:0],
+                       look_req && look_pipe == 3'd0 && !free_read && !pick_soon && !init_active};
   end
 
   assign look_valid = look_pipe[2];
@@ -304,11 +367,9 @@ module ring_mgr
   end
 
   for (genvar q = 0; q < 64; q++) begin : g_look
-    qstat_t status;
+    copy_t status;
 
-    assign status.head   = queue_head[q];
-    assign status.tail   = queue_tail[q];
-    assign status.fetch  = fetch[q];
+    assign status.tail_top = queue_tail[q][5];
     assign status.enable = enable[q];
     assign status.lane   = queue_lane[q];
     assign status.bound  = queue_bound[q];
@@ -326,8 +387,21 @@ module ring_mgr
     for (int q = 0; q < 64; q++) merged = merged | look_copy[q];
   end
 
+  // The RAMs are read at the same edge as the copies are taken.
   always_ff @(posedge clk) begin
-    look_stat <= merged;
+    snap_head  <= head_ram[look_queue];
+    snap_fetch <= fetch_read;
+    snap_tail  <= tail_ram[look_queue];
+
+    look_stat.head   <= snap_head;
+    look_stat.tail   <= {merged.tail_top, snap_tail};
+    look_stat.fetch  <= snap_fetch;
+    look_stat.enable <= merged.enable;
+    look_stat.lane   <= merged.lane;
+    look_stat.bound  <= merged.bound;
+    look_stat.conn   <= merged.conn;
+    look_stat.lost   <= merged.lost;
+    look_stat.mark   <= merged.mark;
   end
 
   // BLOCK RAMS
@@ -393,7 +467,9 @@ module ring_mgr
     .clk               (clk),
     .rst_n             (rst_n),
     .work              (work),
-    .fetch             (fetch),
+    .pick_soon         (pick_soon),
+    .fetch_queue       (fetch_queue),
+    .fetch_read        (fetch_read),
     .fetch_load        (fetch_load),
     .fetch_hit         (fetch_hit),
     .fetch_next        (fetch_next),
@@ -452,6 +528,7 @@ module ring_mgr
     .rsp_abort      (rsp_abort),
     .free_valid     (free_valid),
     .free_hit       (free_hit),
+    .free_queue     (free_queue),
     .free_position  (free_position),
     .free_read      (free_read),
     .free_look      (free_look),
@@ -556,6 +633,15 @@ module ring_mgr
   initial reset_seen = 1'b0;
   always @(posedge clk or negedge rst_n) if (!rst_n) reset_seen <= 1'b1;
 
+  for (genvar q = 0; q < 64; q++) begin : g_copy_check
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (rst_n && reset_seen && !init_active &&
+          (head_ram[q] != queue_head[q] || fetch_ram[q] != fetch[q] ||
+           tail_ram[q] != queue_tail[q][4:0]))
+        $error("ring_mgr: RAM copy of queue %0d differs from its pointers", q);
+    end
+  end
+
   function automatic logic [5:0] head_of(input logic [63:0] hit);
     logic [5:0] value;
     value = '0;
@@ -601,6 +687,11 @@ module ring_mgr
                  free_position, head_of(free_hit));
         if (free_look && look_pipe[0])
           $error("ring_mgr: consumer and register slave take the lookup together");
+        if (fetch_load && look_pipe[0])
+          $error("ring_mgr: scheduler and register slave read the fetch RAM together");
+        if (init_active && (head_load || fetch_port_load || tail_go))
+          $error("ring_mgr: pointer port written while the RAM copies are cleared");
+
         if (fetch_load && fetch_next != 6'(fetch_of(fetch_hit) + 1))
           $error("ring_mgr: fetch load of %0d does not follow the pointer", fetch_next);
         if (head_write && look_hit != one_hot(1'b1, write_queue))

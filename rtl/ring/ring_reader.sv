@@ -6,7 +6,9 @@ module ring_reader
   input  logic              rst_n,
 
   input  logic [63:0]       work,          // queues with entries to fetch
-  input  logic [63:0][5:0]  fetch,         // next position to fetch of each queue
+  output logic              pick_soon,     // a pick this cycle, a fetch read in the next
+  output logic [5:0]        fetch_queue,
+  input  logic [5:0]        fetch_read,    // next position to fetch of fetch_queue
   output logic              fetch_load,
   output logic [63:0]       fetch_hit,     // one-hot queue of the load
   output logic [5:0]        fetch_next,
@@ -48,9 +50,12 @@ module ring_reader
   typedef struct packed {
     logic [5:0]  queue_id;
     logic [5:0]  position;
+  } pick_t;
+
+  typedef struct packed {
     logic [13:0] dlen;
     logic [31:0] dcrc;
-  } pick_t;
+  } lengths_t;
 
   typedef struct packed {
     logic  channel;
@@ -79,8 +84,6 @@ module ring_reader
   logic        can_pick;
   logic        picked;
   logic [5:0]  picked_queue;
-  logic [63:0][5:0] fetch_copy;
-  logic [5:0]  fetch_read;
   logic        entry_valid;
   logic [5:0]  entry_position;
 
@@ -144,21 +147,17 @@ module ring_reader
     end
   end
 
-  // The picked queue's fetch pointer is read through zero-held copies and an OR,
-  // like the status lookup, and written back one higher in the next cycle.
+  // The picked queue's fetch pointer is read in the next cycle and written back
+  // one higher.
   always_ff @(posedge clk) begin
     if (can_pick) picked_queue <= pick_index;
-    for (int q = 0; q < 64; q++) fetch_copy[q] <= (can_pick && pick_hit[q]) ? fetch[q] : 6'd0;
     if (picked) entry_position <= fetch_read;
   end
 
-  always_comb begin
-    fetch_read = '0;
-    for (int q = 0; q < 64; q++) fetch_read = fetch_read | fetch_copy[q];
-  end
-
-  assign fetch_load = picked;
-  assign fetch_next = fetch_read + 6'd1;
+  assign pick_soon   = can_pick;
+  assign fetch_queue = picked_queue;
+  assign fetch_load  = picked;
+  assign fetch_next  = fetch_read + 6'd1;
 
   // SIDE ENTRIES
   logic [11:0] wait_slot;
@@ -189,8 +188,6 @@ module ring_reader
 
   assign pick_new.queue_id = wait_slot[11:6];
   assign pick_new.position = wait_slot[5:0];
-  assign pick_new.dlen     = side_data.dlen;
-  assign pick_new.dcrc     = side_data.dcrc;
 
   ring_fifo #(.WIDTH($bits(pick_t)), .DEPTH(PICKS)) u_picks (
     .clk       (clk),
@@ -245,6 +242,29 @@ module ring_reader
     .full      (order_full),
     .count     (unused_order_count),
     .head      (order_head)
+  );
+
+  // Lengths and data CRCs go from the side entry straight to the hand-over, in
+  // pick order like the two FIFOs above, so the channels never carry them.
+  lengths_t    lengths_new;
+  lengths_t    lengths_head;
+  logic        unused_lengths_empty;
+  logic        unused_lengths_full;
+  logic [3:0]  unused_lengths_count;
+
+  assign lengths_new.dlen = side_data.dlen;
+  assign lengths_new.dcrc = side_data.dcrc;
+
+  ring_fifo #(.WIDTH($bits(lengths_t)), .DEPTH(PICKS + 2 * CAPACITY)) u_lengths (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (side_valid),
+    .push_data (lengths_new),
+    .pop       (order_pop),
+    .empty     (unused_lengths_empty),
+    .full      (unused_lengths_full),
+    .count     (unused_lengths_count),
+    .head      (lengths_head)
   );
 
   // READ ISSUE
@@ -409,8 +429,8 @@ module ring_reader
   assign result_pop[1]       = order_pop && order_head.channel;
   assign out_entry.queue_id  = order_head.pick.queue_id;
   assign out_entry.position  = order_head.pick.position;
-  assign out_entry.dlen      = order_head.pick.dlen;
-  assign out_entry.dcrc      = order_head.pick.dcrc;
+  assign out_entry.dlen      = lengths_head.dlen;
+  assign out_entry.dcrc      = lengths_head.dcrc;
   assign out_entry.sqe_crc   = result_head[order_head.channel];
 
   logic unused;
