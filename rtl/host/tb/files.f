@@ -5,6 +5,7 @@ rtl/common/async_fifo.sv
 rtl/wrap/asic/sram_dp.sv
 rtl/wrap/asic/sram_dc.sv
 rtl/wrap/asic/io_cells.sv
+rtl/wrap/asic/reset_buf.sv
 rtl/host/usb_fifo_if.sv
 rtl/host/host_link.sv
 rtl/host/regbus_decode.sv
