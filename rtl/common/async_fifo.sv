@@ -49,7 +49,6 @@ module async_fifo #(
   logic [AW:0] wr_next;
   logic        do_write;
 
-  assign rd_ptr_bin_w = gray_to_bin(rd_ptr_gray_w);
   assign wr_used      = wr_ptr_bin - rd_ptr_bin_w;
   assign wr_ready     = wr_side_rst_n && (wr_used != (AW+1)'(DEPTH));
   assign do_write     = wr_valid && wr_ready;
@@ -69,17 +68,27 @@ module async_fifo #(
     .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_ptr_gray), .q(rd_ptr_gray_w)
   );
 
+  // The Gray decode is registered, so the fill count, ready and the memory write start
+  // from flops. Seeing reads a cycle later only makes full more cautious.
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) rd_ptr_bin_w <= '0;
+    else rd_ptr_bin_w <= gray_to_bin(rd_ptr_gray_w);
+  end
+
   // READ SIDE
   logic [AW:0] wr_ptr_gray_r, wr_ptr_bin_r;
   logic [AW:0] rd_next;
   logic        mem_valid;
   logic        fetch;
 
-  assign wr_ptr_bin_r = gray_to_bin(wr_ptr_gray_r);
-
   sync_bit #(.WIDTH(AW+1)) u_wr_ptr_sync (
     .clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_ptr_gray), .q(wr_ptr_gray_r)
   );
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) wr_ptr_bin_r <= '0;
+    else wr_ptr_bin_r <= gray_to_bin(wr_ptr_gray_r);
+  end
 
   // The memory read is registered, so one word is prefetched into the output
   // stage whenever it is empty or being taken.

@@ -243,12 +243,26 @@ module conn_mgr
   end
 
   // REGISTER READS
-  logic       field_read_q;
-  logic [1:0] status_state;
+  // The lanes' failed bits are copied next to the status read, so the selection by
+  // connection and port stays local. A status read sees a failure a cycle later.
+  logic             field_read_q;
+  logic [1:0]       status_state;
+  logic [3:0][63:0] failed_copy;
+  logic             failed;
+
+  always_ff @(posedge clk) begin
+    failed_copy <= lane_failed;
+  end
+
+  always_comb begin
+    failed = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (conn_port[reg_conn] == 2'(k)) failed = failed_copy[k][reg_conn];
+  end
 
   always_comb begin
     if (!open[reg_conn]) status_state = 2'd0;
-    else if (lane_failed[conn_port[reg_conn]][reg_conn]) status_state = 2'd2;
+    else if (failed) status_state = 2'd2;
     else status_state = 2'd1;
   end
 
