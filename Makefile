@@ -12,7 +12,7 @@ COMMON := $(shell cat rtl/files_common.f)
 ASIC   := $(shell cat rtl/files_asic.f)
 FPGA   := $(shell cat rtl/files_fpga.f)
 
-.PHONY: lint sim sim-ci sim-long synth pack pnr timing bitstream model full ci clean
+.PHONY: lint sim sim-ci sim-long synth pack pnr timing paths bitstream model full ci clean
 
 # LINT
 # Verilator checks the common RTL with the ASIC view; slang elaborates the FPGA view.
@@ -86,6 +86,21 @@ pnr: synth
 timing:
 	set -o pipefail; python3 flow/timing_check.py $(BUILD)/pnr $(SEEDS) --committed $(SEED) --release \
 	  | tee $(BUILD)/pnr/timing.txt
+
+# PLACED TIMING
+# The worst paths of every clock from the placement alone, with nextpnr's estimated routing
+# delays. The placing run writes the SDF itself, because one written from the netlist read
+# back in carries wrong carry delays.
+paths: synth
+	mkdir -p $(BUILD)/placed
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --placer static --threads 2 --seed $(SEED) \
+	  --json $(BUILD)/synth/nvt_top.json --no-route --write $(BUILD)/placed/placed.json \
+	  --sdf $(BUILD)/placed/placed.sdf -l $(BUILD)/placed/place.log
+	set -o pipefail; python3 flow/worst_paths.py $(BUILD)/placed/placed.json $(BUILD)/placed/placed.sdf \
+	  --log $(BUILD)/placed/place.log --rtl rtl/files_common.f --rtl rtl/files_fpga.f \
+	  | tee $(BUILD)/placed/worst_paths.txt
+	python3 flow/worst_paths.py $(BUILD)/placed/placed.json $(BUILD)/placed/placed.sdf --skip-resets \
+	  --rtl rtl/files_common.f --rtl rtl/files_fpga.f > $(BUILD)/placed/worst_data_paths.txt
 
 bitstream: $(BUILD)/pnr/nvt_top_s$(SEED).config
 	ecppack --compress $< $(BUILD)/nvt_top.bit
