@@ -115,10 +115,14 @@ falling on every second ``core_clk`` edge.
 Crossings
 ---------
 
-Four synchronizer types are used, all from the common cells:
+Four synchronizer types are used, all from the common cells except the staging FIFOs of the
+FPGA view:
 
-* **Dual-clock FIFO** (``async_fifo``, ``mac_frame_fifo``): Gray-coded pointers through
-  two-flop synchronizers. Both sides show empty and full while either side is in reset.
+* **Dual-clock FIFO** (``async_fifo``, ``mac_frame_fifo``, and ``stg_cdc_fifo`` for the 18
+  staging FIFOs of the FPGA view): Gray-coded pointers through two-flop synchronizers.
+  ``stg_cdc_fifo`` compares full and empty on registered Gray pointers and may register its
+  write port or its read, so that the SDRAM domain meets its clock on the real pins. Both
+  sides show empty and full while either side is in reset.
   The frame FIFO instead stops its write side at once and lets the read side finish the
   frame it has begun, through a handshake of two-flop synchronized levels (write side up,
   read side clear). Its write side is released only when the read side is clear. The
