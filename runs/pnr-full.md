@@ -79,13 +79,10 @@ session, so all four runs were stopped at its end, unrouted.
 
 ## Placement
 
-`runs/placement-ed15af9-s1.png` is the placement of seed 1 (the committed seed), drawn by
-`flow/placement_png.py` from a separate `--no-route` run with the same settings, one colour a
-unit for each tile: lanes 0 to 3 red, green, blue and orange, ring manager purple, staging
-memory cyan, host link olive, other logic grey. The ring manager's RAM pairs and their
-multiplexers take the left half of the die, next to the RGMII pins, so the lanes sit in the
-middle and the right and their receive paths cross the ring manager. The SDRAM logic holds
-the right edge beside its pins. This is the first input for the floorplan.
+The placement of this first attempt had the ring manager's RAM pairs and their multiplexers in
+the left half of the die, next to the RGMII pins, the lanes in the middle and on the right,
+and the SDRAM logic on the right edge beside its pins. Its picture was replaced by that of the
+third attempt (below).
 
 ## Second attempt at 89 % (06007d2)
 
@@ -126,13 +123,119 @@ We read the plateau as demand above the routing supply in parts of the die, so w
 router settings on this netlist and cut the logic instead. The block RAM wrapper rule and the cut of the event
 counters took the next netlist to 81 % (below).
 
+## Third attempt at 75 % (cd280b3)
+
+Between the second and the third attempt the logic came down and the resets moved:
+
+| Change | Commit | Effect |
+|---|---|---|
+| Memories of 32 words and 1 kbit or more in block RAM | a225086 | 74,773 to 73,130 logic cells, 150 to 162 DP16KD |
+| Event counters sized from each source's rate | 24b910e | 5,721 to 1,862 cells alone |
+| Lane area round (context words, islands, write assembler) | 0c568bf to ad51873 | 9,784 to 8,646 cells a lane |
+| Ring manager pointers from shared values | 0460ac9 | 16,273 to 14,375 cells alone |
+| Core and SDRAM resets on global networks | cd280b3 | see below |
+
+A router2 heat map of an intermediate netlist (24b910e, 81 %) named the core reset as the
+most congested net: one inverter driving 17,616 LSR pins over fabric wires. `reset_buf`
+now carries `core_rst_n` and `sdram_rst_n` on two DCCAs, which drive 16,427 and 2,849 LSR
+pins directly. The RTL of cd280b3 synthesizes to 50,399 LUT4, 3,274 CCU2C, 711 DPR16X4,
+41,344 flip-flops and 162 DP16KD, and packs to 63,527 of 83,640 logic cells (75 %), 12 DCCA.
+
+`make pnr` ran four seeds side by side. The placer's estimates rose for the core clock on
+seed 1 and for the SDRAM clock on seeds 2 to 4, because the reset paths left the worst lists:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 43.70 | 40.78 | 39.67 | 38.09 |
+| sdram_clk | 142.857 | 84.48 | 112.93 | 113.65 | 115.27 |
+| tx_clk | 125 | 120.38 | 126.02 | 119.49 | 159.72 |
+| rgmii_rxc[0] | 125 | 119.56 | 139.16 | 96.06 | 132.86 |
+| rgmii_rxc[1] | 125 | 125.13 | 104.80 | 90.62 | 94.38 |
+| rgmii_rxc[2] | 125 | 105.49 | 166.67 | 130.17 | 179.40 |
+| rgmii_rxc[3] | 125 | 112.08 | 172.18 | 152.30 | 166.83 |
+| usb_clk | 60 | 141.28 | 154.85 | 146.41 | 124.88 |
+
+Router2 behaved as at 89 %. Overused wires fell for four or five iterations and then rose:
+
+| Router2 iteration | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 1 | 112,208 | 112,482 | 109,044 | 110,096 |
+| 2 | 80,157 | 81,267 | 76,845 | 80,491 |
+| 3 | 65,592 | 67,848 | 61,896 | 66,436 |
+| 4 | 60,670 | 63,773 | 56,348 | 62,331 |
+| 5 | 60,677 | 65,293 | 56,230 | 62,873 |
+| 6 | 63,685 | 68,440 | 58,652 | |
+| 7 | 67,837 | | 62,721 | |
+
+The four seeds were stopped there. So cutting the logic from 89 % to 75 % did not change the
+outcome, and the cause is not the cell count alone.
+
+## Where the wire goes
+
+The heat map of the 81 % netlist (router2 iteration 3) shows overuse in 10,356 of 12,416
+tiles, spread over the die rather than in a few hot spots. Hex wires are the most
+over-subscribed (`H06`: 12,505 wires bound twice, 3,122 three times, 597 four times at
+iteration 2), which points at long connections. We summed the half-perimeter of every net,
+leaving out the global networks, by the unit that drives it (`flow/wire_by_unit.py`), on the
+placed netlists of the 81 % run (24b910e) and of the third attempt (cd280b3, seed 1):
+
+| Driving unit | Nets (cd280b3) | Half-perimeter, 24b910e | cd280b3 | Share in cd280b3 |
+|---|---|---|---|---|
+| `u_ring.u_array` | 16,779 | 236,894 | 252,743 | 31.5 % |
+| `u_ring` (its own logic, and to its reader) | 6,296 | 166,639 | 100,627 | 12.6 % |
+| `u_ring.u_consumer`, `u_ring.u_reader` | 8,184 | 32,754 | 28,535 | 3.6 % |
+| each lane | 12,189 to 15,702 | 59,010 to 67,891 | 52,597 to 67,759 | 6.6 to 8.5 % |
+| `u_staging.u_sdram_side` | 9,374 | 36,173 | 29,540 | 3.7 % |
+| all nets | | 890,280 | 801,279 | |
+
+The ring manager drives close to half of the wire. Its largest groups, counted on the 81 %
+netlist by net name with a one-off variant of the same script that was not kept, are the block RAM outputs to
+the per-channel gated flops (`ram_rdata`, 2,304 nets of 43.7 tiles on average, since each
+bit feeds the gated flops of both read channels, which the placer pulls to the middle), the
+gated flops to the OR trees (4,608 nets, 11.3 tiles), and the per-queue pointer vectors that
+fan out across the die (`queue_head`, `queue_tail`, `fetch` and `lost_mark`, 384 nets each
+of 56 to 80 tiles). The 64 queue block RAMs sit in rows that span the die, so any bus that
+visits all of them is long. This is the next piece of work: a ring array whose write and read
+buses run along the block RAM rows from pair to pair, and per-queue state that stays beside
+its users.
+
+## Estimated worst paths
+
+`flow/worst_paths.py` on the placed 81 % netlist, with nextpnr's estimated routing delays
+(its figures match the placer's Fmax for all nine clocks):
+
+| Clock | Worst, ns | Fmax, MHz | Path |
+|---|---|---|---|
+| core_clk | 24.447 | 40.90 | connection status read: the address out to the lanes' failed bits and back to `rb_rdata` |
+| core_clk | 23.205 | 43.09 | staging response block RAM output (4.26 ns clock to output, no output register) through the port's tag table into the lane and the event counters |
+| sdram_clk | 14.130 | 70.77 | reset from `u_sdram_rst` over fabric to LSR pins on the right |
+| sdram_clk, resets left out | 11.595 | 86.24 | Gray decode, fill count and full compare of a response FIFO into the block RAM write |
+
+The SDRAM resets are on a global network since cd280b3. The FIFO write side and the status
+read were changed in e0711a7, and the SDRAM domain was reworked in 126fea2 (runs/sdram-image.md:
+the SDRAM logic on its real pins now routes at 145.01 and 148.85 MHz). Neither change is in
+the third attempt.
+
+## Placement of the third attempt
+
+`runs/placement-cd280b3-s1.png` is seed 1 of the third attempt, drawn by
+`flow/placement_png.py` from a `--no-route` run of seed 1 with two threads instead of three,
+one colour a unit for
+each tile: lanes 0 to 3 red, green, blue and orange, ring manager purple, staging memory cyan,
+host link and counters olive, other logic grey. The ring manager again takes the left third
+of the die and a corner at the bottom right, where some of its block RAMs are, and the lanes
+lie between it and the SDRAM logic on the right.
+
+## Other placements tried
+
+- The analytic placer (`--placer heap --placer-heap-beta 0.75`) on the cd280b3 netlist
+  stopped with `Unable to find legal placement for cell 'u_ring.look_copy_TRELLIS_FF_Q_37'`.
+
 ## What failed or went unchecked
 
-- No seed finished routing in this session, so there is no routed Fmax, no hold figure and no
-  bitstream from this run. nextpnr-ecp5 does not report hold at all; a hold check of our own
-  over the routed delays is not written yet.
-- The post-placement estimates already show the core domain near 34 to 39 MHz against 50 and
-  the SDRAM domain near 84 to 106 MHz against 142.857. Every unit met its target out of
-  context (runs/ooc-*.md), so the loss comes from the full device: placement at 90 % and long
-  nets between the four lanes, the ring manager's RAM pairs and the staging memory.
-- The crossings are not yet bounded from the routed delays.
+- No seed has finished routing, so there is no routed Fmax, hold figure, crossing check or
+  bitstream of the full image. `make timing` and its own test cases exist (doc/clock_reset_plan.rst,
+  Routed crossing check) but have not run on the full image.
+- The trace unit (205912f) and the changes after cd280b3 (e0711a7, 126fea2, the later ring
+  manager commits) have not been placed in the full image.
+- The half-perimeter table comes from one placement of one seed.
