@@ -201,8 +201,8 @@ its users.
 
 ## Estimated worst paths
 
-`flow/worst_paths.py` on the placed 81 % netlist, with nextpnr's estimated routing delays
-(its figures match the placer's Fmax for all nine clocks):
+`flow/worst_paths.py` on the placed netlists, with nextpnr's estimated routing delays (its
+figures match the placer's Fmax for every clock). On the 81 % netlist (24b910e):
 
 | Clock | Worst, ns | Fmax, MHz | Path |
 |---|---|---|---|
@@ -211,10 +211,20 @@ its users.
 | sdram_clk | 14.130 | 70.77 | reset from `u_sdram_rst` over fabric to LSR pins on the right |
 | sdram_clk, resets left out | 11.595 | 86.24 | Gray decode, fill count and full compare of a response FIFO into the block RAM write |
 
-The SDRAM resets are on a global network since cd280b3. The FIFO write side and the status
-read were changed in e0711a7, and the SDRAM domain was reworked in 126fea2 (runs/sdram-image.md:
-the SDRAM logic on its real pins now routes at 145.01 and 148.85 MHz). Neither change is in
-the third attempt.
+On the third attempt (cd280b3, seed 1, placed with two threads), with the resets on global
+networks:
+
+| Clock | Worst, ns | Fmax, MHz | Path |
+|---|---|---|---|
+| core_clk | 22.885 | 43.70 | lane 1 stage 3 state through stage 4 and the post FIFO into the connection command handshake (`cmd_ready` to `conn_mgr`), crossing the die three times |
+| core_clk | 18.513 | | the synchronized SDRAM `init_done` (far side in reset) into the lane cores, 66 of the 200 worst endpoints |
+| sdram_clk | 11.837 | 84.48 | response FIFO write side as above |
+| rx_clk[2] | 9.480 | 105.49 | receive reset from `reset_ctrl`, placed in the middle of the die, to the RGMII input cells on the left edge |
+
+The status read and the FIFO write side were changed in e0711a7, and the SDRAM domain was
+reworked in 126fea2 (runs/sdram-image.md: the SDRAM logic on its real pins now routes at
+145.01 and 148.85 MHz). Neither change is in the third attempt. The command handshake, the
+`init_done` fan-out and the receive resets are still open.
 
 ## Placement of the third attempt
 
