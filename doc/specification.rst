@@ -928,8 +928,8 @@ Resources
 
 The customer's estimates are set against our derivation from the structures above. The
 LUT figures count about half a LUT4 per input of a multiplexer, a third of a LUT4 per
-input of an XOR tree, and about 3 LUT4 sites for each 16 × 4 distributed RAM. They are
-not yet synthesized, so the out-of-context runs will replace them.
+input of an XOR tree, and about 3 LUT4 sites for each 16 × 4 distributed RAM. They were
+written before synthesis, and the measured figures that follow replace them.
 
 .. list-table::
    :header-rows: 1
@@ -1009,11 +1009,64 @@ not yet synthesized, so the out-of-context runs will replace them.
      - 160
      - of 83,640 LUTs and 208 block RAMs
 
-We budget each unit at the larger of the two figures: 66,200 LUTs (79 %) and 168 block
-RAMs (81 %). The ring manager is the outlier. The four read channels that the consumer rate
-needs (see entry rates) add 3,500 LUTs to the 8,000 of the plan's review, and the consumer
-adds 2,800. Two channels would give exactly the four ports' rate with no margin, so we keep
-four.
+We budgeted each unit at the larger of the two figures: 66,200 LUTs (79 %) and 168 block
+RAMs (81 %). The ring manager was the outlier even then.
+
+The synthesized design of commit db04213 (yosys ``synth_ecp5 -nowidelut -noflatten`` of
+``nvt_top``, FPGA view) gives the figures below, counting LUT4 plus two for each CCU2C,
+with the 16 × 4 distributed RAM cells apart. The ring manager now has two read channels and
+the consumer, and the trace unit is included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 12 12 16
+
+   * - Unit (count)
+     - LUT4 + 2 × CCU2C
+     - DPR16X4
+     - Flip-flops
+     - DP16KD
+     - Estimate, LUTs and BRAM
+   * - Lane: MAC, check and steering, reassembly, delineation, digest (4)
+     - 7,908 each
+     - 126 each
+     - 3,476 each
+     - 16 each
+     - 9,900 and 14 each
+   * - Ring manager with consumer (1)
+     - 12,368
+     - 107
+     - 16,151
+     - 72
+     - 4,500 and 64
+   * - Staging memory: SDRAM controllers, arbiter, staging port (1)
+     - 8,841
+     - 114
+     - 11,565
+     - 24
+     - 5,000 and 12
+   * - Register bus, bridge, connections, counters, resets, clock monitors (1)
+     - 5,838
+     - 4
+     - 3,881
+     - 2
+     - 3,000 and 2
+   * - Trace (1)
+     - 1,824
+     - 0
+     - 2,169
+     - 20
+     - 3,500 and 20
+   * - Total
+     - 60,497
+     - 729
+     - 47,670
+     - 182
+     - 55,600 and 154
+
+After packing, the image of commit cd280b3, without the trace unit, took 63,527 of 83,640
+logic cells (75 %), each distributed RAM cell costing about six (run record Full image, first
+place and route).
 
 Pins per bank
 ~~~~~~~~~~~~~
