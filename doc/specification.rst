@@ -1065,7 +1065,7 @@ the consumer, and the trace unit is included.
      - 55,600 and 154
 
 After packing, the image of commit cd280b3, without the trace unit, took 63,527 of 83,640
-logic cells (75 %), each distributed RAM cell costing about six (run record Full image, first
+logic cells (75 %), each distributed RAM cell costing six to eight (run record Full image, first
 place and route).
 
 Pins per bank
