@@ -19,11 +19,12 @@ bash .ci/run
 ```
 
 It installs what it lacks from Debian's packages, lints the RTL, checks that the documents
-render, runs the reference model's unit tests, the pin plan checks and the host-side unit
-testbench, runs every case of `tb/ci_cases.txt` on the FPGA view and on the ASIC view at two
-staging latencies and compares their reads, synthesizes the whole FPGA view, packs it for the
-device and checks the constraint file against the synthesized ports. Its last line is
-`N passed, M failed`. Steps listed in `tests/known_misses.txt` are reported as misses.
+render, runs the reference model's unit tests, the pin plan checks, the routed timing check's
+own cases, the host-side unit testbench and the trace unit's testbench, runs every case of
+`tb/ci_cases.txt` on the FPGA view and on the ASIC view at two staging latencies and compares
+their reads, synthesizes the whole FPGA view, packs it for the device and checks the
+constraint file against the synthesized ports. Its last line is `N passed, M failed`. Steps
+listed in `tests/known_misses.txt` are reported as misses.
 
 ## Make targets
 
@@ -34,84 +35,105 @@ device and checks the constraint file against the synthesized ports. Its last li
 | `make sim-ci`, `make sim-long` | the CI case list, and the full-length line-rate cases |
 | `make synth`, `make pack` | yosys `synth_ecp5` of the FPGA view, nextpnr packing |
 | `make pnr` | nextpnr on seeds 1 to 4 side by side, clock summary and placement picture |
+| `make timing` | routed Fmax, hold count and clock crossings of every seed, judged by the release rule |
+| `make paths` | placement of the committed seed without routing, the worst paths of every clock with nextpnr's estimated routing delays |
 | `make bitstream` | ecppack of the committed seed (1) |
 | `make model` | the Murphi protocol models with rumur, outside CI |
-| `make full` | lint, synthesis, place and route, bitstream, long runs and models |
+| `make full` | lint, synthesis, place and route, routed timing, bitstream, long runs and models |
 
-Unit testbenches sit beside their units (`rtl/*/tb`). The top-level testbench is in `tb/`,
+`flow/sdram_image/run.sh` places and routes the SDRAM domain alone on its real pins in a few
+minutes (`runs/sdram-image.md`), and `flow/wire_by_unit.py` sums the wire length of a placed
+netlist by unit. Unit testbenches sit beside their units (`rtl/*/tb`). The top-level testbench is in `tb/`,
 the reference model and traffic generator in `refmodel/`, the traffic cases in
 `tests/cases/`. Build output goes to `build/`, which is never committed.
 
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route figures are from commit ed15af9, the simulation figures from the CI run of
-commit 9f474e5 unless a record says otherwise.
+place-and-route figures are from the tree of commit cd280b3, the simulation and CI figures
+from commit db04213 unless a record says otherwise.
 
 Met:
 
 - The whole design at full size: four lanes of 64-bit words at 50 MHz, 64 connections,
-  64 queues of 32 entries, 2,048 slots of 8 KB, three SDRAM channels, every one of the 244
-  ports with its pin and I/O standard (`doc/pin_plan.rst`, checked against the synthesized
-  ports in CI).
+  64 queues of 32 entries, 2,048 slots of 8 KB, three SDRAM channels, the trace unit with
+  1,024 samples of 360 bits, every one of the 244 ports with its pin and I/O standard
+  (`doc/pin_plan.rst`, checked against the synthesized ports in CI).
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. All 17 CI cases pass on
   the FPGA view and on the ASIC view at staging latencies 2 and 40, from random initial
   values, with identical reads on all three runs (`tb/ci_cases.txt`, `runs/sim-views.md`).
-- The full-length runs at line rate pass on both views with identical reads: four ports of
-  8 KB capsules (consumer at 464 to 466 MB/s against 470 MB/s offered, no drops, no backlog
-  growth over 18 ms), four ports of minimum capsules (6.23 M entries/s), back-to-back 64-byte
-  frames on four ports (`runs/long-runs.md`, commit f8741b2).
+- The four full-length cases (`make sim-long`: four ports of 8 KB capsules at line rate, four
+  ports of minimum capsules, the window stall case, back-to-back 64-byte frames) pass on both
+  views with identical reads at commit db04213. Their rates were measured at f8741b2 (consumer
+  at 464 to 466 MB/s against 470 MB/s offered, 6.23 M entries/s, `runs/long-runs.md`); the
+  rate instrumentation was not run again at db04213.
 - Both protocol models pass within five minutes each (`make model`, `runs/model-*.md`), and
   every counterexample is a CI case.
-- Out of context every unit meets a third above its clock: ring manager 87.1 and 90.7 MHz,
-  lane core 97.3 and 93.7 MHz, SDRAM domain 239.8 and 229.7 MHz (all at grade 8); receive
-  MAC 208.6 and 203.9 MHz, steering 89.0 and 86.7 MHz (grade 6) (`runs/ooc-*.md`).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 10 minutes
-  on this machine with other work running (25 passed, 0 failed, commit 9f474e5).
+- Out of context every unit meets a third above its clock: ring manager 87.1 and 90.7 MHz
+  (`runs/ooc-ring.md`, before this round of area work), lane 91.0 and 87.5 MHz, SDRAM domain
+  228.7 and 229.4 MHz, trace unit 103.3 to 108.0 MHz (all grade 8). The SDRAM domain on its
+  real pins with both PLLs routes at 145.0 and 148.9 MHz against 142.857 (`runs/sdram-image.md`).
+- `make timing` checks every seed's routed Fmax against the plan's clocks, counts nextpnr's
+  hold violations, and bounds every clock crossing from the routed netlist and SDF; its own
+  cases, with broken logs, reports and designs that it must refuse, run in CI.
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 11 minutes
+  on this machine with other work running (27 passed, 0 failed, commit db04213).
 
 Open:
 
-- The full image is placed but not yet routed: router1 made too little progress, and router2
-  was still in its early iterations when the session ended (`runs/pnr-full.md`). The placer's
-  estimates already miss the core clock (34 to 39 MHz against 50) and the SDRAM clock (84 to
-  106 MHz against 142.857); the receive and transmit clocks pass on one seed and miss on the
-  other. No routed Fmax, hold figure or bitstream exists yet.
-- Logic use is 75,669 cells (90 %) against the customer's estimate of 55,600 LUTs.
+- The full image does not route. At 75 % of the logic cells (63,527 of 83,640, commit
+  cd280b3, without the trace unit) router2 stalls at 56,000 to 68,000 overused wires on all
+  four seeds, as it did at 89 %, and router1 had routed about a third of the 279,112 arcs
+  after 26 minutes, ever more slowly. The ring manager drives close to half of the wire
+  length, and its 64 block RAMs span the die (`runs/pnr-full.md`). No routed Fmax, hold
+  figure, crossing bound or bitstream of the full image exists.
+- The placer's estimates miss the core clock (38.1 to 43.7 MHz against 50), the SDRAM clock
+  (84.5 to 115.3 MHz against 142.857, before the SDRAM rework) and some receive clocks.
 
 ## Known issues
 
-Each item says why it is open. Test steps that fail are listed in `tests/known_misses.txt`
-(empty at commit 9f474e5).
+Each item says why it is open. Test steps that fail are listed in `tests/known_misses.txt`.
 
-1. Timing closure of the full image is not reached (see Status). The next step is a routed run
-   of the committed seed and three others, then the critical paths of the core and SDRAM
-   domains.
-2. Logic use exceeds the estimates. Ring manager 17,123 cells against 4,500 (the plan's
-   revised 8,000 and our target of 12,000 were also missed, after three attempts: the block RAM
-   wrapper without bypass emulation, the RAM-pair organization, and a measured group-merged
-   bus at 15,206 cells that broke the pair rule and was not adopted); lane core 7,526 cells a
-   lane against 5,400 (two area rounds); staging memory 9,685 cells against 5,000, using 20
-   block RAMs against 12.
-3. SDRAM efficiency is 72 % with the channels saturated and the consumer gets 480 MB/s against
-   470 MB/s needed in the staging unit test, a margin of 2 % (`runs/ooc-sdram.md`). About half
-   of all bursts still need an activate.
-4. nextpnr-ecp5 reports no hold figures; no hold check of our own exists yet. The clock
-   crossings are listed in `doc/clock_reset_plan.rst` but not yet bounded from routed delays.
+1. The full image does not route, so no clock is met with real routing (see Status and
+   `runs/pnr-full.md`). Next: a ring array whose write and read buses run from pair to pair
+   along the block RAM rows, per-queue state kept beside its users, then the core-clock
+   paths named in the record (the connection command handshake, the SDRAM `init_done`
+   fan-out, the receive resets placed in the middle of the die).
+2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, commit db04213):
+   ring manager 12,368 LUT4 equivalents against 4,500 (and the plan's revised 8,000, after
+   the RAM-pair organization, two area rounds and the attempts listed in `runs/ooc-ring.md`),
+   staging memory 8,841 against 5,000 with 24 block RAMs against 12, register bus and host
+   side 5,838 against 3,000. The lanes are below their estimate (7,908 against 9,900 each).
+   182 block RAMs against 154.
+3. SDRAM efficiency is about 71 % with the channels saturated and the consumer gets 479 to
+   486 MB/s against 470 MB/s needed in the staging unit test (`runs/sdram-image.md`).
+4. nextpnr 0.11.1 cannot report a hold violation between flops of one clock: its global
+   clocks carry no delay, and the shortest clock-to-output time (0.33 ns) exceeds the longest
+   hold time (0.28 ns). Between related clocks it applies the clock-to-clock delay with the
+   wrong sign (`tests/cases/timing/tmg_hold.sv`). `make timing` has not run on a routed full
+   image.
 5. I/O timing budgets exist only for the SDRAM read capture; the RGMII and USB budgets are not
    written.
 6. Not yet run: line coverage, the smoke case on the synthesized netlist, a four-state Icarus
-   run of the top level, and planted faults in CI (the unit testbenches plant their own).
-7. Not yet built: the trace unit, the MDIO master (its registers read 0), a top-level test of
-   clock loss and of each domain's reset alone (only the SDRAM-domain reset is tested at the
-   top), and a top-level test of 100 and 10 Mb/s.
-8. `model_window_stall` cannot reach the window-memory stall it was written for, because the
-   lane drains a replay backlog before it takes the next live segment; a long replay at line
-   rate holds live frames in the MAC FIFO and steering buffer, and no case checks that.
-9. The generated host scripts do not check counters 3 (MAC FIFO drops) and 30 (queue-full
-   waits), so a drop shows only through its effect on the rings.
-10. The specification's resource table and parts of its rate paragraphs still carry the
-    figures of the earlier ring manager.
+   run of the top level (the trace unit has its own), and planted faults in CI (the unit
+   testbenches plant their own).
+7. Not yet built: the MDIO master (its registers read 0), a top-level test of each domain's
+   reset alone (only the SDRAM-domain reset is tested at the top), a top-level test of 100
+   and 10 Mb/s, and the trace non-interference run at the top level.
+8. The event counters size each pending count from a table of the largest event rate of its
+   source, which is reasoning about the other units and not a measurement. The sticky
+   `saturated` flag (STATUS[12]) shows a count that reached its limit.
+9. The trace unit's next release (a second trigger set and timestamps within a tenth of the
+   unit) measured 263 LUT4 and 16 CCU2C for the second set with read-back in a trial
+   synthesis, which leaves little of its budget for the timestamps.
+10. `model_window_stall` cannot reach the window-memory stall it was written for, because the
+    lane drains a replay backlog before it takes the next live segment; a long replay at line
+    rate holds live frames in the MAC FIFO and steering buffer, and no case checks that.
+11. The generated host scripts do not check counters 3 (MAC FIFO drops) and 30 (queue-full
+    waits), so a drop shows only through its effect on the rings.
+12. The 18 staging FIFOs of the FPGA view use `stg_cdc_fifo`, a copy of the dual-clock FIFO
+    with registered flags, rather than the common `async_fifo`.
 
 ## Tools
 
