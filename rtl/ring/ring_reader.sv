@@ -245,7 +245,7 @@ module ring_reader
   );
 
   // Lengths and data CRCs go from the side entry straight to the hand-over, in
-  // pick order like the two FIFOs above, so the channels never carry them.
+  // pick order like the two FIFOs above, which then hold only queue and position.
   lengths_t    lengths_new;
   lengths_t    lengths_head;
   logic        unused_lengths_empty;

@@ -272,6 +272,11 @@ module ring_regs
       write   <= rb_we;
       address <= rb_addr[23:2];
       wdata   <= rb_wdata[5:0];
+      // Queue of the SQE or side entry, or of the queue register, taken here so
+      // that the lookup's address paths start at a flop.
+      if (rb_addr[23:17] == 7'h08) look_queue <= rb_addr[16:11];
+      else if (rb_addr[23:15] == 9'h024) look_queue <= rb_addr[14:9];
+      else look_queue <= rb_addr[10:5];
     end
 
     case (state)
@@ -328,7 +333,6 @@ module ring_regs
 
   assign unused_byte     = rb_addr[1:0];
   assign unused_reserved = {rb_wdata[31], rb_wdata[23], rb_wdata[15:14], rb_wdata[7:5], 1'b0};
-  assign look_queue   = region_sqe ? sqe_slot[10:5] : region_side ? side_slot[10:5] : address[10:5];
   assign host_slot    = sqe_slot;
   assign host_word    = address[5:3];
   assign side_addr    = side_slot;
