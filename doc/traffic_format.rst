@@ -90,6 +90,23 @@ Connections and host operations
        (``STATUS[11]``) reads 0, releases the domain and polls staging ready
        for up to 1 ms, so the frames of its phase are sent to a ready
        staging memory. See the reference model for its outcome.
+   * - ``clock_stop <port>``
+     - Stops the port's receive clock, checks that ``STATUS[7:4]`` still
+       shows it present, and polls ``STATUS`` until its present bit falls, for
+       at most 90 µs. The STATUS of every connection that the loss fails and
+       the TAIL of its queue are then read at once, so that these reads fall
+       within the specification's 100 µs, and the port's clock-loss counter and
+       its lane's counters 29 and 31 are polled. Placed after ``after``, the
+       stop must come first behind the phase's first ``after`` line, and must
+       fall inside the port's last frame of the phase or after it, at least
+       1 µs from either end of the frame as the line times give it. A frame
+       that it falls inside is cut and never received. No frame is sent on
+       the port, and no OPEN is written for it, until ``clock_start``.
+   * - ``clock_start <port>``
+     - Starts the clock again, reads the present bit as 0 at once and 80 µs
+       later, polls it for up to 100 µs more until it reads 1, and waits
+       2 µs for the receive FIFO to be released. The connections that the
+       loss failed stay failed until they are closed and opened again.
    * - ``stg_latency <cycles> [jitter <n>]``
      - Sets the latency and jitter of the ASIC view's staging memory model,
        in core cycles, for requests issued after it. The FPGA view ignores
@@ -267,6 +284,9 @@ decimal. Lines starting with ``#`` are comments.
    * - ``STG_LATENCY <cycles> <jitter>``
      - Latency and jitter of the ASIC view's staging memory model for the
        requests that follow. The FPGA view's testbench skips the line.
+   * - ``STOP_CLOCK <port>``, ``START_CLOCK <port>``
+     - Stops the port's receive clock, cutting a frame on the wire, or starts
+       it again.
    * - ``END``
      - Last line.
 
@@ -495,6 +515,14 @@ full-length runs outside CI.
      - 1
      - 3 µs
      - CLOSE and OPEN while a replay read of the old stream is outstanding
+   * - clock_loss
+     - 0 to 3
+     - 26
+     - 18,886
+     - 32
+     - 220 µs
+     - receive clock of port 1 stopped in mid-frame for more than 100 µs
+       while the other ports run, then the port reopened
    * - linerate_8k
      - 0 to 3
      - 5,808
@@ -530,13 +558,25 @@ It predicts ring entries in order (SQE, dlen, dcrc, connection, digest
 flags), the staged data of every entry left in a ring, TAIL, HEAD, OWNER,
 consumed counts and consumer signatures, connection STATUS, and every event
 counter except FIFO overflow drops (3), replay chunks (21) and queue-full
-waits (30) of each lane and the clock-loss counters (176 to 179). The ring
+waits (30) of each lane, and the clock-loss counters (176 to 179) in a
+scenario that stops no clock. The ring
 counters (128 to 132), staging counters (160 to 166) and the bad USB command
 counter (180) are expected at their values without error injection, resets
 or clock loss (zero, apart from entries consumed). Counters 133 (entries with lost data)
 and 181 (register bus time-outs) are not checked. The model does not cover
-clock loss, resets other than the SDRAM domain's, staging aborts, error
+resets other than the SDRAM domain's and the clock loss, staging aborts, error
 injection or the trace.
+
+A ``clock_stop`` is applied after every frame that the port sent before the
+stop, since the loss is declared 10 µs later and the lane takes a frame in
+far less. A frame cut by the stop never leaves the MAC's receive FIFO, so it
+counts nothing. The loss counts one on 176 + k and fails every open
+connection of the port, counting 29 for each and 31 for each that held a
+reservation. Capsules completed before the stop are posted, because their
+staging writes have returned long before the loss. The other lanes carry on
+as if nothing had happened. The model does not cover a clock stop while the
+port's lane waits at a full queue, nor a frame or an OPEN for the port
+before its clock is started again.
 
 An ``sdram_reset`` runs after the previous phase has settled, so the model
 takes it to find no staging request outstanding: the abort counters (160 to

@@ -15,6 +15,7 @@ SYS_STATUS = 0x000010
 STAGING_READY = 0x800
 RX_CLOCKS_PRESENT = 0xF0
 RX_CLOCKS_TIMEOUT_NS = 400000
+RX_CLOCK_PRESENT_BIT = 4
 HOLD_SDRAM = 0x20
 CONN_BASE = 0x010000
 COUNT_BASE = 0x020000
@@ -37,6 +38,10 @@ OWNER_BOUND = 0x40
 FULL = 0xFFFFFFFF
 
 COMMAND_TIMEOUT_NS = 100000
+CLOCK_LOSS_TIMEOUT_NS = 90000       # leaves 10 us of the 100 us limit for the reads behind it
+CLOCK_RETURN_LOW_NS = 80000         # the port stays down for 100 us of edges
+CLOCK_RETURN_TIMEOUT_NS = 100000
+CLOCK_RETURN_SETTLE_NS = 2000       # receive FIFO released behind the receive domain
 PHASE_TIMEOUT_NS = 2000000
 SETTLE_NS = 20000
 STAGING_READY_TIMEOUT_NS = 1000000
@@ -104,6 +109,9 @@ def run(scenario, data_limit=None):
         sent = False
         for port in range(NUM_PORTS):
             for frame in phase.frames[port]:
+                if frame.cut:
+                    frame.verdict = "cut by the clock stop, not received"
+                    continue
                 frame.verdict = engine.frame(port, frame.data)
             if phase.frames[port]:
                 script.lines.append("SEND %x %x" % (port, len(phase.frames[port])))
@@ -200,6 +208,33 @@ def host_operation(scenario, engine, script, op, bound_queues):
     elif kind == "stg_latency":
         script.comment("staging latency of the ASIC view's memory model")
         script.lines.append("STG_LATENCY %d %d" % (op[1], op[2]))
+    elif kind == "clock_stop":
+        port = op[1]
+        present = clocks_present(engine)
+        failed = engine.clock_stop(port)
+        script.comment("receive clock of port %d stopped" % port)
+        script.lines.append("STOP_CLOCK %d" % port)
+        script.read(SYS_STATUS, present, RX_CLOCKS_PRESENT)
+        script.poll(SYS_STATUS, present & ~(1 << (RX_CLOCK_PRESENT_BIT + port)), RX_CLOCKS_PRESENT,
+                    CLOCK_LOSS_TIMEOUT_NS)
+        for conn in failed:
+            script.read(conn_addr(conn, CONN_STATUS), engine.status_word(conn), STATUS_MASK)
+        for queue in sorted({engine.latched[conn].queue for conn in failed}):
+            script.read(queue_addr(queue, QUEUE_TAIL), engine.queues[queue].tail % 64, RING_MASK)
+        for n in (md.EV_SYS_BASE + port, 32 * port + md.EV_CONN_FAILED, 32 * port + md.EV_ABORTED):
+            script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
+    elif kind == "clock_start":
+        port = op[1]
+        engine.clock_start(port)
+        present = clocks_present(engine)
+        down = present & ~(1 << (RX_CLOCK_PRESENT_BIT + port))
+        script.comment("receive clock of port %d started" % port)
+        script.lines.append("START_CLOCK %d" % port)
+        script.read(SYS_STATUS, down, RX_CLOCKS_PRESENT)
+        script.lines.append("WAIT_NS %d" % CLOCK_RETURN_LOW_NS)
+        script.read(SYS_STATUS, down, RX_CLOCKS_PRESENT)
+        script.poll(SYS_STATUS, present, RX_CLOCKS_PRESENT, CLOCK_RETURN_TIMEOUT_NS)
+        script.lines.append("WAIT_NS %d" % CLOCK_RETURN_SETTLE_NS)
     elif kind == "sdram_reset":
         engine.sdram_reset(during_traffic=op[2])
         script.comment("SDRAM domain held in reset for %d ns" % op[1])
@@ -208,6 +243,12 @@ def host_operation(scenario, engine, script, op, bound_queues):
         script.read(SYS_STATUS, 0, STAGING_READY)
         script.write(SYS_RESET_CTRL, 0)
         script.poll(SYS_STATUS, STAGING_READY, STAGING_READY, STAGING_READY_TIMEOUT_NS)
+
+
+def clocks_present(engine):
+    """STATUS[7:4] with every running receive clock present."""
+    stopped = sum(1 << (RX_CLOCK_PRESENT_BIT + k) for k in range(md.NUM_PORTS) if engine.clock_stopped[k])
+    return RX_CLOCKS_PRESENT & ~stopped
 
 
 def final_checks(engine, script, data_limit=None, free_queues=(), free_counters=()):

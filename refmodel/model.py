@@ -59,11 +59,12 @@ EV_STG_BASE = 160
 EV_STG_FAR_RESET = 166
 STAGING_ABORT_EVENTS = tuple(range(EV_STG_BASE, EV_STG_BASE + 6))
 EV_SYS_BASE = 176
+CLOCK_LOSS_EVENTS = tuple(EV_SYS_BASE + k for k in range(NUM_PORTS))
 
-# Counters that depend on timing and are left out of every comparison.
+# Counters that depend on timing and are left out of every comparison. The clock-loss
+# counters are left out too, except in a scenario that stops a receive clock.
 UNPREDICTED_LANE_EVENTS = (EV_FIFO_DROP, EV_REPLAY_CHUNK, EV_QUEUE_FULL_WAIT)
-UNPREDICTED_EVENTS = tuple(32 * k + e for k in range(NUM_PORTS) for e in UNPREDICTED_LANE_EVENTS) \
-    + tuple(EV_SYS_BASE + k for k in range(NUM_PORTS))
+UNPREDICTED_EVENTS = tuple(32 * k + e for k in range(NUM_PORTS) for e in UNPREDICTED_LANE_EVENTS)
 CHECKED_EVENTS = tuple(n for n in range(EV_SYS_BASE + 5)
                        if n not in UNPREDICTED_EVENTS and (n < 133 or 160 <= n < 167 or n >= EV_SYS_BASE))
 
@@ -166,7 +167,8 @@ class Engine:
         self.ignored = [False] * NUM_CONN      # STATUS[8]
         self.waiting = [None] * NUM_PORTS      # context whose header waits at a full queue
         self.pending_close = None              # CLOSE that waits for its lane
-        self.unpredicted = set()               # counters that this scenario makes timing-dependent
+        self.unpredicted = set(CLOCK_LOSS_EVENTS)  # counters left out of this scenario's checks
+        self.clock_stopped = [False] * NUM_PORTS
 
     # HOST OPERATIONS
 
@@ -177,6 +179,9 @@ class Engine:
             return IGNORED
         if self.waiting[regs.port] is not None:
             raise ModelError("OPEN for port %d while its lane waits at a full queue is not modelled"
+                             % regs.port)
+        if self.clock_stopped[regs.port]:
+            raise ModelError("OPEN for port %d while its receive clock is stopped is not modelled"
                              % regs.port)
         self.ignored[conn] = False
         if self.state[conn] != CLOSED:
@@ -295,6 +300,25 @@ class Engine:
             for entry in queue.posted:
                 entry.staged = False
 
+    def clock_stop(self, port):
+        """Loss of the port's receive clock, declared after the frames before the stop."""
+        if self.waiting[port] is not None or (self.pending_close is not None
+                                              and self.latched[self.pending_close].port == port):
+            raise ModelError("clock loss on port %d while its lane waits at a full queue is not modelled"
+                             % port)
+        self.clock_stopped[port] = True
+        self.unpredicted.difference_update(CLOCK_LOSS_EVENTS)
+        self.counters[EV_SYS_BASE + port] += 1
+        failed = []
+        for conn in range(NUM_CONN):
+            if self.state[conn] == OPEN and self.latched[conn].port == port:
+                self.fail(port, conn)
+                failed.append(conn)
+        return failed
+
+    def clock_start(self, port):
+        self.clock_stopped[port] = False
+
     def recount_consumed(self):
         self.counters[EV_RING_CONSUMED] = sum(q.consumed() for q in self.queues)
 
@@ -306,6 +330,8 @@ class Engine:
         if self.waiting[port] is not None:
             raise ModelError("frame on port %d while its lane waits at a full queue: the MAC would "
                              "drop frames depending on timing" % port)
+        if self.clock_stopped[port]:
+            raise ModelError("frame on port %d while its receive clock is stopped" % port)
 
         if len(frame) > MAX_FRAME:
             count[base + EV_TOO_LONG] += 1

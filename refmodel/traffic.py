@@ -7,6 +7,8 @@ from .nvme import MAX_DATA, Prng, build_capsule, make_sqe
 NUM_PORTS = 4
 DEFAULT_IPG = 12
 LINE_NS_PER_BYTE = 8
+PREAMBLE_BYTES = 8
+CLOCK_STOP_MARGIN_NS = 1000                             # release jitter and clock offsets
 IP_OPTIONS = b"\x01\x01\x01\x00"                       # NOP NOP NOP EOL
 TCP_OPTIONS = b"\x01\x01\x08\x0a" + bytes(range(1, 9))  # NOP NOP timestamps
 
@@ -42,9 +44,10 @@ class Frame:
         self.ipg = ipg
         self.note = note
         self.verdict = None
+        self.cut = False          # cut in mid-frame by a clock stop, never received
 
     def wire_bytes(self):
-        return self.ipg + 8 + len(self.data)
+        return self.ipg + PREAMBLE_BYTES + len(self.data)
 
 
 class Connection:
@@ -117,6 +120,7 @@ class Scenario:
         self.data_limit = None
         self.order_free_queues = set()
         self.order_free_counters = set()
+        self.clock_stopped = set()
 
     @property
     def phase(self):
@@ -279,6 +283,8 @@ def apply_conn_options(conn, options):
 def add_frame(scenario, port, frame):
     if scenario.phase.late_ops:
         raise ValueError("frames of a phase come before its after line")
+    if port in scenario.clock_stopped:
+        raise ValueError("port %d has its receive clock stopped (clock_start first)" % port)
     scenario.phase.frames[port].append(frame)
     scenario.phase.traffic_seen = True
 
@@ -307,6 +313,8 @@ def cmd_open(scenario, words):
     ignored = options.pop("ignored", False)
     request = copy.copy(conn)
     apply_conn_options(request, options)
+    if request.port in scenario.clock_stopped:
+        raise ValueError("open on port %d while its receive clock is stopped" % request.port)
 
     # The result follows from the open and close commands alone, because a failed
     # connection still holds its queue. A refused OPEN leaves the stream as it was.
@@ -351,6 +359,55 @@ def cmd_sdram_reset(scenario, words):
     if hold < 5000:
         raise ValueError("hold the SDRAM domain in reset for at least 5000 ns")
     host_op(scenario, ("sdram_reset", hold, bool(scenario.phase.late_ops)))
+
+
+# CLOCK STOPS
+def last_frame_window(frames):
+    """Latest start, earliest end and latest end of the last frame after the release, in ns.
+    The PHY skips what has already passed of the first gap, so the first frame may start at
+    once or a full gap later."""
+    end = 0
+    for index, frame in enumerate(frames):
+        start = end + (frame.ipg * LINE_NS_PER_BYTE if index else 0)
+        end = start + (PREAMBLE_BYTES + len(frame.data)) * LINE_NS_PER_BYTE
+    slack = frames[0].ipg * LINE_NS_PER_BYTE
+    return start + slack, end, end + slack
+
+
+def cmd_clock_stop(scenario, words):
+    port = parse_int(words[0])
+    if len(words) > 1 or not 0 <= port < NUM_PORTS:
+        raise ValueError("expected clock_stop <port>")
+    if port in scenario.clock_stopped:
+        raise ValueError("the receive clock of port %d is already stopped" % port)
+    phase = scenario.phase
+    frames = phase.frames[port]
+    if phase.late_ops and frames:
+        delay, ops = phase.late_ops[-1]
+        if ops or len(phase.late_ops) > 1:
+            raise ValueError("clock_stop comes first after the phase's first after line, so that "
+                             "its time from the release of the frames is known")
+        latest_start, earliest_end, latest_end = last_frame_window(frames)
+        if latest_start + CLOCK_STOP_MARGIN_NS <= delay <= earliest_end - CLOCK_STOP_MARGIN_NS:
+            frames[-1].cut = True
+            frames[-1].note += " (cut by the clock stop)"
+        elif delay < latest_end + CLOCK_STOP_MARGIN_NS:
+            raise ValueError("clock_stop at %d ns must fall inside the last frame of port %d "
+                             "(%d to %d ns) or after it (from %d ns), with %d ns to spare"
+                             % (delay, port, latest_start, earliest_end, latest_end,
+                                CLOCK_STOP_MARGIN_NS))
+    host_op(scenario, ("clock_stop", port))
+    scenario.clock_stopped.add(port)
+
+
+def cmd_clock_start(scenario, words):
+    port = parse_int(words[0])
+    if len(words) > 1 or not 0 <= port < NUM_PORTS:
+        raise ValueError("expected clock_start <port>")
+    if port not in scenario.clock_stopped:
+        raise ValueError("the receive clock of port %d is not stopped" % port)
+    host_op(scenario, ("clock_start", port))
+    scenario.clock_stopped.discard(port)
 
 
 def cmd_stg_latency(scenario, words):
@@ -609,6 +666,8 @@ COMMANDS = {
     "wait": (cmd_wait, 1),
     "sdram_reset": (cmd_sdram_reset, 0),
     "stg_latency": (cmd_stg_latency, 1),
+    "clock_stop": (cmd_clock_stop, 1),
+    "clock_start": (cmd_clock_start, 1),
     "after": (cmd_after, 1),
     "order_free": (cmd_order_free, 2),
     "data_limit": (cmd_data_limit, 1),
@@ -653,6 +712,11 @@ def parse_traffic(text, path="<traffic>"):
     for port in range(NUM_PORTS):
         if scenario.pending_idle[port]:
             raise TrafficError(path, number, "idle at the end of port %d has no frame after it" % port)
+        for phase in scenario.phases:
+            frames = phase.frames[port]
+            if any(f.cut for f in frames[:-1]):
+                raise TrafficError(path, number, "a frame cut by a clock stop on port %d is no longer "
+                                   "the last of its phase" % port)
     return scenario
 
 

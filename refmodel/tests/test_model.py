@@ -342,6 +342,72 @@ class LateOperationTest(unittest.TestCase):
         self.assertIn("POLL 020298 00000001 ffffffff 100000", script.lines)
 
 
+class ClockLossTest(unittest.TestCase):
+    # a segment of 1,000 bytes after one of 400, on the wire from about 3.9 to 12.4 us
+    CUT = "capsule a dlen 3000\ncut a upto c0+400\ncut a upto c0+1400 mss 1460\n"
+
+    def test_cut_frame_is_lost_and_the_port_fails(self):
+        text = "conn b port 1 queue 3 host 10.0.0.2:5001 local 10.0.0.100:4420\nopen b\n" \
+            "capsule b dlen 100\n" + self.CUT + "cut b\nafter 8000\nclock_stop 0\n"
+        scenario, engine, script = run(text, digests="")
+        frames = scenario.all_frames(0)
+        self.assertTrue(frames[-1].cut)
+        self.assertEqual(frames[-1].verdict, "cut by the clock stop, not received")
+        self.assertEqual(lane(engine, md.EV_FRAME_GOOD), 1)
+        self.assertEqual(engine.state[0], md.FAILED)
+        self.assertEqual(lane(engine, md.EV_CONN_FAILED), 1)
+        self.assertEqual(lane(engine, md.EV_ABORTED), 1)
+        self.assertEqual(engine.counters[md.EV_SYS_BASE], 1)
+        self.assertEqual(engine.state[1], md.OPEN)
+        self.assertEqual(len(engine.queues[3].posted), 1)
+        lines = script.lines
+        stop = lines.index("STOP_CLOCK 0")
+        self.assertEqual(lines[stop - 1 - 1], "WAIT_NS 8000")
+        self.assertEqual(lines[stop + 1:stop + 4], ["R 000010 000000f0 000000f0",
+                                                    "POLL 000010 000000e0 000000f0 90000",
+                                                    "R 010018 00000002 000000f3"])
+        self.assertIn("POLL 0202c0 00000001 ffffffff 100000", lines)
+        self.assertIn("POLL 0202c4 00000000 ffffffff 100000", lines)
+        self.assertNotIn(md.EV_SYS_BASE, engine.unpredicted)
+
+    def test_stop_after_the_frames_cuts_nothing(self):
+        _, engine, _ = run("capsule a dlen 8\ncut a\nafter 3000\nclock_stop 0\n")
+        self.assertEqual(len(engine.queues[2].posted), 1)
+        self.assertEqual(lane(engine, md.EV_ABORTED), 0)
+        self.assertEqual(engine.state[0], md.FAILED)
+
+    def test_clock_start_and_reopen(self):
+        text = self.CUT + "after 8000\nclock_stop 0\nphase\nclock_start 0\nclose a\nopen a isn 5\n" \
+            "capsule a dlen 4\ncut a\n"
+        _, engine, script = run(text, digests="")
+        lines = script.lines
+        start = lines.index("START_CLOCK 0")
+        self.assertEqual(lines[start + 1:start + 6], ["R 000010 000000e0 000000f0", "WAIT_NS 80000",
+                                                      "R 000010 000000e0 000000f0",
+                                                      "POLL 000010 000000f0 000000f0 100000",
+                                                      "WAIT_NS 2000"])
+        self.assertEqual([e.dlen for e in engine.queues[2].posted], [4])
+        self.assertEqual(engine.queues[2].posted[0].entry, 0)
+        self.assertEqual(engine.state[0], md.OPEN)
+
+    def test_loss_counters_unchecked_without_a_stop(self):
+        _, engine, script = run("capsule a dlen 8\ncut a\n")
+        self.assertTrue(set(md.CLOCK_LOSS_EVENTS) <= engine.unpredicted)
+        self.assertFalse(any(line.startswith("POLL 0202c") for line in script.lines))
+
+    def test_bad_clock_commands(self):
+        for text in (self.CUT + "after 3000\nclock_stop 0\n",       # inside the frame before
+                     self.CUT + "after 11500\nclock_stop 0\n",      # too close to the end
+                     self.CUT + "after 8000\nwait 10\nclock_stop 0\n",
+                     self.CUT + "after 100\nwait 10\nafter 8000\nclock_stop 0\n",
+                     "clock_stop 0\ncapsule a\ncut a\n",
+                     "clock_stop 0\nphase\nclock_stop 0\n",
+                     "clock_start 0\n", "clock_stop 4\n", "clock_stop 0 1\n",
+                     "clock_stop 0\nphase\nclose a\nopen a\n"):
+            with self.assertRaises(TrafficError, msg=text):
+                parse_traffic(HEADER % ("0", "") + text)
+
+
 class OrderFreeTest(unittest.TestCase):
     def test_queue_and_counter_left_out(self):
         text = "order_free queue 2\norder_free counter 24\ncapsule a dlen 8\ncut a\n"
@@ -415,7 +481,8 @@ class LateConsumerTest(unittest.TestCase):
 
 SCRIPT_LINE = re.compile(r"^(#.*|W [0-9a-f]{6} [0-9a-f]{8}|R [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8}|"
                       r"[BF] [0-9a-f]{6} [0-9a-f]+( [0-9a-f]{8})+|SEND [0-3] [0-9a-f]+|WAIT_SENT|"
-                      r"WAIT_NS [0-9]+|POLL [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8} [0-9]+|STG_LATENCY [0-9]+ [0-9]+|END)$")
+                      r"WAIT_NS [0-9]+|POLL [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8} [0-9]+|STG_LATENCY [0-9]+ [0-9]+|"
+                      r"STOP_CLOCK [0-3]|START_CLOCK [0-3]|END)$")
 
 
 def script_line_ok(line):
