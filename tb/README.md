@@ -76,8 +76,9 @@ skips the line with a message, because `tb/run.sh` defines `TB_VIEW_ASIC` or `TB
 and only the ASIC build refers to the model. Host operations after `after <ns>` in a traffic
 file come out as `WAIT_NS <ns>` behind the phase's `SEND` lines, which return at once, so
 they run while the frames are on the wire. A frame line gives the idle bytes before the frame, then the frame from
-the destination MAC through the FCS. The runner adds these operations for tests that the
-generator does not write:
+the destination MAC through the FCS. The runner adds these operations. The generator writes
+`STOP_CLOCK` and `START_CLOCK` for the `clock_stop` and `clock_start` directives, and the
+others only appear in tests written by hand:
 
 | Operation | Effect |
 |---|---|
