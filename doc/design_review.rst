@@ -104,8 +104,11 @@ kept in the run records, not here.
      - Host-side unit run, with the four monitors of the top level: loss after 10 µs at
        125 and 2.5 MHz, return after 100 µs of edges, STATUS bits and counters 176 to
        178 (passes).
-       A top-level clock stop mid-frame with the other ports compared: not yet run, since
-       no scenario stops a clock and the reference model does not cover clock loss.
+       ``clock_loss`` (CI): port 1's clock stops in mid-frame with a reservation and a
+       partial header, the other ports run on and are checked against the reference
+       model, the loss is declared within the 100 µs, and the port resumes after its clock
+       returns and its connections are opened again (passes on both views). A comparison
+       with a run without the loss is not made.
    * - 6
      - An SDRAM-domain reset empties the request FIFOs while a lane waits for write
        acknowledgments. The lane waits for ever, or, if its counts are cleared, posts a
