@@ -60,9 +60,12 @@ Met:
   1,024 samples of 360 bits, every one of the 244 ports with its pin and I/O standard
   (`doc/pin_plan.rst`, checked against the synthesized ports in CI).
 - The top-level testbench drives the real top level through its pins and checks rings, staged
-  data, counters and consumer signatures against the reference model. All 17 CI cases pass on
+  data, counters and consumer signatures against the reference model. All 18 CI cases pass on
   the FPGA view and on the ASIC view at staging latencies 2 and 40, from random initial
   values, with identical reads on all three runs (`tb/ci_cases.txt`, `runs/sim-views.md`).
+  `clock_loss` stops port 1's receive clock in mid-frame: its connections fail within the
+  100 µs, the other ports run on as the model predicts, and the port resumes when the clock
+  returns.
 - The four full-length cases (`make sim-long`: four ports of 8 KB capsules at line rate, four
   ports of minimum capsules, the window stall case, back-to-back 64-byte frames) pass on both
   views with identical reads at commit db04213. Their rates were measured at f8741b2 (consumer
@@ -134,6 +137,8 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     waits), so a drop shows only through its effect on the rings.
 12. The 18 staging FIFOs of the FPGA view use `stg_cdc_fifo`, a copy of the dual-clock FIFO
     with registered flags, rather than the common `async_fifo`.
+13. With `+seed=3` every case fails on the ASIC view with one bridge model error ("RD# without
+    OE#") 19.7 ns into the run; the default seed and seeds 1 and 2 pass. Not yet looked into.
 
 ## Tools
 
