@@ -14,32 +14,22 @@ module sram_dc #(
 );
 
   // Same block RAM rule as sram_dp.
+  // Read only by synthesis, through the attribute below.
+  /* verilator lint_off UNUSEDPARAM */
   localparam bit BLOCK = DEPTH >= 32 && WIDTH * DEPTH >= 1024;
+  /* verilator lint_on UNUSEDPARAM */
 
   // A read of the address written in the same cycle is undefined by contract, so
   // synthesis must not add bypass logic to mimic either outcome.
-  if (BLOCK) begin : g_block
-    (* no_rw_check, ram_style = "block" *)
-    logic [WIDTH-1:0] mem [DEPTH];
+  (* no_rw_check, ram_style = BLOCK ? "block" : "auto" *)
+  logic [WIDTH-1:0] mem [DEPTH];
 
-    always_ff @(posedge wr_clk) begin
-      if (wr_en) mem[wr_addr] <= wr_data;
-    end
+  always_ff @(posedge wr_clk) begin
+    if (wr_en) mem[wr_addr] <= wr_data;
+  end
 
-    always_ff @(posedge rd_clk) begin
-      if (rd_en) rd_data <= mem[rd_addr];
-    end
-  end else begin : g_any
-    (* no_rw_check *)
-    logic [WIDTH-1:0] mem [DEPTH];
-
-    always_ff @(posedge wr_clk) begin
-      if (wr_en) mem[wr_addr] <= wr_data;
-    end
-
-    always_ff @(posedge rd_clk) begin
-      if (rd_en) rd_data <= mem[rd_addr];
-    end
+  always_ff @(posedge rd_clk) begin
+    if (rd_en) rd_data <= mem[rd_addr];
   end
 
 endmodule

@@ -15,26 +15,19 @@ module sram_dp #(
   // Memories of 32 words or more and 1 kbit or more go to block RAM. Yosys otherwise picks
   // distributed RAM for some of them, and a 72 x 32 FIFO in DPR16X4 cells takes about 290
   // logic cells where the image is short of logic and has block RAMs to spare.
+  // Read only by synthesis, through the attribute below.
+  /* verilator lint_off UNUSEDPARAM */
   localparam bit BLOCK = DEPTH >= 32 && WIDTH * DEPTH >= 1024;
+  /* verilator lint_on UNUSEDPARAM */
 
   // A read of the address written in the same cycle is undefined by contract, so
   // synthesis must not add bypass logic to mimic either outcome.
-  if (BLOCK) begin : g_block
-    (* no_rw_check, ram_style = "block" *)
-    logic [WIDTH-1:0] mem [DEPTH];
+  (* no_rw_check, ram_style = BLOCK ? "block" : "auto" *)
+  logic [WIDTH-1:0] mem [DEPTH];
 
-    always_ff @(posedge clk) begin
-      if (wr_en) mem[wr_addr] <= wr_data;
-      if (rd_en) rd_data <= mem[rd_addr];
-    end
-  end else begin : g_any
-    (* no_rw_check *)
-    logic [WIDTH-1:0] mem [DEPTH];
-
-    always_ff @(posedge clk) begin
-      if (wr_en) mem[wr_addr] <= wr_data;
-      if (rd_en) rd_data <= mem[rd_addr];
-    end
+  always_ff @(posedge clk) begin
+    if (wr_en) mem[wr_addr] <= wr_data;
+    if (rd_en) rd_data <= mem[rd_addr];
   end
 
 endmodule
