@@ -494,9 +494,10 @@ until the post is done.
 The bus fan-out is registered once per group of 8 pairs, and the bus and channel choice
 once more next to each pair, because a single bus net across all 64 RAMs took 14 ns. A
 channel's 32:1 choice is made of one copy of every pair's output, held at zero unless the
-channel read that pair (a flop with a synchronous reset), and a two-level OR. The status
-lookup of the register slave and the scheduler's read of a fetch pointer work the same
-way.
+channel read that pair (a flop with a synchronous reset), and a two-level OR. Every
+queue's head, fetch and low tail bits are also kept in 64-word distributed RAMs, written
+through the same ports as the pointers, and the status lookup of the register slave and
+the scheduler's read of a fetch pointer read those copies.
 
 Rates, in core cycles at 50 MHz:
 
@@ -541,8 +542,10 @@ signature as usual from its SQE, ``dlen`` and ``dcrc``. The host frees lost entr
 reset made while no staging request is outstanding and the consumer is stopped.
 
 The ring manager keeps a mark and a set bit per queue rather than a bit per entry. The
-set bit is cleared when the head reaches the mark, or when a ``HEAD`` write moves the head
-to it or past it, and a later rise sets a new mark at the tail of that moment. The side
+mark is looked up when an entry is freed, and the set bit is cleared when that free or a
+``HEAD`` write brings the head to the mark or past it. On a queue that was empty at the
+rise, the set bit stays until its next free or ``HEAD`` write, which no register shows. A
+later rise sets a new mark at the tail of that moment. The side
 bit reads 1 for an entry whose distance from the head is below the mark's distance. The
 consumer decides at the free, from its own abort flag and from the mark of the queue,
 whose head the entry then is, so an entry whose reads were issued before the reset and
