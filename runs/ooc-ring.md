@@ -142,3 +142,41 @@ The unit testbench passes on both memory views with every planted fault caught, 
 - Two seeds were run on runs 8 and 9, not four, and only router2.
 - The specification's entry-rate paragraph and resource table still describe four read channels of 16 cycles an entry and 36-bit writes. They lie outside the ring manager's sections and were not changed.
 - Icarus reports the assertion `always_ff` blocks as unsynthesizable system tasks (a warning), as before.
+
+## Area round after run 9 (0460ac9 to b204efe)
+
+The full image did not route at 89 % and the ring manager was its largest unit, so we cut
+its own logic without changing its ports or its organization. Measured with the command of
+this record (flat synthesis of `ring_mgr`, logic cells = LUT4 + 2 × CCU2C + 6 × DPR16X4):
+
+| Commit | Change | Logic cells |
+|---|---|---|
+| decedc9 | baseline of the round | 16,273 |
+| 0460ac9 | queue pointers loaded from one shared value per pointer array with a one-hot load per queue, free and fetch positions carried with the entry, tail from the posted entry with its top bit toggled, binding read straight from the register block | 14,375 |
+| aa1365b | consumer realignment as one 2:1 level per pad bit, lost marks looked up at the free, scheduler on 32 pairs with the same picks | 13,428 |
+| dd9463d | two-entry FIFOs in flops, lengths and data CRCs in one FIFO, head, fetch and low tail bits also in 64-word distributed RAMs read by the status lookup and the scheduler | 13,002 |
+| b204efe | the register slave's lookup queue taken into a flop (timing) | 12,996 |
+
+| Item | decedc9 | b204efe |
+|---|---|---|
+| LUT4 | 14,085 | 12,138 |
+| CCU2C | 689 | 108 |
+| DPR16X4 | 135 | 107 |
+| Flip-flops | 17,649 | 16,145 |
+| DP16KD | 72 | 72 |
+| Logic cells | 16,273 | 12,996 |
+| Packed (TRELLIS_COMB) | | 13,094 |
+| Fmax, seeds 1 and 2 (router2, 67 MHz asked) | | 93.02 and 84.53 MHz |
+
+The ring manager's own logic fell from 4,240 to 1,931 cells; the array (4,641) was not
+touched, since its per-pair write choice is what the organization prescribes. The unit
+testbench passes on both memory views with all 22 planted faults caught, and the scheduler's
+new pick matched the old rule on 859,270 random work vectors. All 17 CI cases passed on both
+views after each commit group, and `min_capsules` on the FPGA view consumed 32,000 entries in
+5,135.9 µs, 6.231 M entries/s, with no MAC FIFO drops and no queue-full waits.
+
+Cycle changes at the ports: the tail moves a cycle later when both buses finish an entry in
+one cycle, a host `HEAD` write and the lost and mismatch events can come a cycle later, and
+ring-region register accesses wait up to 64 cycles after a core reset while the RAM copies
+are cleared. A far-side reset that rises in the cycle between the lookup and the free is
+covered by reasoning, not by a directed test.
