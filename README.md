@@ -73,8 +73,8 @@ Met:
   rate instrumentation was not run again at db04213.
 - Both protocol models pass within five minutes each (`make model`, `runs/model-*.md`), and
   every counterexample is a CI case.
-- Out of context every unit meets a third above its clock: ring manager 87.1 and 90.7 MHz
-  (`runs/ooc-ring.md`, before this round of area work), lane 91.0 and 87.5 MHz, SDRAM domain
+- Out of context every unit meets a third above its clock: ring manager 93.0 and 84.5 MHz
+  (`runs/ooc-ring.md`), lane 91.0 and 87.5 MHz, SDRAM domain
   228.7 and 229.4 MHz, trace unit 103.3 to 108.0 MHz (all grade 8). The SDRAM domain on its
   real pins with both PLLs routes at 145.0 and 148.9 MHz against 142.857 (`runs/sdram-image.md`).
 - `make timing` checks every seed's routed Fmax against the plan's clocks, counts nextpnr's
