@@ -236,10 +236,42 @@ host link and counters olive, other logic grey. The ring manager again takes the
 of the die and a corner at the bottom right, where some of its block RAMs are, and the lanes
 lie between it and the SDRAM logic on the right.
 
-## Other placements tried
+## Router1 and other placements tried
 
-- The analytic placer (`--placer heap --placer-heap-beta 0.75`) on the cd280b3 netlist
-  stopped with `Unable to find legal placement for cell 'u_ring.look_copy_TRELLIS_FF_Q_37'`.
+Router1 was run on the same netlist and seeds, each seed with the same placement as under
+router2 (the placer's estimates were identical). It made steady but slowing progress and
+was stopped after 55 to 80 minutes of routing:
+
+| Seed | Routing time (s) | Arcs left of about 279,100 | Routed |
+|---|---|---|---|
+| 1 | 4,734 | 147,448 | 47 % |
+| 2 | 3,296 | 162,695 | 42 % |
+| 3 | 3,255 | 150,785 | 46 % |
+| 4 | 3,421 | 217,792 | 22 % |
+
+Over its last 20 minutes seed 1 routed about 300 arcs a minute more than it ripped up, so
+it would have needed several more hours, if it converged at all.
+
+The analytic placer (`--placer heap --placer-heap-beta 0.75`) on the cd280b3 netlist stopped
+with `Unable to find legal placement for cell 'u_ring.look_copy_TRELLIS_FF_Q_37'`.
+
+## Placement of the latest netlist (bb9ceb1)
+
+`make paths` on commit bb9ceb1, which adds the trace unit, the SDRAM rework, the registered
+FIFO decode and the ring manager's area round to cd280b3, packs to 64,447 logic cells (77 %),
+45,586 flip-flops and 182 DP16KD. Its placer estimates, which `flow/worst_paths.py` matches:
+
+| Clock | Target MHz | Estimate MHz | Worst path |
+|---|---|---|---|
+| core_clk | 50 | 34.21 | register bus address through the connection status selection, across the die to `rb_rdata` (29.2 ns); then the synchronized `init_done` into the lane cores (24.1 ns, 161 of the 200 worst endpoints) |
+| sdram_clk | 142.857 | 113.49 | write-data FIFO block RAM outputs and the sequencer word select |
+| rgmii_rxc[0] | 125 | 104.12 | receive reset across the die |
+| rgmii_rxc[1..3], tx_clk, usb_clk | | 156.7 to 206.8 | met |
+
+The SDRAM estimate is 30 MHz above cd280b3's on the same seed, and the core estimate 9.5 MHz
+below it, with the new worst path in the connection status read that e0711a7 had shortened
+on the other placement. The trace unit's probe nets take 3.0 % of the wire
+(`flow/wire_by_unit.py`: 902,405 tiles in all, ring manager array 23.4 %, its own logic 9.1 %).
 
 ## What failed or went unchecked
 
