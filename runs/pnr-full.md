@@ -249,8 +249,8 @@ was stopped after 55 to 80 minutes of routing:
 | 3 | 3,255 | 150,785 | 46 % |
 | 4 | 3,421 | 217,792 | 22 % |
 
-Over its last 20 minutes seed 1 routed about 300 arcs a minute more than it ripped up, so
-it would have needed several more hours, if it converged at all.
+Over its last 19 minutes seed 1 cut its remaining arcs by about 520 a minute, so at that
+rate it would have needed about five more hours, if it converged at all.
 
 The analytic placer (`--placer heap --placer-heap-beta 0.75`) on the cd280b3 netlist stopped
 with `Unable to find legal placement for cell 'u_ring.look_copy_TRELLIS_FF_Q_37'`.
