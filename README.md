@@ -87,12 +87,13 @@ Open:
 
 - The full image does not route. At 75 % of the logic cells (63,527 of 83,640, commit
   cd280b3, without the trace unit) router2 stalls at 56,000 to 68,000 overused wires on all
-  four seeds, as it did at 89 %, and router1 had routed about a third of the 279,112 arcs
-  after 26 minutes, ever more slowly. The ring manager drives close to half of the wire
+  four seeds, as it did at 89 %, and router1 had routed 22 to 47 % of the 279,112 arcs
+  after 55 to 80 minutes, ever more slowly. The ring manager drives close to half of the wire
   length, and its 64 block RAMs span the die (`runs/pnr-full.md`). No routed Fmax, hold
   figure, crossing bound or bitstream of the full image exists.
-- The placer's estimates miss the core clock (38.1 to 43.7 MHz against 50), the SDRAM clock
-  (84.5 to 115.3 MHz against 142.857, before the SDRAM rework) and some receive clocks.
+- The placer's estimates miss the core clock (38.1 to 43.7 MHz against 50 at cd280b3, 34.2
+  at bb9ceb1), the SDRAM clock (84.5 to 115.3 MHz against 142.857 at cd280b3, 113.5 at
+  bb9ceb1 after the SDRAM rework) and some receive clocks.
 
 ## Known issues
 
@@ -101,8 +102,8 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 1. The full image does not route, so no clock is met with real routing (see Status and
    `runs/pnr-full.md`). Next: a ring array whose write and read buses run from pair to pair
    along the block RAM rows, per-queue state kept beside its users, then the core-clock
-   paths named in the record (the connection command handshake, the SDRAM `init_done`
-   fan-out, the receive resets placed in the middle of the die).
+   paths named in the record (the connection status read and command handshake, the SDRAM
+   `init_done` fan-out into the lanes, the receive resets placed in the middle of the die).
 2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, commit db04213):
    ring manager 12,368 LUT4 equivalents against 4,500 (and the plan's revised 8,000, after
    the RAM-pair organization, two area rounds and the attempts listed in `runs/ooc-ring.md`),
