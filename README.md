@@ -50,8 +50,8 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route figures are from the tree of commit cd280b3, the simulation and CI figures
-from commit db04213 unless a record says otherwise.
+place-and-route figures are from the tree of commit cd280b3, the full-length runs from
+commit db04213 and the CI figures from commit c81dc92, unless a record says otherwise.
 
 Met:
 
@@ -81,7 +81,8 @@ Met:
   hold violations, and bounds every clock crossing from the routed netlist and SDF; its own
   cases, with broken logs, reports and designs that it must refuse, run in CI.
 - CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 11 minutes
-  on this machine with other work running (27 passed, 0 failed, commit db04213).
+  on this machine (28 passed, 0 failed, commit c81dc92). Its synthesis packs to 64,447 logic
+  cells (77 %) and 182 DP16KD.
 
 Open:
 
