@@ -137,8 +137,12 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     rate holds live frames in the MAC FIFO and steering buffer, and no case checks that.
 11. The generated host scripts do not check counters 3 (MAC FIFO drops) and 30 (queue-full
     waits), so a drop shows only through its effect on the rings.
-12. The 18 staging FIFOs of the FPGA view use `stg_cdc_fifo`, a copy of the dual-clock FIFO
-    with registered flags, rather than the common `async_fifo`.
+12. There are two dual-clock FIFO cores: `stg_cdc_fifo` for the 18 staging FIFOs of the FPGA
+    view (Gray-compared registered flags, two-stage count, optional input and output stages)
+    and the common `async_fifo`, now used only by the two bridge FIFOs. They should become one,
+    but the staging core's registered fill count lags writes by up to two cycles, and the
+    bridge's receive side stops with six places left on that count, so the bridge margin has
+    to be derived again first.
 13. With `+seed=3` every case fails on the ASIC view with one bridge model error ("RD# without
     OE#") 19.7 ns into the run; the default seed and seeds 1 and 2 pass. Not yet looked into.
 
