@@ -21,6 +21,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="JSON written by nextpnr --write")
     parser.add_argument("--top", type=int, default=30, help="rows to print")
+    parser.add_argument("--by-net", action="store_true",
+                        help="group by net name with indices and bit numbers folded, not by unit")
     args = parser.parse_args()
 
     module = next(iter(json.load(open(args.netlist))["modules"].values()))
@@ -34,6 +36,18 @@ def main():
             location[name] = (int(match.group(1)), int(match.group(2)))
     if not location:
         raise SystemExit("no placed cells in " + args.netlist)
+
+    # NET NAME OF EVERY BIT
+    # The shortest name of a bit, with numbers folded to N, so that the 64 copies
+    # of a per-queue vector or the 32 pairs of a generate loop sum together.
+    bit_name = {}
+    for name, net in module["netnames"].items():
+        folded = re.sub(r"\d+", "N", name.lstrip("\\"))
+        for bit in net["bits"]:
+            if isinstance(bit, str):
+                continue
+            if bit not in bit_name or len(folded) < len(bit_name[bit]):
+                bit_name[bit] = folded
 
     # DRIVERS AND SINKS OF EVERY BIT
     driver = {}
@@ -66,6 +80,8 @@ def main():
         source_unit = unit_of(source)
         sink_unit = collections.Counter(unit_of(user) for user in users).most_common(1)[0][0]
         key = source_unit if sink_unit == source_unit else f"{source_unit} -> {sink_unit}"
+        if args.by_net:
+            key = bit_name.get(bit, "?")
         length[key] += span
         nets[key] += 1
 

@@ -54,9 +54,10 @@ module ring_mgr
   assign wstrb  = '0;
 
   // POST BUSES
-  // Bus 0 carries lanes 0 and 1, bus 1 lanes 2 and 3. When both buses have a
-  // word for one pair, bus 0 writes and bus 1 waits a cycle, and after such a
-  // wait bus 1 goes first, so that a lane posting back to back cannot hold the
+  // Bus 0 carries lanes 0 and 1, bus 1 lanes 2 and 3. The array shares one write
+  // port among the four pairs of a bank (pair number mod 8), so when both buses
+  // have a word for one bank, bus 0 writes and bus 1 waits a cycle, and after such
+  // a wait bus 1 goes first, so that a lane posting back to back cannot hold the
   // other bus for a whole entry.
   logic [1:0]        word_valid;
   logic [1:0][4:0]   word_pair;
@@ -81,7 +82,7 @@ module ring_mgr
   logic [71:0]       inj_mask;
   logic [1:0]        inj_take;
 
-  assign clash   = word_valid == 2'b11 && word_pair[0] == word_pair[1];
+  assign clash   = word_valid == 2'b11 && word_pair[0][2:0] == word_pair[1][2:0];
   assign hold[0] = clash && favour;
   assign hold[1] = clash && !favour;
 

@@ -20,7 +20,7 @@ module ring_post
 
   output logic              word_valid,  // a word waits for its write
   output logic [4:0]        word_pair,
-  input  logic              hold,        // the other bus writes that pair this cycle
+  input  logic              hold,        // the other bus writes that bank this cycle
 
   output logic [31:0]       bus_hit,     // one-hot pair of this cycle's write
   output logic [8:0]        bus_addr,
