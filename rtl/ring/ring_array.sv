@@ -1,4 +1,4 @@
-// The 64 queue block RAMs as 32 pairs, with two write buses and two read channels.
+// The 64 queue block RAMs as 32 pairs in eight banks, with two write buses and two read channels.
 module ring_array #(
   parameter int TAG_W = 15
 ) (
@@ -19,106 +19,135 @@ module ring_array #(
   output logic [1:0][71:0]             ret_data
 );
 
-  // FAN-OUT COPIES
-  // Each bus and each channel address is registered once per group of 8 pairs,
-  // loaded only for an access in that group so that synthesis cannot merge the
-  // copies, and each copy drives 16 block RAMs instead of 64.
-  logic [1:0][31:0]         wr_hit_copy;
-  logic [1:0][3:0][8:0]     wr_addr_copy;
-  logic [1:0][3:0][71:0]    wr_data_copy;
-  logic [1:0][31:0]         rd_hit_copy;
-  logic [1:0][3:0][8:0]     rd_addr_copy;
+  // Bank b holds pairs b, b + 8, b + 16 and b + 24, so that neighbouring pairs, which
+  // the scheduler's round robin and the post buses tend to visit together, fall in
+  // different banks. A bank has one write port and one read port, shared by its four
+  // pairs, and its own address and data registers next to its block RAMs. The two
+  // buses never write one bank in the same cycle, nor do the two channels read one.
+  localparam int BANKS = 8;
+  localparam int WAYS  = 4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_hit_copy <= '0;
-      rd_hit_copy <= '0;
-    end else begin
-      wr_hit_copy <= wr_hit;
-      rd_hit_copy <= rd_hit;
-    end
-  end
+  function automatic logic [BANKS-1:0] bank_hits(input logic [31:0] hit);
+    logic [BANKS-1:0] bank;
+    bank = '0;
+    for (int p = 0; p < 32; p++) bank[p % BANKS] |= hit[p];
+    return bank;
+  endfunction
 
-  for (genvar b = 0; b < 2; b++) begin : g_copy
-    for (genvar g = 0; g < 4; g++) begin : g_group
-      always_ff @(posedge clk) begin
-        if (wr_hit[b][8*g +: 8] != '0) begin
-          wr_addr_copy[b][g] <= wr_addr[b];
-          wr_data_copy[b][g] <= wr_data[b];
-        end
-        if (rd_hit[b][8*g +: 8] != '0) rd_addr_copy[b][g] <= rd_addr[b];
-      end
-    end
-  end
+  function automatic logic [WAYS-1:0] way_hits(input logic [31:0] hit, input int b);
+    logic [WAYS-1:0] way;
+    for (int w = 0; w < WAYS; w++) way[w] = hit[b + BANKS * w];
+    return way;
+  endfunction
 
-  // BLOCK RAM PAIRS
-  // The bus and channel choice of each pair is registered next to it. The two
-  // buses never hit one pair in the same cycle, nor do the two channels.
-  logic [31:0]            ram_we;
-  logic [31:0]            ram_re;
-  logic [31:0][8:0]       ram_waddr;
-  logic [31:0][71:0]      ram_wdata;
-  logic [31:0][8:0]       ram_raddr;
-  logic [31:0][71:0]      ram_rdata;
-  logic [1:0][31:0]       read_by;       // channel of the read in the block RAM
-  logic [1:0][31:0]       read_out;      // channel of the block RAM output
+  logic [1:0][BANKS-1:0] wr_bank;
+  logic [1:0][BANKS-1:0] rd_bank;
 
-  for (genvar p = 0; p < 32; p++) begin : g_pair
+  assign wr_bank[0] = bank_hits(wr_hit[0]);
+  assign wr_bank[1] = bank_hits(wr_hit[1]);
+  assign rd_bank[0] = bank_hits(rd_hit[0]);
+  assign rd_bank[1] = bank_hits(rd_hit[1]);
+
+  // BANKS
+  // Two register stages carry each bank's write and read port from the buses to its
+  // RAMs: the first takes the bus choice, the second sits beside the RAMs. A stage is
+  // loaded only for an access to its bank, so that synthesis cannot merge the copies.
+  logic [BANKS-1:0][WAYS-1:0][71:0] ram_rdata;
+  logic [1:0][BANKS-1:0]            read_by;     // channel of the read in the bank
+  logic [1:0][BANKS-1:0]            read_out;    // channel of the bank's RAM outputs
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [WAYS-1:0] we_first;
+    logic [WAYS-1:0] re_first;
+    logic [1:0]      by_first;
+    logic [8:0]      waddr_first;
+    logic [71:0]     wdata_first;
+    logic [8:0]      raddr_first;
+    logic [WAYS-1:0] ram_we;
+    logic [WAYS-1:0] ram_re;
+    logic [8:0]      ram_waddr;
+    logic [71:0]     ram_wdata;
+    logic [8:0]      ram_raddr;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ram_we[p]      <= 1'b0;
-        ram_re[p]      <= 1'b0;
-        read_by[0][p]  <= 1'b0;
-        read_by[1][p]  <= 1'b0;
-        read_out[0][p] <= 1'b0;
-        read_out[1][p] <= 1'b0;
+        we_first      <= '0;
+        re_first      <= '0;
+        by_first      <= '0;
+        ram_we        <= '0;
+        ram_re        <= '0;
+        read_by[0][b] <= 1'b0;
+        read_by[1][b] <= 1'b0;
+        read_out[0][b] <= 1'b0;
+        read_out[1][b] <= 1'b0;
       end else begin
-        ram_we[p]      <= wr_hit_copy[0][p] || wr_hit_copy[1][p];
-        ram_re[p]      <= rd_hit_copy[0][p] || rd_hit_copy[1][p];
-        read_by[0][p]  <= rd_hit_copy[0][p];
-        read_by[1][p]  <= rd_hit_copy[1][p];
-        read_out[0][p] <= read_by[0][p];
-        read_out[1][p] <= read_by[1][p];
+        we_first       <= way_hits(wr_hit[0] | wr_hit[1], b);
+        re_first       <= way_hits(rd_hit[0] | rd_hit[1], b);
+        by_first       <= {rd_bank[1][b], rd_bank[0][b]};
+        ram_we         <= we_first;
+        ram_re         <= re_first;
+        read_by[0][b]  <= by_first[0];
+        read_by[1][b]  <= by_first[1];
+        read_out[0][b] <= read_by[0][b];
+        read_out[1][b] <= read_by[1][b];
       end
     end
 
     always_ff @(posedge clk) begin
-      ram_waddr[p] <= wr_hit_copy[0][p] ? wr_addr_copy[0][p / 8] : wr_addr_copy[1][p / 8];
-      ram_wdata[p] <= wr_hit_copy[0][p] ? wr_data_copy[0][p / 8] : wr_data_copy[1][p / 8];
-      ram_raddr[p] <= rd_hit_copy[0][p] ? rd_addr_copy[0][p / 8] : rd_addr_copy[1][p / 8];
+      if (wr_bank[0][b] || wr_bank[1][b]) begin
+        waddr_first <= wr_bank[0][b] ? wr_addr[0] : wr_addr[1];
+        wdata_first <= wr_bank[0][b] ? wr_data[0] : wr_data[1];
+      end
+      if (rd_bank[0][b] || rd_bank[1][b]) raddr_first <= rd_bank[0][b] ? rd_addr[0] : rd_addr[1];
+
+      if (we_first != '0) begin
+        ram_waddr <= waddr_first;
+        ram_wdata <= wdata_first;
+      end
+      if (re_first != '0) ram_raddr <= raddr_first;
     end
 
-    sram_dp #(.WIDTH(36), .DEPTH(512)) u_low (
-      .clk     (clk),
-      .wr_en   (ram_we[p]),
-      .wr_addr (ram_waddr[p]),
-      .wr_data (ram_wdata[p][35:0]),
-      .rd_en   (ram_re[p]),
-      .rd_addr (ram_raddr[p]),
-      .rd_data (ram_rdata[p][35:0])
-    );
+    // BLOCK RAM PAIRS
+    // A pair that was not read returns zero, from the block RAM's output reset.
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      sram_dp #(.WIDTH(36), .DEPTH(512), .ZERO_IDLE(1'b1)) u_low (
+        .clk     (clk),
+        .wr_en   (ram_we[w]),
+        .wr_addr (ram_waddr),
+        .wr_data (ram_wdata[35:0]),
+        .rd_en   (ram_re[w]),
+        .rd_addr (ram_raddr),
+        .rd_data (ram_rdata[b][w][35:0])
+      );
 
-    sram_dp #(.WIDTH(36), .DEPTH(512)) u_high (
-      .clk     (clk),
-      .wr_en   (ram_we[p]),
-      .wr_addr (ram_waddr[p]),
-      .wr_data (ram_wdata[p][71:36]),
-      .rd_en   (ram_re[p]),
-      .rd_addr (ram_raddr[p]),
-      .rd_data (ram_rdata[p][71:36])
-    );
+      sram_dp #(.WIDTH(36), .DEPTH(512), .ZERO_IDLE(1'b1)) u_high (
+        .clk     (clk),
+        .wr_en   (ram_we[w]),
+        .wr_addr (ram_waddr),
+        .wr_data (ram_wdata[71:36]),
+        .rd_en   (ram_re[w]),
+        .rd_addr (ram_raddr),
+        .rd_data (ram_rdata[b][w][71:36])
+      );
+    end
   end
 
   // READ CHANNELS
-  // Each channel keeps a copy of every pair's output that is zero unless the
-  // channel read that pair, a flop with a synchronous reset and no LUT, and
-  // then ORs the 32 copies in two registered levels. This costs 11 LUTs a bit
-  // where a 32:1 multiplexer of 2:1 LUTs costs 31.
+  // The bank's four outputs are ORed once, in one LUT a bit beside the bank, and
+  // copied into each channel's flops, which are held at zero unless the channel read
+  // the bank (a synchronous reset, no LUT). Each channel then ORs the eight banks in
+  // two registered levels.
+  logic [BANKS-1:0][71:0] bank_word;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_word
+    assign bank_word[b] = ram_rdata[b][0] | ram_rdata[b][1] | ram_rdata[b][2] | ram_rdata[b][3];
+  end
+
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic [4:0]              pipe_valid;
     logic [4:0][TAG_W-1:0]   pipe_tag;
-    logic [31:0][71:0]       gated;
-    logic [7:0][71:0]        quarter;
+    logic [BANKS-1:0][71:0]  gated;
+    logic [1:0][71:0]        half;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -132,13 +161,23 @@ module ring_array #(
 
     always_ff @(posedge clk) begin
       pipe_tag <= {pipe_tag[3:0], rd_tag[c]};
-      for (int p = 0; p < 32; p++) gated[p] <= read_out[c][p] ? ram_rdata[p] : 72'd0;
-      for (int h = 0; h < 8; h++)
-        quarter[h] <= gated[4*h] | gated[4*h + 1] | gated[4*h + 2] | gated[4*h + 3];
-      ret_data[c] <= quarter[0] | quarter[1] | quarter[2] | quarter[3] |
-                     quarter[4] | quarter[5] | quarter[6] | quarter[7];
+      for (int b = 0; b < BANKS; b++) gated[b] <= read_out[c][b] ? bank_word[b] : 72'd0;
+      half[0] <= gated[0] | gated[1] | gated[2] | gated[3];
+      half[1] <= gated[4] | gated[5] | gated[6] | gated[7];
+      ret_data[c] <= half[0] | half[1];
       ret_tag[c]  <= pipe_tag[4];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if ((wr_bank[0] & wr_bank[1]) != '0)
+        $error("ring_array: both write buses in bank %0d", $clog2(wr_bank[0] & wr_bank[1]));
+      if ((rd_bank[0] & rd_bank[1]) != '0)
+        $error("ring_array: both read channels in bank %0d", $clog2(rd_bank[0] & rd_bank[1]));
+    end
+  end
+`endif
 
 endmodule

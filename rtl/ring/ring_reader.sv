@@ -64,7 +64,7 @@ module ring_reader
 
   // SCHEDULER
   // Round robin over the pairs with work, starting after the pair of the previous
-  // pick, so that the two channels, which take picks in turn, seldom meet on one
+  // pick, so that the two channels, which take picks in turn, seldom meet in one
   // pair. Within a pair the lower queue goes first, except in the previous pick's
   // own pair, where the other queue goes first. This is the queue round robin
   // that skips the previous pick's pair while another pair has work, computed on
@@ -268,9 +268,10 @@ module ring_reader
   );
 
   // READ ISSUE
-  // Channel 1 also carries host reads, ahead of its own entry. When both channels
-  // want one pair, channel 0 reads and channel 1 waits a cycle, and after a
-  // wait channel 1 goes first, so that neither can be held for long.
+  // Channel 1 also carries host reads, ahead of its own entry. The array has one
+  // read port a bank (pair number mod 8), so when both channels want one bank,
+  // channel 0 reads and channel 1 waits a cycle, and after a wait channel 1 goes
+  // first, so that neither can be held for long.
   logic        host_pending;
   logic        host_issued;
   logic [1:0]  want;
@@ -284,7 +285,7 @@ module ring_reader
   assign want[1]      = host_pending || active[1];
   assign want_pair[0] = cur_queue[0][5:1];
   assign want_pair[1] = host_pending ? host_slot[10:6] : cur_queue[1][5:1];
-  assign clash        = want == 2'b11 && want_pair[0] == want_pair[1];
+  assign clash        = want == 2'b11 && want_pair[0][2:0] == want_pair[1][2:0];
   assign go[0]        = want[0] && !(clash && favour);
   assign go[1]        = want[1] && !(clash && !favour);
 
@@ -447,8 +448,8 @@ module ring_reader
         $error("ring_reader: a channel finished an entry it did not take");
       if (word_valid[0] && word_tag[0][T_HOST])
         $error("ring_reader: host word on channel 0");
-      if (go[0] && go[1] && want_pair[0] == want_pair[1])
-        $error("ring_reader: both channels read pair %0d", want_pair[0]);
+      if (go[0] && go[1] && want_pair[0][2:0] == want_pair[1][2:0])
+        $error("ring_reader: both channels read bank %0d", want_pair[0][2:0]);
     end
   end
 `endif

@@ -7,7 +7,7 @@ RTL   := $(addprefix $(ROOT)/rtl/,common/nvt_pkg.sv common/crc32c_pkg.sv \
 VFLAGS := --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module ring_tb
 
 BREAKS := owner sqe side tail ecc ecc-arm ecc-take ecc-double ecc-double-off refuse \
-          head-move head-busy signature consumed mismatch abort rate owner-lane clash \
+          head-move head-busy signature consumed mismatch abort rate owner-lane clash bank read-bank \
           lost-mark lost-count lost-signature
 
 .PHONY: all lint sim sim-asic sim-fpga breaks fourstate clean

@@ -296,7 +296,13 @@ module ring_tb;
 
   // Cycles in which both post buses have a word for one block RAM pair
   int clash_cycles = 0;
+  int bank_cycles  = 0;
+  int read_bank_cycles = 0;
   always @(negedge clk) if (dut.clash) clash_cycles++;
+  always @(negedge clk) if (dut.clash && dut.word_pair[0] != dut.word_pair[1]) bank_cycles++;
+  always @(negedge clk)
+    if (dut.u_reader.clash && dut.u_reader.want_pair[0] != dut.u_reader.want_pair[1])
+      read_bank_cycles++;
 
   // EVENT COUNTS
   int event_count [16];
@@ -503,6 +509,18 @@ module ring_tb;
     check_tails("post");
     host_readback("post");
 
+    // TWO BUSES ON ONE BANK
+    // Queues 4 and 21 are in pairs 2 and 10, which share the write port of bank 2.
+    bank_cycles = 0;
+    fork
+      lane_run_queue(1, QUEUE_PAIR, 12);
+      lane_run_queue(2, broken("bank") ? 8 : QUEUE_PAIR + 17, 12);
+    join
+    check("bank-clash", bank_cycles >= 40, $sformatf("%0d cycles with both buses on one bank",
+                                                      bank_cycles));
+    check_tails("bank");
+    host_readback("bank");
+
     // ECC INJECTION
     // A single-bit error in SQE word 2 of the next entry of one queue, then a
     // double-bit error in word 4 of another. Each 32-bit host read decodes the
@@ -676,6 +694,8 @@ module ring_tb;
       rate = real'(event_count[3] - consumed_before) / (real'(cycle - start) * 20.0e-9) / 1.0e6;
       check("rate-drain", rate >= (broken("rate") ? 100.0 : 7.8),
             $sformatf("%.2f M entries/s draining 64 full rings (need 6.6 with margin)", rate));
+      check("read-bank", read_bank_cycles >= (broken("read-bank") ? 1000000 : 20),
+            $sformatf("%0d cycles with both channels on one bank", read_bank_cycles));
 
       latency_min   = broken("rate") ? 600 : 30;
       latency_max   = broken("rate") ? 600 : 60;

@@ -2,7 +2,8 @@
 // A read of the address being written returns unknown data, as the macro does.
 module sram_dp #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter bit ZERO_IDLE = 1'b0          // read data is zero after a cycle without a read
 ) (
   input  logic                     clk,
   input  logic                     wr_en,
@@ -18,6 +19,7 @@ module sram_dp #(
   always_ff @(posedge clk) begin
     if (wr_en) mem[wr_addr] <= wr_data;
     if (rd_en) rd_data <= (wr_en && wr_addr == rd_addr) ? 'x : mem[rd_addr];
+    else if (ZERO_IDLE) rd_data <= '0;
   end
 
 endmodule

@@ -1,7 +1,8 @@
 // Simple dual-port RAM, one clock, written for block or distributed RAM inference.
 module sram_dp #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter bit ZERO_IDLE = 1'b0          // read data is zero after a cycle without a read
 ) (
   input  logic                     clk,
   input  logic                     wr_en,
@@ -20,6 +21,9 @@ module sram_dp #(
   localparam bit BLOCK = DEPTH >= 32 && WIDTH * DEPTH >= 1024;
   /* verilator lint_on UNUSEDPARAM */
 
+  // ZERO_IDLE maps to the block RAM's synchronous output reset, so a reader can OR
+  // several RAMs without gating logic.
+
   // A read of the address written in the same cycle is undefined by contract, so
   // synthesis must not add bypass logic to mimic either outcome.
   (* no_rw_check, ram_style = BLOCK ? "block" : "auto" *)
@@ -28,6 +32,7 @@ module sram_dp #(
   always_ff @(posedge clk) begin
     if (wr_en) mem[wr_addr] <= wr_data;
     if (rd_en) rd_data <= mem[rd_addr];
+    else if (ZERO_IDLE) rd_data <= '0;
   end
 
 endmodule
