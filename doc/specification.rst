@@ -471,19 +471,23 @@ manager keeps the lost marks described under the ring consumer. Single-bit error
 corrected on read and double-bit errors flagged. Both are counted, and the host can inject
 either for a chosen word of the next entry posted to a queue.
 
+The pairs are grouped in eight banks, and bank B holds pairs B, B + 8, B + 16 and B + 24.
+The four pairs of a bank share one write address and data register and one read address
+register, so a bank has one write port and one read port.
+
 Two post buses write the pairs. Bus A carries the posts of lanes 0 and 1, bus B those of
 lanes 2 and 3. A bus serves one lane for a whole entry and passes to the other lane at an
 entry boundary when that lane is waiting. Each bus moves one SECDED-encoded word a cycle
-with its pair and address. The write port of every RAM chooses between the two buses, by
-which of them names its pair. When both buses name one pair in a cycle, bus A writes and
-bus B holds its word. After such a wait bus B goes first, so neither bus waits more than a
-cycle at a time. A tail moves only after the entry's last word has reached its RAM and its
+with its pair and address. The write port of every bank chooses between the two buses, by
+which of them names a pair of the bank. When both buses name one bank in a cycle, bus A
+writes and bus B holds its word. After such a wait bus B goes first, so neither bus waits
+more than a cycle at a time. A tail moves only after the entry's last word has reached its RAM and its
 side entry is written, and the tails of one bus move in entry order.
 
 Two read channels of 72 bits read the pairs. Each is a 32:1 choice of pair followed by a
-SECDED decoder and an 8-byte CRC32C of the SQE for the signature. The read address of
-every RAM chooses between the two channels with the same rule as the writes (channel 0
-first, channel 1 first after a wait). A scheduler picks entries round robin over the queues
+SECDED decoder and an 8-byte CRC32C of the SQE for the signature. The read port of every
+bank chooses between the two channels with the same rule as the writes (channel 0 first,
+channel 1 first after a wait when both name one bank). A scheduler picks entries round robin over the queues
 whose consumer is enabled, skipping the pair of the previous pick while another pair has
 work, and either channel takes the next pick. Entries are handed to the consumer in pick
 order, which keeps the ring order of each queue. A host read of the SQE window takes one
@@ -491,10 +495,15 @@ slot of channel 1 ahead of its entry, and a host read of the side window takes a
 the side table's read port. A host read of an entry that a bus is still posting waits
 until the post is done.
 
-The bus fan-out is registered once per group of 8 pairs, and the bus and channel choice
-once more next to each pair, because a single bus net across all 64 RAMs took 14 ns. A
-channel's 32:1 choice is made of one copy of every pair's output, held at zero unless the
-channel read that pair (a flop with a synchronous reset), and a two-level OR. Every
+Each bank's ports are registered twice, once with the bus or channel choice and once beside
+its block RAMs, because a single bus net across all 64 RAMs took 14 ns. A bank's order of
+pairs puts neighbouring pairs, which the scheduler and the lanes tend to visit together, in
+different banks. A block RAM that is not read returns zero (its output reset), so a bank's
+output is the OR of its four pairs, and a channel's 32:1 choice is one copy of each bank's
+output, held at zero unless the channel read that bank (a flop with a synchronous reset),
+followed by a two-level OR. The bus and channel choice per pair that this replaced sent
+every bus word and every RAM output across the die once per pair, and its wires were about
+a fifth of the image's wire length. Every
 queue's head, fetch and low tail bits are also kept in 64-word distributed RAMs, written
 through the same ports as the pointers, and the status lookup of the register slave and
 the scheduler's read of a fetch pointer read those copies.

@@ -180,3 +180,28 @@ one cycle, a host `HEAD` write and the lost and mismatch events can come a cycle
 ring-region register accesses wait up to 64 cycles after a core reset while the RAM copies
 are cleared. A far-side reset that rises in the cycle between the lookup and the free is
 covered by reasoning, not by a directed test.
+
+## Banked array (f4c832e)
+
+The full image did not route, and the placed netlist showed the array's read and write
+buses as the longest wires of the image: every RAM output ran to a gated flop of each read
+channel, and every bus word to the write choice of each pair. The array now has eight banks
+of four pairs (bank = pair mod 8), each with one registered write port and one read port
+beside its block RAMs, RAMs that read zero when idle (the DP16KD output reset), one OR of
+four pairs a bank, and eight gated copies a channel instead of 32. The buses and channels
+wait a cycle on a bank clash instead of a pair clash. Same commands as above, seeds 1 and 2
+side by side:
+
+| Item | b204efe | f4c832e |
+|---|---|---|
+| LUT4 | 12,138 | 9,407 |
+| CCU2C | 108 | 109 |
+| DPR16X4 | 107 | 107 |
+| Flip-flops | 16,145 | 9,521 |
+| DP16KD | 72 | 72 |
+| Packed (TRELLIS_COMB) | 13,094 | 10,365 |
+| Fmax, seeds 1 and 2 (router2, 67 MHz asked) | 93.02 and 84.53 MHz | 92.77 and 95.93 MHz |
+
+The unit testbench gives the same rates as before (11.03 M entries/s posted and consumed,
+797.8 MB/s of staged data) and two new checks, both buses on one bank through different
+pairs and both channels on one bank, each caught when planted.
