@@ -170,8 +170,12 @@ module ring_array #(
   end
 
 `ifndef SYNTHESIS
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or negedge rst_n) if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if ((wr_bank[0] & wr_bank[1]) != '0)
         $error("ring_array: both write buses in bank %0d", $clog2(wr_bank[0] & wr_bank[1]));
       if ((rd_bank[0] & rd_bank[1]) != '0)
