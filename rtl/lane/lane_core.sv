@@ -52,6 +52,19 @@ module lane_core
   logic        post_held;
   logic        cmd_hold;
 
+  // FAR-SIDE RESET
+  // Sampled once in every lane, so that nothing in the lane is reached combinationally
+  // from the staging unit. The keep stops synthesis from sharing one flop between the
+  // lanes, which would place it far from three of them.
+  logic        far_reset;
+  logic        far_work;        // the far-side rise fails the connection in the stages
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) far_reset <= 1'b1;
+    else far_reset <= stg_far_reset;
+  end
+
   // A command waits for every staging request to return and for a post in progress, and
   // no post starts once it is next in line, so a CLOSE is never overtaken by a post of its
   // connection. An OPEN also waits until the capsules that CLOSE discarded have left the
@@ -241,7 +254,7 @@ module lane_core
     .done         (s4_done),
     .idle         (s4_idle),
     .reserved     (pdu_reserved),
-    .conn_failed  (wb_failed),
+    .conn_failed  (wb_failed || far_work),
     .queue_head   (queue_head),
     .fail_valid   (pdu_fail),
     .wr_valid     (sw_valid),
@@ -416,8 +429,14 @@ module lane_core
   logic        work_ended;      // the work item's held bit has been written
   logic [6:0]  abort_owed;      // capsule aborted counts not yet pulsed
 
-  wire far_edge  = stg_far_reset && !far_q;
+  wire far_edge  = far_reset && !far_q;
   wire down_edge = port_down && !down_q;
+
+  // The staging port starts its aborts in the cycle in which this lane sees the rise, a
+  // cycle after the port did. Stage 4 is therefore told of the failure of its own
+  // connection in that cycle, as its failed bit would be a cycle late to stop the first
+  // aborted word of a replay read.
+  assign far_work = far_edge && (risk[work_conn] || (work_active && (work_staged || pdu_reserved)));
 
   assign doom_valid = abort_fail || closed;
   assign doom_conn  = abort_fail ? abort_conn : cmd_conn;
@@ -474,7 +493,7 @@ module lane_core
     end else begin
       discard_q      <= discarded;
       discard_conn_q <= discard_conn;
-      far_q  <= stg_far_reset;
+      far_q  <= far_reset;
       down_q <= port_down;
       failed <= (failed | set_mask) & ~clear_mask;
       if (wb_valid) begin
