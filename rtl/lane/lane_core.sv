@@ -52,6 +52,23 @@ module lane_core
   logic        post_held;
   logic        cmd_hold;
 
+  // COMMAND HANDSHAKE
+  // Stage 3 takes a command in the cycle its conditions allow, and the connection
+  // manager sees that handshake one cycle later from a flop, so the decision, which
+  // reaches deep into stages 3 and 4 and the post FIFO, stays inside the lane. The
+  // command is masked for that cycle because the manager still presents it.
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic        cmd_taken;
+
+  assign cmd_valid      = conn_cmd_valid && !cmd_taken;
+  assign conn_cmd_ready = cmd_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cmd_taken <= 1'b0;
+    else cmd_taken <= cmd_valid && cmd_ready;
+  end
+
   // FAR-SIDE RESET
   // Sampled once in every lane, so that nothing in the lane is reached combinationally
   // from the staging unit. The keep stops synthesis from sharing one flop between the
@@ -141,8 +158,8 @@ module lane_core
     .pay_valid     (pay_valid),
     .pay_ready     (pay_ready),
     .conn_cmd      (conn_cmd),
-    .conn_cmd_valid(conn_cmd_valid),
-    .conn_cmd_ready(conn_cmd_ready),
+    .conn_cmd_valid(cmd_valid),
+    .conn_cmd_ready(cmd_ready),
     .cmd_hold      (cmd_hold),
     .work_failed   (wb_failed),
     .conn_open     (conn_open),
@@ -367,7 +384,7 @@ module lane_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) cmd_clear <= 1'b0;
     else cmd_clear <= stg_idle && !post_busy && !(conn_cmd.cmd == CONN_CMD_OPEN && post_held)
-                      && !(conn_cmd_valid && conn_cmd_ready);
+                      && !(cmd_valid && cmd_ready);
   end
 
   // POST FIFO
