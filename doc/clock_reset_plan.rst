@@ -133,7 +133,7 @@ FPGA view:
 * **Clock monitor** (``clock_monitor``): a divide-by-16 in the receive domain whose top bit
   is brought into the core domain through ``sync_bit``. Its present bit in turn asserts
   the receive domain's reset asynchronously, and the release is synchronized in
-  ``rx_clk[k]``.
+  ``rx_clk[k]`` inside the lane.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +177,13 @@ FPGA view:
      - 20 ns
    * - 7
      - rx reset → core
-     - ``rx_rst_n`` as the lane's port-running level (``port_down``)
+     - the lane's synchronized receive reset as its port-running level (``port_down``)
      - two-flop
      - 20 ns
    * - 8
      - core → rx_clk[k]
-     - clock monitor's present bit, holding ``rx_rst_n[k]``
-     - asynchronous assertion, two-flop release in ``rx_clk[k]``
+     - clock monitor's present bit and ``RESET_CTRL[k]``, through ``rx_rst_req_n[k]``
+     - asynchronous assertion, two-flop release in ``rx_clk[k]`` in the lane
      - none (reset path)
    * - 9
      - clk_ref → rx_clk[k]
@@ -198,7 +198,7 @@ FPGA view:
      - pointer bits within 7 ns
    * - 11
      - sdram_clk → core
-     - channel initialized [2:0], far side in reset or initializing
+     - channel initialized [2:0], far side in reset or initializing (``stg_far_reset``)
      - two-flop
      - 20 ns
    * - 12
@@ -282,7 +282,8 @@ Resets
 ------
 
 Every reset is active low, asserted asynchronously and released through a two-flop
-synchronizer in its own clock (``reset_ctrl``). In the FPGA view ``core_rst_n`` and
+synchronizer in its own clock. The synchronizers are in ``reset_ctrl``, except those of
+the four receive resets, which sit in the lanes. In the FPGA view ``core_rst_n`` and
 ``sdram_rst_n`` then pass through ``reset_buf``, a DCCA that puts each on a global network,
 because the core reset alone reaches about 16,400 flip-flops and was the most congested net
 of the routed image when it ran on fabric wires. The ASIC view's ``reset_buf`` is a wire, and
@@ -311,9 +312,22 @@ the reset tree is built there with the clock trees.
    * - ``usb_rst_n``
      - ``por_n``, ``RESET_CTRL[9]`` (stretched to 15 ``core_clk`` cycles)
      - 2 ``usb_clk`` cycles after
-   * - ``rx_rst_n[k]``
-     - ``por_n``, ``RESET_CTRL[k]``, clock loss of port k
+   * - receive reset of lane k
+     - ``por_n``, ``RESET_CTRL[k]``, clock loss of port k (``rx_rst_req_n[k]``)
      - 2 ``rx_clk[k]`` cycles after, which needs the clock to be running
+
+``reset_ctrl`` hands each lane its receive reset request, ``rx_rst_req_n[k]``, and the
+lane releases it through its own ``sync_bit`` in ``rx_clk[k]``. The synchronized level
+resets the lane's MAC front end and also goes to the core side through crossing 7. We keep
+the synchronizer in the lane so that it is placed with the receive logic on the left edge,
+where its release is timed in ``rx_clk[k]``. Only the request crosses the die, and its
+assertion is asynchronous and needs no timing.
+
+The staging unit's ``stg_far_reset`` (crossing 11) is taken by each lane into a flop of
+its own before any lane logic uses it, so a lane acts on an SDRAM-domain reset one core
+cycle after the staging port, the ring manager and the host staging access. The staging
+port starts its aborts in that same cycle, and no abort reaches a lane before the lane has
+seen the rise.
 
 The request for a host core reset comes from a core-domain register that the reset itself
 clears. It is therefore carried to ``clk_ref`` by a toggle synchronizer whose source is reset
@@ -330,7 +344,7 @@ After power-on the order is:
 #. PLL A locks, and ``core_rst_n`` and ``tx_rst_n`` release.
 #. PLL B locks, and ``sdram_rst_n`` releases. The controllers wait 100 µs, precharge,
    refresh twice and load the mode register, and then ``STATUS[11]`` (staging ready) rises.
-#. Each ``rx_rst_n[k]`` releases once the core-domain monitor has seen its clock toggle for
+#. Each receive reset releases once the core-domain monitor has seen its clock toggle for
    100 µs, since the monitor starts in the lost state.
 
 No step depends on another for correctness. A dual-clock FIFO holds both sides until both
@@ -343,9 +357,9 @@ Clock monitors
 
 ``rx_clk[k]`` is divided by 16 in its own domain. The top bit toggles every 8 periods
 (64 ns at 125 MHz, 3.2 µs at 2.5 MHz) and is synchronized into the core domain. The port is
-declared lost after 500 core cycles (10 µs) without a toggle, and the loss asserts
-``rx_rst_n[k]`` at once. The port is released after 5,000 core cycles (100 µs) of toggles
-without a 10 µs gap. The present bit of each port is ``STATUS[4 + k]``, and each loss of a
+declared lost after 500 core cycles (10 µs) without a toggle, and the loss asserts the
+port's receive reset at once. The port is released after 5,000 core cycles (100 µs) of
+toggles without a 10 µs gap. The present bit of each port is ``STATUS[4 + k]``, and each loss of a
 clock that was present counts on counter 176 + k. The divider and its synchronizer are
 reset only by ``por_n``. If they were reset by the loss, they would stay in reset when the
 clock returned and the port would never resume. The lane sees the receive domain's reset

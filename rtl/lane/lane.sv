@@ -3,7 +3,7 @@ module lane
   import nvt_pkg::*;
 (
   input  logic            rx_clk,
-  input  logic            rx_rst_n,
+  input  logic            rx_rst_req_n,   // receive reset, asserted asynchronously, released here
   input  logic [3:0]      rgmii_rxd,
   input  logic            rgmii_rx_ctl,
 
@@ -50,6 +50,18 @@ module lane
   output logic [1:0]      speed,
   output logic [59:0]     probe     // trace: segment descriptor and stream handshakes
 );
+
+  // RECEIVE RESET
+  // The release is synchronized in the lane, next to the receive logic that it resets,
+  // and the synchronized level also tells the core that the port is down.
+  logic rx_rst_n;
+
+  sync_bit u_rx_rst (
+    .clk  (rx_clk),
+    .rst_n(rx_rst_req_n),
+    .d    (1'b1),
+    .q    (rx_rst_n)
+  );
 
   // MAC
   word_t mac_word;

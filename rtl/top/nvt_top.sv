@@ -93,7 +93,7 @@ module nvt_top
 
   // RESETS
   logic       por_n;
-  logic [3:0] rx_rst_n;
+  logic [3:0] rx_rst_req_n;
   logic       tx_rst_n;
   logic       core_rst_n;
   logic       sdram_rst_n;
@@ -125,7 +125,6 @@ module nvt_top
     .rst_btn_n        (rst_btn_n),
     .pll_core_locked  (pll_core_locked),
     .pll_sdram_locked (pll_sdram_locked),
-    .rx_clk           (rgmii_rxc),
     .tx_clk           (tx_clk),
     .core_clk         (core_clk),
     .sdram_clk        (sdram_clk),
@@ -137,7 +136,7 @@ module nvt_top
     .usb_reset_pulse  (usb_reset_pulse),
     .rx_clock_lost    (rx_clock_lost),
     .por_n            (por_n),
-    .rx_rst_n         (rx_rst_n),
+    .rx_rst_req_n     (rx_rst_req_n),
     .tx_rst_n         (tx_rst_n),
     .core_rst_n       (core_rst_n),
     .sdram_rst_n      (sdram_rst_n),
@@ -190,7 +189,7 @@ module nvt_top
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_lane
     lane u_lane (
       .rx_clk         (rgmii_rxc[k]),
-      .rx_rst_n       (rx_rst_n[k]),
+      .rx_rst_req_n   (rx_rst_req_n[k]),
       .rgmii_rxd      (rgmii_rxd[4*k +: 4]),
       .rgmii_rx_ctl   (rgmii_rx_ctl[k]),
       .core_clk       (core_clk),

@@ -5,7 +5,6 @@ module reset_ctrl (
   input  logic       pll_core_locked,
   input  logic       pll_sdram_locked,
 
-  input  logic [3:0] rx_clk,
   input  logic       tx_clk,
   input  logic       core_clk,
   input  logic       sdram_clk,
@@ -20,7 +19,7 @@ module reset_ctrl (
   input  logic [3:0] rx_clock_lost,
 
   output logic       por_n,
-  output logic [3:0] rx_rst_n,
+  output logic [3:0] rx_rst_req_n,    // released through a synchronizer in each lane
   output logic       tx_rst_n,
   output logic       core_rst_n,
   output logic       sdram_rst_n,
@@ -107,10 +106,9 @@ module reset_ctrl (
     .clk(usb_clk), .rst_n(por_n & !usb_hold), .d(1'b1), .q(usb_rst_n)
   );
 
-  for (genvar k = 0; k < 4; k++) begin : g_rx
-    sync_bit u_rx_rst (
-      .clk(rx_clk[k]), .rst_n(por_n & !hold_rx[k] & !rx_clock_lost[k]), .d(1'b1), .q(rx_rst_n[k])
-    );
-  end
+  // RECEIVE RESET REQUESTS
+  // Each lane synchronizes the release of its own request in its receive clock, so that
+  // the synchronizer sits beside the receive logic on the left edge of the die.
+  assign rx_rst_req_n = {4{por_n}} & ~hold_rx & ~rx_clock_lost;
 
 endmodule
