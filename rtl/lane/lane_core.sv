@@ -52,6 +52,36 @@ module lane_core
   logic        post_held;
   logic        cmd_hold;
 
+  // COMMAND HANDSHAKE
+  // Stage 3 takes a command in the cycle its conditions allow, and the connection
+  // manager sees that handshake one cycle later from a flop, so the decision, which
+  // reaches deep into stages 3 and 4 and the post FIFO, stays inside the lane. The
+  // command is masked for that cycle because the manager still presents it.
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic        cmd_taken;
+
+  assign cmd_valid      = conn_cmd_valid && !cmd_taken;
+  assign conn_cmd_ready = cmd_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cmd_taken <= 1'b0;
+    else cmd_taken <= cmd_valid && cmd_ready;
+  end
+
+  // FAR-SIDE RESET
+  // Sampled once in every lane, so that nothing in the lane is reached combinationally
+  // from the staging unit. The keep stops synthesis from sharing one flop between the
+  // lanes, which would place it far from three of them.
+  logic        far_reset;
+  logic        far_work;        // the far-side rise fails the connection in the stages
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) far_reset <= 1'b1;
+    else far_reset <= stg_far_reset;
+  end
+
   // A command waits for every staging request to return and for a post in progress, and
   // no post starts once it is next in line, so a CLOSE is never overtaken by a post of its
   // connection. An OPEN also waits until the capsules that CLOSE discarded have left the
@@ -128,8 +158,8 @@ module lane_core
     .pay_valid     (pay_valid),
     .pay_ready     (pay_ready),
     .conn_cmd      (conn_cmd),
-    .conn_cmd_valid(conn_cmd_valid),
-    .conn_cmd_ready(conn_cmd_ready),
+    .conn_cmd_valid(cmd_valid),
+    .conn_cmd_ready(cmd_ready),
     .cmd_hold      (cmd_hold),
     .work_failed   (wb_failed),
     .conn_open     (conn_open),
@@ -241,7 +271,7 @@ module lane_core
     .done         (s4_done),
     .idle         (s4_idle),
     .reserved     (pdu_reserved),
-    .conn_failed  (wb_failed),
+    .conn_failed  (wb_failed || far_work),
     .queue_head   (queue_head),
     .fail_valid   (pdu_fail),
     .wr_valid     (sw_valid),
@@ -354,7 +384,7 @@ module lane_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) cmd_clear <= 1'b0;
     else cmd_clear <= stg_idle && !post_busy && !(conn_cmd.cmd == CONN_CMD_OPEN && post_held)
-                      && !(conn_cmd_valid && conn_cmd_ready);
+                      && !(cmd_valid && cmd_ready);
   end
 
   // POST FIFO
@@ -416,8 +446,14 @@ module lane_core
   logic        work_ended;      // the work item's held bit has been written
   logic [6:0]  abort_owed;      // capsule aborted counts not yet pulsed
 
-  wire far_edge  = stg_far_reset && !far_q;
+  wire far_edge  = far_reset && !far_q;
   wire down_edge = port_down && !down_q;
+
+  // The staging port starts its aborts in the cycle in which this lane sees the rise, a
+  // cycle after the port did. Stage 4 is therefore told of the failure of its own
+  // connection in that cycle, as its failed bit would be a cycle late to stop the first
+  // aborted word of a replay read.
+  assign far_work = far_edge && (risk[work_conn] || (work_active && (work_staged || pdu_reserved)));
 
   assign doom_valid = abort_fail || closed;
   assign doom_conn  = abort_fail ? abort_conn : cmd_conn;
@@ -474,7 +510,7 @@ module lane_core
     end else begin
       discard_q      <= discarded;
       discard_conn_q <= discard_conn;
-      far_q  <= stg_far_reset;
+      far_q  <= far_reset;
       down_q <= port_down;
       failed <= (failed | set_mask) & ~clear_mask;
       if (wb_valid) begin
