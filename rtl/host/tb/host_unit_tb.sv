@@ -113,12 +113,18 @@ module host_unit_tb;
 
   assign rx_clock_lost = ~rx_clock_present;
 
+  // Each lane releases its own receive reset on its receive clock.
+  logic [3:0] rx_rst_req_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_rx_rst
+    sync_bit u_rx_rst (.clk(rx_clk[k]), .rst_n(rx_rst_req_n[k]), .d(1'b1), .q(rx_rst_n[k]));
+  end
+
   reset_ctrl u_reset (
     .clk_ref          (clk_ref),
     .rst_btn_n        (rst_btn_n),
     .pll_core_locked  (pll_core_locked),
     .pll_sdram_locked (pll_sdram_locked),
-    .rx_clk           (rx_clk),
     .tx_clk           (tx_clk),
     .core_clk         (core_clk),
     .sdram_clk        (sdram_clk),
@@ -130,7 +136,7 @@ module host_unit_tb;
     .usb_reset_pulse  (usb_reset_pulse),
     .rx_clock_lost    (rx_clock_lost),
     .por_n            (por_n),
-    .rx_rst_n         (rx_rst_n),
+    .rx_rst_req_n     (rx_rst_req_n),
     .tx_rst_n         (tx_rst_n),
     .core_rst_n       (core_rst_n),
     .sdram_rst_n      (sdram_rst_n),
