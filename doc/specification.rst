@@ -449,7 +449,8 @@ the connection, because the sticky bit wins. Only OPEN clears the bit.
 
 A third bit per connection, the staged bit, records that the connection has islands,
 backlog or an unposted capsule, so that an SDRAM-domain reset can fail exactly those
-connections in the cycle in which ``stg_far_reset`` rises. The bit is set when the stage
+connections in the cycle after ``stg_far_reset`` rises (each lane takes the signal into a
+flop of its own). The bit is set when the stage
 issues a window write or reserves an entry, not at the write-back, and cleared at the
 write-back when the context holds no islands, no backlog and no reserved capsule and the
 post FIFO holds no capsule of the connection. Set at write-back, it would miss an
@@ -745,7 +746,7 @@ outcome seen at the pins and registers is listed in the interface note. Inside:
   keep running, but their FIFOs to the core are held empty, so frames are dropped at the
   MAC and SDRAM requests in flight are dropped on the SDRAM side.
 * **SDRAM domain.** The controllers stop, refresh stops, and every outstanding request
-  completes with abort. In the cycle in which ``stg_far_reset`` rises, each lane fails
+  completes with abort. In the cycle after ``stg_far_reset`` rises, each lane fails
   every open connection whose staged bit is set, including the connection of the item in
   its stages, and discards all their unposted capsules. Other connections go on, and
   their lanes wait while ``req_ready`` is low. The ring manager sets the lost mark of every
