@@ -23,10 +23,14 @@ module conn_mgr
   input  logic [3:0][63:0]    lane_failed,
 
   // RING MANAGER
-  input  logic [63:0][5:0]    queue_tail,
-  output logic [63:0]         queue_bound,
-  output logic [63:0][1:0]    queue_lane,
-  output logic [63:0][5:0]    queue_conn
+  input  logic                tail_copy_we,
+  input  logic [5:0]          tail_copy_queue,
+  input  logic [5:0]          tail_copy_value,
+  output logic                bind_we,
+  output logic [5:0]          bind_queue,
+  output logic                bind_bound,
+  output logic [1:0]          bind_lane,
+  output logic [5:0]          bind_conn
 );
 
   localparam int REG_HOST_IP  = 0;
@@ -42,8 +46,31 @@ module conn_mgr
   localparam logic [1:0] RESULT_NOT_CLOSED = 2'd2;
   localparam logic [3:0] RESULT_PENDING   = 4'd3;
 
+  // REQUEST REGISTER
+  // The request is taken into flops first, so that the address decode and the
+  // register read selection start here rather than at the bus decoder. Every
+  // access is answered a cycle later for it.
+  logic        req;
+  logic        req_we;
+  logic [15:2] req_addr;
+  logic [31:0] req_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) req <= 1'b0;
+    else req <= rb_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_req) begin
+      req_we    <= rb_we;
+      req_addr  <= rb_addr[15:2];
+      req_wdata <= rb_wdata;
+    end
+  end
+
   // CONNECTION STATE
   logic [63:0]      open;
+  logic [63:0]      queue_bound;
   logic [63:0][1:0] conn_port;
   logic [63:0][5:0] conn_queue;
   logic [63:0][3:0] result;
@@ -90,9 +117,9 @@ module conn_mgr
 
   logic        reg_valid;     // connection 0 to 63, upper offset bits zero
 
-  assign reg_conn  = rb_addr[10:5];
-  assign reg_index = rb_addr[4:2];
-  assign reg_valid = (rb_addr[15:11] == 5'd0);
+  assign reg_conn  = req_addr[10:5];
+  assign reg_index = req_addr[4:2];
+  assign reg_valid = (req_addr[15:11] == 5'd0);
   assign busy      = (state != IDLE);
 
   // The host's field reads and the sequencer's reads share the RAM read port, and a
@@ -104,12 +131,12 @@ module conn_mgr
 
   assign seq_reading = (state == READ_CONFIG) || (state == READ_HOST_IP) ||
                        (state == READ_LOCAL_IP) || (state == READ_PORTS) || (state == READ_ISN);
-  assign host_field_read = rb_req && !rb_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
+  assign host_field_read = req && !req_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
   assign host_want       = host_field_read || host_read_wait;
   assign host_read_go    = host_want && !seq_reading;
-  assign ram_we    = rb_req && rb_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
+  assign ram_we    = req && req_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
   assign ram_waddr = {reg_conn, reg_index};
-  assign ram_wdata = rb_wdata;
+  assign ram_wdata = req_wdata;
 
   always_comb begin
     ram_re    = host_read_go;
@@ -124,9 +151,33 @@ module conn_mgr
     endcase
   end
 
+  // TAIL COPY
+  // Each queue's tail, kept from the ring manager's tail stream in distributed
+  // RAM (flops in the ASIC, not a macro) and cleared in the 64 cycles after reset.
+  // The stream brings nothing then, since no queue can be bound before the clear
+  // is over: an OPEN waits for it before it samples the tail.
+  logic       init_active;
+  logic [5:0] init_queue;
+  logic [5:0] tail_ram [64];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_queue  <= '0;
+    end else if (init_active) begin
+      init_queue <= init_queue + 6'd1;
+      if (init_queue == 6'd63) init_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active || tail_copy_we)
+      tail_ram[init_active ? init_queue : tail_copy_queue] <= init_active ? 6'd0 : tail_copy_value;
+  end
+
   logic start;
-  assign start = rb_req && rb_we && reg_valid && (reg_index == 3'(REG_COMMAND)) &&
-                 (rb_wdata[1:0] == CONN_CMD_OPEN || rb_wdata[1:0] == CONN_CMD_CLOSE);
+  assign start = req && req_we && reg_valid && (reg_index == 3'(REG_COMMAND)) &&
+                 (req_wdata[1:0] == CONN_CMD_OPEN || req_wdata[1:0] == CONN_CMD_CLOSE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,8 +195,11 @@ module conn_mgr
       result      <= '0;
       overrun     <= '0;
       queue_bound <= '0;
-      queue_lane  <= '0;
-      queue_conn  <= '0;
+      bind_we     <= 1'b0;
+      bind_queue  <= '0;
+      bind_bound  <= 1'b0;
+      bind_lane   <= '0;
+      bind_conn   <= '0;
       tbl_we      <= '0;
       tbl_conn    <= '0;
       tbl_valid   <= 1'b0;
@@ -153,17 +207,18 @@ module conn_mgr
       cmd_valid   <= '0;
       cmd         <= '0;
     end else begin
-      tbl_we <= '0;
+      tbl_we  <= '0;
+      bind_we <= 1'b0;
 
       if (start && busy) overrun[reg_conn] <= 1'b1;
 
       unique case (state)
         IDLE: if (start) begin
           active     <= reg_conn;
-          active_cmd <= rb_wdata[1:0];
+          active_cmd <= req_wdata[1:0];
           result[reg_conn] <= RESULT_PENDING;
           overrun[reg_conn] <= 1'b0;
-          if (rb_wdata[1:0] == CONN_CMD_OPEN) state <= READ_CONFIG;
+          if (req_wdata[1:0] == CONN_CMD_OPEN) state <= READ_CONFIG;
           else if (open[reg_conn]) begin
             port  <= conn_port[reg_conn];
             queue <= conn_queue[reg_conn];
@@ -200,7 +255,7 @@ module conn_mgr
           state <= TABLE;
         end
 
-        TABLE: begin
+        TABLE: if (!init_active) begin
           tbl_we[port] <= 1'b1;
           tbl_conn     <= active;
           tbl_valid    <= (active_cmd == CONN_CMD_OPEN);
@@ -212,7 +267,7 @@ module conn_mgr
           cmd.queue <= queue;
           cmd.hdgst <= hdgst;
           cmd.ddgst <= ddgst;
-          cmd.tail  <= queue_tail[queue];
+          cmd.tail  <= tail_ram[queue];
           cmd.isn   <= (active_cmd == CONN_CMD_OPEN) ? ram_rdata : '0;
         end
 
@@ -221,18 +276,23 @@ module conn_mgr
           state     <= DONE;
         end
 
+        // The ring manager's copy of the binding follows a cycle later. A CLOSE
+        // sends the lane and connection again, which the queue keeps unbound.
         DONE: begin
           if (active_cmd == CONN_CMD_OPEN) begin
             open[active]       <= 1'b1;
             conn_port[active]  <= port;
             conn_queue[active] <= queue;
             queue_bound[queue] <= 1'b1;
-            queue_lane[queue]  <= port;
-            queue_conn[queue]  <= active;
           end else begin
             open[active]       <= 1'b0;
             queue_bound[queue] <= 1'b0;
           end
+          bind_we    <= 1'b1;
+          bind_queue <= queue;
+          bind_bound <= active_cmd == CONN_CMD_OPEN;
+          bind_lane  <= port;
+          bind_conn  <= active;
           result[active] <= {2'b00, RESULT_OK};
           state <= IDLE;
         end
@@ -275,9 +335,9 @@ module conn_mgr
     end else begin
       field_read_q   <= host_read_go;
       host_read_wait <= host_want && seq_reading;
-      rb_ack       <= field_read_q || (rb_req && (rb_we || !host_field_read));
+      rb_ack       <= field_read_q || (req && (req_we || !host_field_read));
       if (field_read_q) rb_rdata <= ram_rdata;
-      else if (rb_req && !rb_we) begin
+      else if (req && !req_we) begin
         if (reg_valid && reg_index == 3'(REG_STATUS))
           rb_rdata <= {23'd0, overrun[reg_conn], result[reg_conn], 2'b00, status_state};
         else
@@ -285,5 +345,16 @@ module conn_mgr
       end
     end
   end
+
+`ifndef SYNTHESIS
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or negedge rst_n) if (!rst_n) reset_seen <= 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && reset_seen && init_active && tail_copy_we)
+      $error("conn_mgr: tail of queue %0d arrives while the copy is cleared", tail_copy_queue);
+  end
+`endif
 
 endmodule

@@ -13,12 +13,16 @@ module ring_mgr
   input  logic [3:0]           post_last,
   input  post_meta_t [3:0]     post_meta,
 
-  // QUEUE BINDING
-  input  logic [63:0]          queue_bound,
-  input  logic [63:0][1:0]     queue_lane,
-  input  logic [63:0][5:0]     queue_conn,
+  // QUEUE BINDING AND POINTERS
+  input  logic                 bind_we,
+  input  logic [5:0]           bind_queue,
+  input  logic                 bind_bound,
+  input  logic [1:0]           bind_lane,
+  input  logic [5:0]           bind_conn,
   output logic [63:0][5:0]     queue_head,
-  output logic [63:0][5:0]     queue_tail,
+  output logic                 tail_copy_we,
+  output logic [5:0]           tail_copy_queue,
+  output logic [5:0]           tail_copy_value,
 
   // REGISTER SLAVE
   input  logic                 rb_req,
@@ -127,6 +131,7 @@ module ring_mgr
   // Each pointer array has one write port: a value shared by all queues and a
   // one-hot load, so that a queue holds flops and no adder or multiplexer. The
   // low tail bits come from the posted entry and the top bit toggles in place.
+  logic [63:0][5:0] queue_tail;
   logic [63:0][5:0] fetch;
   logic [63:0]      enable;
   logic             fetch_load;
@@ -237,12 +242,13 @@ module ring_mgr
   end
 
   // POINTER COPIES
-  // Head, fetch and the low tail bits are also written through the same ports
-  // into 64-word RAMs, for the status lookup and the scheduler's fetch read, which
-  // would otherwise take a zero-held copy of every queue and an OR tree each.
-  // Distributed RAM in the FPGA and flops in the ASIC, not a macro. They are
-  // cleared in the 64 cycles after reset, while no port can write: no queue has
-  // work or entries, and lookups wait.
+  // Head, fetch, tail and enable are also written through the same ports into
+  // 64-word RAMs, for the status lookup and the scheduler's fetch read, and the
+  // binding arrives through its own write port into one more. Distributed RAM in
+  // the FPGA and flops in the ASIC, not a macro. They are cleared in the 64
+  // cycles after reset, while no port can write: no queue has work or entries,
+  // lookups wait, and the connection manager binds no queue before its own
+  // 64-cycle clear is over.
   logic       init_active;
   logic [5:0] init_queue;
   logic       head_load;
@@ -250,19 +256,35 @@ module ring_mgr
   logic [5:0] head_address;
   logic [5:0] fetch_address;
   logic [5:0] tail_address;
+  logic [5:0] enable_address;
+  logic [5:0] bind_address;
   logic [5:0] fetch_read_queue;
   logic [5:0] fetch_read;
-  logic [5:0] head_ram  [64];
-  logic [5:0] fetch_ram [64];
-  logic [4:0] tail_ram  [64];
+  logic       tail_top;
+  logic [5:0] tail_old;
+  logic [5:0] tail_new;
+  logic [5:0] head_ram   [64];
+  logic [5:0] fetch_ram  [64];
+  logic [5:0] tail_ram   [64];
+  logic       top_ram    [64];      // tail bit 5, read by the tail port
+  logic       enable_ram [64];
+  logic [8:0] bind_ram   [64];      // bound, lane, connection
 
   assign head_load        = free_valid || head_host;
   assign fetch_port_load  = fetch_load || fetch_host;
   assign head_address     = init_active ? init_queue : free_valid ? free_queue : write_queue;
   assign fetch_address    = init_active ? init_queue : fetch_load ? fetch_queue : write_queue;
   assign tail_address     = init_active ? init_queue : tail_pick_queue;
+  assign enable_address   = init_active ? init_queue : write_queue;
+  assign bind_address     = init_active ? init_queue : bind_queue;
   assign fetch_read_queue = fetch_load ? fetch_queue : look_queue;
   assign fetch_read       = fetch_ram[fetch_read_queue];
+
+  // The tail port reads the top bit of the queue it moves, so that the RAM takes
+  // the whole count without a 64:1 choice of the tail flops.
+  assign tail_top = top_ram[tail_pick_queue];
+  assign tail_old = {tail_top, tail_pick_entry};
+  assign tail_new = {tail_top ^ tail_wrap, tail_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,19 +299,28 @@ module ring_mgr
   always_ff @(posedge clk) begin
     if (init_active || head_load) head_ram[head_address] <= init_active ? 6'd0 : head_value;
     if (init_active || fetch_port_load) fetch_ram[fetch_address] <= init_active ? 6'd0 : fetch_value;
-    if (init_active || tail_go) tail_ram[tail_address] <= init_active ? 5'd0 : tail_low;
+    if (init_active || tail_go) begin
+      tail_ram[tail_address] <= init_active ? 6'd0 : tail_new;
+      top_ram[tail_address]  <= init_active ? 1'b0 : tail_new[5];
+    end
+    if (init_active || enable_write)
+      enable_ram[enable_address] <= init_active ? 1'b0 : write_value[0];
+    if (init_active || bind_we)
+      bind_ram[bind_address] <= init_active ? 9'd0 : {bind_bound, bind_lane, bind_conn};
   end
 
-  // Status fields that the lookup takes from per-queue copies
-  typedef struct packed {
-    logic       tail_top;
-    logic       enable;
-    logic [1:0] lane;
-    logic       bound;
-    logic [5:0] conn;
-    logic       lost;
-    logic [5:0] mark;
-  } copy_t;
+  // Tail stream to the connection manager's copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tail_copy_we <= 1'b0;
+    else tail_copy_we <= tail_go;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_go) begin
+      tail_copy_queue <= tail_pick_queue;
+      tail_copy_value <= tail_new;
+    end
+  end
 
   // LOST MARKS
   // When the far side of the staging port goes into reset, every entry from the
@@ -297,31 +328,44 @@ module ring_mgr
   // of the queue it frees through the status lookup: the entry is lost if the
   // mark is set and the entry is not the mark itself, and the mark is cleared
   // when the head reaches it. A host head write past the mark clears it too.
-  logic             far_reset_seen;
-  logic             far_reset_rise;
-  logic             far_reset_rose;
-  logic [63:0][5:0] lost_mark;
-  logic [63:0]      lost_set;
-  logic             lost_clear_now;
-  logic             free_read;
-  logic             free_look;
-  logic             free_lost;
-  logic             free_clear;
-  copy_t            merged;
+  //
+  // The mark is the tail at the rise, kept lazily. A rise clears every queue's
+  // taken bit, and the first tail write after it stores the old tail in the mark
+  // RAM and sets the bit, so a queue without one still has its mark in its tail.
+  // A tail write in the rise cycle itself stores its old tail too, whatever the
+  // bit held, because the bit is from an older rise.
+  logic        far_reset_seen;
+  logic        far_reset_rise;
+  logic        far_reset_rose;
+  logic [63:0] lost_set;
+  logic [63:0] mark_taken;
+  logic        mark_write;
+  logic [5:0]  mark_ram [64];
+  logic        lost_clear_now;
+  logic        free_read;
+  logic        free_look;
+  logic        free_lost;
+  logic        free_clear;
+  logic [5:0]  mark;
+  logic [5:0]  pick_head;
+  logic [5:0]  pick_fetch;
+  logic [5:0]  pick_tail;
+  logic        pick_enable;
+  logic [8:0]  pick_bind;
+  logic        pick_lost;
+  logic        pick_taken;
+  logic [5:0]  pick_mark;
 
   assign far_reset_rise = stg_far_reset && !far_reset_seen;
+  assign mark_write     = tail_go && (far_reset_rise || !mark_taken[tail_pick_queue]);
   assign lost_clear_now = head_host && (head_write ? lost_clear : clear_wait);
-  assign free_lost      = merged.lost && free_position != merged.mark;
-
-  // A rise in the previous cycle set a new mark after the lookup was taken.
-  assign free_clear = free_valid && !far_reset_rose &&
-                      (free_position == merged.mark || free_position + 6'd1 == merged.mark);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       far_reset_seen <= 1'b0;
       far_reset_rose <= 1'b0;
       lost_set       <= '0;
+      mark_taken     <= '0;
     end else begin
       far_reset_seen <= stg_far_reset;
       far_reset_rose <= far_reset_rise;
@@ -329,31 +373,33 @@ module ring_mgr
         if (far_reset_rise) lost_set[q] <= 1'b1;
         else if ((free_clear && free_hit[q]) || (lost_clear_now && look_hit[q]))
           lost_set[q] <= 1'b0;
+        if (far_reset_rise) mark_taken[q] <= tail_hit[q];
+        else if (tail_hit[q]) mark_taken[q] <= 1'b1;
       end
     end
   end
 
+  // Read only while the taken bit is set, so it needs no clearing.
   always_ff @(posedge clk) begin
-    if (far_reset_rise) lost_mark <= queue_tail;
+    if (mark_write) mark_ram[tail_pick_queue] <= tail_old;
   end
 
   // STATUS LOOKUP
   // One queue's status, for the register slave three cycles after it names the
-  // queue, and for the consumer in the cycle after it frees an entry. Each
-  // queue's other fields are copied into flops that are held at zero unless the
-  // queue is named, a synchronous reset rather than a LUT, and the 64 copies are
-  // ORed: 21 LUTs a bit against 63 for a 64:1 multiplexer. The register slave
-  // starts a lookup only when neither the consumer nor the scheduler takes the
-  // copies or the fetch RAM's read port in the next cycle.
+  // queue, and for the consumer in the cycle after it frees an entry. Every
+  // field is read in the cycle that the lookup is granted (the consumer's
+  // free_look) from the RAM copies and, for the lost and taken bits, from a 64:1
+  // choice of the flops, then registered once. The consumer names its queue one
+  // hot, so it is encoded here. The register slave starts a lookup only when
+  // neither the consumer nor the scheduler takes the read address or the fetch
+  // RAM's read port in the next cycle.
   logic         look_req;
   logic [2:0]   look_pipe;
   logic         look_valid;
   qstat_t       look_stat;
-  copy_t [63:0] look_copy;
   logic         pick_soon;
-  logic [5:0]   snap_head;
-  logic [5:0]   snap_fetch;
-  logic [4:0]   snap_tail;
+  logic [5:0]   free_code;
+  logic [5:0]   read_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) look_pipe <= '0;
@@ -367,42 +413,38 @@ module ring_mgr
     look_hit <= one_hot(1'b1, look_queue);
   end
 
-  for (genvar q = 0; q < 64; q++) begin : g_look
-    copy_t status;
-
-    assign status.tail_top = queue_tail[q][5];
-    assign status.enable = enable[q];
-    assign status.lane   = queue_lane[q];
-    assign status.bound  = queue_bound[q];
-    assign status.conn   = queue_conn[q];
-    assign status.lost   = lost_set[q];
-    assign status.mark   = lost_mark[q];
-
-    always_ff @(posedge clk) begin
-      look_copy[q] <= ((look_pipe[0] && look_hit[q]) || (free_look && free_hit[q])) ? status : '0;
-    end
-  end
-
   always_comb begin
-    merged = '0;
-    for (int q = 0; q < 64; q++) merged = merged | look_copy[q];
+    free_code = '0;
+    for (int q = 0; q < 64; q++) if (free_hit[q]) free_code = free_code | 6'(q);
   end
 
-  // The RAMs are read at the same edge as the copies are taken.
-  always_ff @(posedge clk) begin
-    snap_head  <= head_ram[look_queue];
-    snap_fetch <= fetch_read;
-    snap_tail  <= tail_ram[look_queue];
+  assign read_queue = free_look ? free_code : look_queue;
+  assign mark       = pick_taken ? pick_mark : pick_tail;
+  assign free_lost  = pick_lost && free_position != mark;
 
-    look_stat.head   <= snap_head;
-    look_stat.tail   <= {merged.tail_top, snap_tail};
-    look_stat.fetch  <= snap_fetch;
-    look_stat.enable <= merged.enable;
-    look_stat.lane   <= merged.lane;
-    look_stat.bound  <= merged.bound;
-    look_stat.conn   <= merged.conn;
-    look_stat.lost   <= merged.lost;
-    look_stat.mark   <= merged.mark;
+  // A rise in the previous cycle set a new mark after the lookup was taken.
+  assign free_clear = free_valid && !far_reset_rose &&
+                      (free_position == mark || free_position + 6'd1 == mark);
+
+  always_ff @(posedge clk) begin
+    pick_head   <= head_ram[look_queue];
+    pick_fetch  <= fetch_read;
+    pick_tail   <= tail_ram[read_queue];
+    pick_enable <= enable_ram[look_queue];
+    pick_bind   <= bind_ram[look_queue];
+    pick_lost   <= lost_set[read_queue];
+    pick_taken  <= mark_taken[read_queue];
+    pick_mark   <= mark_ram[read_queue];
+
+    look_stat.head   <= pick_head;
+    look_stat.tail   <= pick_tail;
+    look_stat.fetch  <= pick_fetch;
+    look_stat.enable <= pick_enable;
+    look_stat.bound  <= pick_bind[8];
+    look_stat.lane   <= pick_bind[7:6];
+    look_stat.conn   <= pick_bind[5:0];
+    look_stat.lost   <= pick_lost;
+    look_stat.mark   <= mark;
   end
 
   // BLOCK RAMS
@@ -638,9 +680,28 @@ module ring_mgr
     always_ff @(posedge clk or negedge rst_n) begin
       if (rst_n && reset_seen && !init_active &&
           (head_ram[q] != queue_head[q] || fetch_ram[q] != fetch[q] ||
-           tail_ram[q] != queue_tail[q][4:0]))
+           tail_ram[q] != queue_tail[q] || top_ram[q] != queue_tail[q][5] ||
+           enable_ram[q] != enable[q]))
         $error("ring_mgr: RAM copy of queue %0d differs from its pointers", q);
     end
+  end
+
+  // Each queue's tail at the last rise, against which the lazy mark is checked
+  // whenever a lookup finds the lost bit set
+  logic [63:0][5:0] lost_mark;
+  logic [5:0]       mark_now;
+
+  always_ff @(posedge clk) begin
+    if (far_reset_rise) lost_mark <= queue_tail;
+  end
+
+  assign mark_now = mark_taken[read_queue] ? mark_ram[read_queue] : tail_ram[read_queue];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && reset_seen && (look_pipe[0] || free_look) && lost_set[read_queue] &&
+        mark_now != lost_mark[read_queue])
+      $error("ring_mgr: lost mark of queue %0d is %0d, tail at the rise was %0d",
+             read_queue, mark_now, lost_mark[read_queue]);
   end
 
   function automatic logic [5:0] head_of(input logic [63:0] hit);
@@ -666,7 +727,7 @@ module ring_mgr
     assign written[q]     = (wr_hit[0][q / 2] && wr_addr[0][8] == 1'(q % 2)) ||
                             (wr_hit[1][q / 2] && wr_addr[1][8] == 1'(q % 2));
     assign written_bus[q] = !(wr_hit[0][q / 2] && wr_addr[0][8] == 1'(q % 2));
-    assign owner_bus[q]   = queue_lane[q][1];
+    assign owner_bus[q]   = bind_ram[q][7];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -690,8 +751,15 @@ module ring_mgr
           $error("ring_mgr: consumer and register slave take the lookup together");
         if (fetch_load && look_pipe[0])
           $error("ring_mgr: scheduler and register slave read the fetch RAM together");
-        if (init_active && (head_load || fetch_port_load || tail_go))
-          $error("ring_mgr: pointer port written while the RAM copies are cleared");
+        if (init_active && (head_load || fetch_port_load || tail_go || enable_write || bind_we))
+          $error("ring_mgr: pointer or binding port written while the RAM copies are cleared");
+        if (free_look && free_hit != one_hot(1'b1, free_code))
+          $error("ring_mgr: consumer frees a queue that is not one hot");
+
+        // A tail that moves after its queue was unbound could be missed by the
+        // next OPEN of the queue, which samples the tail through the copy.
+        if (!init_active && tail_go && !bind_ram[tail_pick_queue][8])
+          $error("ring_mgr: tail of unbound queue %0d moves", tail_pick_queue);
 
         if (fetch_load && fetch_next != 6'(fetch_of(fetch_hit) + 1))
           $error("ring_mgr: fetch load of %0d does not follow the pointer", fetch_next);

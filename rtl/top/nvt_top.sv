@@ -182,10 +182,14 @@ module nvt_top
   logic [3:0]             link_up;
   logic [3:0][1:0]        link_speed;
   logic [63:0][5:0]       queue_head;
-  logic [63:0][5:0]       queue_tail;
-  logic [63:0]            queue_bound;
-  logic [63:0][1:0]       queue_lane;
-  logic [63:0][5:0]       queue_conn;
+  logic                   tail_copy_we;
+  logic [5:0]             tail_copy_queue;
+  logic [5:0]             tail_copy_value;
+  logic                   bind_we;
+  logic [5:0]             bind_queue;
+  logic                   bind_bound;
+  logic [1:0]             bind_lane;
+  logic [5:0]             bind_conn;
 
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_lane
     lane u_lane (
@@ -372,10 +376,14 @@ module nvt_top
     .cmd_ready   (conn_cmd_ready),
     .cmd         (conn_cmd),
     .lane_failed (lane_failed),
-    .queue_tail  (queue_tail),
-    .queue_bound (queue_bound),
-    .queue_lane  (queue_lane),
-    .queue_conn  (queue_conn)
+    .tail_copy_we (tail_copy_we),
+    .tail_copy_queue (tail_copy_queue),
+    .tail_copy_value (tail_copy_value),
+    .bind_we     (bind_we),
+    .bind_queue  (bind_queue),
+    .bind_bound  (bind_bound),
+    .bind_lane   (bind_lane),
+    .bind_conn   (bind_conn)
   );
 
   // RING MANAGER
@@ -389,11 +397,15 @@ module nvt_top
     .post_data     (post_data),
     .post_last     (post_last),
     .post_meta     (post_meta),
-    .queue_bound   (queue_bound),
-    .queue_lane    (queue_lane),
-    .queue_conn    (queue_conn),
+    .bind_we       (bind_we),
+    .bind_queue    (bind_queue),
+    .bind_bound    (bind_bound),
+    .bind_lane     (bind_lane),
+    .bind_conn     (bind_conn),
     .queue_head    (queue_head),
-    .queue_tail    (queue_tail),
+    .tail_copy_we  (tail_copy_we),
+    .tail_copy_queue (tail_copy_queue),
+    .tail_copy_value (tail_copy_value),
     .rb_req        (s_req[SLAVE_RING]),
     .rb_we         (s_we),
     .rb_addr       (s_addr),

@@ -279,32 +279,69 @@ module host_unit_tb;
   logic [3:0]        cmd_ready = '0;
   conn_cmd_t         cmd;
   logic [3:0][63:0]  lane_failed = '0;
+  logic              tail_copy_we = 1'b0;
+  logic [5:0]        tail_copy_queue = '0;
+  logic [5:0]        tail_copy_value = '0;
+  logic              bind_we;
+  logic [5:0]        bind_queue;
+  logic              bind_bound;
+  logic [1:0]        bind_lane;
+  logic [5:0]        bind_conn;
+
+  // The ring manager's side: the tails it streams and the binding it keeps from
+  // the write port, cleared by a core reset as its copy is.
   logic [63:0][5:0]  queue_tail = '0;
-  logic [63:0]       queue_bound;
-  logic [63:0][1:0]  queue_lane;
-  logic [63:0][5:0]  queue_conn;
+  logic [63:0]       queue_bound = '0;
+  logic [63:0][1:0]  queue_lane = '0;
+  logic [63:0][5:0]  queue_conn = '0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_bound <= '0;
+      queue_lane  <= '0;
+      queue_conn  <= '0;
+    end else if (bind_we) begin
+      queue_bound[bind_queue] <= bind_bound;
+      queue_lane[bind_queue]  <= bind_lane;
+      queue_conn[bind_queue]  <= bind_conn;
+    end
+  end
+
+  task automatic set_tail(input int queue, input logic [5:0] value);
+    @(negedge core_clk);
+    tail_copy_we    = 1'b1;
+    tail_copy_queue = 6'(queue);
+    tail_copy_value = value;
+    queue_tail[queue] = value;
+    @(negedge core_clk);
+    tail_copy_we = 1'b0;
+  endtask
 
   conn_mgr u_conn (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .rb_req      (s_req[SLAVE_CONN]),
-    .rb_we       (s_we),
-    .rb_addr     (s_addr),
-    .rb_wdata    (s_wdata),
-    .rb_ack      (s_ack[SLAVE_CONN]),
-    .rb_rdata    (s_rdata[SLAVE_CONN]),
-    .tbl_we      (tbl_we),
-    .tbl_conn    (tbl_conn),
-    .tbl_valid   (tbl_valid),
-    .tbl_tuple   (tbl_tuple),
-    .cmd_valid   (cmd_valid),
-    .cmd_ready   (cmd_ready),
-    .cmd         (cmd),
-    .lane_failed (lane_failed),
-    .queue_tail  (queue_tail),
-    .queue_bound (queue_bound),
-    .queue_lane  (queue_lane),
-    .queue_conn  (queue_conn)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .rb_req          (s_req[SLAVE_CONN]),
+    .rb_we           (s_we),
+    .rb_addr         (s_addr),
+    .rb_wdata        (s_wdata),
+    .rb_ack          (s_ack[SLAVE_CONN]),
+    .rb_rdata        (s_rdata[SLAVE_CONN]),
+    .tbl_we          (tbl_we),
+    .tbl_conn        (tbl_conn),
+    .tbl_valid       (tbl_valid),
+    .tbl_tuple       (tbl_tuple),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd             (cmd),
+    .lane_failed     (lane_failed),
+    .tail_copy_we    (tail_copy_we),
+    .tail_copy_queue (tail_copy_queue),
+    .tail_copy_value (tail_copy_value),
+    .bind_we         (bind_we),
+    .bind_queue      (bind_queue),
+    .bind_bound      (bind_bound),
+    .bind_lane       (bind_lane),
+    .bind_conn       (bind_conn)
   );
 
   // HOST STAGING ACCESS

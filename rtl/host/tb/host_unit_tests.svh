@@ -353,8 +353,8 @@
     end
 
     // OPEN
-    for (int q = 0; q < 64; q++) queue_tail[q] = 6'(q * 7 + 3);
-    queue_tail[17] = 6'h2B;
+    for (int q = 0; q < 64; q++) set_tail(q, 6'(q * 7 + 3));
+    set_tail(17, 6'h2B);
     open_and_check("conn_open", 5, 32'h0A00_0105, 32'h0A00_0001, 32'hC001_1124, 32'h8000_0001, 2, 17, 1'b1, 1'b0);
 
     // Second OPEN on a bound queue, OPEN of an open connection
@@ -364,7 +364,7 @@
     reg_read(conn_addr(5, 'h18), value);
     check("conn_refusal_keeps_open", value[1:0], 1);
 
-    queue_tail[18] = 6'h3F;
+    set_tail(18, 6'h3F);
     open_and_check("conn_open", 9, 32'h0A00_0109, 32'h0A00_0001, 32'hC009_1124, 32'h10, 1, 18, 1'b0, 1'b1);
 
     // Field writes while open change readback and nothing else
@@ -402,7 +402,7 @@
                                    cmd_log[cmds_before].command.conn}, {2'd2, CONN_CMD_CLOSE, 6'd5});
 
     // Re-OPEN on another port and queue uses the fields written while open
-    queue_tail[20] = 6'h11;
+    set_tail(20, 6'h11);
     open_and_check("conn_reopen", 5, 32'h0B00_0005, 32'h0A00_0001, 32'hC001_1124, 32'h9000_0000, 0, 20, 1'b1, 1'b1);
     open_and_check("conn_open_freed_queue", 11, 32'h0A00_010B, 32'h0A00_0002, 32'hC00B_0FA0, 32'hFFFF_FFF0, 3, 17, 1'b0, 1'b0);
 

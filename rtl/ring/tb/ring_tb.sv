@@ -20,11 +20,15 @@ module ring_tb;
   logic [3:0][63:0]  post_data = '0;
   logic [3:0]        post_last = '0;
   post_meta_t [3:0]  post_meta = '0;
-  logic [63:0]       queue_bound = '0;
-  logic [63:0][1:0]  queue_lane = '0;
-  logic [63:0][5:0]  queue_conn = '0;
+  logic              bind_we = 1'b0;
+  logic [5:0]        bind_queue = '0;
+  logic              bind_bound = 1'b0;
+  logic [1:0]        bind_lane = '0;
+  logic [5:0]        bind_conn = '0;
   logic [63:0][5:0]  queue_head;
-  logic [63:0][5:0]  queue_tail;
+  logic              tail_copy_we;
+  logic [5:0]        tail_copy_queue;
+  logic [5:0]        tail_copy_value;
   logic              rb_req = 1'b0;
   logic              rb_we = 1'b0;
   logic [23:0]       rb_addr = '0;
@@ -48,41 +52,52 @@ module ring_tb;
   logic              far_reset = 1'b0;
 
   ring_mgr dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .post_valid    (post_valid),
-    .post_ready    (post_ready),
-    .post_data     (post_data),
-    .post_last     (post_last),
-    .post_meta     (post_meta),
-    .queue_bound   (queue_bound),
-    .queue_lane    (queue_lane),
-    .queue_conn    (queue_conn),
-    .queue_head    (queue_head),
-    .queue_tail    (queue_tail),
-    .rb_req        (rb_req),
-    .rb_we         (rb_we),
-    .rb_addr       (rb_addr),
-    .rb_wdata      (rb_wdata),
-    .rb_ack        (rb_ack),
-    .rb_rdata      (rb_rdata),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req           (req),
-    .wvalid        (wvalid),
-    .wready        (1'b1),
-    .wdata         (wdata),
-    .wstrb         (wstrb),
-    .rsp_valid     (rsp_valid),
-    .rsp_ready     (rsp_ready),
-    .rsp_kind      (rsp_kind),
-    .rsp_tag       (rsp_tag),
-    .rsp_data      (rsp_data),
-    .rsp_last      (rsp_last),
-    .rsp_abort     (rsp_abort),
-    .stg_far_reset (far_reset),
-    .events        (events)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .post_valid      (post_valid),
+    .post_ready      (post_ready),
+    .post_data       (post_data),
+    .post_last       (post_last),
+    .post_meta       (post_meta),
+    .bind_we         (bind_we),
+    .bind_queue      (bind_queue),
+    .bind_bound      (bind_bound),
+    .bind_lane       (bind_lane),
+    .bind_conn       (bind_conn),
+    .queue_head      (queue_head),
+    .tail_copy_we    (tail_copy_we),
+    .tail_copy_queue (tail_copy_queue),
+    .tail_copy_value (tail_copy_value),
+    .rb_req          (rb_req),
+    .rb_we           (rb_we),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_ack          (rb_ack),
+    .rb_rdata        (rb_rdata),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req             (req),
+    .wvalid          (wvalid),
+    .wready          (1'b1),
+    .wdata           (wdata),
+    .wstrb           (wstrb),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_kind        (rsp_kind),
+    .rsp_tag         (rsp_tag),
+    .rsp_data        (rsp_data),
+    .rsp_last        (rsp_last),
+    .rsp_abort       (rsp_abort),
+    .stg_far_reset   (far_reset),
+    .events          (events)
   );
+
+  // TAIL COPY
+  // Kept from the tail stream as the connection manager keeps it. A tail lags the
+  // ring manager's own by a cycle.
+  logic [63:0][5:0] queue_tail = '0;
+
+  always @(posedge clk) if (tail_copy_we) queue_tail[tail_copy_queue] <= tail_copy_value;
 
   // FAULT SELECTION
   // +break=NAME feeds one check a bad input, to show that the check can fail.
@@ -248,6 +263,18 @@ module ring_tb;
     lane_bad_every = bad_every;
     lane_go        = 4'hF;
     while (lane_go != '0) @(negedge clk);
+  endtask
+
+  // BINDING PORT
+  task automatic bind_write(input int queue, input bit bound, input logic [1:0] lane,
+                            input int conn);
+    bind_we    = 1'b1;
+    bind_queue = 6'(queue);
+    bind_bound = bound;
+    bind_lane  = lane;
+    bind_conn  = 6'(conn);
+    @(negedge clk);
+    bind_we = 1'b0;
   endtask
 
   // REGISTER BUS
@@ -461,17 +488,16 @@ module ring_tb;
     longint      start;
     real         rate;
 
-    for (int q = 0; q < 64; q++) begin
-      queue_lane[q]  = lane_of(q);
-      queue_conn[q]  = 6'(63 - q);
-      queue_bound[q] = 1'b1;
-      reserve[q]     = 0;
-    end
-    if (broken("owner")) queue_conn[17] = 6'd0;
+    for (int q = 0; q < 64; q++) reserve[q] = 0;
 
     wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(80);
+
+    // The copy is cleared in the 64 cycles after reset, so binding starts later.
+    for (int q = 0; q < 64; q++)
+      bind_write(q, 1'b1, lane_of(q), (broken("owner") && q == 17) ? 0 : 63 - q);
+
 
     // OWNER
     begin
@@ -482,7 +508,21 @@ module ring_tb;
         if (value != {22'd0, lane_of(q), 1'b0, 1'b1, 6'(63 - q)}) bad++;
       end
       check("owner", bad == 0, $sformatf("%0d owner registers wrong", bad));
+
+      // Unbinding keeps the lane and connection, as after a CLOSE.
+      bad = 0;
+      bind_write(60, 1'b0, lane_of(60), 3);
+      rb_read(queue_reg(60, 20), value);
+      if (value != {22'd0, lane_of(60), 1'b0, 1'b0, 6'd3}) bad++;
+      bind_write(60, 1'b1, lane_of(60), 3);
+      rb_read(queue_reg(60, 20), value);
+      if (value != {22'd0, lane_of(60), 1'b0, broken("owner-unbind") ? 1'b0 : 1'b1, 6'd3}) bad++;
+      bind_write(60, 1'b1, lane_of(60), 63 - 60);
+      check("owner-unbind", bad == 0, $sformatf("%0d owner reads wrong", bad));
     end
+
+    // Two lanes posting into one queue trips the assertion in the array.
+    if (broken("owner-lane")) bind_write(0, 1'b1, 2'd3, 63);
 
     // POSTING, FOUR LANES AT ONCE
     start = cycle;
@@ -784,18 +824,152 @@ module ring_tb;
       check("lost-signature", bad == 0, $sformatf("%0d queues wrong", bad));
     end
 
+    // LOST MARKS AGAINST TAIL WRITES, FREES AND LOOKUPS
+    // The mark is taken lazily at a queue's first tail write after the rise, so
+    // the cases where a rise meets a tail write, a free or a lookup in the same
+    // cycle are forced here. QUEUE_LOST had tail writes after the last rise, so
+    // its mark RAM holds an older mark.
+    begin
+      int lost_before;
+      int mismatch_before;
+      int first;
+      int frees;
+      int bad;
+      bit lookup_seen;
+
+      // Rise in the cycle of a tail write: the entry being written is not lost.
+      lost_before     = event_count[5];
+      mismatch_before = event_count[2];
+      rb_write(queue_reg(QUEUE_LOST, 8), 32'd0);
+      first = ring[QUEUE_LOST].size();
+      for (int i = 0; i < 3; i++) begin
+        model_entry_t e;
+        e = make_entry(QUEUE_LOST, 0, 1'b1);
+        e.lost = 1'b1;
+        post_entry(int'(lane_of(QUEUE_LOST)), QUEUE_LOST, e);
+      end
+      wait_cycles(20);
+      fork
+        post_entry(int'(lane_of(QUEUE_LOST)), QUEUE_LOST, make_entry(QUEUE_LOST, 0, 1'b0));
+        begin
+          while (!(dut.tail_go && int'(dut.tail_pick_queue) == QUEUE_LOST)) @(negedge clk);
+          far_reset = 1'b1;
+        end
+      join
+      wait_cycles(20);
+      far_reset = 1'b0;
+      bad = 0;
+      for (int i = first; i < ring[QUEUE_LOST].size(); i++) begin
+        rb_read(side_reg(QUEUE_LOST, i % 32, 1), value);
+        if (value[10] != ring[QUEUE_LOST][i].lost) bad++;
+      end
+      rb_write(queue_reg(QUEUE_LOST, 8), 32'd1);
+      wait_drained(20000);
+      wait_cycles(20);
+      check("lost-same", bad == 0 && event_count[5] - lost_before == 3 &&
+                         event_count[2] - mismatch_before == 0,
+            $sformatf("%0d side bits wrong, %0d lost consumed, %0d mismatches", bad,
+                      event_count[5] - lost_before, event_count[2] - mismatch_before));
+
+      // Rise in the cycle that the consumer looks up the third of six entries:
+      // that entry takes the status from before the rise and is not lost, the
+      // three behind it are.
+      lost_before     = event_count[5];
+      mismatch_before = event_count[2];
+      rb_write(queue_reg(QUEUE_FREE, 8), 32'd0);
+      for (int i = 0; i < 6; i++) begin
+        model_entry_t e;
+        e = make_entry(QUEUE_FREE, 0, i >= 3);
+        e.lost = i >= 3;
+        post_entry(int'(lane_of(QUEUE_FREE)), QUEUE_FREE, e);
+      end
+      wait_cycles(20);
+      frees = 0;
+      rb_write(queue_reg(QUEUE_FREE, 8), 32'd1);
+      while (frees < 3) begin
+        @(negedge clk);
+        if (dut.free_look && dut.free_hit[QUEUE_FREE]) frees++;
+      end
+      far_reset = 1'b1;
+      wait_cycles(20);
+      far_reset = 1'b0;
+      wait_drained(20000);
+      wait_cycles(20);
+      check("lost-free", event_count[5] - lost_before == 3 && event_count[2] - mismatch_before == 0,
+            $sformatf("%0d lost consumed, %0d mismatches", event_count[5] - lost_before,
+                      event_count[2] - mismatch_before));
+
+      // Two rises with no tail write between them: the second mark is the tail,
+      // not the mark RAM's word from the first.
+      lost_before     = event_count[5];
+      mismatch_before = event_count[2];
+      rb_write(queue_reg(QUEUE_LOST, 8), 32'd0);
+      for (int i = 0; i < 2; i++) begin
+        model_entry_t e;
+        e = make_entry(QUEUE_LOST, 0, 1'b1);
+        e.lost = 1'b1;
+        post_entry(int'(lane_of(QUEUE_LOST)), QUEUE_LOST, e);
+      end
+      wait_cycles(20);
+      repeat (2) begin
+        far_reset = 1'b1;
+        wait_cycles(10);
+        far_reset = 1'b0;
+        wait_cycles(10);
+      end
+      post_entry(int'(lane_of(QUEUE_LOST)), QUEUE_LOST, make_entry(QUEUE_LOST, 0, 1'b0));
+      wait_cycles(20);
+
+      rb_write(queue_reg(QUEUE_LOST, 8), 32'd1);
+      wait_drained(20000);
+      wait_cycles(20);
+      check("lost-again", event_count[5] - lost_before == 2 && event_count[2] - mismatch_before == 0,
+            $sformatf("%0d lost consumed, %0d mismatches", event_count[5] - lost_before,
+                      event_count[2] - mismatch_before));
+
+      // Rise in the cycle that a side read takes its lookup: the read shows the
+      // status from before the rise, and the next read the new mark.
+      lost_before     = event_count[5];
+      mismatch_before = event_count[2];
+      lookup_seen = 1'b0;
+      rb_write(queue_reg(QUEUE_EMPTY, 8), 32'd0);
+      post_entry(int'(lane_of(QUEUE_EMPTY)), QUEUE_EMPTY, make_entry(QUEUE_EMPTY, 0, 1'b0));
+      wait_cycles(20);
+      bad = 0;
+      fork
+        rb_read(side_reg(QUEUE_EMPTY, (ring[QUEUE_EMPTY].size() - 1) % 32, 1), value);
+        begin
+          while (!dut.look_pipe[0]) @(negedge clk);
+          far_reset = 1'b1;
+          lookup_seen = 1'b1;
+        end
+      join
+      if (value[10] != 1'b0 || !lookup_seen) bad++;
+      wait_cycles(10);
+      far_reset = 1'b0;
+      rb_read(side_reg(QUEUE_EMPTY, (ring[QUEUE_EMPTY].size() - 1) % 32, 1), value);
+      if (value[10] != 1'b1) bad++;
+      rb_write(queue_reg(QUEUE_EMPTY, 8), 32'd1);
+      wait_drained(20000);
+      wait_cycles(20);
+      check("lost-lookup", bad == 0 && event_count[5] - lost_before == 1 &&
+                           event_count[2] - mismatch_before == 0,
+            $sformatf("%0d side reads wrong, %0d lost consumed, %0d mismatches", bad,
+                      event_count[5] - lost_before, event_count[2] - mismatch_before));
+    end
+
     if (failures == 0) $display("RESULT PASS");
     else $display("RESULT FAIL (%0d checks)", failures);
     if (failures != 0) $fatal(1, "ring_tb failed");
     $finish;
   end
 
-  // Two lanes posting into one queue trips the assertion in the array.
-  initial begin
-    if (broken("owner-lane")) begin
-      wait (rst_n);
-      wait_cycles(100);
-      queue_lane[0] = 2'd3;
+  // A lazy mark that skips the tail write of the rise cycle keeps an older mark.
+  always @(negedge clk) begin
+    if (broken("lost-lazy")) begin
+      #1;
+      if (dut.far_reset_rise && dut.tail_go) force dut.mark_write = 1'b0;
+      else release dut.mark_write;
     end
   end
 

@@ -14,11 +14,14 @@ module ring_x_tb;
   logic [3:0][63:0]  post_data;
   logic [3:0]        post_last;
   post_meta_t [3:0]  post_meta;
-  logic [63:0]       queue_bound;
-  logic [63:0][1:0]  queue_lane;
-  logic [63:0][5:0]  queue_conn;
+  logic              bind_we;
+  logic [5:0]        bind_queue;
+  logic [1:0]        bind_lane;
+  logic [5:0]        bind_conn;
   logic [63:0][5:0]  queue_head;
-  logic [63:0][5:0]  queue_tail;
+  logic              tail_copy_we;
+  logic [5:0]        tail_copy_queue;
+  logic [5:0]        tail_copy_value;
   logic              rb_req;
   logic              rb_we;
   logic [23:0]       rb_addr;
@@ -39,41 +42,50 @@ module ring_x_tb;
   logic [15:0]       events;
 
   ring_mgr dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .post_valid    (post_valid),
-    .post_ready    (post_ready),
-    .post_data     (post_data),
-    .post_last     (post_last),
-    .post_meta     (post_meta),
-    .queue_bound   (queue_bound),
-    .queue_lane    (queue_lane),
-    .queue_conn    (queue_conn),
-    .queue_head    (queue_head),
-    .queue_tail    (queue_tail),
-    .rb_req        (rb_req),
-    .rb_we         (rb_we),
-    .rb_addr       (rb_addr),
-    .rb_wdata      (rb_wdata),
-    .rb_ack        (rb_ack),
-    .rb_rdata      (rb_rdata),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req           (req),
-    .wvalid        (wvalid),
-    .wready        (1'b1),
-    .wdata         (wdata),
-    .wstrb         (wstrb),
-    .rsp_valid     (rsp_valid),
-    .rsp_ready     (rsp_ready),
-    .rsp_kind      (2'd0),
-    .rsp_tag       (rsp_tag),
-    .rsp_data      (rsp_data),
-    .rsp_last      (rsp_last),
-    .rsp_abort     (1'b0),
-    .stg_far_reset (1'b0),
-    .events        (events)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .post_valid      (post_valid),
+    .post_ready      (post_ready),
+    .post_data       (post_data),
+    .post_last       (post_last),
+    .post_meta       (post_meta),
+    .bind_we         (bind_we),
+    .bind_queue      (bind_queue),
+    .bind_bound      (1'b1),
+    .bind_lane       (bind_lane),
+    .bind_conn       (bind_conn),
+    .queue_head      (queue_head),
+    .tail_copy_we    (tail_copy_we),
+    .tail_copy_queue (tail_copy_queue),
+    .tail_copy_value (tail_copy_value),
+    .rb_req          (rb_req),
+    .rb_we           (rb_we),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_ack          (rb_ack),
+    .rb_rdata        (rb_rdata),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req             (req),
+    .wvalid          (wvalid),
+    .wready          (1'b1),
+    .wdata           (wdata),
+    .wstrb           (wstrb),
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_kind        (2'd0),
+    .rsp_tag         (rsp_tag),
+    .rsp_data        (rsp_data),
+    .rsp_last        (rsp_last),
+    .rsp_abort       (1'b0),
+    .stg_far_reset   (1'b0),
+    .events          (events)
   );
+
+  // Tails as the stream gives them
+  logic [63:0][5:0]  queue_tail = '0;
+
+  always @(posedge clk) if (tail_copy_we) queue_tail[tail_copy_queue] <= tail_copy_value;
 
   // UNKNOWN CONTROL OUTPUTS
   int unknown = 0;
@@ -83,8 +95,9 @@ module ring_x_tb;
     if (rst_n) begin
       checked++;
       if ($isunknown({post_ready, rb_ack, req_valid, wvalid, rsp_ready, events,
-                      queue_head, queue_tail}) ||
-          (rb_ack && $isunknown(rb_rdata)) || (req_valid && $isunknown(req))) begin
+                      queue_head, tail_copy_we}) ||
+          (rb_ack && $isunknown(rb_rdata)) || (req_valid && $isunknown(req)) ||
+          (tail_copy_we && $isunknown({tail_copy_queue, tail_copy_value}))) begin
         if (unknown < 5) $display("unknown control output at %0t", $time);
         unknown++;
       end
@@ -156,14 +169,23 @@ module ring_x_tb;
     rsp_tag     = '0;
     rsp_data    = '0;
     rsp_last    = 1'b0;
-    for (int q = 0; q < 64; q++) begin
-      queue_lane[q]  = 2'(q % 4);
-      queue_conn[q]  = 6'(q);
-      queue_bound[q] = 1'b1;
-    end
+    bind_we     = 1'b0;
+    bind_queue  = '0;
+    bind_lane   = '0;
+    bind_conn   = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (70) @(negedge clk);
+
+    // Binding after the 64-cycle clear of the copies
+    for (int q = 0; q < 64; q++) begin
+      bind_we    = 1'b1;
+      bind_queue = 6'(q);
+      bind_lane  = 2'(q % 4);
+      bind_conn  = 6'(q);
+      @(negedge clk);
+    end
+    bind_we = 1'b0;
 
     // One entry per lane into queues 0 to 3, 40 bytes of data each
     // Two lanes share a post bus, so each lane waits for its own ready.
