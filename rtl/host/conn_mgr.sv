@@ -49,24 +49,15 @@ module conn_mgr
   // REQUEST REGISTER
   // The request is taken into flops first, so that the address decode and the
   // register read selection start here rather than at the bus decoder. Every
-  // access is answered a cycle later for it.
+  // access is answered a cycle later for it. A command is judged busy by the
+  // state at the bus request, as before the register, so that a command written
+  // in the sequencer's last cycle is still ignored and the OPEN that follows a
+  // command samples its tail no earlier than it did.
   logic        req;
   logic        req_we;
   logic [15:2] req_addr;
   logic [31:0] req_wdata;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) req <= 1'b0;
-    else req <= rb_req;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rb_req) begin
-      req_we    <= rb_we;
-      req_addr  <= rb_addr[15:2];
-      req_wdata <= rb_wdata;
-    end
-  end
+  logic        req_busy;
 
   // CONNECTION STATE
   logic [63:0]      open;
@@ -122,6 +113,20 @@ module conn_mgr
   assign reg_valid = (req_addr[15:11] == 5'd0);
   assign busy      = (state != IDLE);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) req <= 1'b0;
+    else req <= rb_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_req) begin
+      req_we    <= rb_we;
+      req_addr  <= rb_addr[15:2];
+      req_wdata <= rb_wdata;
+      req_busy  <= busy;
+    end
+  end
+
   // The host's field reads and the sequencer's reads share the RAM read port, and a
   // host read waits while the sequencer holds it.
   logic seq_reading;
@@ -155,7 +160,8 @@ module conn_mgr
   // Each queue's tail, kept from the ring manager's tail stream in distributed
   // RAM (flops in the ASIC, not a macro) and cleared in the 64 cycles after reset.
   // The stream brings nothing then, since no queue can be bound before the clear
-  // is over: an OPEN waits for it before it samples the tail.
+  // is over: an OPEN waits for it in READ_CONFIG, and a CLOSE reaches TABLE only
+  // for a connection opened since reset.
   logic       init_active;
   logic [5:0] init_queue;
   logic [5:0] tail_ram [64];
@@ -210,10 +216,10 @@ module conn_mgr
       tbl_we  <= '0;
       bind_we <= 1'b0;
 
-      if (start && busy) overrun[reg_conn] <= 1'b1;
+      if (start && req_busy) overrun[reg_conn] <= 1'b1;
 
       unique case (state)
-        IDLE: if (start) begin
+        IDLE: if (start && !req_busy) begin
           active     <= reg_conn;
           active_cmd <= req_wdata[1:0];
           result[reg_conn] <= RESULT_PENDING;
@@ -228,7 +234,7 @@ module conn_mgr
           end
         end
 
-        READ_CONFIG: state <= CHECK;
+        READ_CONFIG: if (!init_active) state <= CHECK;
 
         CHECK: begin
           port  <= ram_rdata[1:0];
@@ -255,7 +261,7 @@ module conn_mgr
           state <= TABLE;
         end
 
-        TABLE: if (!init_active) begin
+        TABLE: begin
           tbl_we[port] <= 1'b1;
           tbl_conn     <= active;
           tbl_valid    <= (active_cmd == CONN_CMD_OPEN);
@@ -271,13 +277,19 @@ module conn_mgr
           cmd.isn   <= (active_cmd == CONN_CMD_OPEN) ? ram_rdata : '0;
         end
 
+        // The binding is sent a cycle ahead, so that the ring manager's copy
+        // changes together with queue_bound. A CLOSE sends the lane and
+        // connection again, which the queue keeps while unbound.
         SEND: if (cmd_ready[port]) begin
-          cmd_valid <= '0;
-          state     <= DONE;
+          cmd_valid  <= '0;
+          state      <= DONE;
+          bind_we    <= 1'b1;
+          bind_queue <= queue;
+          bind_bound <= active_cmd == CONN_CMD_OPEN;
+          bind_lane  <= port;
+          bind_conn  <= active;
         end
 
-        // The ring manager's copy of the binding follows a cycle later. A CLOSE
-        // sends the lane and connection again, which the queue keeps unbound.
         DONE: begin
           if (active_cmd == CONN_CMD_OPEN) begin
             open[active]       <= 1'b1;
@@ -288,11 +300,6 @@ module conn_mgr
             open[active]       <= 1'b0;
             queue_bound[queue] <= 1'b0;
           end
-          bind_we    <= 1'b1;
-          bind_queue <= queue;
-          bind_bound <= active_cmd == CONN_CMD_OPEN;
-          bind_lane  <= port;
-          bind_conn  <= active;
           result[active] <= {2'b00, RESULT_OK};
           state <= IDLE;
         end

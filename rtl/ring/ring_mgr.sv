@@ -686,6 +686,20 @@ module ring_mgr
     end
   end
 
+  // Cycle in which each queue's copy last read unbound for the first time
+  longint cycle;
+  longint unbound_at [64];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= 0;
+      for (int q = 0; q < 64; q++) unbound_at[q] <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      if (bind_we && !bind_bound && bind_ram[bind_queue][8]) unbound_at[bind_queue] <= cycle + 1;
+    end
+  end
+
   // Each queue's tail at the last rise, against which the lazy mark is checked
   // whenever a lookup finds the lost bit set
   logic [63:0][5:0] lost_mark;
@@ -756,10 +770,12 @@ module ring_mgr
         if (free_look && free_hit != one_hot(1'b1, free_code))
           $error("ring_mgr: consumer frees a queue that is not one hot");
 
-        // A tail that moves after its queue was unbound could be missed by the
-        // next OPEN of the queue, which samples the tail through the copy.
-        if (!init_active && tail_go && !bind_ram[tail_pick_queue][8])
-          $error("ring_mgr: tail of unbound queue %0d moves", tail_pick_queue);
+        // A tail that moves 7 or more cycles after its queue was unbound could be
+        // missed by an OPEN of the queue, which samples the tail through the copy.
+        if (!init_active && tail_go && !bind_ram[tail_pick_queue][8] &&
+            cycle - unbound_at[tail_pick_queue] >= 7)
+          $error("ring_mgr: tail of queue %0d moves %0d cycles after it was unbound",
+                 tail_pick_queue, cycle - unbound_at[tail_pick_queue]);
 
         if (fetch_load && fetch_next != 6'(fetch_of(fetch_hit) + 1))
           $error("ring_mgr: fetch load of %0d does not follow the pointer", fetch_next);
