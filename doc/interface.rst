@@ -899,4 +899,6 @@ write. Bytes that the host sends after a write of ``RESET_CTRL[8]`` or ``[9]`` m
 if they arrive before the reset ends, so the host waits at least 10 µs before its next
 command. A register access in the first cycle after a reset ends is served normally,
 except that a counter may still read its old value (see Event counters). A
-staging access (``DATA``) in that cycle is aborted if staging is not yet ready.
+staging access (``DATA``) in that cycle is aborted if staging is not yet ready. An OPEN
+written in the first 64 cycles after a core-domain reset completes only after them, and
+reads result 3 until then, because the copies of the queue tails are cleared first.

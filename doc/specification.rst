@@ -203,6 +203,41 @@ and its side-table write are done.
      - 1 each
      - the header or data digest was present and good
 
+Queue binding and tails
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block and the ring manager exchange one queue's binding or tail at a time,
+each on a registered write port into a 64-word copy held by the other unit. The lanes
+still take every queue's head from the ring manager as a vector (``queue_head``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 26 40
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``bind_we``
+     - 1
+     - register block to ring manager
+     - one write, in the cycle in which the register block's own binding changes
+   * - ``bind_queue``, ``bind_bound``, ``bind_lane``, ``bind_conn``
+     - 6, 1, 2, 6
+     - register block to ring manager
+     - the queue, and its bound bit, port and connection. A CLOSE writes bound 0 with
+       the last port and connection.
+   * - ``tail_copy_we``
+     - 1
+     - ring manager to register block
+     - one write, in the cycle after the ring manager's tail of the queue moved
+   * - ``tail_copy_queue``, ``tail_copy_value``
+     - 6, 6
+     - ring manager to register block
+     - the queue and its new tail (count mod 64)
+
+Neither port is written in the 64 cycles after reset, while both copies are cleared.
+
 Register bus
 ~~~~~~~~~~~~
 
@@ -239,6 +274,27 @@ closed, the queue is unbound and the result is 0. A later OPEN on the queue ther
 samples a tail that no capsule of the old connection can still move, and no late write of
 the old connection can land in a slot of the new one. Entries already posted stay in the
 ring. A CLOSE is not a failure and counts neither 29 nor 31.
+
+The register block takes the tail from its copy of the ring manager's tails, which lags
+the tail flops by one cycle. This cannot change the tail that an OPEN sends. The queue of
+an OPEN is unbound, either since reset or since a CLOSE completed. That CLOSE completed
+after the lane had taken it, when the lane was not in the middle of a post and had
+discarded every unposted capsule of the connection, so the only post that can still move
+the tail is one whose eight beats the ring manager had already taken. Counting from the
+cycle in which that last beat is taken:
+
+* The tail moves at the end of cycle 9 at the latest (two words held by the other bus,
+  three cycles of landing and the side write, the tail register, a wait at the tail port).
+* The lane takes the CLOSE in cycle 2 at the earliest, and the sequencer is idle in
+  cycle 4. An OPEN then needs eight cycles from its bus request to TABLE, one of them in
+  the request register, so TABLE comes in cycle 12 at the earliest.
+* In TABLE the copy holds every tail write up to the end of cycle 10.
+
+One cycle is to spare, as it was when TABLE read the tail flops directly one cycle
+earlier. A command is judged busy by the state at its bus request, so the request
+register does not let an OPEN start sooner after the previous command. A simulation
+assertion in the ring manager reports a tail that moves 7 or more cycles after its
+queue's copy reads unbound, the first cycle in which an OPEN could miss it.
 
 A segment belongs to a connection when its IP source is ``HOST_IP``, IP destination
 ``LOCAL_IP``, TCP source port the host port and TCP destination port the local port, and
@@ -494,10 +550,36 @@ until the post is done.
 The bus fan-out is registered once per group of 8 pairs, and the bus and channel choice
 once more next to each pair, because a single bus net across all 64 RAMs took 14 ns. A
 channel's 32:1 choice is made of one copy of every pair's output, held at zero unless the
-channel read that pair (a flop with a synchronous reset), and a two-level OR. Every
-queue's head, fetch and low tail bits are also kept in 64-word distributed RAMs, written
-through the same ports as the pointers, and the status lookup of the register slave and
-the scheduler's read of a fetch pointer read those copies.
+channel read that pair (a flop with a synchronous reset), and a two-level OR.
+
+Pointer copies
+~~~~~~~~~~~~~~
+
+Every queue's head, fetch pointer, tail and consumer enable are held in flops, because
+the scheduler's work vector and the lanes' full checks need all 64 at once. Each is also
+written, through the same port and in the same cycle, into a 64-word distributed RAM
+(flops in the ASIC, not a macro), and one queue's fields are read from these copies rather
+than chosen from 64 sets of flops. The binding of a queue (bound, port, connection) has
+no flops in the ring manager at all. The register block sends it through a write port
+(``bind_we``, ``bind_queue``, ``bind_bound``, ``bind_lane``, ``bind_conn``) into one more
+copy, in the cycle that its own ``queue_bound`` changes, and a CLOSE sends the last port
+and connection again with bound cleared. The tail RAM holds the whole count. Its top bit
+toggles at entry 31, so the tail port reads it back from a one-bit copy of its own instead
+of from the tail flops.
+
+Every tail write also leaves the ring manager registered on a tail stream
+(``tail_copy_we``, ``tail_copy_queue``, ``tail_copy_value``), from which the register
+block keeps a 64-word copy of its own for the tail that an OPEN sends to the lane. The
+copies of both units are cleared in the 64 cycles after reset. Nothing writes them then:
+no queue has entries, lookups wait, and an OPEN waits for the register block's clear
+before it reads its configuration, so no queue is bound before both are done.
+
+The status lookup reads head, fetch, tail, enable, binding and the lost-mark state of one
+queue in the cycle in which it is granted and registers them once, which keeps its
+latency (the register slave's fields three cycles after it names the queue, the
+consumer's mark in the cycle after its lookup). The consumer names the queue it frees one
+hot, and the lookup encodes it. The lost and taken bits are the only fields chosen from
+64 flops.
 
 Rates, in core cycles at 50 MHz:
 
@@ -552,6 +634,25 @@ whose head the entry then is, so an entry whose reads were issued before the res
 returned without an abort still counts as lost. An entry without data in the lost range
 counts on 133 as well. An aborted read does not change the side bit. In the engine every
 abort comes with a far-side reset, whose mark already covers the entry being read.
+
+The mark is taken lazily. A rise clears a taken bit per queue, and the queue's first tail
+write after the rise stores the old tail in a 64-word mark RAM and sets the bit. Until
+then the tail has not moved and is itself the mark, so a lookup returns the mark RAM's
+word when the bit is set and the tail otherwise. The cases where the rise meets other
+events in one cycle are kept as follows:
+
+* A tail write in the rise cycle stores its old tail whatever the taken bit held, since
+  that bit belongs to the earlier rise. The entry being written is not lost.
+* A lookup granted in the rise cycle (a register read or the consumer's free) returns
+  the state from before the rise. The free that follows it does not clear the new set
+  bit.
+* A second rise with no tail write in between leaves the taken bit clear, so the mark is
+  the tail again. A single generation bit per queue, toggled at each rise, would get
+  this case wrong after two rises and is not used.
+
+The ring unit testbench forces each of these cases, and a rise in the cycle in which a
+side read takes its lookup, and a simulation assertion compares every mark that a lookup
+returns with the tail recorded at the rise.
 
 Host link
 ---------
