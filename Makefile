@@ -59,11 +59,14 @@ pack: synth
 # SEED is the committed seed, drawn in the placement picture.
 # router2, because router1 left about 235,000 of 337,000 arcs unrouted after 15 minutes on
 # every seed of the full image. Three threads a seed keep four seeds inside the machine's cores.
-PNR_FLAGS := $(DEVICE) --lpf $(LPF) --placer static --router router2 --threads 3
+# flow/floorplan.py puts the ring array's block RAMs bank by bank in two rows, which the
+# placer left scattered over all four rows when the image used 182 of 208.
+PNR_FLAGS := $(DEVICE) --lpf $(LPF) --pre-place flow/floorplan.py --placer static --router router2 \
+  --threads 3
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr
-	{ sha256sum $(BUILD)/synth/nvt_top.json $(LPF); echo $(PNR_FLAGS) --sdf $(SEEDS); nextpnr-ecp5 --version; } \
+	{ sha256sum $(BUILD)/synth/nvt_top.json $(LPF) flow/floorplan.py; echo $(PNR_FLAGS) --sdf $(SEEDS); nextpnr-ecp5 --version; } \
 	  > $(BUILD)/pnr/inputs.new 2>&1
 	if cmp -s $(BUILD)/pnr/inputs.new $(BUILD)/pnr/inputs.sha; then \
 	  echo "pnr: inputs unchanged, routed results kept"; \
@@ -93,7 +96,7 @@ timing:
 # back in carries wrong carry delays.
 paths: synth
 	mkdir -p $(BUILD)/placed
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --placer static --threads 2 --seed $(SEED) \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --pre-place flow/floorplan.py --placer static --threads 2 --seed $(SEED) \
 	  --json $(BUILD)/synth/nvt_top.json --no-route --write $(BUILD)/placed/placed.json \
 	  --sdf $(BUILD)/placed/placed.sdf -l $(BUILD)/placed/place.log
 	set -o pipefail; python3 flow/worst_paths.py $(BUILD)/placed/placed.json $(BUILD)/placed/placed.sdf \

@@ -158,9 +158,18 @@ module event_counters #(
       logic [W-1:0] carry;
       logic         marked;
 
+      // The event is registered first, because the sources lie across the die and
+      // synthesis would otherwise merge their last logic level into this chain.
+      logic event_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) event_q <= 1'b0;
+        else event_q <= events[n];
+      end
+
       // The increment is built as an AND chain, which maps to fewer cells than a carry
       // chain at these widths.
-      assign carry[0] = events[n];
+      assign carry[0] = event_q;
       for (genvar k = 1; k < W; k++) begin : g_carry
         assign carry[k] = carry[k-1] & count[k-1];
       end
@@ -170,7 +179,7 @@ module event_counters #(
           count  <= '0;
           marked <= (n == FIRST);
         end else begin
-          if (take && marked) count <= W'(events[n]);
+          if (take && marked) count <= W'(event_q);
           else count <= count ^ carry;
           if (take) marked <= token[P];
         end
