@@ -48,10 +48,9 @@ module conn_mgr
 
   // REQUEST REGISTER
   // The request is taken into flops first, so that the address decode and the
-  // register read selection start here rather than at the bus decoder. Every
-  // access is answered a cycle later for it. A command is judged busy by the
-  // state at the bus request, as before the register, so that a command written
-  // in the sequencer's last cycle is still ignored and the OPEN that follows a
+  // register read selection start here rather than at the bus decoder. A command
+  // is judged busy by the state at the bus request, so that a command written in
+  // the sequencer's last cycle is still ignored and the OPEN that follows a
   // command samples its tail no earlier than it did.
   logic        req;
   logic        req_we;
@@ -62,10 +61,14 @@ module conn_mgr
   // CONNECTION STATE
   logic [63:0]      open;
   logic [63:0]      queue_bound;
-  logic [63:0][1:0] conn_port;
-  logic [63:0][5:0] conn_queue;
   logic [63:0][3:0] result;
   logic [63:0]      overrun;
+  logic [3:0][63:0] failed_copy;   // lane_failed a cycle late
+
+  // Port and queue of each connection since its last OPEN, read only while it is open.
+  // Distributed RAM (flops in the ASIC, not a macro), so that neither needs a 64 to 1
+  // multiplexer of flops.
+  logic [7:0]       binding [64];
 
   // FIELD MEMORY
   // Fields of connection c sit at c*8 + register; they are latched into the lane at OPEN.
@@ -95,15 +98,16 @@ module conn_mgr
   state_e      state;
   logic [5:0]  active;
   logic [1:0]  active_cmd;
+  logic        active_open;   // open bit of the active connection at the command's start
   logic [1:0]  port;
   logic [5:0]  queue;
   logic        hdgst;
   logic        ddgst;
   tuple_t      tuple;
+  logic [3:0]  bound_pick;    // queue_bound of the four queues that share the low bits of queue
 
   logic [5:0]  reg_conn;
   logic [2:0]  reg_index;
-  logic        host_field_read;
   logic        busy;
 
   logic        reg_valid;     // connection 0 to 63, upper offset bits zero
@@ -127,6 +131,85 @@ module conn_mgr
     end
   end
 
+  // DECODE STAGE
+  // The request is decoded into single-cycle flags, and the addressed connection's
+  // flops are picked 16 to 1 within each group of 16 connections. Every action on a
+  // request is taken in the cycle after this stage, while req_addr and req_wdata still
+  // hold, so no path runs from the request register through a 64 to 1 selection.
+  logic field_index;
+  logic command_write;
+
+  logic field_write;
+  logic field_read;
+  logic word_read;             // STATUS, COMMAND or an empty offset, answered from flops
+  logic status_read;
+  logic write_done;
+  logic command_start;
+  logic command_ignored;
+
+  logic [3:0]      pick_open;
+  logic [7:0]      pick_binding;
+  logic [3:0][3:0] pick_failed;   // group, lane
+  logic [3:0][3:0] pick_result;
+  logic [3:0]      pick_overrun;
+
+  assign field_index   = reg_valid && (reg_index <= 3'(REG_CONFIG));
+  assign command_write = req && req_we && reg_valid && (reg_index == 3'(REG_COMMAND)) &&
+                         (req_wdata[1:0] == CONN_CMD_OPEN || req_wdata[1:0] == CONN_CMD_CLOSE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_write     <= 1'b0;
+      field_read      <= 1'b0;
+      word_read       <= 1'b0;
+      status_read     <= 1'b0;
+      write_done      <= 1'b0;
+      command_start   <= 1'b0;
+      command_ignored <= 1'b0;
+    end else begin
+      field_write     <= req && req_we && field_index;
+      field_read      <= req && !req_we && field_index;
+      word_read       <= req && !req_we && !field_index;
+      status_read     <= req && !req_we && reg_valid && (reg_index == 3'(REG_STATUS));
+      write_done      <= req && req_we;
+      command_start   <= command_write && !req_busy;
+      command_ignored <= command_write && req_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req) pick_binding <= binding[reg_conn];
+  end
+
+  // Group and lane are generate indices, because Icarus takes only one variable index
+  // on the left of an assignment.
+  for (genvar g = 0; g < 4; g++) begin : g_pick
+    always_ff @(posedge clk) begin
+      if (req) begin
+        pick_open[g]    <= open[{2'(g), reg_conn[3:0]}];
+        pick_result[g]  <= result[{2'(g), reg_conn[3:0]}];
+        pick_overrun[g] <= overrun[{2'(g), reg_conn[3:0]}];
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (req) pick_failed[g][k] <= failed_copy[k][{2'(g), reg_conn[3:0]}];
+      end
+    end
+  end
+
+  // ADDRESSED CONNECTION
+  logic [1:0] group;
+  logic       addressed_open;
+  logic [1:0] addressed_port;
+  logic [5:0] addressed_queue;
+
+  assign group           = reg_conn[5:4];
+  assign addressed_open  = pick_open[group];
+  assign addressed_port  = pick_binding[7:6];
+  assign addressed_queue = pick_binding[5:0];
+
   // The host's field reads and the sequencer's reads share the RAM read port, and a
   // host read waits while the sequencer holds it.
   logic seq_reading;
@@ -134,12 +217,11 @@ module conn_mgr
   logic host_want;
   logic host_read_go;
 
-  assign seq_reading = (state == READ_CONFIG) || (state == READ_HOST_IP) ||
-                       (state == READ_LOCAL_IP) || (state == READ_PORTS) || (state == READ_ISN);
-  assign host_field_read = req && !req_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
-  assign host_want       = host_field_read || host_read_wait;
-  assign host_read_go    = host_want && !seq_reading;
-  assign ram_we    = req && req_we && reg_valid && (reg_index <= 3'(REG_CONFIG));
+  assign seq_reading  = (state == READ_CONFIG) || (state == READ_HOST_IP) ||
+                        (state == READ_LOCAL_IP) || (state == READ_PORTS) || (state == READ_ISN);
+  assign host_want    = field_read || host_read_wait;
+  assign host_read_go = host_want && !seq_reading;
+  assign ram_we    = field_write;
   assign ram_waddr = {reg_conn, reg_index};
   assign ram_wdata = req_wdata;
 
@@ -181,23 +263,31 @@ module conn_mgr
       tail_ram[init_active ? init_queue : tail_copy_queue] <= init_active ? 6'd0 : tail_copy_value;
   end
 
-  logic start;
-  assign start = req && req_we && reg_valid && (reg_index == 3'(REG_COMMAND)) &&
-                 (req_wdata[1:0] == CONN_CMD_OPEN || req_wdata[1:0] == CONN_CMD_CLOSE);
+  // Binding of an opened connection
+  always_ff @(posedge clk) begin
+    if (state == DONE && active_cmd == CONN_CMD_OPEN) binding[active] <= {port, queue};
+  end
+
+  // The bound bit of an OPEN's queue is picked 16 to 1 from the RAM output in CHECK
+  // and 4 to 1 in READ_HOST_IP, because the block RAM's output comes late in the
+  // cycle. A refusal for a bound queue therefore leaves from READ_HOST_IP.
+  always_ff @(posedge clk) begin
+    if (state == CHECK)
+      for (int g = 0; g < 4; g++) bound_pick[g] <= queue_bound[{2'(g), ram_rdata[11:8]}];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       active      <= '0;
       active_cmd  <= '0;
+      active_open <= 1'b0;
       port        <= '0;
       queue       <= '0;
       hdgst       <= 1'b0;
       ddgst       <= 1'b0;
       tuple       <= '0;
       open        <= '0;
-      conn_port   <= '0;
-      conn_queue  <= '0;
       result      <= '0;
       overrun     <= '0;
       queue_bound <= '0;
@@ -216,18 +306,19 @@ module conn_mgr
       tbl_we  <= '0;
       bind_we <= 1'b0;
 
-      if (start && req_busy) overrun[reg_conn] <= 1'b1;
+      if (command_ignored) overrun[reg_conn] <= 1'b1;
 
       unique case (state)
-        IDLE: if (start && !req_busy) begin
-          active     <= reg_conn;
-          active_cmd <= req_wdata[1:0];
-          result[reg_conn] <= RESULT_PENDING;
+        IDLE: if (command_start) begin
+          active      <= reg_conn;
+          active_cmd  <= req_wdata[1:0];
+          active_open <= addressed_open;
+          result[reg_conn]  <= RESULT_PENDING;
           overrun[reg_conn] <= 1'b0;
           if (req_wdata[1:0] == CONN_CMD_OPEN) state <= READ_CONFIG;
-          else if (open[reg_conn]) begin
-            port  <= conn_port[reg_conn];
-            queue <= conn_queue[reg_conn];
+          else if (addressed_open) begin
+            port  <= addressed_port;
+            queue <= addressed_queue;
             state <= TABLE;
           end else begin
             result[reg_conn] <= {2'b00, RESULT_OK};
@@ -241,18 +332,23 @@ module conn_mgr
           queue <= ram_rdata[13:8];
           hdgst <= ram_rdata[16];
           ddgst <= ram_rdata[17];
-          if (open[active]) begin
+          if (active_open) begin
             result[active] <= {2'b00, RESULT_NOT_CLOSED};
-            state <= IDLE;
-          end else if (queue_bound[ram_rdata[13:8]]) begin
-            result[active] <= {2'b00, RESULT_BOUND};
             state <= IDLE;
           end else begin
             state <= READ_HOST_IP;
           end
         end
 
-        READ_HOST_IP:  state <= READ_LOCAL_IP;
+        READ_HOST_IP: begin
+          if (bound_pick[queue[5:4]]) begin
+            result[active] <= {2'b00, RESULT_BOUND};
+            state <= IDLE;
+          end else begin
+            state <= READ_LOCAL_IP;
+          end
+        end
+
         READ_LOCAL_IP: begin tuple.host_ip  <= ram_rdata; state <= READ_PORTS; end
         READ_PORTS:    begin tuple.local_ip <= ram_rdata; state <= READ_ISN;   end
         READ_ISN: begin
@@ -293,8 +389,6 @@ module conn_mgr
         DONE: begin
           if (active_cmd == CONN_CMD_OPEN) begin
             open[active]       <= 1'b1;
-            conn_port[active]  <= port;
-            conn_queue[active] <= queue;
             queue_bound[queue] <= 1'b1;
           end else begin
             open[active]       <= 1'b0;
@@ -312,23 +406,36 @@ module conn_mgr
   // REGISTER READS
   // The lanes' failed bits are copied next to the status read, so the selection by
   // connection and port stays local. A status read sees a failure a cycle later.
-  logic             field_read_q;
-  logic [1:0]       status_state;
-  logic [3:0][63:0] failed_copy;
-  logic             failed;
+  // STATUS is sampled by the decode stage, so the flops behind a read are those of
+  // the cycle after the request, and the word is formed in the next two cycles.
+  logic       field_read_q;
+  logic       word_ready;
+  logic       status_open;
+  logic [1:0] status_port;
+  logic [3:0] status_failed;
+  logic [3:0] status_result;
+  logic       status_overrun;
+  logic       failed;
+  logic [1:0] status_state;
 
   always_ff @(posedge clk) begin
     failed_copy <= lane_failed;
   end
 
-  always_comb begin
-    failed = 1'b0;
-    for (int k = 0; k < 4; k++)
-      if (conn_port[reg_conn] == 2'(k)) failed = failed_copy[k][reg_conn];
+  always_ff @(posedge clk) begin
+    if (word_read) begin
+      status_open    <= status_read && addressed_open;
+      status_port    <= addressed_port;
+      status_failed  <= pick_failed[group];
+      status_result  <= status_read ? pick_result[group] : 4'd0;
+      status_overrun <= status_read && pick_overrun[group];
+    end
   end
 
+  assign failed = status_failed[status_port];
+
   always_comb begin
-    if (!open[reg_conn]) status_state = 2'd0;
+    if (!status_open) status_state = 2'd0;
     else if (failed) status_state = 2'd2;
     else status_state = 2'd1;
   end
@@ -337,19 +444,16 @@ module conn_mgr
     if (!rst_n) begin
       field_read_q   <= 1'b0;
       host_read_wait <= 1'b0;
+      word_ready     <= 1'b0;
       rb_ack         <= 1'b0;
       rb_rdata       <= '0;
     end else begin
       field_read_q   <= host_read_go;
       host_read_wait <= host_want && seq_reading;
-      rb_ack       <= field_read_q || (req && (req_we || !host_field_read));
+      word_ready     <= word_read;
+      rb_ack         <= field_read_q || word_ready || write_done;
       if (field_read_q) rb_rdata <= ram_rdata;
-      else if (req && !req_we) begin
-        if (reg_valid && reg_index == 3'(REG_STATUS))
-          rb_rdata <= {23'd0, overrun[reg_conn], result[reg_conn], 2'b00, status_state};
-        else
-          rb_rdata <= '0;
-      end
+      else if (word_ready) rb_rdata <= {23'd0, status_overrun, status_result, 2'b00, status_state};
     end
   end
 
