@@ -357,6 +357,17 @@
     set_tail(17, 6'h2B);
     open_and_check("conn_open", 5, 32'h0A00_0105, 32'h0A00_0001, 32'hC001_1124, 32'h8000_0001, 2, 17, 1'b1, 1'b0);
 
+    // Answer latency of the connection registers, with the sequencer idle
+    reg_read(conn_addr(5, 'h18), value);
+    check("conn_status_read_latency", last_sack_cycle[SLAVE_CONN] - last_sreq_cycle[SLAVE_CONN], 4);
+    reg_read(conn_addr(5, 'h04), value);
+    check("conn_field_read_latency", last_sack_cycle[SLAVE_CONN] - last_sreq_cycle[SLAVE_CONN], 4);
+    reg_read(conn_addr(5, 'h1C), value);
+    check("conn_empty_read_latency", last_sack_cycle[SLAVE_CONN] - last_sreq_cycle[SLAVE_CONN], 4);
+    reg_write(conn_addr(5, 'h1C), 32'hFFFF_FFFF);
+    sync_bus();
+    check("conn_write_latency", last_sack_cycle[SLAVE_CONN] - last_sreq_cycle[SLAVE_CONN], 3);
+
     // Second OPEN on a bound queue, OPEN of an open connection
     write_fields(9, 32'h0A00_0109, 32'h0A00_0001, 32'hC009_1124, 32'h10, 1, 17, 1'b0, 1'b0);
     expect_refusal("conn_open_bound_queue", 9, 1, 0);
