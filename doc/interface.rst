@@ -428,6 +428,29 @@ reads return and what the next OPEN uses, and nothing else. The fields sit in a 
 their values through a core-domain reset, which clears the states, results and queue
 bindings.
 
+The connection registers answer in these cycles after the request (``rb_ack`` after
+``rb_req`` at the region's port):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Answer
+   * - Write of any offset
+     - 3 cycles
+   * - Read of a field (0x00 to 0x10)
+     - 4 cycles, up to 4 more while an OPEN reads the fields, and up to 64 more while an
+       OPEN waits in the first 64 cycles after a core-domain reset
+   * - Read of ``STATUS``, ``COMMAND`` or an empty offset
+     - 4 cycles
+
+A ``STATUS`` read returns the state, result and flag as they stand in the cycle after its
+request, with the lanes' failures up to the request cycle. A write has taken effect when it is
+acknowledged. The field is written, and a COMMAND has started (result 3), completed (a
+CLOSE of a closed connection) or been ignored (``STATUS[8]``), so a ``STATUS`` read that
+follows it sees the outcome.
+
 Event counters (0x02_0000 + 4n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -286,19 +286,44 @@ cycle in which that last beat is taken:
 * The tail moves at the end of cycle 9 at the latest (two words held by the other bus,
   three cycles of landing and the side write, the tail register, a wait at the tail port).
 * The lane takes the CLOSE in cycle 2 at the earliest, and the sequencer is idle in
-  cycle 4. An OPEN then needs eight cycles from its bus request to TABLE, one of them in
-  the request register, so TABLE comes in cycle 12 at the earliest.
-* In TABLE the copy holds every tail write up to the end of cycle 10.
+  cycle 4. An OPEN then needs nine cycles from its bus request to TABLE, one in the
+  request register and one in the decode stage (see below), so TABLE comes in cycle 13
+  at the earliest.
+* In TABLE the copy holds every tail write up to the end of cycle 11.
 
-One cycle is to spare, as it was when TABLE read the tail flops directly one cycle
-earlier. A command is judged busy by the state at its bus request, so the request
-register does not let an OPEN start sooner after the previous command. A simulation
+Two cycles are to spare. A command is judged busy by the state at its bus request, so
+neither register lets an OPEN start sooner after the previous command. A simulation
 assertion in the ring manager reports a tail that moves 7 or more cycles after its
-queue's copy reads unbound, the first cycle in which an OPEN could miss it.
+queue's copy reads unbound. An OPEN could first miss a tail that moves 8 cycles after,
+so the assertion keeps a cycle in hand.
 
 A segment belongs to a connection when its IP source is ``HOST_IP``, IP destination
 ``LOCAL_IP``, TCP source port the host port and TCP destination port the local port, and
 it arrives on the connection's port.
+
+Connection registers
+~~~~~~~~~~~~~~~~~~~~
+
+The register block answers the connection region through a short pipeline, because a
+selection among 64 connections takes five LUT levels by itself and sat behind the request
+register together with the decode and the answer. The stages are:
+
+* The request register takes the bus request.
+* The decode stage registers the decoded request as single-cycle flags. It also picks the
+  addressed connection's open bit, result, ignored-command flag and the four lanes' failed
+  bits 16 to 1 in each group of 16 connections, and reads its port and queue from a
+  distributed RAM that is written when an OPEN completes.
+* In the next cycle every action on the request is taken. A field is written, a command
+  starts or is ignored, a field read goes to the field RAM, and the group of the
+  addressed connection is chosen 4 to 1 for the status.
+* The status word is formed, with the failed bit of the connection's own port, and the
+  answer is registered.
+
+The cycles of the answer are given in the interface note. The OPEN's check for a bound
+queue picks the queue's bit 16 to 1 from the block RAM output in CHECK and 4 to 1 in
+READ_HOST_IP, so a refusal with result 1 leaves the sequencer from READ_HOST_IP, a cycle
+after the check for result 2. Out of context, no path from the request register or the
+connection flops to the answer or the sequencer state has more than four LUT levels.
 
 Connection search
 ~~~~~~~~~~~~~~~~~
