@@ -203,12 +203,13 @@ and its side-table write are done.
      - 1 each
      - the header or data digest was present and good
 
-Queue binding and tails
-~~~~~~~~~~~~~~~~~~~~~~~
+Queue binding and pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register block and the ring manager exchange one queue's binding or tail at a time,
-each on a registered write port into a 64-word copy held by the other unit. The lanes
-still take every queue's head from the ring manager as a vector (``queue_head``).
+each on a registered write port into a 64-word copy held by the other unit. The ring
+manager sends every head write to all four lanes in the same way, and each lane keeps a
+64-word copy of the heads.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,17 @@ still take every queue's head from the ring manager as a vector (``queue_head``)
      - 6, 6
      - ring manager to register block
      - the queue and its new tail (count mod 64)
+   * - ``head_copy_we``
+     - 1
+     - ring manager to every lane
+     - one write, in the cycle after the ring manager's head of the queue was written
+       (a free or an accepted ``HEAD`` write)
+   * - ``head_copy_queue``, ``head_copy_value``
+     - 6, 6
+     - ring manager to every lane
+     - the queue and its new head (count mod 64)
 
-Neither port is written in the 64 cycles after reset, while both copies are cleared.
+No port is written in the 64 cycles after reset, while the copies are cleared.
 
 Register bus
 ~~~~~~~~~~~~
@@ -452,6 +462,8 @@ Entries and slots
 When a capsule header is complete and has passed its checks, the lane reserves the next
 entry of the connection's queue, and with it the entry's slot (queue × 32 + entry). If 32
 entries lie between the head and the reserve pointer, the lane waits at the header (30).
+The lane takes the head from its own copy, which lags the ring manager (see Head copies
+in the lanes).
 In-capsule data is written to the slot from offset 0, and bytes past ``dlen`` are not
 written. The SQE stays in the connection's header memory until the capsule is complete,
 that is until the last data byte and the data digest have been processed. The capsule then
@@ -565,11 +577,12 @@ a fifth of the image's wire length.
 Pointer copies
 ~~~~~~~~~~~~~~
 
-Every queue's head, fetch pointer, tail and consumer enable are held in flops, because
-the scheduler's work vector and the lanes' full checks need all 64 at once. Each is also
-written, through the same port and in the same cycle, into a 64-word distributed RAM
-(flops in the ASIC, not a macro), and one queue's fields are read from these copies rather
-than chosen from 64 sets of flops. The binding of a queue (bound, port, connection) has
+Every queue's fetch pointer, tail and consumer enable are held in flops, because the
+scheduler's work vector needs all 64 at once. Each is also written, through the same
+port and in the same cycle, into a 64-word distributed RAM (flops in the ASIC, not a
+macro), and one queue's fields are read from these copies rather than chosen from 64 sets
+of flops. Nothing in the ring manager needs every head at once, so the head is held only
+in its RAM. The binding of a queue (bound, port, connection) has
 no flops in the ring manager at all. The register block sends it through a write port
 (``bind_we``, ``bind_queue``, ``bind_bound``, ``bind_lane``, ``bind_conn``) into one more
 copy, in the cycle that its own ``queue_bound`` changes, and a CLOSE sends the last port
@@ -579,10 +592,16 @@ of from the tail flops.
 
 Every tail write also leaves the ring manager registered on a tail stream
 (``tail_copy_we``, ``tail_copy_queue``, ``tail_copy_value``), from which the register
-block keeps a 64-word copy of its own for the tail that an OPEN sends to the lane. The
-copies of both units are cleared in the 64 cycles after reset. Nothing writes them then:
+block keeps a 64-word copy of its own for the tail that an OPEN sends to the lane. Every
+head write leaves it on a head stream (``head_copy_we``, ``head_copy_queue``,
+``head_copy_value``) to all four lanes. The head port takes the consumer's frees and the
+host's ``HEAD`` writes, one a cycle, so the stream carries one word a cycle at most. The
+copies of all units are cleared in the 64 cycles after reset. Nothing writes them then:
 no queue has entries, lookups wait, and an OPEN waits for the register block's clear
-before it reads its configuration, so no queue is bound before both are done.
+before it reads its configuration, so no queue is bound before all are done.
+
+The head stream replaces a vector of all 64 heads (384 nets), which ran from the ring
+manager's flops to all four lanes and needed a 64:1 choice of 6 bits in each lane.
 
 The status lookup reads head, fetch, tail, enable, binding and the lost-mark state of one
 queue in the cycle in which it is granted and registers them once, which keeps its
@@ -606,6 +625,52 @@ Rates, in core cycles at 50 MHz:
 The unit testbench measures 11.0 M entries/s posted by four lanes and consumed meanwhile,
 11.1 M entries/s drained from 64 full rings and 5.6 M entries/s drained from one queue,
 whose entries all fall on one pair.
+
+Head copies in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane takes the head stream into flops of its own, placed with the lane, and from
+there writes a 64 × 6 distributed RAM (flops in the ASIC). The full check at a capsule
+header reads the word of the connection's queue and registers
+``(reserve − head) mod 64 ≥ 32``. A head written in the ring manager in cycle c is on the
+stream in c + 1, in the lane's flops in c + 2, readable from the copy in c + 3, and the
+full check acts on it in c + 4. The ring manager's own lookups see it in c + 1, so the
+lanes work on a head that is three cycles old, two more than with the vector.
+
+A late head cannot let a lane post into a full ring:
+
+* Between core resets a head only moves forward. A free adds one, and a ``HEAD`` write
+  is accepted only for a value between the old head and the tail. OPEN, CLOSE and the
+  binding of a queue to another connection or port never write it.
+* Every lane receives every head write, whatever the binding, so a queue that is
+  reopened on another port finds its head already in that lane's copy. The copy is the
+  head sequence delayed by a fixed number of cycles, with no word lost or reordered.
+* A late head h' is therefore at or behind the true head h, and reserve − h' ≥ reserve −
+  h. The lane sees a queue at least as full as it is, and at worst waits at a capsule
+  header for a few cycles longer. It reserves only while reserve − h' < 32, so after the
+  reservation reserve ≤ h' + 32 ≤ h + 32, and the ring never holds more than 32 entries.
+* The difference never wraps. The reserve pointer is never behind the tail, nor the tail
+  behind any head. Since the lane's last reservation the reserve pointer has stayed
+  within 32 of the head that the copy showed then, and the copy has only moved forward.
+  The tail that an OPEN carries stopped moving when the queue's previous connection was
+  closed, long before the lane applies the OPEN. So reserve − h' lies between 0 and 32,
+  and the 6-bit difference reaches 32 exactly when the lane must wait.
+
+After a core reset the ring manager's heads are zero and every lane clears its copy in the
+same 64 cycles. The full check reads the copy in every cycle, also during the clear, when
+a word can still hold a head from before the reset (or, in the ASIC, an unknown value).
+The check therefore reads full while the clear runs. No lane reaches a capsule header then
+in any case, because no connection is open before the register block's own clear, which
+starts in the same cycle, is over. A reset of the SDRAM domain or of a receive domain does
+not touch the heads or the copies.
+
+The ring unit testbench keeps a copy from the stream, as a lane does, and its lane drivers
+wait on it. It compares the copy with every queue's ``HEAD`` register after the consumer
+run and at the end, and a simulation assertion compares each stream word with the ring
+manager's head. The lane core testbench drives the stream from its ring model, one word a
+cycle, and flags any entry posted into a full ring. In its full case the lane fills a
+queue whose head is held, twice. Its cases open a connection before the lane's clear is
+over, so the first capsule header waits for the end of the clear (one count on 30).
 
 Ring consumer
 -------------

@@ -18,7 +18,9 @@ module lane
   input  conn_cmd_t       conn_cmd,
   input  logic            conn_cmd_valid,
   output logic            conn_cmd_ready,
-  input  logic [63:0][5:0] queue_head,
+  input  logic            head_copy_we,     // head stream from the ring manager
+  input  logic [5:0]      head_copy_queue,
+  input  logic [5:0]      head_copy_value,
   output logic [63:0]     failed,
 
   // staging requester
@@ -135,7 +137,9 @@ module lane
     .conn_cmd      (conn_cmd),
     .conn_cmd_valid(conn_cmd_valid),
     .conn_cmd_ready(conn_cmd_ready),
-    .queue_head    (queue_head),
+    .head_copy_we  (head_copy_we),
+    .head_copy_queue(head_copy_queue),
+    .head_copy_value(head_copy_value),
     .failed        (failed),
     .port_down     (!rx_running),
     .req_valid     (req_valid),

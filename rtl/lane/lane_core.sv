@@ -16,7 +16,9 @@ module lane_core
   input  conn_cmd_t        conn_cmd,
   input  logic             conn_cmd_valid,
   output logic             conn_cmd_ready,
-  input  logic [63:0][5:0] queue_head,
+  input  logic             head_copy_we,    // head stream from the ring manager
+  input  logic [5:0]       head_copy_queue,
+  input  logic [5:0]       head_copy_value,
   output logic [63:0]      failed,
   input  logic             port_down,      // receive domain of the port in reset
 
@@ -272,7 +274,9 @@ module lane_core
     .idle         (s4_idle),
     .reserved     (pdu_reserved),
     .conn_failed  (wb_failed || far_work),
-    .queue_head   (queue_head),
+    .head_copy_we   (head_copy_we),
+    .head_copy_queue(head_copy_queue),
+    .head_copy_value(head_copy_value),
     .fail_valid   (pdu_fail),
     .wr_valid     (sw_valid),
     .wr_ready     (wr_ready),

@@ -29,7 +29,9 @@ module lane_pdu
   output logic             reserved,   // the capsule in progress holds an entry
 
   input  logic             conn_failed, // sticky failed bit of the connection in the stage
-  input  logic [63:0][5:0] queue_head,
+  input  logic             head_copy_we,  // head stream from the ring manager
+  input  logic [5:0]       head_copy_queue,
+  input  logic [5:0]       head_copy_value,
   output logic             fail_valid,  // for the connection in the stage
 
   // slot and window writes
@@ -151,6 +153,50 @@ module lane_pdu
 
   assign chain_out   = walk_flat[CTX_WORD_W-1:0];
   assign walk_hdr_ok = hdr_ok;
+
+  // HEAD COPY
+  // Every queue's head, kept from the ring manager's head stream in distributed RAM
+  // (flops in the ASIC, not a macro) and cleared in the 64 cycles after reset. The
+  // stream is taken into flops of this lane first, and the keep stops synthesis from
+  // sharing them between lanes, so that the wire across the die runs from flop to
+  // flop. A head read here lags the ring manager's by up to three cycles, which can
+  // only make a queue look fuller.
+  logic       head_we;
+  logic [5:0] head_queue;
+  logic [5:0] head_value;
+  logic       init_active;
+  logic [5:0] init_queue;
+  logic [5:0] head_ram [64];
+  logic [5:0] head_seen;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_we <= 1'b0;
+    else head_we <= head_copy_we;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    head_queue <= head_copy_queue;
+    head_value <= head_copy_value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_queue  <= '0;
+    end else if (init_active) begin
+      init_queue <= init_queue + 6'd1;
+      if (init_queue == 6'd63) init_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active || head_we)
+      head_ram[init_active ? init_queue : head_queue] <= init_active ? 6'd0 : head_value;
+  end
+
+  assign head_seen = head_ram[walk.queue];
 
   // HEADER CHECKS
   wire [7:0]  pdu_type = ch[7:0];
@@ -413,7 +459,8 @@ module lane_pdu
       if (chain_shift) {walk_pad, walk} <= {chain_in, walk_flat[WALK_PAD-1:CTX_WORD_W]};
 
       failed_q   <= conn_failed;
-      queue_full <= 6'(rsv - queue_head[queue]) >= 6'd32;
+      // A queue reads as full while the copy is cleared, as its words are not yet heads.
+      queue_full <= init_active || 6'(rsv - head_seen) >= 6'd32;
 
       // segment start
       if (st == ST_IDLE && start) begin

@@ -19,7 +19,9 @@ module ring_mgr
   input  logic                 bind_bound,
   input  logic [1:0]           bind_lane,
   input  logic [5:0]           bind_conn,
-  output logic [63:0][5:0]     queue_head,
+  output logic                 head_copy_we,
+  output logic [5:0]           head_copy_queue,
+  output logic [5:0]           head_copy_value,
   output logic                 tail_copy_we,
   output logic [5:0]           tail_copy_queue,
   output logic [5:0]           tail_copy_value,
@@ -128,9 +130,10 @@ module ring_mgr
   end
 
   // QUEUE POINTERS
-  // Each pointer array has one write port: a value shared by all queues and a
-  // one-hot load, so that a queue holds flops and no adder or multiplexer. The
-  // low tail bits come from the posted entry and the top bit toggles in place.
+  // The tail, fetch and enable arrays have one write port each: a value shared by
+  // all queues and a one-hot load, so that a queue holds flops and no adder or
+  // multiplexer. The low tail bits come from the posted entry and the top bit
+  // toggles in place. The head has no flops, as nothing needs all 64 at once.
   logic [63:0][5:0] queue_tail;
   logic [63:0][5:0] fetch;
   logic [63:0]      enable;
@@ -168,14 +171,14 @@ module ring_mgr
   logic        head_host;
   logic        fetch_host;
   logic        clear_wait;
-  logic [63:0] head_hit;
+  logic [5:0]  head_queue;
   logic [5:0]  head_value;
   logic [63:0] fetch_port_hit;
   logic [5:0]  fetch_value;
 
   assign head_host      = (head_write || head_host_wait) && !free_valid;
   assign fetch_host     = (head_write || fetch_host_wait) && !fetch_load;
-  assign head_hit       = (free_valid ? free_hit : 64'd0) | (head_host ? look_hit : 64'd0);
+  assign head_queue     = free_valid ? free_queue : write_queue;
   assign head_value     = free_valid ? free_position + 6'd1 : write_value;
   assign fetch_port_hit = fetch_hit | (fetch_host ? look_hit : 64'd0);
   assign fetch_value    = fetch_load ? fetch_next : write_value;
@@ -220,13 +223,11 @@ module ring_mgr
   for (genvar q = 0; q < 64; q++) begin : g_pointer
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        queue_head[q] <= '0;
         queue_tail[q] <= '0;
         fetch[q]      <= '0;
         enable[q]     <= 1'b0;
       end else begin
         if (tail_hit[q]) queue_tail[q] <= {queue_tail[q][5] ^ tail_wrap, tail_low};
-        if (head_hit[q]) queue_head[q] <= head_value;
         if (fetch_port_hit[q]) fetch[q] <= fetch_value;
         if (enable_write && look_hit[q]) enable[q] <= write_value[0];
       end
@@ -242,13 +243,13 @@ module ring_mgr
   end
 
   // POINTER COPIES
-  // Head, fetch, tail and enable are also written through the same ports into
-  // 64-word RAMs, for the status lookup and the scheduler's fetch read, and the
-  // binding arrives through its own write port into one more. Distributed RAM in
-  // the FPGA and flops in the ASIC, not a macro. They are cleared in the 64
-  // cycles after reset, while no port can write: no queue has work or entries,
-  // lookups wait, and the connection manager binds no queue before its own
-  // 64-cycle clear is over.
+  // Fetch, tail and enable are also written through the same ports into 64-word
+  // RAMs, for the status lookup and the scheduler's fetch read. The head is kept
+  // only in its RAM, and the binding arrives through its own write port into one
+  // more. Distributed RAM in the FPGA and flops in the ASIC, not a macro. They are
+  // cleared in the 64 cycles after reset, while no port can write: no queue has
+  // work or entries, lookups wait, and the connection manager binds no queue
+  // before its own 64-cycle clear is over.
   logic       init_active;
   logic [5:0] init_queue;
   logic       head_load;
@@ -272,7 +273,7 @@ module ring_mgr
 
   assign head_load        = free_valid || head_host;
   assign fetch_port_load  = fetch_load || fetch_host;
-  assign head_address     = init_active ? init_queue : free_valid ? free_queue : write_queue;
+  assign head_address     = init_active ? init_queue : head_queue;
   assign fetch_address    = init_active ? init_queue : fetch_load ? fetch_queue : write_queue;
   assign tail_address     = init_active ? init_queue : tail_pick_queue;
   assign enable_address   = init_active ? init_queue : write_queue;
@@ -307,6 +308,19 @@ module ring_mgr
       enable_ram[enable_address] <= init_active ? 1'b0 : write_value[0];
     if (init_active || bind_we)
       bind_ram[bind_address] <= init_active ? 9'd0 : {bind_bound, bind_lane, bind_conn};
+  end
+
+  // Head stream to the lanes' copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_copy_we <= 1'b0;
+    else head_copy_we <= head_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_copy_queue <= head_queue;
+      head_copy_value <= head_value;
+    end
   end
 
   // Tail stream to the connection manager's copy
@@ -679,11 +693,17 @@ module ring_mgr
   for (genvar q = 0; q < 64; q++) begin : g_copy_check
     always_ff @(posedge clk or negedge rst_n) begin
       if (rst_n && reset_seen && !init_active &&
-          (head_ram[q] != queue_head[q] || fetch_ram[q] != fetch[q] ||
+          (fetch_ram[q] != fetch[q] ||
            tail_ram[q] != queue_tail[q] || top_ram[q] != queue_tail[q][5] ||
            enable_ram[q] != enable[q]))
         $error("ring_mgr: RAM copy of queue %0d differs from its pointers", q);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && reset_seen && head_copy_we && head_ram[head_copy_queue] != head_copy_value)
+      $error("ring_mgr: head stream sends %0d for queue %0d, its head is %0d",
+             head_copy_value, head_copy_queue, head_ram[head_copy_queue]);
   end
 
   // Cycle in which each queue's copy last read unbound for the first time
@@ -721,7 +741,7 @@ module ring_mgr
   function automatic logic [5:0] head_of(input logic [63:0] hit);
     logic [5:0] value;
     value = '0;
-    for (int q = 0; q < 64; q++) if (hit[q]) value = queue_head[q];
+    for (int q = 0; q < 64; q++) if (hit[q]) value = head_ram[q];
     return value;
   endfunction
 
@@ -750,7 +770,7 @@ module ring_mgr
         logic [5:0] tail;
         logic [5:0] head;
         tail = queue_tail[tail_pick_queue];
-        head = queue_head[tail_pick_queue];
+        head = head_ram[tail_pick_queue];
         if (tail_go && tail_pick_entry != tail[4:0])
           $error("ring_mgr: entry %0d of queue %0d posted, tail is %0d",
                  tail_pick_entry, tail_pick_queue, tail);

@@ -180,7 +180,9 @@ module nvt_top
   logic [3:0][59:0]       lane_probe;
   logic [3:0]             link_up;
   logic [3:0][1:0]        link_speed;
-  logic [63:0][5:0]       queue_head;
+  logic                   head_copy_we;
+  logic [5:0]             head_copy_queue;
+  logic [5:0]             head_copy_value;
   logic                   tail_copy_we;
   logic [5:0]             tail_copy_queue;
   logic [5:0]             tail_copy_value;
@@ -205,7 +207,9 @@ module nvt_top
       .conn_cmd       (conn_cmd),
       .conn_cmd_valid (conn_cmd_valid[k]),
       .conn_cmd_ready (conn_cmd_ready[k]),
-      .queue_head     (queue_head),
+      .head_copy_we   (head_copy_we),
+      .head_copy_queue(head_copy_queue),
+      .head_copy_value(head_copy_value),
       .failed         (lane_failed[k]),
       .req_valid      (stg_req_valid[k]),
       .req_ready      (stg_req_ready[k]),
@@ -401,7 +405,9 @@ module nvt_top
     .bind_bound    (bind_bound),
     .bind_lane     (bind_lane),
     .bind_conn     (bind_conn),
-    .queue_head    (queue_head),
+    .head_copy_we  (head_copy_we),
+    .head_copy_queue (head_copy_queue),
+    .head_copy_value (head_copy_value),
     .tail_copy_we  (tail_copy_we),
     .tail_copy_queue (tail_copy_queue),
     .tail_copy_value (tail_copy_value),

@@ -10,7 +10,7 @@ COMMON := $(RTL)/common/nvt_pkg.sv $(RTL)/common/crc32c_pkg.sv $(RTL)/lane/lane_
 LANE   := $(RTL)/lane/lane_skid.sv $(RTL)/lane/lane_fifo.sv $(RTL)/lane/lane_crc.sv $(RTL)/lane/lane_ctx.sv \
           $(RTL)/lane/lane_wr.sv $(RTL)/lane/lane_stg.sv $(RTL)/lane/lane_post.sv \
           $(RTL)/lane/lane_pdu.sv $(RTL)/lane/lane_reasm.sv $(RTL)/lane/lane_core.sv
-CASES  := inorder split reorder errors abort portdown minimum minimum_mixed decay
+CASES  := inorder split reorder errors abort portdown minimum minimum_mixed decay full
 SEED   ?= 1
 
 .PHONY: test lint elab ooc crc wr post core

@@ -299,6 +299,10 @@ class Case:
         self.must_fail |= sum(1 << c for c, st in self.lane.state.items() if st == 1)
         self.ops.append("P %d" % delay)
 
+    def hold(self, queue, cycles):
+        """The ring model frees no entry of the queue for the given cycles."""
+        self.ops.append("H %d %d" % (queue, cycles))
+
     def idle(self):
         self.ops.append("I")
 
@@ -546,6 +550,22 @@ def case_minimum_mixed(seed):
     return case
 
 
+def case_full(seed):
+    """One queue filled while its head is held, twice, so that the lane waits at a
+    capsule header and goes on as heads come back on the stream."""
+    case = Case("full", seed)
+    case.open(0, case.rng.getrandbits(32), 12, 0, 0)
+    isn = case.lane.conns[0].rcv_edge
+    data = stream(case, 0, 0, 100, max_data=64)
+    pieces = cut(case, data, [200, 1460])
+    case.hold(12, 4000)
+    for n, (off, piece) in enumerate(pieces):
+        if n == len(pieces) // 2:
+            case.hold(12, 3000)
+        case.seg(0, isn + off, piece)
+    return case
+
+
 def case_portdown(seed):
     """The port goes down in mid-traffic: its open connections fail and nothing hangs."""
     case = Case("portdown", seed)
@@ -589,7 +609,7 @@ def case_decay(seed):
     return case
 
 
-CASES = {"decay": case_decay, "portdown": case_portdown, "minimum": case_minimum,
+CASES = {"full": case_full, "decay": case_decay, "portdown": case_portdown, "minimum": case_minimum,
          "minimum_mixed": case_minimum_mixed, "inorder": case_inorder, "split": case_split,
          "reorder": case_reorder, "errors": case_errors, "abort": case_abort}
 

@@ -14,7 +14,9 @@ module tb_lane_core;
   logic             pay_valid = 0, pay_ready;
   conn_cmd_t        conn_cmd = '0;
   logic             conn_cmd_valid = 0, conn_cmd_ready;
-  logic [63:0][5:0] queue_head;
+  logic             head_copy_we = 0;
+  logic [5:0]       head_copy_queue = '0;
+  logic [5:0]       head_copy_value = '0;
   logic [63:0]      failed;
   logic             port_down = 0;
   logic             req_valid, req_ready, wvalid, wready, rsp_valid, rsp_ready, rsp_last, rsp_abort;
@@ -32,7 +34,7 @@ module tb_lane_core;
 
   lane_core u_dut (
     .clk, .rst_n, .desc, .desc_valid, .desc_ready, .pay, .pay_valid, .pay_ready,
-    .conn_cmd, .conn_cmd_valid, .conn_cmd_ready, .queue_head, .failed, .port_down,
+    .conn_cmd, .conn_cmd_valid, .conn_cmd_ready, .head_copy_we, .head_copy_queue, .head_copy_value, .failed, .port_down,
     .req_valid, .req_ready, .req, .wvalid, .wready, .wdata, .wstrb,
     .rsp_valid, .rsp_ready, .rsp_kind, .rsp_tag, .rsp_data, .rsp_last, .rsp_abort,
     .stg_far_reset(far_reset), .post_valid, .post_ready, .post_data, .post_last, .post_meta, .events
@@ -114,7 +116,8 @@ module tb_lane_core;
   endtask
 
   // RING SINK
-  // Queue heads follow the posted entries after a random delay, except while held.
+  // Queue heads follow the posted entries after a random delay, except while held, and
+  // reach the lane on a head stream of one word a cycle, as from the ring manager.
   int  tail [64];
   int  head [64];
   int  hold_until [64];
@@ -122,8 +125,6 @@ module tb_lane_core;
   int  beat = 0;
   bit  unbound [64];      // queue whose connection was closed and not opened again
   int  skipped = 0;       // optional entries that were discarded
-
-  always_comb for (int q = 0; q < 64; q++) queue_head[q] = 6'(head[q]);
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -135,6 +136,7 @@ module tb_lane_core;
         q = int'(post_meta.queue);
         posted_total++;
         if (unbound[q]) error($sformatf("queue %0d: entry posted after its connection was closed", q));
+        if ((tail[q] - head[q] + 64) % 64 >= 32) error($sformatf("queue %0d: entry posted into a full ring", q));
         while (expect_q[q].size() > 1 && expect_q[q][0].optional && int'(post_meta.entry) != expect_q[q][0].entry) begin
           void'(expect_q[q].pop_front());
           skipped++;
@@ -167,9 +169,22 @@ module tb_lane_core;
         beat = 0;
       end else beat++;
     end
-    for (int q = 0; q < 64; q++)
-      if (head[q] != tail[q] && cycle >= hold_until[q] && $urandom_range(0, 99) < 5)
-        head[q] = (head[q] + 1) % 64;
+    head_copy_we <= 1'b0;
+    if ($urandom_range(0, 99) < 30) begin
+      int first;
+      first = $urandom_range(0, 63);
+      for (int i = 0; i < 64; i++) begin
+        int q;
+        q = (first + i) % 64;
+        if (head[q] != tail[q] && cycle >= hold_until[q]) begin
+          head[q] = (head[q] + 1) % 64;
+          head_copy_we    <= 1'b1;
+          head_copy_queue <= 6'(q);
+          head_copy_value <= 6'(head[q]);
+          break;
+        end
+      end
+    end
   end
 
   always @(negedge clk) post_ready <= fast || ($urandom_range(0, 99) < 70);
@@ -184,6 +199,18 @@ module tb_lane_core;
       end
       last_take = cycle;
     end
+  end
+
+  // WATCHDOG
+  // A lane that stops taking segments, payload and posts for this long has hung, for
+  // example at a queue whose head never comes back.
+  int last_progress = 0;
+
+  always @(posedge clk) begin
+    if ((desc_valid && desc_ready) || (pay_valid && pay_ready) || (post_valid && post_ready) || quiet())
+      last_progress <= cycle;
+    else if (cycle - last_progress > 200000)
+      $fatal(1, "FAIL tb_lane_core: no progress for 200000 cycles after segment %0d", segments);
   end
 
   // EVENTS

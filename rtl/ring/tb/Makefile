@@ -8,7 +8,7 @@ VFLAGS := --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rin
 
 BREAKS := owner sqe side tail ecc ecc-arm ecc-take ecc-double ecc-double-off refuse \
           head-move head-busy signature consumed mismatch abort rate owner-lane clash bank read-bank \
-          lost-mark lost-count lost-signature lost-lazy owner-unbind
+          lost-mark lost-count lost-signature lost-lazy owner-unbind head-copy
 
 .PHONY: all lint sim sim-asic sim-fpga breaks fourstate clean
 all: lint sim breaks fourstate

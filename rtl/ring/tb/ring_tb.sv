@@ -25,7 +25,9 @@ module ring_tb;
   logic              bind_bound = 1'b0;
   logic [1:0]        bind_lane = '0;
   logic [5:0]        bind_conn = '0;
-  logic [63:0][5:0]  queue_head;
+  logic              head_copy_we;
+  logic [5:0]        head_copy_queue;
+  logic [5:0]        head_copy_value;
   logic              tail_copy_we;
   logic [5:0]        tail_copy_queue;
   logic [5:0]        tail_copy_value;
@@ -64,7 +66,9 @@ module ring_tb;
     .bind_bound      (bind_bound),
     .bind_lane       (bind_lane),
     .bind_conn       (bind_conn),
-    .queue_head      (queue_head),
+    .head_copy_we    (head_copy_we),
+    .head_copy_queue (head_copy_queue),
+    .head_copy_value (head_copy_value),
     .tail_copy_we    (tail_copy_we),
     .tail_copy_queue (tail_copy_queue),
     .tail_copy_value (tail_copy_value),
@@ -92,11 +96,14 @@ module ring_tb;
     .events          (events)
   );
 
-  // TAIL COPY
-  // Kept from the tail stream as the connection manager keeps it. A tail lags the
-  // ring manager's own by a cycle.
+  // POINTER COPIES
+  // Kept from the head and tail streams as a lane and the connection manager keep
+  // them. Each lags the ring manager's own pointer by a cycle, so the lane drivers
+  // wait on heads that are at most that old.
+  logic [63:0][5:0] queue_head = '0;
   logic [63:0][5:0] queue_tail = '0;
 
+  always @(posedge clk) if (head_copy_we) queue_head[head_copy_queue] <= head_copy_value;
   always @(posedge clk) if (tail_copy_we) queue_tail[tail_copy_queue] <= tail_copy_value;
 
   // FAULT SELECTION
@@ -476,6 +483,19 @@ module ring_tb;
     check({tag, "-tail"}, bad == 0, $sformatf("%0d queues with a wrong tail", bad));
   endtask
 
+  task automatic check_heads(input string tag);
+    int bad;
+    logic [31:0] value;
+    bad = 0;
+    for (int q = 0; q < 64; q++) begin
+      int copy;
+      copy = (int'(queue_head[q]) + ((broken("head-copy") && q == 3) ? 1 : 0)) % 64;
+      rb_read(queue_reg(q, 0), value);
+      if (value != 32'(copy)) bad++;
+    end
+    check({tag, "-head"}, bad == 0, $sformatf("%0d queues whose streamed head differs from HEAD", bad));
+  endtask
+
   // MAIN SEQUENCE
   localparam int QUEUE_SINGLE = 5;
   localparam int QUEUE_DOUBLE = 22;
@@ -700,6 +720,7 @@ module ring_tb;
       check("ev-ecc", event_count[0] == expected_corrected &&
                       event_count[1] == expected_uncorrectable,
             $sformatf("corrected %0d uncorrectable %0d", event_count[0], event_count[1]));
+      check_heads("consumer");
     end
     abort_enable = 1'b0;
 
@@ -977,6 +998,7 @@ module ring_tb;
             $sformatf("%0d side reads wrong, %0d lost consumed, %0d mismatches", bad,
                       event_count[5] - lost_before, event_count[2] - mismatch_before));
     end
+    check_heads("end");
 
     if (failures == 0) $display("RESULT PASS");
     else $display("RESULT FAIL (%0d checks)", failures);

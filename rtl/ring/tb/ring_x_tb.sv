@@ -18,7 +18,9 @@ module ring_x_tb;
   logic [5:0]        bind_queue;
   logic [1:0]        bind_lane;
   logic [5:0]        bind_conn;
-  logic [63:0][5:0]  queue_head;
+  logic              head_copy_we;
+  logic [5:0]        head_copy_queue;
+  logic [5:0]        head_copy_value;
   logic              tail_copy_we;
   logic [5:0]        tail_copy_queue;
   logic [5:0]        tail_copy_value;
@@ -54,7 +56,9 @@ module ring_x_tb;
     .bind_bound      (1'b1),
     .bind_lane       (bind_lane),
     .bind_conn       (bind_conn),
-    .queue_head      (queue_head),
+    .head_copy_we    (head_copy_we),
+    .head_copy_queue (head_copy_queue),
+    .head_copy_value (head_copy_value),
     .tail_copy_we    (tail_copy_we),
     .tail_copy_queue (tail_copy_queue),
     .tail_copy_value (tail_copy_value),
@@ -82,9 +86,11 @@ module ring_x_tb;
     .events          (events)
   );
 
-  // Tails as the stream gives them
+  // Heads and tails as the streams give them
+  logic [63:0][5:0]  queue_head = '0;
   logic [63:0][5:0]  queue_tail = '0;
 
+  always @(posedge clk) if (head_copy_we) queue_head[head_copy_queue] <= head_copy_value;
   always @(posedge clk) if (tail_copy_we) queue_tail[tail_copy_queue] <= tail_copy_value;
 
   // UNKNOWN CONTROL OUTPUTS
@@ -95,8 +101,9 @@ module ring_x_tb;
     if (rst_n) begin
       checked++;
       if ($isunknown({post_ready, rb_ack, req_valid, wvalid, rsp_ready, events,
-                      queue_head, tail_copy_we}) ||
+                      head_copy_we, tail_copy_we}) ||
           (rb_ack && $isunknown(rb_rdata)) || (req_valid && $isunknown(req)) ||
+          (head_copy_we && $isunknown({head_copy_queue, head_copy_value})) ||
           (tail_copy_we && $isunknown({tail_copy_queue, tail_copy_value}))) begin
         if (unknown < 5) $display("unknown control output at %0t", $time);
         unknown++;
