@@ -159,7 +159,7 @@ module lane_pdu
   // (flops in the ASIC, not a macro) and cleared in the 64 cycles after reset. The
   // stream is taken into flops of this lane first, and the keep stops synthesis from
   // sharing them between lanes, so that the wire across the die runs from flop to
-  // flop. A head read here lags the ring manager's by up to three cycles, which can
+  // flop. A head read here lags the ring manager's by three cycles, which can
   // only make a queue look fuller.
   logic       head_we;
   logic [5:0] head_queue;
