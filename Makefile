@@ -59,7 +59,7 @@ pack: synth
 # SEED is the committed seed, drawn in the placement picture.
 # router2, because router1 left about 235,000 of 337,000 arcs unrouted after 15 minutes on
 # every seed of the full image. Three threads a seed keep four seeds inside the machine's cores.
-# flow/floorplan.py puts the ring array's block RAMs bank by bank in two rows, which the
+# flow/floorplan.py gives each unit a run of neighbouring block RAM sites, which the
 # placer left scattered over all four rows when the image used 182 of 208.
 PNR_FLAGS := $(DEVICE) --lpf $(LPF) --pre-place flow/floorplan.py --placer static --router router2 \
   --threads 3

@@ -1,32 +1,73 @@
 import re
 
-# BLOCK RAM ROWS
-# Bank b, way w of the ring array takes the (4b + w)-th of 32 neighbouring sites in the
-# middle of two block RAM rows, its low half in the upper row and its high half in the lower
-# one, so that a bank's four pairs sit side by side under one write and one read port.
-ROWS = (46, 70)
-FIRST = 10
-
+# BLOCK RAM SITES
+# The device has four rows of 52 block RAM sites. Each unit gets a run of neighbouring
+# sites next to where its logic belongs: the lanes on the left by their RGMII pins (ports 2
+# and 3 above, 0 and 1 below), the ring array in the middle, the staging FIFOs on the right
+# by the SDRAM side, the trace buffer between. The few remaining block RAMs are left to the
+# placer.
 sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "DP16KD":
         match = re.match(r"X(\d+)/Y(\d+)/", str(bel))
         sites.setdefault(int(match.group(2)), []).append((int(match.group(1)), bel))
-for row in ROWS:
-    if len(sites.get(row, [])) < FIRST + 32:
-        raise SystemExit(f"floorplan: block RAM row {row} has {len(sites.get(row, []))} sites")
+for row in (22, 46, 70, 82):
+    if len(sites.get(row, [])) != 52:
+        raise SystemExit(f"floorplan: block RAM row {row} has {len(sites.get(row, []))} sites, 52 expected")
     sites[row].sort(key=lambda site: site[0])
 
-# RING ARRAY
-placed = 0
+rams = []
 for name, cell in ctx.cells:
+    if cell.type == "DP16KD":
+        rams.append((name, cell))
+
+
+# nextpnr runs this script with separate global and local names, so the helpers below
+# take what they use as arguments.
+def natural(name, re=re):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def place(pattern, runs, count, ctx=ctx, rams=rams, sites=sites, re=re, natural=natural,
+          strength=STRENGTH_USER):
+    cells = sorted([(name, cell) for name, cell in rams if re.search(pattern, name)],
+                   key=lambda item: natural(item[0]))
+    if len(cells) != count:
+        raise SystemExit(f"floorplan: {len(cells)} block RAMs match {pattern}, {count} expected")
+    targets = [sites[row][index] for row, first, size in runs for index in range(first, first + size)]
+    for (name, cell), (_, bel) in zip(cells, targets):
+        ctx.bindBel(bel, cell, strength)
+    return len(cells)
+
+
+placed = 0
+
+# LANES
+# Receive FIFO and steering buffer in the row nearer the pins, the lane core's memories in
+# the outer row.
+LANE_ROWS = {3: (46, 22, 0), 2: (46, 22, 8), 1: (70, 82, 8), 0: (70, 82, 0)}
+for lane, (near, outer, first) in LANE_ROWS.items():
+    placed += place(rf"g_lane\[{lane}\]\.u_lane\.(u_mac_rx|u_steer)\.", [(near, first, 8)], 8)
+    placed += place(rf"g_lane\[{lane}\]\.u_lane\.u_core\.", [(outer, first, 8)], 8)
+
+# RING ARRAY
+# Bank b, way w takes site 16 + 4b + w, its low half in row 46 and its high half in row 70,
+# so that a bank's four pairs sit side by side under one write and one read port.
+ring = 0
+for name, cell in rams:
     match = re.search(r"u_array\.g_bank\[(\d+)\]\.g_way\[(\d+)\]\.u_(low|high)\.", name)
-    if cell.type != "DP16KD" or not match:
+    if not match:
         continue
     bank, way, half = int(match.group(1)), int(match.group(2)), match.group(3)
-    row = ROWS[0] if half == "low" else ROWS[1]
-    ctx.bindBel(sites[row][FIRST + 4 * bank + way][1], cell, STRENGTH_USER)
-    placed += 1
-if placed != 64:
-    raise SystemExit(f"floorplan: {placed} ring array block RAMs found, 64 expected")
-print(f"floorplan: 64 ring array block RAMs placed in rows {ROWS[0]} and {ROWS[1]}")
+    row = 46 if half == "low" else 70
+    ctx.bindBel(sites[row][16 + 4 * bank + way][1], cell, STRENGTH_USER)
+    ring += 1
+if ring != 64:
+    raise SystemExit(f"floorplan: {ring} ring array block RAMs found, 64 expected")
+placed += ring
+
+# STAGING FIFOS AND TRACE BUFFER
+placed += place(r"u_staging\.g_req\[\d+\]\.u_(rsp|wd)_fifo\.", [(22, 36, 16), (46, 48, 4), (70, 48, 4)], 24)
+placed += place(r"u_trace\.g_ram\[\d+\]\.", [(22, 16, 20)], 20)
+
+print(f"floorplan: {placed} block RAMs placed")
