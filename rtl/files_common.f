@@ -6,6 +6,7 @@ rtl/staging/stg_pkg.sv
 rtl/steer/steer_pkg.sv
 rtl/trace/trace_pkg.sv
 rtl/common/sync_bit.sv
+rtl/common/clear_count.sv
 rtl/common/pulse_sync.sv
 rtl/common/async_fifo.sv
 rtl/mac/mac_rgmii_rx.sv

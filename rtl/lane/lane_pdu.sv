@@ -181,15 +181,7 @@ module lane_pdu
     head_value <= head_copy_value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      init_active <= 1'b1;
-      init_queue  <= '0;
-    end else if (init_active) begin
-      init_queue <= init_queue + 6'd1;
-      if (init_queue == 6'd63) init_active <= 1'b0;
-    end
-  end
+  clear_count u_clear (.clk(clk), .rst_n(rst_n), .active(init_active), .index(init_queue));
 
   always_ff @(posedge clk) begin
     if (init_active || head_we)

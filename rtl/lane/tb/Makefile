@@ -5,7 +5,7 @@ TB     := $(RTL)/lane/tb
 SIMFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD
 SIMTIME  := timeout 600
 
-COMMON := $(RTL)/common/nvt_pkg.sv $(RTL)/common/crc32c_pkg.sv $(RTL)/lane/lane_pkg.sv \
+COMMON := $(RTL)/common/nvt_pkg.sv $(RTL)/common/crc32c_pkg.sv $(RTL)/common/clear_count.sv $(RTL)/lane/lane_pkg.sv \
           $(RTL)/wrap/asic/sram_dp.sv
 LANE   := $(RTL)/lane/lane_skid.sv $(RTL)/lane/lane_fifo.sv $(RTL)/lane/lane_crc.sv $(RTL)/lane/lane_ctx.sv \
           $(RTL)/lane/lane_wr.sv $(RTL)/lane/lane_stg.sv $(RTL)/lane/lane_post.sv \

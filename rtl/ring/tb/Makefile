@@ -1,6 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/ring/tb
-RTL   := $(addprefix $(ROOT)/rtl/,common/nvt_pkg.sv common/crc32c_pkg.sv \
+RTL   := $(addprefix $(ROOT)/rtl/,common/nvt_pkg.sv common/crc32c_pkg.sv common/clear_count.sv \
            ring/ring_pkg.sv ring/ring_fifo.sv ring/ring_post.sv ring/ring_array.sv \
            ring/ring_side.sv ring/ring_reader.sv ring/ring_consumer.sv ring/ring_regs.sv \
            ring/ring_mgr.sv)
