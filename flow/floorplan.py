@@ -3,9 +3,10 @@ import re
 # BLOCK RAM SITES
 # The device has four rows of 52 block RAM sites. Each unit gets a run of neighbouring
 # sites next to where its logic belongs: the lanes on the left by their RGMII pins (ports 2
-# and 3 above, 0 and 1 below), the ring array in the middle, the staging FIFOs on the right
-# by the SDRAM side, the trace buffer between. The few remaining block RAMs are left to the
-# placer.
+# and 3 above, 0 and 1 below), the ring array in the middle, each staging requester's FIFOs
+# at the right end of the row nearest its user, and the trace buffer in the middle of the
+# bottom row, where the top row had left the upper middle of the die the most congested.
+# The few remaining block RAMs are left to the placer.
 sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "DP16KD":
@@ -67,7 +68,10 @@ if ring != 64:
 placed += ring
 
 # STAGING FIFOS AND TRACE BUFFER
-placed += place(r"u_staging\.g_req\[\d+\]\.u_(rsp|wd)_fifo\.", [(22, 36, 16), (46, 48, 4), (70, 48, 4)], 24)
-placed += place(r"u_trace\.g_ram\[\d+\]\.", [(22, 16, 20)], 20)
+placed += place(r"u_staging\.g_req\[[23]\]\.u_(rsp|wd)_fifo\.", [(22, 44, 8)], 8)
+placed += place(r"u_staging\.g_req\[[01]\]\.u_(rsp|wd)_fifo\.", [(82, 44, 8)], 8)
+placed += place(r"u_staging\.g_req\[4\]\.u_(rsp|wd)_fifo\.", [(46, 48, 4)], 4)
+placed += place(r"u_staging\.g_req\[5\]\.u_(rsp|wd)_fifo\.", [(70, 48, 4)], 4)
+placed += place(r"u_trace\.g_ram\[\d+\]\.", [(82, 16, 20)], 20)
 
 print(f"floorplan: {placed} block RAMs placed")
