@@ -20,7 +20,8 @@ bash .ci/run
 
 It installs what it lacks from Debian's packages, lints the RTL, checks that the documents
 render, runs the reference model's unit tests, the pin plan checks, the routed timing check's
-own cases, the host-side unit testbench and the trace unit's testbench, runs every case of
+own cases, the unit testbenches of the host side, the trace unit, the ring manager and the
+lane, runs every case of
 `tb/ci_cases.txt` on the FPGA view and on the ASIC view at two staging latencies and compares
 their reads, synthesizes the whole FPGA view, packs it for the device and checks the
 constraint file against the synthesized ports. Its last line is `N passed, M failed`. Steps
