@@ -58,10 +58,11 @@ pack: synth
 # PLACE AND ROUTE, seeds side by side
 # SEED is the committed seed, drawn in the placement picture.
 # router1, because router2 stops converging at about 10,000 overused wires on this image
-# while router1 finishes it in about 30 minutes. Three threads a seed for the placer keep four
-# seeds inside the machine's cores. flow/floorplan.py gives each unit a run of neighbouring
-# block RAM sites, which the placer left scattered over all four rows with 182 of 208 in use.
-PNR_FLAGS := $(DEVICE) --lpf $(LPF) --pre-place flow/floorplan.py --placer static --router router1 \
+# while router1 finishes it in 20 to 30 minutes. The analytic placer (heap) gave more margin
+# than the static one on the same netlist and seed. Three threads a seed keep four seeds
+# inside the machine's cores. flow/floorplan.py gives each unit a run of neighbouring block
+# RAM sites, which the placer left scattered over all four rows with 182 of 208 in use.
+PNR_FLAGS := $(DEVICE) --lpf $(LPF) --pre-place flow/floorplan.py --placer heap --router router1 \
   --threads 3
 
 pnr: synth
