@@ -35,10 +35,10 @@ the model, not the RTL, and are named below only as such.
 
 The full-length scenarios (``linerate_8k``, ``min_capsules``, ``model_window_stall`` and
 ``min_frames``) ran on both views at both latencies with identical reads (run record
-Full-length cases at line rate). The whole image has been placed but not yet routed (run
-record Full image, first place and route). Not yet run: a top-level clock stop, the
-crossing check over the routed timing report, coverage, the netlist smoke test and the
-four-state run.
+Full-length cases at line rate). The whole image has been placed and routed with every
+clock met (run record Full image, first place and route, First routed image), and the
+top-level clock stop is the CI case ``clock_loss``. Not yet run: coverage, the netlist
+smoke test and the four-state run of the top level.
 
 Rows 23 and 24 were found by those runs. Faults of the RTL against the specification are
 kept in the run records, not here.

@@ -862,7 +862,8 @@ Out of context (``make -C rtl/trace pnr SEED=n``, yosys ``synth_ecp5 -nowidelut`
      - 103.3, 108.0 and 106.9 MHz (target 67 MHz)
 
 The critical path runs from a DP16KD output through the 12-to-1 word multiplexer to
-``rb_rdata``. The image with the trace unit has not yet been placed and routed.
+``rb_rdata``. In the routed image the core clock meets 50 MHz with the trace unit in it
+(run record Full image, first place and route).
 
 Next release
 ~~~~~~~~~~~~
@@ -1268,9 +1269,9 @@ the consumer, and the trace unit is included.
      - 182
      - 55,600 and 154
 
-After packing, the image of commit cd280b3, without the trace unit, took 63,527 of 83,640
-logic cells (75 %), each distributed RAM cell costing six to eight (run record Full image, first
-place and route).
+After packing, the image of commit 0b73d27, with the trace unit, takes 60,264 of 83,640 logic
+cells (72 %), 36,498 flip-flops and 182 of 208 block RAMs (run record Full image, first place
+and route). The per-unit figures above were not measured again for it.
 
 Pins per bank
 ~~~~~~~~~~~~~

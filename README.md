@@ -51,8 +51,8 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route figures are from the tree of commit cd280b3, the full-length runs from
-commit db04213 and the CI figures from commit c81dc92, unless a record says otherwise.
+place-and-route figures are from `make pnr` at commit 1de9205 (four seeds), the full-length
+runs from commit e923863 and the CI figures from commit @CI@, unless a record says otherwise.
 
 Met:
 
@@ -60,6 +60,8 @@ Met:
   64 queues of 32 entries, 2,048 slots of 8 KB, three SDRAM channels, the trace unit with
   1,024 samples of 360 bits, every one of the 244 ports with its pin and I/O standard
   (`doc/pin_plan.rst`, checked against the synthesized ports in CI).
+- The full image places and routes on the LFE5U-85F-8BG756 (60,264 of 83,640 logic cells,
+  72 %, 182 of 208 DP16KD) with no allow-fail option. @PNR@
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. All 18 CI cases pass on
   the FPGA view and on the ASIC view at staging latencies 2 and 40, from random initial
@@ -69,46 +71,40 @@ Met:
   returns.
 - The four full-length cases (`make sim-long`: four ports of 8 KB capsules at line rate, four
   ports of minimum capsules, the window stall case, back-to-back 64-byte frames) pass on both
-  views with identical reads at commit db04213. Their rates were measured at f8741b2 (consumer
-  at 464 to 466 MB/s against 470 MB/s offered, 6.23 M entries/s, `runs/long-runs.md`); the
-  rate instrumentation was not run again at db04213.
+  views with identical reads at commit e923863 (9 minutes on this machine). Their rates were
+  measured at f8741b2 (consumer at 464 to 466 MB/s against 470 MB/s offered, 6.23 M
+  entries/s, `runs/long-runs.md`); the rate instrumentation was not run again since.
 - Both protocol models pass within five minutes each (`make model`, `runs/model-*.md`), and
   every counterexample is a CI case.
-- Out of context every unit meets a third above its clock: ring manager 93.0 and 84.5 MHz
-  (`runs/ooc-ring.md`), lane 91.0 and 87.5 MHz, SDRAM domain
-  228.7 and 229.4 MHz, trace unit 103.3 to 108.0 MHz (all grade 8). The SDRAM domain on its
-  real pins with both PLLs routes at 145.0 and 148.9 MHz against 142.857 (`runs/sdram-image.md`).
+- Out of context the units meet a third above their clocks: ring manager 92.8 and 95.9 MHz
+  (`runs/ooc-ring.md`, banked array), lane 91.0 and 87.5 MHz, SDRAM domain 228.7 and
+  229.4 MHz, trace unit 103.3 to 108.0 MHz (all grade 8). The SDRAM domain on its real pins
+  with both PLLs routes at 145.0 and 148.9 MHz against 142.857 (`runs/sdram-image.md`).
 - `make timing` checks every seed's routed Fmax against the plan's clocks, counts nextpnr's
   hold violations, and bounds every clock crossing from the routed netlist and SDF; its own
-  cases, with broken logs, reports and designs that it must refuse, run in CI.
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 11 minutes
-  on this machine (28 passed, 0 failed, commit c81dc92). Its synthesis packs to 64,447 logic
-  cells (77 %) and 182 DP16KD.
+  cases, with broken logs, reports and designs that it must refuse, run in CI. @TIMING@
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about @CIMIN@
+  minutes on this machine (@CIPASS@ passed, 0 failed, commit @CI@).
 
 Open:
 
-- The full image does not route. At 75 % of the logic cells (63,527 of 83,640, commit
-  cd280b3, without the trace unit) router2 stalls at 56,000 to 68,000 overused wires on all
-  four seeds, as it did at 89 %, and router1 had routed 22 to 47 % of the 279,112 arcs
-  after 55 to 80 minutes, ever more slowly. The ring manager drives close to half of the wire
-  length, and its 64 block RAMs span the die (`runs/pnr-full.md`). No routed Fmax, hold
-  figure, crossing bound or bitstream of the full image exists.
-- The placer's estimates miss the core clock (38.1 to 43.7 MHz against 50 at cd280b3, 34.2
-  at bb9ceb1), the SDRAM clock (84.5 to 115.3 MHz against 142.857 at cd280b3, 113.5 at
-  bb9ceb1 after the SDRAM rework) and some receive clocks.
+- Logic and block RAM use exceed the customer's estimates (Known issues, item 2).
+- The items listed below.
 
 ## Known issues
 
 Each item says why it is open. Test steps that fail are listed in `tests/known_misses.txt`.
 
-1. The full image does not route, so no clock is met with real routing (see Status and
-   `runs/pnr-full.md`). Next: a ring array whose write and read buses run from pair to pair
-   along the block RAM rows, per-queue state kept beside its users, then the core-clock
-   paths named in the record (the connection status read and command handshake, the SDRAM
-   `init_done` fan-out into the lanes, the receive resets placed in the middle of the die).
-2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, commit db04213):
-   ring manager 12,368 LUT4 equivalents against 4,500 (and the plan's revised 8,000, after
-   the RAM-pair organization, two area rounds and the attempts listed in `runs/ooc-ring.md`),
+1. The image routes only with router1 and the block RAM floorplan of `flow/floorplan.py`.
+   Router2 stops converging at about 9,500 overused wires, and without the floorplan the
+   placer scatters each unit's block RAMs over the die (`runs/pnr-full.md`). Routing takes
+   17 to 31 minutes a seed. The static placer routed the same netlist with 0.09 ns of slack on
+   the SDRAM clock (a write-data FIFO's block RAM output and its first flop), and a placer
+   that puts that flop far from the block RAM misses the clock; the first flop could be the
+   block RAM's own output register, which the block RAM inference does not use.
+2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, measured at commit
+   db04213 and not measured per unit since): ring manager 12,368 LUT4 equivalents against
+   4,500 then (10,365 packed cells out of context after the banked array, `runs/ooc-ring.md`),
    staging memory 8,841 against 5,000 with 24 block RAMs against 12, register bus and host
    side 5,838 against 3,000. The lanes are below their estimate (7,908 against 9,900 each).
    182 block RAMs against 154.
@@ -117,13 +113,12 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 4. nextpnr 0.11.1 cannot report a hold violation between flops of one clock: its global
    clocks carry no delay, and the shortest clock-to-output time (0.33 ns) exceeds the longest
    hold time (0.28 ns). Between related clocks it applies the clock-to-clock delay with the
-   wrong sign (`tests/cases/timing/tmg_hold.sv`). `make timing` has not run on a routed full
-   image.
+   wrong sign (`tests/cases/timing/tmg_hold.sv`).
 5. I/O timing budgets exist only for the SDRAM read capture; the RGMII and USB budgets are not
-   written.
+   written, and the SDRAM capture phase has not been checked against the routed image.
 6. Not yet run: line coverage, the smoke case on the synthesized netlist, a four-state Icarus
-   run of the top level (the trace unit has its own), and planted faults in CI (the unit
-   testbenches plant their own).
+   run of the top level (the trace unit and the ring manager have their own), and planted
+   faults in CI (the unit testbenches plant their own).
 7. Not yet built: the MDIO master (its registers read 0), a top-level test of each domain's
    reset alone (only the SDRAM-domain reset is tested at the top), a top-level test of 100
    and 10 Mb/s, and the trace non-interference run at the top level.
@@ -146,6 +141,22 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     to be derived again first.
 13. With `+seed=3` every case fails on the ASIC view with one bridge model error ("RD# without
     OE#") 19.7 ns into the run; the default seed and seeds 1 and 2 pass. Not yet looked into.
+14. Some arguments rest on reading the RTL, not on a test or a proof: that the tail copy in
+    the register block is never behind when an OPEN reads it (`doc/specification.rst`,
+    Pointer copies), that a head copy up to three cycles late only makes a queue look fuller,
+    and that a post under way when the far side of the staging port resets is no worse now
+    that the lanes see the reset a cycle later. The lost-mark cases in which a far-side reset
+    meets a tail write, a lookup or a free in one cycle are checked in the ring manager's
+    unit testbench only, because the reference model predicts lost entries only when nothing
+    is in flight.
+15. Each receive reset request is a LUT of three flops (power-on, the port's hold bit and its
+    clock-lost bit) that drives the asynchronous reset of the lane's synchronizer across the
+    die, as it did before the synchronizer moved into the lane; a glitch on it would reset the
+    port.
+16. A host write to a connection's fields while an OPEN of that connection reads them can
+    reach the running OPEN; only the bridge's command framing keeps it apart. An OPEN written
+    in the 64 cycles after a core reset waits until the tail copy is cleared
+    (`doc/interface.rst`).
 
 ## Tools
 

@@ -172,3 +172,21 @@ None. Nothing was added to the known misses.
 4 KB write capsules at line rate, reordering at line rate, `min_frames` on a single port,
 other seeds, random initial values, the Icarus run and coverage. The ASIC view of
 0fe6275 was not run.
+
+## Again at e923863
+
+After the banked ring array, the ring status lookup from RAM copies, the head and tail
+streams, the connection register pipeline and the lane's registered far-side reset and
+command handshake, `make sim-long` ran the four cases of `tb/long_cases.txt` at commit
+e923863, three at a time, in 9 minutes of wall time:
+
+```
+PASS sim-linerate_8k: 5 passed, 0 failed
+PASS sim-min_capsules: 5 passed, 0 failed
+PASS sim-model_window_stall: 5 passed, 0 failed
+PASS sim-min_frames: 5 passed, 0 failed
+```
+
+Each case passed on the FPGA view and on the ASIC view at latencies 2 and 40, with identical
+reads. The rate instrumentation of the sections above was not run, so the consumer rate and
+entry rate at this commit are not measured.

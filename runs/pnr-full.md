@@ -273,6 +273,85 @@ below it, with the new worst path in the connection status read that e0711a7 had
 on the other placement. The trace unit's probe nets take 3.0 % of the wire
 (`flow/wire_by_unit.py`: 902,405 tiles in all, ring manager array 23.4 %, its own logic 9.1 %).
 
+## Cutting the wire (f4c832e to bff276b)
+
+The third attempt showed that the router runs out of wire rather than of cells, so the next
+attempts cut the half-perimeter wire of the placed netlist, measured with
+`flow/wire_by_unit.py` (by driving unit) and `flow/wire_by_unit.py --by-net` (by net name with
+indices folded), each change where the measurement pointed:
+
+| Commit | Change | Wire, tiles |
+|---|---|---|
+| bb9ceb1 | latest netlist of the third attempt (`make paths`, seed 1) | 902,405 |
+| f4c832e | ring array in eight banks of four pairs: one write and one read port a bank, block RAMs that read zero when idle, eight gated copies a read channel instead of 32 | not placed alone |
+| 21b2ed5 | ring status lookup from RAM copies with lazy lost marks, binding and tail as narrow write streams between the register block and the ring manager, lane far-side reset and command handshake from flops, receive reset synchronizers in the lanes | 634,775 |
+| 21b2ed5 | the same netlist with `flow/floorplan.py` (block RAM sites per unit) | 606,735 |
+| c612009 | connection registers through a decode stage, queue heads to the lanes as a stream, event inputs registered at the counters | |
+| 50ff048 | the same logic with one shared clear counter, placed with the first full floorplan | 602,788 |
+
+On the 21b2ed5 placement without a floorplan the ring array still drove 112,504 tiles
+(17.7 %): the placer, with 182 of the 208 block RAMs in use, had put the four pairs of one
+bank up to 50 columns apart on different rows, so the bank's write data spanned 49 tiles on
+average. Every unit's block RAMs were scattered that way (lane 3's from column 58 to 114 on
+two rows, with its steering logic at column 35). `flow/floorplan.py`, run by nextpnr before
+placement, now gives each unit a run of neighbouring sites: each lane eight sites on the row
+nearer its RGMII pins and eight on the outer row, the ring array the middle of rows 46 and
+70 (low halves above, high halves below, bank by bank), each staging requester's FIFOs the
+right end of the row nearest its user, and the trace buffer the middle of the bottom row. It
+stops with an error when a unit's block RAMs are not all found (seen on the bb9ceb1 netlist,
+which has no banks).
+
+Router2 (four seeds at most, three threads each) on each netlist, overused wires by
+iteration:
+
+| Run | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| f4c832e seed 2 | 98,430 | 62,757 | 43,345 | 32,372 | 27,136 | 25,035 | 23,948 | 23,499 | 23,849 | 25,266 | | | | |
+| 21b2ed5 seed 3 | 92,419 | 57,676 | 37,542 | 27,065 | 21,421 | 18,912 | 17,679 | 16,619 | 16,397 | 16,332 | 16,821 | 17,324 | | |
+| 21b2ed5, floorplan, seed 2 | 92,804 | 57,379 | 37,674 | 26,036 | 20,077 | 16,500 | 14,503 | 12,827 | 11,816 | 10,813 | 10,335 | 10,258 | 9,977 | 9,998 |
+| c612009, floorplan, seed 2 | 89,668 | 55,203 | 35,626 | 25,237 | 19,313 | 15,806 | 13,906 | 12,443 | 11,597 | 10,664 | 10,204 | 10,019 | 9,662 | 9,527 |
+
+Each step lowered the plateau, from about 60,000 overused wires in the third attempt to
+about 9,500, but router2 still turns back up after 13 to 15 iterations. The heat map of the
+floorplanned 21b2ed5 run at its 17th iteration puts the remaining overuse in a band over
+columns 72 to 104 from row 8 to row 72, between the lanes on the left and the SDRAM side on
+the right, while the placement density is even (50 to 80 % of the logic cells of every
+8 × 8 block). The nets with the most overuse were spread over many units (the event inputs
+of the counters, the connection manager's per-connection flops, lane reassembly state, the
+ring array's RAM outputs, the staging write data); the first two were changed in c612009.
+
+The placer's estimates on these placements (MHz, seeds side by side):
+
+| Run | core_clk | sdram_clk |
+|---|---|---|
+| f4c832e, seeds 1 to 3 | 41.07, 45.01, 46.23 | 113.49, 100.33, 111.42 |
+| 21b2ed5, seeds 1 to 3 | 41.42, 38.01, 37.83 | 128.25, 126.25, 139.33 |
+| 21b2ed5, floorplan, seeds 1 and 2 | 48.67, 49.75 | 102.15, 97.22 |
+| c612009, first floorplan, seeds 1 and 2 | 47.49, 49.46 | 87.62, 85.84 |
+| c612009, floorplan of bff276b, seeds 1 and 2 | 49.58, 50.83 | 118.50, 117.08 |
+
+The first full floorplan put 16 staging FIFOs and the trace buffer in the top row, and the
+SDRAM estimate fell; bff276b moved them to the rows nearest their users.
+
+## First routed image (router1)
+
+Router1 was run beside router2 on the c612009 netlist (60,273 of 83,640 logic cells, 72 %,
+36,498 flip-flops, 182 DP16KD), seed 1, static placer with three threads:
+
+| Run | Floorplan | Routing | core_clk (50) | sdram_clk (142.857) | rx_clk[0..3] (125) | tx_clk (125) | usb_clk (60) | clk25 (25) |
+|---|---|---|---|---|---|---|---|---|
+| c612009 seed 1 | first full floorplan (c612009) | 1,855 s | 64.23 | 135.06 | 181.39, 171.85, 208.38, 197.16 | 436.49 | 148.17 | 350.88 |
+| c612009 seed 1 | floorplan of bff276b | 1,283 s | 67.67 | 144.82 | 190.26, 194.48, 184.98, 204.50 | 504.03 | 151.08 | 303.21 |
+
+Both routed completely where router2 had stalled on the same placements, so `make pnr` now
+uses router1. These are nextpnr's post-route figures for the slow corner of grade 8, in MHz.
+The first run missed the SDRAM clock on a write-data FIFO's block RAM output (4.26 ns from
+the clock) whose first flop the placer had put 36 columns away, 3.14 ns of routing. With the
+floorplan of bff276b the same path class is the SDRAM clock's worst, 4.10 ns from the block
+RAM and 2.81 ns of routing against 7.00 ns, which leaves 0.09 ns. The core clock's worst path
+runs from a response FIFO's block RAM output (4.26 ns) through lane 3's staging response
+logic, 5.88 ns of logic and 8.90 ns of routing against 20 ns.
+
 ## What failed or went unchecked
 
 - No seed has finished routing, so there is no routed Fmax, hold figure, crossing check or
