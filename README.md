@@ -52,7 +52,7 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
 place-and-route figures are from `make pnr` at commit 1de9205 (four seeds), the full-length
-runs from commit e923863 and the CI figures from commit @CI@, unless a record says otherwise.
+runs from commit e923863 and the CI figures from commit 5e7e591, unless a record says otherwise.
 
 Met:
 
@@ -61,7 +61,12 @@ Met:
   1,024 samples of 360 bits, every one of the 244 ports with its pin and I/O standard
   (`doc/pin_plan.rst`, checked against the synthesized ports in CI).
 - The full image places and routes on the LFE5U-85F-8BG756 (60,264 of 83,640 logic cells,
-  72 %, 182 of 208 DP16KD) with no allow-fail option. @PNR@
+  72 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds at
+  commit 1de9205 and each met every clock: core_clk 72.0 to 73.2 MHz against 50, sdram_clk
+  150.4 to 161.4 MHz against 142.857, the four receive clocks 181.8 to 229.7 MHz and tx_clk
+  465 to 512 MHz against 125, usb_clk 152.5 to 168.9 MHz against 60 (`runs/pnr-full.md`,
+  placement in `runs/placement-1de9205-s1.png`). `make bitstream` packs seed 1; the
+  bitstream has not been loaded on a board.
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. All 18 CI cases pass on
   the FPGA view and on the ASIC view at staging latencies 2 and 40, from random initial
@@ -82,9 +87,12 @@ Met:
   with both PLLs routes at 145.0 and 148.9 MHz against 142.857 (`runs/sdram-image.md`).
 - `make timing` checks every seed's routed Fmax against the plan's clocks, counts nextpnr's
   hold violations, and bounds every clock crossing from the routed netlist and SDF; its own
-  cases, with broken logs, reports and designs that it must refuse, run in CI. @TIMING@
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about @CIMIN@
-  minutes on this machine (@CIPASS@ passed, 0 failed, commit @CI@).
+  cases, with broken logs, reports and designs that it must refuse, run in CI. At 1de9205
+  it passed on all four seeds: every clock met, no hold violation reported, every
+  Gray-coded crossing within its bound (2.11 ns at most against 7.0 ns) and every reset
+  crossing one of the plan's exempt rows.
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 9 minutes
+  on this machine (30 passed, 0 failed, commit 5e7e591).
 
 Open:
 
@@ -98,10 +106,11 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 1. The image routes only with router1 and the block RAM floorplan of `flow/floorplan.py`.
    Router2 stops converging at about 9,500 overused wires, and without the floorplan the
    placer scatters each unit's block RAMs over the die (`runs/pnr-full.md`). Routing takes
-   17 to 31 minutes a seed. The static placer routed the same netlist with 0.09 ns of slack on
-   the SDRAM clock (a write-data FIFO's block RAM output and its first flop), and a placer
-   that puts that flop far from the block RAM misses the clock; the first flop could be the
-   block RAM's own output register, which the block RAM inference does not use.
+   15 to 46 minutes a seed. The SDRAM clock's margin rests on the placer keeping each
+   write-data FIFO's first flop next to its block RAM (4.1 to 4.3 ns from the clock): the
+   static placer missed 142.857 MHz on one of four seeds (138.97 MHz at 0b73d27), the
+   analytic placer met it on all four. That flop could be the block RAM's own output
+   register, which the block RAM inference does not use.
 2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, measured at commit
    db04213 and not measured per unit since): ring manager 12,368 LUT4 equivalents against
    4,500 then (10,365 packed cells out of context after the banked array, `runs/ooc-ring.md`),

@@ -228,13 +228,10 @@ reworked in 126fea2 (runs/sdram-image.md: the SDRAM logic on its real pins now r
 
 ## Placement of the third attempt
 
-`runs/placement-cd280b3-s1.png` is seed 1 of the third attempt, drawn by
-`flow/placement_png.py` from a `--no-route` run of seed 1 with two threads instead of three,
-one colour a unit for
-each tile: lanes 0 to 3 red, green, blue and orange, ring manager purple, staging memory cyan,
-host link and counters olive, other logic grey. The ring manager again takes the left third
-of the die and a corner at the bottom right, where some of its block RAMs are, and the lanes
-lie between it and the SDRAM logic on the right.
+Seed 1 of the third attempt, drawn by `flow/placement_png.py` from a `--no-route` run with two
+threads, had the ring manager in the left third of the die and a corner at the bottom right,
+where some of its block RAMs were, and the lanes between it and the SDRAM logic on the right.
+That picture was replaced by the routed image's (below).
 
 ## Router1 and other placements tried
 
@@ -352,11 +349,60 @@ RAM and 2.81 ns of routing against 7.00 ns, which leaves 0.09 ns. The core clock
 runs from a response FIFO's block RAM output (4.26 ns) through lane 3's staging response
 logic, 5.88 ns of logic and 8.90 ns of routing against 20 ns.
 
+## make pnr at 1de9205
+
+`make pnr` at commit 1de9205 (the RTL of 50ff048, the floorplan of bff276b, the analytic
+placer and router1, three threads a seed, no allow-fail option) on seeds 1 to 4 side by side.
+The netlist packs to 60,264 of 83,640 logic cells (72 %), 36,498 flip-flops, 182 of 208
+DP16KD, 758 distributed RAM cells and 244 I/O. Every seed routed and met every clock:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 72.22 | 72.02 | 73.21 | 73.20 |
+| sdram_clk | 142.857 | 160.57 | 161.39 | 154.70 | 150.42 |
+| rx_clk[0] | 125 | 200.76 | 186.22 | 187.72 | 205.09 |
+| rx_clk[1] | 125 | 192.16 | 199.76 | 215.38 | 181.75 |
+| rx_clk[2] | 125 | 211.37 | 212.95 | 215.52 | 198.85 |
+| rx_clk[3] | 125 | 204.54 | 224.52 | 205.38 | 229.67 |
+| tx_clk | 125 | 465.12 | 485.44 | 511.77 | 511.77 |
+| usb_clk | 60 | 161.08 | 163.53 | 168.89 | 152.53 |
+| clk_ref | 25 | 259.94 | 228.78 | 273.45 | 223.76 |
+| Router1 time, s | | 951 | 1,072 | 1,096 | 920 |
+
+`make timing` read all four seeds (`flow/timing_check.py --release`):
+
+```
+  hold: 0 violations in the post-route analysis (log complete to 'Program finished normally.')
+  10       core_clk   sdram_clk  gray           10   1.78    7.0     0  ok      u_staging.g_req[0].u_rsp_fifo.u_rd_ptr_sync.meta (...)
+  12       core_clk   usb_clk    gray            5   1.02   16.7     0  ok      u_host_link.u_rx_fifo.u_rd_ptr_sync.meta (...)
+release rule (committed seed 1 and one other, four seeds reported): met
+verdict: PASS
+```
+
+Every Gray-coded crossing is within the bound of its row of the clock and reset plan's
+table (the largest, 2.11 ns, against 7.0 ns), with no logic between the clocks, and every
+reset crossing is one of the plan's exempt rows. The hold count is zero on every seed, which
+proves less than it seems (Known issues of the README). `make bitstream` packs seed 1 with
+`ecppack --compress` into a 1.69 MB bitstream, which was not loaded on a board.
+
+The same netlist with the static placer (commit 0b73d27, seeds 1 to 4) also routed on every
+seed, in 1,930 to 2,777 s, but with less margin: core_clk 52.85 to 55.53 MHz, and sdram_clk
+138.97 MHz on seed 1, a miss, and 146.50 to 149.90 MHz on the others. Its SDRAM miss is the
+write-data FIFO path of the section above, so `make pnr` now uses the analytic placer.
+
+`runs/placement-1de9205-s1.png` is seed 1, one colour a unit for each tile: lanes 0 to 3 red,
+green, blue and orange, ring manager purple, staging memory cyan, host link and counters
+olive, other logic grey. Lanes 2 and 3 fill the upper left and lanes 0 and 1 the lower left
+by their RGMII pins, the ring manager the middle and the staging memory the right, by the
+SDRAM pins.
+
 ## What failed or went unchecked
 
-- No seed has finished routing, so there is no routed Fmax, hold figure, crossing check or
-  bitstream of the full image. `make timing` and its own test cases exist (doc/clock_reset_plan.rst,
-  Routed crossing check) but have not run on the full image.
-- The trace unit (205912f) and the changes after cd280b3 (e0711a7, 126fea2, the later ring
-  manager commits) have not been placed in the full image.
-- The half-perimeter table comes from one placement of one seed.
+- Router2 did not converge on any netlist, with or without the floorplan; only router1
+  routed the image.
+- The bitstream was not loaded on a board, and the SDRAM capture phase was not checked
+  against the routed image.
+- The half-perimeter tables come from one placement of one seed each, and the placer's
+  estimates of the earlier attempts are estimates, not routed figures.
+- The analytic placer was compared with the static one on one netlist only.
+- The earlier attempts' runs (first to third) were not repeated with the floorplan.
