@@ -100,3 +100,20 @@ connection fields survive a core reset), and their expectations were changed wit
 The five resync bytes that the testbench still sends all fall inside long BURST replies that
 were still arriving (parser in its send state), so they reflect the testbench's wait limit,
 not a stalled command.
+
+## Connection registers through a decode stage (73a9fda)
+
+The full image's worst estimated core-clock path ran from the register bus address through
+the connection manager's decode and status selection across the die. The connection region
+now registers its decode and the addressed connection's state before acting, and reads
+answer in 4 cycles instead of 3 (writes in 3 instead of 2). `conn_mgr` alone (yosys
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 `--out-of-context --placer static --router router2
+--freq 67 --seed 1`, grade 8):
+
+| Commit | LUT4 | Flip-flops | DPR16X4 | Fmax | Worst path |
+|---|---|---|---|---|---|
+| 21b2ed5 | 2,291 | 1,600 | 8 | 75.55 MHz | block RAM output through 7 LUT levels to the sequencer |
+| 73a9fda | 1,958 | 1,161 | 16 | 118.81 MHz | queue flop through 3 LUT levels to the result enable |
+
+The host unit testbench passes (13,516 passed, 0 failed), with four new checks of the answer
+latency, each seen to fail when its expected value is flipped.

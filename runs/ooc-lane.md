@@ -281,3 +281,23 @@ passes now.
   the FPGA view and on the ASIC view at two latencies with identical reads.
 - The grade 8 figures before the area work were not measured. The table above the area
   work is at grade 6.
+
+## Registered handshakes (a18b141 to a582365)
+
+The full image's placement showed core-clock paths from the staging unit's far-side reset
+into every lane and from stage 3 through the post FIFO into the connection manager's
+command handshake. Each lane now takes `stg_far_reset` into a flop of its own, drives
+`conn_cmd_ready` from a flop a cycle after stage 3 takes the command, and keeps a copy of the
+queue heads from a head stream instead of the 384-wire head vector. `make -C rtl/lane/tb ooc`
+(lane_core alone, 67 MHz asked, seed 1, grade 8):
+
+| Commit | Logic cells | Flip-flops | Fmax |
+|---|---|---|---|
+| 21b2ed5 (before) | 6,160 | 1,985 | 91.03 MHz |
+| becf611 (registered far-side reset and handshake) | 6,200 | 1,987 | 96.80 MHz |
+| a582365 (head stream) | 6,016 | 2,007 | 97.38 MHz |
+
+The lane core testbench (`make -C rtl/lane/tb test`) passes all cases at each step; its
+abort case posts 44 entries instead of 45 after the handshake change, since its timing
+shifts, and the testbench accepts both. Only seed 1 was run, and the whole lane (`lane`,
+with the MAC and steering) was not placed alone at these commits.
