@@ -99,7 +99,8 @@ so word 0 is valid at the FPGA pin from 6.67 + 14 + 5.4 + 0.7 = 26.77 ns to
 gives the SDRAM 1.97 ns of command setup (tIS 1.5 ns) and 5.03 ns of hold (tIH 0.8 ns).
 The wrapper's default is CPHASE 5 and FPHASE 0 (3.5 ns), with which no edge falls inside
 the data eye, and the top level passes CPHASE 4 and FPHASE 1. The ASIC view's clock model
-delays ``sdram_clk_out`` by the same amount.
+delays ``sdram_clk_out`` by the same amount. The routed delays do not confirm the assumed
+figures, as shown under SDRAM read capture against the routed delays.
 
 Housekeeping phase enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,3 +382,346 @@ come up in high impedance. The output flops of the other single-rate pins (OFS1P
 low, among them ``phy_rst_n``, which holds the PHYs in reset until the core domain runs. ``usb_rst_n`` is ``por_n`` itself,
 low from configuration until 2.56 µs after it. The ASIC view of the I/O cells has no
 power-up value, and the simulations do not check these values.
+
+I/O timing
+----------
+
+Every RGMII, SDRAM and bridge pin is registered in its I/O cell, so nextpnr times the
+fabric side of each cell within its own clock, and the pad side is budgeted here. nextpnr
+takes no input or output delay constraints and reports nothing for it. We take the
+FPGA's own delays from the routed SDF of ``make pnr`` at 1de9205, seed 1, and mark every
+other figure as assumed. The external figures are those of the standard or of a typical
+part of the class, the board figures are estimates, and all of them must be checked
+against the parts and the board that are built. The I/O sources and constraints have not
+changed since that commit.
+
+Delays in the routed SDF
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr gives every I/O cell of a kind the same delays, wherever it is placed. The SDF
+escapes the brackets of the instance names below. The figures are printed by
+
+.. code-block:: sh
+
+   python3 flow/io_delays.py build/pnr/routed_s1.sdf
+
+which fails when a class of path below is missing from the file or a delay line cannot be
+parsed. ``tests/cases/io_delays/run.sh`` runs it on one good and seven bad files and on a
+missing one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Path
+     - SDF entries
+     - Delay
+   * - data pad to I/O cell
+     - ``rgmii_rxd[i]$tr_io/O`` to ``rgmii_rxd[i]$tr_io$IOL/PADDI``, the same for
+       ``rgmii_rx_ctl[k]``, ``usb_rxf_n``, ``usb_txe_n``,
+       ``u_host_link.u_if.g_data[i].u_d.u_pad`` and ``u_staging.g_pins[n].g_dq[i].u_dq.u_pad``
+     - 0.05 ns
+   * - clock pad to its DCCA
+     - ``rgmii_rxc[k]$tr_io/O`` to ``$gbuf$rgmii_rxc[k]$TRELLIS_IO_IN/CLKI``,
+       ``usb_clk$tr_io/O`` to ``$gbuf$usb_clk$TRELLIS_IO_IN/CLKI``
+     - 0.25 ns
+   * - PLL output to its DCCA
+     - ``u_pll_core.u_pll/CLKOP`` to ``$gbuf$tx_clk/CLKI``, ``u_pll_sdram.u_pll/CLKOP`` to
+       ``$gbuf$sdram_clk/CLKI``, ``u_pll_sdram.u_pll/CLKOS`` to ``$gbuf$sdram_clk_out/CLKI``
+     - 0.15 ns
+   * - DCCA and global network to the I/O cell clock
+     - ``$gbuf$<clock>/CLKO`` to ``<pin>$IOL/CLK``, on all 234 I/O cells
+     - 0
+   * - I/O cell to pad
+     - ``<pin>$IOL/IOLDO`` to ``<pin>/IOLDO`` on every registered output, and
+       ``IOLTO`` to ``IOLTO`` (output enable) on ``usb_d`` and ``sdN_dq``
+     - 0.10 ns, 0.05 ns
+   * - I/O cell to fabric
+     - ``CLK`` to ``RXDATA0`` and ``RXDATA1`` of each IDDRX1F, ``CLK`` to ``INFF`` of each
+       input register
+     - 0.50 ns
+
+The SDF has no delay for:
+
+* the input and output buffers, since the ``TRELLIS_IO`` cells carry no path at all
+* the clock to pad time of an output register or ODDRX1F (no ``CLK`` to ``IOLDO`` path)
+* the setup and hold of pad data at an IDDRX1F or input register, since the only checks
+  of an I/O cell are on ``TXDATA``, ``TSDATA``, ``CE`` and ``LSR`` (0.1 ns setup, 0 hold)
+* the DCCA and the global network, which are 0 for every clock of the image
+* the PLLs, whose phases follow from their parameters alone
+
+Where a budget needs the setup and hold of a capture register, we assume 0.1 ns and 0,
+the figures nextpnr gives the cell's other inputs. The largest delay that the SDF leaves
+out is the insertion delay of the global network between a clock pin and its I/O cells.
+Each input budget below therefore gives its hold margin as the extra clock delay that the
+input can absorb.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+``rgmii_rxd`` and ``rgmii_rx_ctl`` enter IDDRX1F cells in ``mac_rgmii_rx``
+(``rgmii_rxd[i]$tr_io$IOL`` and ``rgmii_rx_ctl[k]$tr_io$IOL`` in the routed netlist),
+clocked by ``rx_clk[k]``, which runs from the ``rgmii_rxc[k]`` pin through its DCCA onto
+the global network. Neither data nor clock passes through a delay element. In the SDF the
+clock reaches the IDDRX1F 0.25 ns after its pin and the data 0.05 ns after its pin, so the
+capture edge lies 0.20 ns later, relative to the data, than at the pins.
+
+RGMII v2.0 defines two timings at the FPGA pins (assumed, figures of the standard):
+
+* PHY with internal receive delay: data valid at least 1.0 ns before each RXC edge
+  (TsetupR) and 1.0 ns after it (TholdR).
+* PHY without internal delay: data changes within 0.5 ns of each RXC edge (TskewT), and
+  the receiver must see the clock 1.0 to 2.6 ns late (TskewR). The clock's high and low
+  times are at least 45 % of the 8 ns period (3.6 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - PHY
+     - Setup margin
+     - Hold margin
+   * - with internal receive delay
+     - 1.0 + 0.20 − 0.1 = 1.10 ns
+     - 1.0 − 0.20 − 0 = 0.80 ns
+   * - without internal delay, matched traces
+     - −0.5 + 0.20 − 0.1 = −0.40 ns
+     - 3.6 − 0.5 − 0.20 = 2.90 ns
+
+Without an internal delay the data may settle 0.30 ns after the capture edge, so the budget
+does not close. The clock needs 0.40 to 2.90 ns of delay relative to the data, which the
+RGMII range of 1.0 to 2.6 ns meets. The FPGA view adds none, so the PHY's internal receive
+delay must be on, or the board must delay RXC by 1.0 to 2.6 ns. The MDIO master is not in
+this release, so the PHY must come out of reset with the delay already selected by its
+strap pins.
+
+With the internal delay the budget closes on the SDF figures, with 0.80 ns of hold margin.
+That margin is all the global-network insertion delay the capture can absorb beyond the
+0.20 ns in the SDF. nextpnr does not model that delay, and we have no device figure for it,
+so the receive budget stays open until it is known. If it exceeds 0.80 ns, the PHY delay and
+the clock network together move the capture edge past the data. The data then needs a
+matching delay in the FPGA view of ``io_iddr`` (a DELAYG set to compensate the clock
+network). Alternatively the PHY delay is turned off, if the insertion delay alone lies in
+the 0.40 to 2.90 ns that a PHY without delay needs.
+
+At 100 and 10 Mb/s RXC runs at 25 and 2.5 MHz. ``mac_rgmii_rx`` uses the rising-edge
+nibble and both RX_CTL samples. We assume the same skew figures at every speed, so the hold
+margin stays at 0.80 ns. Each nibble lasts 40 or 400 ns, and each RX_CTL sample at least
+16 or 160 ns, so setup is never the limit at these speeds.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+``rgmii_txc``, ``rgmii_txd`` and ``rgmii_tx_ctl`` leave through ODDRX1F cells
+(``rgmii_txc[k]$tr_io$IOL``, ``rgmii_txd[i]$tr_io$IOL``, ``rgmii_tx_ctl[k]$tr_io$IOL``)
+on ``tx_clk``, PLL A's CLKOP through ``$gbuf$tx_clk``. The TXC cell drives ``tx_rst_n`` in
+the first half of each period and 0 in the second, so TXC rises as each rising-edge data
+launch leaves, and the interface is edge-aligned at the FPGA pins. In this release TXD and
+TX_CTL are held low and only the forwarded clock toggles. The budget applies to a later
+transmit path on the same cells.
+
+In the SDF all 24 cells get their clock 0.15 ns after CLKOP and drive their pads 0.10 ns
+after the cell, so TXC and its data leave with no skew. We assume up to 0.2 ns of further
+skew from the output buffers of one bank and the board traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check (RGMII v2.0 TskewT of ±0.5 ns, assumed)
+     - SDF figures
+     - With 0.2 ns assumed skew
+   * - data after TXC, either edge
+     - 0.50 ns
+     - 0.30 ns
+   * - data before TXC, either edge
+     - 0.50 ns
+     - 0.30 ns
+
+The FPGA side closes. A PHY without internal delay would see TXC 0 ± 0.2 ns from its data
+against the 1.0 ns minimum of TskewR, 0.8 to 1.2 ns short. The PHY's internal transmit
+delay must therefore be on, set by its strap pins like the receive delay, or the board must
+delay TXC by 1.0 to 2.6 ns.
+
+RGMII runs TXC at 25 and 2.5 MHz at 100 and 10 Mb/s, but the image forwards 125 MHz at every
+speed. The PHY sends nothing while TX_CTL is low, so receive is not affected. A transmit
+path would need a TXC per port that follows the port's speed.
+
+USB FIFO bridge
+~~~~~~~~~~~~~~~
+
+Every pin of ``usb_fifo_if`` is registered in an I/O cell on ``usb_clk``, the bridge's
+60 MHz CLKOUT, which enters on PCLKT0_1 and reaches the cells through
+``$gbuf$usb_clk$TRELLIS_IO_IN``. ``usb_rxf_n``, ``usb_txe_n`` and ``usb_d`` are captured in
+input registers (``usb_rxf_n$tr_io$IOL``, ``usb_txe_n$tr_io$IOL`` and
+``u_host_link.u_if.g_data[i].u_d.u_pad$IOL``). ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
+leave from preset output registers (``usb_rd_n$tr_io$IOL`` and so on), and ``usb_d`` and
+its output enable from the registers of ``g_data[i]``.
+
+The external figures are those of an FT232H-class part in 245 synchronous FIFO mode,
+all assumed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure
+     - Value
+   * - CLKOUT period
+     - 16.67 ns
+   * - CLKOUT to RXF#, TXE# and read data valid
+     - 1.0 to 7.15 ns
+   * - setup of RD#, WR#, OE# and write data before CLKOUT
+     - 8.0 ns
+   * - hold of the same after CLKOUT
+     - 0
+   * - board trace, each way, clock and data matched
+     - 0.5 ns
+   * - FPGA clock pin to output pin, taken from the SDRAM budget's 4.0 ns
+     - 4.0 ns
+
+For the inputs, CLKOUT reaches the FPGA pin 0.5 ns after the part's edge and the input
+registers 0.25 ns later, at 0.75 ns. A bit launched at edge n is valid at its register
+from 7.15 + 0.5 + 0.05 = 7.70 ns, and edge n + 1 reaches the register at 17.42 ns. The
+earliest change arrives at 1.0 + 0.5 + 0.05 = 1.55 ns.
+
+For the outputs, a strobe or data bit launched at edge n reaches the part 0.5 ns plus the
+FPGA's clock pin to output pin time plus 0.5 ns after the part's edge. The SDF gives
+0.35 ns for the FPGA's part of this (0.25 ns to the DCCA and 0.10 ns from the cell to the
+pad).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Setup margin
+     - Hold margin
+   * - inputs, SDF figures
+     - 17.42 − 7.70 − 0.1 = 9.62 ns
+     - 1.55 − 0.75 − 0 = 0.80 ns
+   * - outputs, SDF figures (1.35 ns at the part)
+     - 16.67 − 1.35 − 8.0 = 7.32 ns
+     - 1.35 ns
+   * - outputs, assumed 4.0 ns (5.0 ns at the part)
+     - 16.67 − 5.0 − 8.0 = 3.67 ns
+     - 5.00 ns
+
+The bridge closes on either set of figures. Output setup holds for any clock pin to output
+pin time up to 7.67 ns, and the inputs absorb up to 0.80 ns of clock insertion delay.
+
+The bus turns round with a full period to spare. ``usb_fifo_if`` releases ``usb_d`` when it
+leaves WRITE, at least one cycle before it can drive ``usb_oe_n`` low, and it drives
+``usb_d`` again only from IDLE, one cycle after ``usb_oe_n`` has gone high in READ_END. The
+part must release the bus within that period (assumed), and buffer enable and disable
+times, which neither the SDF nor our figures give, have the same 16.67 ns.
+
+SDRAM read capture against the routed delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget under PLL settings assumes 4.0 ns from the I/O register clock to the pad and an
+input register referred to its pins. The routed SDF gives for the same paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Path
+     - Budget, assumed
+     - Routed SDF
+   * - PLL B CLKOP and CLKOS to the I/O cell clocks (``$gbuf$sdram_clk``,
+       ``$gbuf$sdram_clk_out`` and the global network)
+     - within the 4.0 ns
+     - 0.15 ns
+   * - I/O cell to the ``sdN_clk`` and command pads (``sd0_clk$tr_io$IOL``,
+       ``sd0_cs_n$tr_io$IOL`` and the other command cells)
+     - within the 4.0 ns
+     - 0.10 ns, no clock to pad, no buffer
+   * - DQ pad to input register (``u_staging.g_pins[n].g_dq[i].u_dq.u_pad$IOL``)
+     - in the setup and hold
+     - 0.05 ns
+   * - ``sdram_clk`` at the DQ input registers
+     - 0, pin referred
+     - 0.15 ns
+   * - input register setup and hold
+     - 0.5 ns, 1.0 ns
+     - 0.1 ns, 0 (assumed, no SDF check)
+
+With the routed figures the SDRAM clock reaches the part 1.97 + 0.25 + 0.7 = 2.92 ns after
+edge 0, and the command 0.95 ns after edge 0. The command margins do not change, because
+``sdN_clk`` and the command pins have the same path. Word 0 reaches the DQ input registers
+from 2.92 + 14 + 5.4 + 0.7 + 0.05 = 23.07 ns until 2.92 + 21 + 2.5 + 0.7 + 0.05 = 27.17 ns,
+and edge 4 reaches them at 28.15 ns, after word 0 has gone. Edge 3 (21.15 ns) comes before
+it is valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Assumed figures
+     - Routed SDF figures
+   * - command setup (tIS 1.5 ns)
+     - 0.47 ns
+     - 0.47 ns
+   * - command hold (tIH 0.8 ns)
+     - 4.23 ns
+     - 4.23 ns
+   * - word 0 setup at edge 4
+     - 0.73 ns
+     - 4.98 ns
+   * - word 0 hold at edge 4
+     - 1.87 ns
+     - −0.98 ns
+   * - phase of ``sdram_clk_out`` meeting all four at capture latency 4
+     - 1.5 to 2.7 ns
+     - 2.95 to 6.2 ns
+
+The two phase windows do not overlap, so the committed phase of 1.97 ns is right only if
+the assumed 4.0 ns is. The read capture depends on the round trip from PLL B out through
+``sdN_clk`` and back through DQ, which is made up mostly of buffers and clock network, the
+parts that the SDF leaves out. Neither set of figures settles it, so the read-capture
+budget does not close. It needs the device's real clock to pad and input delays, which this
+flow cannot produce, or a capture window measured on the board by stepping ``OUT_CPHASE``
+and ``OUT_FPHASE``. Today each step is a separate build. A run-time step through the PLL's
+dynamic phase inputs would need an RTL change.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Interface
+     - Setup
+     - Hold
+     - Result
+   * - RGMII receive, PHY internal delay
+     - 1.10 ns
+     - 0.80 ns
+     - closes on the SDF figures, open on the clock insertion delay
+   * - RGMII receive, no PHY delay
+     - −0.40 ns
+     - 2.90 ns
+     - does not close, needs the PHY's or a board delay
+   * - RGMII transmit, against TskewT
+     - 0.30 ns
+     - 0.30 ns
+     - closes, the PHY must add its transmit clock delay
+   * - USB FIFO bridge inputs
+     - 9.62 ns
+     - 0.80 ns
+     - closes, hold on the clock insertion delay
+   * - USB FIFO bridge outputs, assumed 4.0 ns
+     - 3.67 ns
+     - 5.00 ns
+     - closes
+   * - SDRAM command
+     - 0.47 ns
+     - 4.23 ns
+     - closes on either set of figures
+   * - SDRAM read capture, routed figures
+     - 4.98 ns
+     - −0.98 ns
+     - does not close, needs measured delays or a measured phase
