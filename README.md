@@ -20,8 +20,8 @@ bash .ci/run
 
 It installs what it lacks from Debian's packages, lints the RTL, checks that the documents
 render, runs the reference model's unit tests, the pin plan checks, the routed timing check's
-own cases, the unit testbenches of the host side, the trace unit, the ring manager and the
-lane, runs every case of
+own cases and those of the I/O delay script, the unit testbenches of the host side, the
+trace unit, the ring manager and the lane, runs every case of
 `tb/ci_cases.txt` on the FPGA view and on the ASIC view at two staging latencies and compares
 their reads, synthesizes the whole FPGA view, packs it for the device and checks the
 constraint file against the synthesized ports. Its last line is `N passed, M failed`. Steps
@@ -42,6 +42,7 @@ listed in `tests/known_misses.txt` are reported as misses.
 | `make model` | the Murphi protocol models with rumur, outside CI |
 | `make full` | lint, synthesis, place and route, routed timing, bitstream, long runs and models |
 
+`flow/io_delays.py` prints the I/O cell delays of a routed SDF for the I/O budgets.
 `flow/sdram_image/run.sh` places and routes the SDRAM domain alone on its real pins in a few
 minutes (`runs/sdram-image.md`), and `flow/wire_by_unit.py` sums the wire length of a placed
 netlist by unit. Unit testbenches sit beside their units (`rtl/*/tb`). The top-level testbench is in `tb/`,
@@ -123,8 +124,16 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
    clocks carry no delay, and the shortest clock-to-output time (0.33 ns) exceeds the longest
    hold time (0.28 ns). Between related clocks it applies the clock-to-clock delay with the
    wrong sign (`tests/cases/timing/tmg_hold.sv`).
-5. I/O timing budgets exist only for the SDRAM read capture; the RGMII and USB budgets are not
-   written, and the SDRAM capture phase has not been checked against the routed image.
+5. Two I/O budgets do not close (`doc/clock_reset_plan.rst`, I/O timing). RGMII receive
+   closes only with the PHY's receive delay on (1.10 ns setup, 0.80 ns hold on the routed
+   SDF of 1de9205), and its hold margin is all the clock insertion delay it can absorb,
+   which nextpnr does not model. The SDRAM read capture does not close on the routed
+   figures (hold -0.98 ns at the committed phase), while the assumed figures that set the
+   phase do; neither can be trusted, since the SDF leaves out the I/O buffers and the clock
+   network, so the phase must come from real device delays or a board measurement. RGMII
+   transmit (0.30 ns each side against the skew limit, with the PHY's transmit delay) and
+   the USB bridge close. Every external figure is assumed, from the standard or a typical
+   part, and not checked against the parts of the board.
 6. Not yet run: line coverage, the smoke case on the synthesized netlist, a four-state Icarus
    run of the top level (the trace unit and the ring manager have their own), and planted
    faults in CI (the unit testbenches plant their own).
