@@ -97,6 +97,9 @@ Met:
 
 Open:
 
+- The internal clocks are met in the routed image, but two I/O budgets do not close: RGMII
+  receive needs the PHY's receive delay, and the SDRAM read-capture phase has no figures
+  that can be trusted (Known issues, item 5).
 - Logic and block RAM use exceed the customer's estimates (Known issues, item 2).
 - The items listed below.
 
