@@ -53,7 +53,7 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
 place-and-route figures are from `make pnr` at commit 1de9205 (four seeds), the full-length
-runs from commit e923863 and the CI figures from commit 5e7e591, unless a record says otherwise.
+runs from commit e923863 and the CI figures from commit e6afbce, unless a record says otherwise.
 
 Met:
 
@@ -92,8 +92,8 @@ Met:
   it passed on all four seeds: every clock met, no hold violation reported, every
   Gray-coded crossing within its bound (2.11 ns at most against 7.0 ns) and every reset
   crossing one of the plan's exempt rows.
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 9 minutes
-  on this machine (30 passed, 0 failed, commit 5e7e591).
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 8 minutes
+  on this machine (31 passed, 0 failed, commit e6afbce).
 
 Open:
 
