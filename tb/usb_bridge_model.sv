@@ -153,11 +153,16 @@ module usb_bridge_model #(
   // TRANSFERS
   // Both sides judge a transfer from the pins at the rising edge: a byte moves to the device
   // when RD# and RXF# are low, and to the host when WR# and TXE# are low.
+  // The pins are judged only once the device's bridge reset has been seen, because flops
+  // start at random values and the reset output itself is random before power-on reset.
+  bit reset_seen = 1'b0;
+
   always @(posedge usb_clk) begin
     logic in_reset;
     logic contention_seen;
     t_rise          = $realtime;
-    in_reset        = (usb_rst_n !== 1'b1);
+    if (usb_rst_n !== 1'b1) reset_seen = 1'b1;
+    in_reset        = (usb_rst_n !== 1'b1) || !reset_seen;
     contention_seen = 1'b0;
 
     if (!in_reset) begin

@@ -160,9 +160,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     but the staging core's registered fill count lags writes by up to two cycles, and the
     bridge's receive side stops with six places left on that count, so the bridge margin has
     to be derived again first.
-13. With `+seed=3` every case fails on the ASIC view with one bridge model error ("RD# without
-    OE#") 19.7 ns into the run; the default seed and seeds 1 and 2 pass. Not yet looked into.
-14. Some arguments rest on reading the RTL, not on a test or a proof: that the tail copy in
+13. Some arguments rest on reading the RTL, not on a test or a proof: that the tail copy in
     the register block is never behind when an OPEN reads it (`doc/specification.rst`,
     Pointer copies), that a head copy up to three cycles late only makes a queue look fuller,
     and that a post under way when the far side of the staging port resets is no worse now
@@ -170,11 +168,11 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     meets a tail write, a lookup or a free in one cycle are checked in the ring manager's
     unit testbench only, because the reference model predicts lost entries only when nothing
     is in flight.
-15. Each receive reset request is a LUT of three flops (power-on, the port's hold bit and its
+14. Each receive reset request is a LUT of three flops (power-on, the port's hold bit and its
     clock-lost bit) that drives the asynchronous reset of the lane's synchronizer across the
     die, as it did before the synchronizer moved into the lane; a glitch on it would reset the
     port.
-16. A host write to a connection's fields while an OPEN of that connection reads them can
+15. A host write to a connection's fields while an OPEN of that connection reads them can
     reach the running OPEN; only the bridge's command framing keeps it apart. An OPEN written
     in the 64 cycles after a core reset waits until the tail copy is cleared
     (`doc/interface.rst`).
