@@ -218,12 +218,13 @@ def check_clocks(log_fmax, report_fmax, targets, failures):
 
 
 # ROUTED NETLIST AND SDF
-SDF_TRIPLE = r"\(([-0-9.:]*)\)"
+SDF_TRIPLE = r"\((-?[0-9.]*:-?[0-9.]*:-?[0-9.]*)\)"
 SDF_INTERCONNECT = re.compile(r"^\(INTERCONNECT (\S+) (\S+) " + SDF_TRIPLE + r" " + SDF_TRIPLE + r"\)$")
 SDF_IOPATH = re.compile(r"^\(IOPATH (?:\((?:posedge|negedge) (\S+)\)|(\S+)) (\S+) "
                         + SDF_TRIPLE + r" " + SDF_TRIPLE + r"\)$")
 SDF_SETUPHOLD = re.compile(r"^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((?:posedge|negedge) (\S+)\) "
                            + SDF_TRIPLE + r" " + SDF_TRIPLE + r"\)$")
+SDF_CELLTYPE = re.compile(r'^\(CELLTYPE "(.*)"\)$')
 SDF_FRAME = re.compile(r'^(\(DELAYFILE|\(SDFVERSION .*\)|\(DESIGN .*\)|\(VENDOR .*\)|\(PROGRAM .*\)|'
                        r'\(DIVIDER /\)|\(CELL|\(CELLTYPE ".*"\)|\(DELAY|\(ABSOLUTE|\(TIMINGCHECK|\)+)$')
 
@@ -252,7 +253,8 @@ def slow_corner(values):
     return values[-1]
 
 
-def read_sdf(path, corner=max):
+# types and holds, where given, collect each instance's cell type and its hold checks.
+def read_sdf(path, corner=max, types=None, holds=None):
     if not path.exists():
         raise ParseError(f"no SDF {path}")
     interconnect = {}
@@ -261,6 +263,7 @@ def read_sdf(path, corner=max):
     instances = set()
     scale = None
     cell = None
+    cell_type = None
     depth = 0
     with path.open(errors="replace") as sdf:
         for number, raw in enumerate(sdf, 1):
@@ -275,9 +278,15 @@ def read_sdf(path, corner=max):
                     raise ParseError(f"{path.name}:{number}: timescale {line}")
                 scale = units[line]
                 continue
+            match = SDF_CELLTYPE.match(line)
+            if match:
+                cell_type = match.group(1)
+                continue
             if line.startswith("(INSTANCE"):
                 cell = unescape(line[len("(INSTANCE"):-1].strip())
                 instances.add(cell)
+                if types is not None:
+                    types[cell] = cell_type
                 continue
             match = SDF_INTERCONNECT.match(line)
             if match:
@@ -295,6 +304,9 @@ def read_sdf(path, corner=max):
             if match:
                 checks[cell].append((unescape(match.group(1)), unescape(match.group(2)),
                                      sdf_value(match.group(3), scale, corner)))
+                if holds is not None:
+                    holds[cell].append((unescape(match.group(1)), unescape(match.group(2)),
+                                        sdf_value(match.group(4), scale, corner)))
                 continue
             if not SDF_FRAME.match(line):
                 raise ParseError(f"{path.name}:{number}: unparsed line: {line[:120]}")

@@ -65,17 +65,11 @@ wait
 
 # CASES
 # Each case names the exit status and one line of the check's output that it must give.
+. "$here/../expect.sh"
+
 expect() {
-    name=$1; wanted=$2; message=$3; shift 3
-    python3 "$check" "$work/$name" "$@" > "$work/$name.out" 2>&1
-    status=$?
-    if [ "$status" -ne "$wanted" ] || ! grep -qF -- "$message" "$work/$name.out"; then
-        echo "FAIL $name: exit $status, wanted $wanted with '$message'"
-        sed 's/^/    /' "$work/$name.out"
-        failures=$((failures + 1))
-    else
-        echo "pass $name"
-    fi
+    case_name=$1; case_status=$2; case_message=$3; shift 3
+    expect_output "$case_name" "$case_status" "$case_message" python3 "$check" "$work/$case_name" "$@"
 }
 
 variant() {
