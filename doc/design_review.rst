@@ -93,8 +93,9 @@ kept in the run records, not here.
      - Channel 0 takes 32 pins in bank 1 and 24 in bank 2, channel 1 24 in bank 2 and 32 in
        bank 3, channel 2 32 in bank 3 and 24 in bank 4.
      - ``tests/cases/pinplan/run.sh`` (passes): the constraint file is regenerated from the device
-       database and checked, and each bad case fails. A full place and route of the design
-       on the constraint file is not yet run.
+       database and checked, and each bad case fails. The whole design places and routes
+       on the constraint file with every clock met (run record Full image, first place and
+       route, make pnr at 1de9205).
    * - 5
      - A pulled cable holds the receive domain in reset. The divide-by-16 that the clock
        monitor watches sits in that domain, so it stays in reset when the clock returns,
@@ -129,7 +130,9 @@ kept in the run records, not here.
        consumer (see the specification's resources).
      - Ring manager out of context: 80.4 and 81.3 MHz against 67 (passes), but 34,480 LUT4
        with the consumer against the 15,100 budgeted, so the budget does not hold
-       (row 23). The restructured ring manager of row 23 has not yet been placed.
+       (row 23). The banked ring manager of row 23 takes 10,365 packed cells and meets
+       92.8 and 95.9 MHz out of context (run record Ring manager out of context, Banked
+       array), and the routed image meets the core clock.
    * - 8
      - A second trigger set comparing the whole 360-bit sample costs about 480 LUTs, over
        the tenth (350 LUTs) allowed for the next release.
@@ -298,13 +301,13 @@ kept in the run records, not here.
        5,400 estimated, and the staging memory about 8,400 against 5,000. The image packs to about
        102,000 cells, and the device has 83,640.
      - high
-     - The ring manager now writes its queue RAMs as 32 pairs from two post buses (lanes 0
-       and 1, lanes 2 and 3) and reads them through two channels, 14,085 LUT4 in
-       synthesis. This changes the plan and has not yet had a review of its own. Nothing
-       yet for the lane core and the staging memory.
-     - Ring manager out of context, Lane core out of context, SDRAM domain out of context
-       (run records), all on the earlier ring manager. The new ring manager has not been
-       placed, and the image has not been packed again. Open.
+     - The ring manager writes its queue RAMs as 32 pairs in eight banks from two post buses
+       (lanes 0 and 1, lanes 2 and 3) and reads them through two channels, the lanes and
+       the ring manager went through area rounds, and the event counters were sized from
+       their sources' rates. This changes the plan and has not had a review of its own.
+     - The image packs to 60,264 of 83,640 logic cells (72 %) and routes with every clock
+       met (run record Full image, first place and route). The units remain over the
+       customer's estimates (README known issues).
    * - 24
      - Every dual-clock FIFO was to show empty on both sides while either side is in
        reset. A receive-domain reset (a pulled cable) while the core side reads a

@@ -53,7 +53,7 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
 place-and-route figures are from `make pnr` at commit 1de9205 (four seeds), the full-length
-runs from commit e923863 and the CI figures from commit c138771, unless a record says otherwise.
+runs from commit e923863 and the CI figures from commit 2ed0a9b, unless a record says otherwise.
 
 Met:
 
@@ -93,7 +93,7 @@ Met:
   Gray-coded crossing within its bound (2.11 ns at most against 7.0 ns) and every reset
   crossing one of the plan's exempt rows.
 - CI (`bash .ci/run`) passes on a clean clone with an empty home folder in about 8 minutes
-  on this machine (31 passed, 0 failed, commit c138771).
+  on this machine (31 passed, 0 failed, commit 2ed0a9b).
 
 Open:
 
