@@ -77,15 +77,17 @@ module ring_regs
   logic [5:0]  wdata;
 
   logic        region_queue;
+  logic        region_ecc;
   logic        region_sqe;
   logic        region_side;
   logic [2:0]  queue_reg;
   logic [10:0] sqe_slot;
   logic [10:0] side_slot;
 
-  assign region_queue = address[23:16] == 8'h03;
+  assign region_queue = address[23:11] == 13'h0060;   // 0x03_0000 to 0x03_07FF
   assign region_sqe   = address[23:17] == 7'h08;
   assign region_side  = address[23:15] == 9'h024;
+  assign region_ecc   = rb_addr[23:6] == 18'h01400;    // 0x05_0000 to 0x05_003F
   assign queue_reg    = address[4:2];
   assign sqe_slot     = address[16:6];
   assign side_slot    = address[14:4];
@@ -119,8 +121,7 @@ module ring_regs
       last_syndrome      <= '0;
     end else begin
       if (inj_take != '0) inj_arm <= 1'b0;
-      if (state == S_IDLE && rb_req && rb_we && rb_addr[23:16] == 8'h05 &&
-          rb_addr[5:2] == EREG_INJECT) begin
+      if (state == S_IDLE && rb_req && rb_we && region_ecc && rb_addr[5:2] == EREG_INJECT) begin
         inj_arm    <= rb_wdata[0];
         inj_double <= rb_wdata[1];
         inj_word   <= rb_wdata[4:2];
@@ -190,7 +191,7 @@ module ring_regs
       case (state)
         S_IDLE: begin
           if (rb_req) begin
-            if (rb_addr[23:16] == 8'h03 || rb_addr[23:17] == 7'h08 ||
+            if (rb_addr[23:11] == 13'h0060 || rb_addr[23:17] == 7'h08 ||
                 (rb_addr[23:15] == 9'h024 && !rb_we)) begin
               look_req <= 1'b1;
               state    <= S_LOOK;
@@ -282,7 +283,7 @@ module ring_regs
     case (state)
       S_IDLE: begin
         rb_rdata <= '0;
-        if (rb_addr[23:16] == 8'h05) begin
+        if (region_ecc) begin
           if (rb_addr[5:2] == EREG_INJECT)
             rb_rdata <= {1'b0, inj_second, 1'b0, inj_first, 2'b00, inj_queue, 3'd0,
                          inj_word, inj_double, inj_arm};
