@@ -394,7 +394,8 @@ module lane_core
   // POST FIFO
   logic        doom_valid, doom_all;
   logic [5:0]  doom_conn;
-  logic        posted, discarded;
+  logic        doom_quiet;
+  logic        posted, discarded, discard_counted;
   logic [5:0]  discard_conn;
 
   lane_post u_post (
@@ -413,6 +414,7 @@ module lane_core
     .done_seq  (done_seq),
     .doom_valid(doom_valid),
     .doom_conn (doom_conn),
+    .doom_quiet(doom_quiet),
     .doom_all  (doom_all),
     .hold      (cmd_hold),
     .post_valid(post_valid),
@@ -422,6 +424,7 @@ module lane_core
     .post_meta (post_meta),
     .posted    (posted),
     .discarded (discarded),
+    .discard_counted(discard_counted),
     .discard_conn(discard_conn),
     .empty     (),
     .busy      (post_busy),
@@ -461,6 +464,7 @@ module lane_core
 
   assign doom_valid = abort_fail || closed;
   assign doom_conn  = abort_fail ? abort_conn : cmd_conn;
+  assign doom_quiet = !abort_fail;
   assign doom_all   = far_edge || down_edge;
 
   always_comb begin
@@ -530,8 +534,8 @@ module lane_core
       if (!work_active) work_counted <= 1'b0;
       else if (work_abort) work_counted <= 1'b1;
       count_pending <= count_next | newly_failed;
-      abort_owed <= abort_owed + 7'(discarded) + 7'(idle_abort) + 7'(work_abort) + 7'(wb_abort)
-                    - 7'(abort_owed != '0);
+      abort_owed <= abort_owed + 7'(discard_counted) + 7'(idle_abort) + 7'(work_abort)
+                    + 7'(wb_abort) - 7'(abort_owed != '0);
     end
   end
 

@@ -22,6 +22,7 @@ module lane_post
   input  logic [7:0]         done_seq,     // requests completed
   input  logic               doom_valid,   // discard the unposted capsules of doom_conn
   input  logic [5:0]         doom_conn,
+  input  logic               doom_quiet,   // the discard is a CLOSE's and is not counted
   input  logic               doom_all,     // discard every unposted capsule
   input  logic               hold,         // start no post (a command is waiting)
 
@@ -33,6 +34,7 @@ module lane_post
 
   output logic               posted,
   output logic               discarded,
+  output logic               discard_counted,
   output logic [5:0]         discard_conn,
   output logic               empty,
   output logic               busy,         // an entry is being posted
@@ -46,6 +48,7 @@ module lane_post
   logic [1:0]    head_age;         // cycles the head entry has been readable
   logic [DEPTH-1:0] sqe_ok;
   logic [DEPTH-1:0] doomed;
+  logic [DEPTH-1:0] quiet;          // doomed by a CLOSE first, discarded without a count
   logic [DEPTH-1:0] doom_hit;
   logic [DEPTH-1:0] used;
   logic [AW-1:0] wr_idx;
@@ -102,6 +105,7 @@ module lane_post
       used    <= '0;
       sqe_ok  <= '0;
       doomed  <= '0;
+      quiet   <= '0;
       wr_idx  <= '0;
       rd_idx  <= '0;
       beating  <= 1'b0;
@@ -117,10 +121,13 @@ module lane_post
           used[i]   <= 1'b1;
           sqe_ok[i] <= 1'b0;
           doomed[i] <= cap_doomed || doom_all || (doom_valid && cap_meta.conn == doom_conn);
+          quiet[i]  <= !cap_doomed && !doom_all && doom_valid && doom_quiet &&
+                       cap_meta.conn == doom_conn;
         end else if (pop && rd_idx == AW'(i)) begin
           used[i] <= 1'b0;
         end else if (used[i] && doom_hit[i] && !(beating && rd_idx == AW'(i))) begin
           doomed[i] <= 1'b1;
+          if (!doomed[i]) quiet[i] <= doom_quiet && !doom_all;
         end
         if (sqe_we && sqe_slot == AW'(i) && sqe_word == 3'd7) sqe_ok[i] <= 1'b1;
       end
@@ -155,6 +162,7 @@ module lane_post
   assign posted     = finish;
   assign busy       = beating;
   assign discarded    = discard;
+  assign discard_counted = discard && !quiet[rd_idx];
   assign discard_conn = head_meta.conn;
 
 endmodule

@@ -376,7 +376,6 @@ module tb_lane_core;
         error($sformatf("queue %0d: %0d expected entries never posted", q, expect_q[q].size()));
     end
     expect_events[24] -= skipped;
-    expect_events[31] += skipped;
     if (exact) begin
       for (int n = 16; n < 32; n++)
         if (have_event[n] && event_count[n - 16] != expect_events[n])

@@ -25,8 +25,10 @@ module tb_lane_post;
 
   lane_post u_post (
     .clk, .rst_n, .cap_valid, .cap_ready, .cap_meta, .cap_mark, .cap_slot, .sqe_we, .sqe_slot,
-    .sqe_word, .sqe_data, .cap_doomed(1'b0), .done_seq, .doom_valid, .doom_conn, .doom_all(1'b0), .hold(1'b0),
-    .post_valid, .post_ready, .post_data, .post_last, .post_meta, .posted, .discarded, .discard_conn,
+    .sqe_word, .sqe_data, .cap_doomed(1'b0), .done_seq, .doom_valid, .doom_conn, .doom_quiet(1'b0),
+    .doom_all(1'b0), .hold(1'b0),
+    .post_valid, .post_ready, .post_data, .post_last, .post_meta, .posted, .discarded,
+    .discard_counted(), .discard_conn,
     .empty, .busy(), .probe_conn(6'd0), .probe_held()
   );
 
