@@ -134,6 +134,14 @@ the core domain is in reset, and registers on it would hold MDC and ``mdio`` as 
 On ``core_clk`` they take the reset values of the hk flops at the next edge, so MDC falls
 and ``mdio`` is released one cycle after a core reset asserts.
 
+Clock gate
+~~~~~~~~~~
+
+``clk_gate`` is the clock-gate cell of the two views. In the ASIC view it is a latch-based
+integrated clock gate: ``gclk`` follows ``clk`` while ``en`` or ``test_en``, taken while
+``clk`` is low, is set. In the FPGA view it passes ``clk`` unchanged, so it may gate only
+logic whose flops all carry the same enable. No unit instantiates it in this release.
+
 Crossings
 ---------
 

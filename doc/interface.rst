@@ -402,27 +402,27 @@ There are 64 connections, c = 0 to 63.
    * - 0x00
      - HOST_IP
      - RW
-     - 0
+     - undefined at power-on, kept by a core reset
      - IPv4 source address of the host's segments
    * - 0x04
      - LOCAL_IP
      - RW
-     - 0
+     - undefined at power-on, kept by a core reset
      - IPv4 destination address
    * - 0x08
      - PORTS
      - RW
-     - 0
+     - undefined at power-on, kept by a core reset
      - [31:16] host (source) TCP port, [15:0] local (destination) TCP port
    * - 0x0C
      - ISN
      - RW
-     - 0
+     - undefined at power-on, kept by a core reset
      - sequence number of the first payload byte expected
    * - 0x10
      - CONFIG
      - RW
-     - 0
+     - undefined at power-on, kept by a core reset
      - [1:0] Ethernet port, [13:8] queue, [16] header digest, [17] data digest
    * - 0x14
      - COMMAND
@@ -436,8 +436,9 @@ There are 64 connections, c = 0 to 63.
      - 0
      - [1:0] state (0 closed, 1 open, 2 failed), [7:4] result of the last command
        (0 done, 1 refused because the queue is bound to another connection that is not
-       closed, 2 refused because the connection is not closed, 3 in progress),
-       [8] a command written while another was in progress was ignored
+       closed, 2 refused because the connection is not closed, 3 in progress). When both
+       refusals apply, the result is 2. [8] a command written while another was in
+       progress was ignored, cleared when a command of this connection starts
 
 A CLOSE runs in two steps. The steering entry is invalidated when the command is sent, so
 no later segment is looked up to the connection. The lane then takes the CLOSE in any PDU
@@ -516,7 +517,8 @@ it.
        consumed, head write refused, entry with lost data consumed
    * - 160 to 166
      - Staging: aborted requests of requester 0 to 5 (lanes 0 to 3, consumer, host),
-       SDRAM-domain resets
+       rises of the far-side reset (a reset while the far side is still in reset or
+       initializing is not counted)
    * - 167 to 169
      - Staging: read-capture training of channel 0 to 2 failed
    * - 170 to 172
@@ -618,7 +620,7 @@ The staging map is slots from 0 to 16 MB (slot of queue q, entry e at (q × 32 +
 sequence number s at offset s mod 131,072). Addresses from 24 MB up are not used by the
 engine and their contents are not defined. An aborted read returns 0 and an aborted
 write is lost. A DATA access made while ``STATUS[11]`` (staging ready) is 0 is aborted
-at once.
+at once. It issues no request and is not counted on 165.
 
 Ring ECC (0x05_0000)
 ~~~~~~~~~~~~~~~~~~~~
@@ -746,7 +748,9 @@ A capture follows these rules:
 * The sample stored in cycle c is the probe group of cycle c − 2. ARM, in any state,
   sets the state to armed and clears the write pointer, the wrapped bit, ``MATCHES`` and
   ``TRIGGER[16]``. Sample n of the capture is stored at index n mod 1,024, and sample 0
-  is the probe group of the cycle before the ARM request.
+  is the probe group of the cycle before the ARM request. Here and for FORCE, the request
+  is the one at the trace unit's own register port, which comes one cycle after the bus
+  request that probe group 3 shows in bit 96.
 * Bit i of the 64-bit trigger field is sample bit 8 × ``FIELD_OFFSET`` + i, or 0 beyond
   bit 359. A sample matches when every field bit whose ``MASK`` bit is 1 equals its
   ``VALUE`` bit, so a mask of 0 matches every sample.

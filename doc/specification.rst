@@ -355,7 +355,7 @@ unless it reaches the end:
 
 #. MAC: longer than 1,522 bytes (2), shorter than 64 bytes or with a symbol error (4), bad
    FCS (1). Otherwise it is a good frame (0). A frame that finds the frame FIFO full is
-   dropped whole (3).
+   dropped whole (3) and counted on 3 only.
 #. Not IPv4 after the optional VLAN tag, or IP version not 4, or IHL below 5 (10).
 #. IPv4 header checksum (8).
 #. IP protocol not TCP (10).
@@ -876,7 +876,8 @@ the same way. Every field of more than 57 bits starts on a byte.
      - 0 to 359
      - [23:0] register bus address, [63:32] write data, [95:64] read data, [96] request,
        [97] write, [98] ack, [99] time-out, [105:100] slave requests, [111:106] slave
-       acks, [165:112] connection command, [169:166] command valid, [173:170] command
+       acks (bit 0 system, 1 connections, 2 counters, 3 ring, 4 staging, 5 trace),
+       [165:112] connection command, [169:166] command valid, [173:170] command
        ready, [177:174] table write, [183:178] table connection, [184] table valid,
        [319:192] lane events, [335:320] ring events, [351:336] system events
 
