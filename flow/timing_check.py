@@ -44,14 +44,29 @@ BOUNDS = {
     ("core", "ref", "toggle"): ("15", 40.0),
     ("core", "tx", "two-flop"): ("22", 8.0),
 }
+# Reset rows, keyed by source group and destination group: the row and the synchronizers
+# that the plan names for the pair. A reset crossing must land in a stage of one of them,
+# matched at the end of its instance path, or, for a row without a synchronizer, in a flop
+# of the source file named instead.
 RESET_ROWS = {
-    ("rx", "core"): "3 7",
-    ("core", "rx"): "3 8",
-    ("ref", "rx"): "9",
-    ("usb", "core"): "13",
-    ("pll", "core"): "14",
-    ("pin", "ref"): "16",
-    ("ref", "sdram"): "21",
+    ("pin", "ref"): [("16", "synchronizer", r"u_button")],
+    ("ref", "core"): [("23", "synchronizer", r"u_core_rst|u_core_por|u_monitor\.u_por")],
+    ("pll", "core"): [("23", "synchronizer", r"u_core_rst")],
+    ("ref", "tx"): [("24", "synchronizer", r"u_tx_rst")],
+    ("pll", "tx"): [("24", "synchronizer", r"u_tx_rst")],
+    ("core", "tx"): [("24", "synchronizer", r"u_tx_rst")],
+    ("ref", "sdram"): [("21", "synchronizer", r"u_sdram_por_sync"), ("25", "synchronizer", r"u_sdram_rst")],
+    ("pll", "sdram"): [("25", "synchronizer", r"u_sdram_rst")],
+    ("core", "sdram"): [("25", "synchronizer", r"u_sdram_rst"), ("26", "synchronizer", r"u_core_alive_sync"),
+                        ("27", "synchronizer", r"(?:wr|rd)_side")],
+    ("sdram", "core"): [("27", "synchronizer", r"(?:wr|rd)_side")],
+    ("ref", "usb"): [("28", "synchronizer", r"u_usb_rst")],
+    ("core", "usb"): [("28", "synchronizer", r"u_usb_rst"), ("27", "synchronizer", r"u_(?:wr|rd)_side_rst")],
+    ("usb", "core"): [("13", "synchronizer", r"u_usb_alive"), ("27", "synchronizer", r"u_(?:wr|rd)_side_rst")],
+    ("core", "rx"): [("8", "synchronizer", r"u_rx_rst"), ("3", "synchronizer", r"u_wr_side_rst"),
+                     ("29", "synchronizer", r"u_event_rst")],
+    ("rx", "core"): [("3", "synchronizer", r"u_rd_hold"), ("27", "synchronizer", r"u_rd_side_rst")],
+    ("ref", "rx"): [("9", "source", "rtl/top/clock_monitor.sv")],
 }
 RELATED = {("sdram", "sdram_out"): "17"}
 
@@ -64,6 +79,15 @@ SYNC_STAGES = [
     (re.compile(r"(.+\.u_sync)\.meta(?:\[\d+\])?"), "toggle"),
     (re.compile(r"(.+)\.meta(?:\[\d+\])?"), "two-flop"),
 ]
+
+# The first stage of a synchronizer drives a net named after it, "meta" in sync_bit and
+# "wr_side_meta" or "rd_side_meta" in the reset handshake of stg_cdc_fifo.
+FIRST_STAGES = [
+    re.compile(r"(.+)\.meta(?:\[\d+\])?"),
+    re.compile(r"(.+\.(?:wr|rd)_side)_meta"),
+]
+
+STAGE_PARAMETERS = ("REGSET", "SRMODE", "CLKMUX", "LSRMUX")  # alike in every stage
 
 UNTIMED_SOURCES = {"pll"}  # nextpnr gives a PLL lock output no timing
 FALLBACK = "delays: report net timings + cell table, conservative"
@@ -359,7 +383,7 @@ MODE_PARAMETERS = {
 ROUTING_ALLOWANCE = 0.018
 CELL_TABLE = {
     "DCCA": {
-        "pins": "CLKI CLKO",
+        "pins": "CE CLKI CLKO",
         "arcs": [
             ("CLKI", "CLKO", 0.000),
         ],
@@ -689,7 +713,10 @@ class Design:
             if not cell_name:
                 continue
             cell_type = self.cells[cell_name]["type"]
-            if cell_type in CLOCK_BUFFERS:
+
+            # A buffer on a clock net is part of the clock tree, traced above. One on any
+            # other net, such as a reset carried on a global network, is an arc like any other.
+            if cell_type in CLOCK_BUFFERS and any(self.bit(cell_name, sink) in self.root for _, sink, _ in entries):
                 continue
             for source, sink, delay in entries:
                 bit = self.bit(cell_name, source)
@@ -729,6 +756,7 @@ class Design:
                 self.edge(self.node(cell_name, port), self.node(*sink), delay, False)
         self.order = self.topological_order()
         self.position = {node: i for i, node in enumerate(self.order)}
+        self.stages = {}
 
     def bit(self, cell_name, port):
         bits = self.cells[cell_name]["connections"].get(port, [])
@@ -782,6 +810,34 @@ class Design:
     def net_name(self, cell_name, port):
         bit = self.bit(cell_name, port)
         return self.names.get(bit, f"{cell_name}.{port}") if bit is not None else f"{cell_name}.{port}"
+
+    # RESET SYNCHRONIZERS
+    # A later stage takes its data straight from an earlier one and shares its clock, its
+    # reset net and its reset value, so it cannot change when the reset is released.
+    def synchronizer(self, cell_name, visiting=()):
+        if cell_name in self.stages:
+            return self.stages[cell_name]
+        cell = self.cells[cell_name]
+        found = None
+        if cell["type"] == "TRELLIS_FF":
+            name = self.net_name(cell_name, "Q")
+            for pattern in FIRST_STAGES:
+                match = pattern.fullmatch(name)
+                if match:
+                    found = match.group(1)
+                    break
+            data = [self.bit(cell_name, port) for port in ("DI", "M") if self.bit(cell_name, port) is not None]
+            earlier = {self.driver.get(bit) for bit in data}
+            if found is None and len(earlier) == 1:
+                driver = earlier.pop()
+                if (driver is not None and driver[1] == "Q" and driver[0] not in visiting
+                        and self.cells[driver[0]]["type"] == "TRELLIS_FF"
+                        and all(self.bit(driver[0], port) == self.bit(cell_name, port) for port in ("CLK", "LSR"))
+                        and all(self.cells[driver[0]].get("parameters", {}).get(parameter)
+                                == cell.get("parameters", {}).get(parameter) for parameter in STAGE_PARAMETERS)):
+                    found = self.synchronizer(driver[0], visiting + (cell_name,))
+        self.stages[cell_name] = found
+        return found
 
     def domain_name(self, domain):
         if isinstance(domain, str):
@@ -913,11 +969,30 @@ def classify(design, crossing):
     row["where"] = f"{where.group(1)}:{where.group(2)}" if where else "no source line"
 
     # ASYNCHRONOUS RESETS
+    # The assertion needs no timing, but the release must reach a synchronizer that the
+    # plan names for the pair of clocks, and nothing else.
     reset = ((port == "LSR" and cell_type in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
               and params.get("SRMODE") == "ASYNC")
              or (port in ("RSTA", "RSTB") and cell_type == "DP16KD" and params.get("RESETMODE") == "ASYNC"))
     if reset:
-        row.update(kind="reset", rows=RESET_ROWS.get((source_group, destination_group), "-"), bound=None)
+        row.update(kind="reset", rows="-", bound=None)
+        synchronizer = design.synchronizer(cell_name) if cell_type == "TRELLIS_FF" else None
+        if synchronizer:
+            row["destination"] = synchronizer
+        entries = RESET_ROWS.get((source_group, destination_group))
+        if entries is None:
+            row["problems"].append(f"reset crossing {source_clock} -> {destination_clock} is not in the plan")
+            return row
+        for rows, kind, name in entries:
+            if ((kind == "synchronizer" and synchronizer and re.fullmatch(rf"(?:.+\.)?(?:{name})", synchronizer))
+                    or (kind == "source" and cell_type == "TRELLIS_FF" and where and where.group(1) == name)):
+                row["rows"] = rows
+                return row
+        landing = f"synchronizer {synchronizer}" if synchronizer else (
+            "a flop that is not a synchronizer stage" if cell_type == "TRELLIS_FF" else f"a {cell_type} port")
+        planned = ", ".join(sorted({rows for rows, _, _ in entries}, key=int))
+        row["problems"].append(f"reset lands in {landing}, which none of the reset rows of {source_clock} -> "
+                               f"{destination_clock} ({planned}) names")
         return row
 
     if (source_group, destination_group) in RELATED:
@@ -1028,7 +1103,7 @@ def print_seed(seed, clocks, hold, related, crossings):
           f"{'logic':>5}  result  destination (worst source)")
     for row in rows:
         bound = f"{row['bound']:6.1f}" if row["bound"] else f"{'-':>6}"
-        if row["kind"] in ("reset", "related"):
+        if row["kind"] == "related":
             result = "exempt"
         else:
             result = "FAIL" if row["problems"] else "ok"

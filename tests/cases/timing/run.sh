@@ -36,11 +36,11 @@ route() {
 
 PAIR="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
       rtl/top/clock_monitor.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
-      tests/cases/timing/tmg_pair.sv"
+      rtl/wrap/fpga/reset_buf.sv tests/cases/timing/tmg_pair.sv"
 CELLS="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
        rtl/wrap/fpga/sram_dp.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
        tests/cases/timing/tmg_cells.sv"
-route good tmg_pair tmg_pair.lpf $PAIR &
+(route good tmg_pair tmg_pair.lpf $PAIR; route unplanned tmg_pair tmg_pair.lpf $PAIR -G UNPLANNED_RESET=1) &
 route stray tmg_pair tmg_pair.lpf $PAIR -G UNSYNCHRONIZED=1 &
 wait
 
@@ -93,6 +93,32 @@ else
     echo "pass stray plain flops"
 fi
 expect hold 1 "FAIL 1 hold violations" 1 --clocks clk_ref
+
+# RESET CROSSINGS
+# The core reset reaches the write side of each FIFO only through its global buffer.
+for port in 0 1; do
+    if grep -qE "^  3 +core_clk +rx_clk\[$port\] +reset .* ok +g_port\[$port\]\.u_fifo\.u_wr_side_rst " "$work/good.out"; then
+        echo "pass good reset through the global buffer, port $port"
+    else
+        echo "FAIL good: no planned reset crossing core_clk -> rx_clk[$port] into g_port[$port].u_fifo.u_wr_side_rst"
+        failures=$((failures + 1))
+    fi
+done
+
+# Three planted reset crossings fail, each for its own reason, and nothing else does.
+expect unplanned 1 "(tests/cases/timing/tmg_pair.sv:130): reset crossing pin -> core_clk is not in the plan" \
+    1 --clocks "$PAIR_CLOCKS"
+expect unplanned 1 "reset lands in a flop that is not a synchronizer stage, which none of the reset rows of rx_clk[0] -> core_clk (3, 27) names" \
+    1 --clocks "$PAIR_CLOCKS"
+expect unplanned 1 "reset lands in synchronizer g_unplanned.u_far_sync, which none of the reset rows of core_clk -> rx_clk[1] (3, 8, 29) names" \
+    1 --clocks "$PAIR_CLOCKS"
+others=$(grep "^  FAIL " "$work/unplanned.out" | grep -vc "): reset ")
+if [ "$others" -ne 0 ]; then
+    echo "FAIL unplanned: $others failures that are not about resets"
+    failures=$((failures + 1))
+else
+    echo "pass unplanned fails on resets only"
+fi
 
 # HAND-MADE LOGS AND REPORTS
 # Copies of the good run, each broken in one way.

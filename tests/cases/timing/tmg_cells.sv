@@ -53,7 +53,7 @@ module tmg_cells (
   logic [1:0][3:0] rd_data;
 
   for (genvar k = 0; k < 2; k++) begin : g_port
-    sync_bit u_rx_rst (.clk(rgmii_rxc[k]), .rst_n(por_n), .d(1'b1), .q(rx_rst_n[k]));
+    sync_bit u_rx_rst (.clk(rgmii_rxc[k]), .rst_n(core_rst_n), .d(1'b1), .q(rx_rst_n[k]));
 
     io_iddr u_ctl (.clk(rgmii_rxc[k]), .pad(rgmii_rx_ctl[k]), .q_rise(rise[k]), .q_fall(fall[k]));
 

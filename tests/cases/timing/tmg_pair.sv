@@ -1,6 +1,7 @@
 // Two receive clocks crossing into the PLL core clock through the common synchronizers.
 module tmg_pair #(
-  parameter bit UNSYNCHRONIZED = 1'b0   // adds three crossings that bypass the synchronizers
+  parameter bit UNSYNCHRONIZED = 1'b0,  // adds three crossings that bypass the synchronizers
+  parameter bit UNPLANNED_RESET = 1'b0  // adds three reset crossings that the plan does not name
 ) (
   input  logic       clk25,
   input  logic       rst_btn_n,
@@ -26,13 +27,16 @@ module tmg_pair #(
   );
 
   // RESETS
+  // The core reset leaves on a global network, as in the full image.
   logic       por_n;
+  logic       core_rst_n_sync;
   logic       core_rst_n;
   logic [1:0] present;
   logic [1:0] rx_rst_n;
 
   sync_bit u_button (.clk(clk25), .rst_n(rst_btn_n), .d(1'b1), .q(por_n));
-  sync_bit u_core_rst (.clk(core_clk), .rst_n(por_n & locked), .d(1'b1), .q(core_rst_n));
+  sync_bit u_core_rst (.clk(core_clk), .rst_n(por_n & locked), .d(1'b1), .q(core_rst_n_sync));
+  reset_buf u_core_rst_buf (.rst_n_in(core_rst_n_sync), .rst_n_out(core_rst_n));
 
   // RECEIVE PORTS
   logic [1:0]      sample;
@@ -41,6 +45,7 @@ module tmg_pair #(
   logic [1:0][3:0] rd_data;
   logic [1:0]      event_seen;
   logic [1:0]      level;
+  logic            far_seen;
 
   for (genvar k = 0; k < 2; k++) begin : g_port
     clock_monitor u_monitor (
@@ -51,7 +56,7 @@ module tmg_pair #(
       .lost_pulse ()
     );
 
-    sync_bit u_rx_rst (.clk(rgmii_rxc[k]), .rst_n(por_n & present[k]), .d(1'b1), .q(rx_rst_n[k]));
+    sync_bit u_rx_rst (.clk(rgmii_rxc[k]), .rst_n(present[k]), .d(1'b1), .q(rx_rst_n[k]));
 
     io_in_reg u_ctl (.clk(rgmii_rxc[k]), .pad(rgmii_rx_ctl[k]), .q(sample[k]));
 
@@ -62,7 +67,7 @@ module tmg_pair #(
       else if (sample[k]) frames <= frames + 1'b1;
     end
 
-    assign count[k] = frames;
+    assign count[k] = frames ^ {3'b000, k == 1 && far_seen};
 
     // Port 0 keeps its words in distributed RAM, port 1 in a block RAM.
     async_fifo #(.WIDTH(4), .DEPTH(k == 0 ? 16 : 512)) u_fifo (
@@ -115,13 +120,36 @@ module tmg_pair #(
     assign stray = '0;
   end
 
+  // UNPLANNED RESET CROSSINGS
+  // The button straight into a core flop (a pair of clocks without a reset row), a plain
+  // core flop reset by a receive reset, and a receive synchronizer of data reset by the
+  // core reset behind its global buffer (pairs whose rows name other synchronizers).
+  logic [1:0] foreign;
+
+  if (UNPLANNED_RESET) begin : g_unplanned
+    always_ff @(posedge core_clk or negedge rst_btn_n) begin
+      if (!rst_btn_n) foreign[0] <= 1'b0;
+      else foreign[0] <= !foreign[0];
+    end
+
+    always_ff @(posedge core_clk or negedge rx_rst_n[0]) begin
+      if (!rx_rst_n[0]) foreign[1] <= 1'b0;
+      else foreign[1] <= !foreign[1];
+    end
+
+    sync_bit u_far_sync (.clk(rgmii_rxc[1]), .rst_n(core_rst_n), .d(sample[1]), .q(far_seen));
+  end else begin : g_planned
+    assign foreign  = '0;
+    assign far_seen = 1'b0;
+  end
+
   // CORE DOMAIN
   logic [3:0] folded;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) folded <= '0;
     else folded <= folded ^ (rd_valid[0] ? rd_data[0] : 4'd0) ^ (rd_valid[1] ? rd_data[1] : 4'd0)
-                          ^ {event_seen, level} ^ {1'b0, stray} ^ {2'b00, present};
+                          ^ {event_seen, level} ^ {1'b0, stray} ^ {2'b00, present} ^ {2'b00, foreign};
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_led
