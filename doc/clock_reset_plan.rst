@@ -179,9 +179,11 @@ FPGA view:
    * - 3
      - rx_clk[k] ↔ core
      - frame FIFO reset handshake: write side up (to core), read side clear (to
-       ``rx_clk[k]``, as the write side's reset release)
-     - two-flop
-     - 20 ns to core; none to ``rx_clk[k]`` (reset path)
+       ``rx_clk[k]``, as the write side's reset release), and either side's reset into the
+       read side's hold (to core) and the write side's release (to ``rx_clk[k]``)
+     - two-flop; the resets asserted at once and released by ``u_rd_hold`` in core and
+       ``u_wr_side_rst`` in ``rx_clk[k]``
+     - 20 ns to core; none for the resets
    * - 4
      - rx_clk[k] → core
      - MAC events (FCS error, too long, FIFO drop, runt), spaced by a 15-cycle hold-off
@@ -206,11 +208,12 @@ FPGA view:
      - core → rx_clk[k]
      - ``rx_rst_req_n[k]``, a core flop of ``reset_ctrl`` set from the clock monitor's
        present bit and ``RESET_CTRL[k]``
-     - asynchronous assertion, two-flop release in ``rx_clk[k]`` in the lane
+     - asynchronous assertion, two-flop release in ``rx_clk[k]`` in the lane (``u_rx_rst``)
      - none (reset path)
    * - 9
      - clk_ref → rx_clk[k]
-     - ``por_n`` release of the monitor's divider
+     - ``por_n`` release of the monitor's divider, the only ``rx_clk[k]`` logic of
+       ``clock_monitor``
      - none: the divider runs free, and an unsynchronized release only shifts the phase
        of its count
      - none
@@ -232,7 +235,7 @@ FPGA view:
    * - 13
      - usb reset → core
      - ``usb_alive``
-     - two-flop, on the reset of its destination flops
+     - two-flop (``u_usb_alive``), on the reset of its destination flops
      - none (reset path)
    * - 14
      - PLLs → core
@@ -247,7 +250,7 @@ FPGA view:
    * - 16
      - rst_btn_n → clk_ref
      - button
-     - two-flop
+     - two-flop, on the reset of its destination flops (``u_button``)
      - none (asynchronous pin)
    * - 17
      - sdram_clk → sdram_clk_out[c]
@@ -275,17 +278,59 @@ FPGA view:
    * - 21
      - clk_ref → PLL B, sdram_clk
      - ``por_n`` as the PLL's RST and as the reset of the stepper (``sdram_por_n``)
-     - asynchronous assertion, two-flop release in ``sdram_clk``
+     - asynchronous assertion, two-flop release in ``sdram_clk`` (``u_sdram_por_sync``)
      - none (reset path)
    * - 22
      - core → tx_clk
      - port k link up and speed from ``STATUS`` (quasi-static), for its TXC
      - two-flop, a value taken when two samples agree
      - 8 ns
+   * - 23
+     - clk_ref, PLL A → core
+     - ``por_n``, PLL A lock and the stretched host request into the core reset, and
+       ``por_n`` into the core-domain power-on reset of ``reset_ctrl`` and of each clock
+       monitor
+     - asynchronous assertion, two-flop release in core (``u_core_rst``, ``u_core_por``,
+       ``u_por``)
+     - none (reset path)
+   * - 24
+     - clk_ref, PLL A, core → tx_clk
+     - ``por_n``, PLL A lock and ``RESET_CTRL[4]`` into the transmit reset
+     - asynchronous assertion, two-flop release in ``tx_clk`` (``u_tx_rst``)
+     - none (reset path)
+   * - 25
+     - clk_ref, PLL B, core → sdram_clk
+     - ``por_n``, PLL B lock and ``RESET_CTRL[5]`` into the SDRAM reset
+     - asynchronous assertion, two-flop release in ``sdram_clk`` (``u_sdram_rst``)
+     - none (reset path)
+   * - 26
+     - core → sdram_clk
+     - core reset into the staging memory's core-running level (``core_alive``)
+     - two-flop (``u_core_alive_sync``), on the reset of its destination flops
+     - none (reset path)
+   * - 27
+     - the two clocks of an ``async_fifo`` or ``stg_cdc_fifo`` (core ↔ sdram_clk, core ↔
+       usb_clk)
+     - either side's reset into the release of the other side
+     - asynchronous assertion, two-flop release in each side's clock (``u_wr_side_rst``
+       and ``u_rd_side_rst`` in ``async_fifo``, ``wr_side`` and ``rd_side`` in
+       ``stg_cdc_fifo``)
+     - none (reset path)
+   * - 28
+     - clk_ref, core → usb_clk
+     - ``por_n`` and the stretched bridge reset request into the USB reset
+     - asynchronous assertion, two-flop release in ``usb_clk`` (``u_usb_rst``)
+     - none (reset path)
+   * - 29
+     - core → rx_clk[k]
+     - core reset into the reset of the MAC's event toggles
+     - asynchronous assertion, two-flop release in ``rx_clk[k]`` (``u_event_rst``)
+     - none (reset path)
 
 A Gray pointer is bounded by the faster of its two periods, so the destination never sees
 two bits of one pointer change between samples. Toggle and two-flop crossings are bounded
-by one destination period. Rows 8 and 9 carry resets, not data, and need no bound.
+by one destination period. Rows 8, 9, 13, 16, 21 and 23 to 29 and the resets of row 3 carry
+resets, not data, and need no bound.
 nextpnr times paths between clocks that it takes as related, and
 its ``set_false_path`` has no effect, so these bounds are checked by the project's own pass
 over the routed delays.
@@ -296,15 +341,17 @@ Routed crossing check
 ``make timing`` runs ``flow/timing_check.py`` after ``make pnr``. nextpnr writes the routed
 netlist and an SDF file of each seed, and the check rebuilds the timing graph from the two,
 taking the largest value of each SDF delay. It follows every path that starts at a flop, a PLL
-lock output or an input pin and ends, through any logic, at the data input of a flop on
-another clock. Each crossing is sorted by the flop it lands in:
+lock output or an input pin and ends, through any logic, at the data input or the
+asynchronous reset of a flop on another clock. A DCCA on a net that is not a clock is followed
+like any other cell, so the resets that ``reset_buf`` carries on global networks are seen.
+Each crossing is sorted by the flop it lands in:
 
 * the first stage of a pointer synchronizer (``u_wr_ptr_sync`` and ``u_rd_ptr_sync`` in
   ``async_fifo``, ``u_rd_ptr_sync`` and ``u_publish_sync`` in ``mac_frame_fifo``) is a Gray
   pointer bit, and so is any ``sync_bit`` fed from a register named as a Gray pointer;
 * the first stage of the ``sync_bit`` inside ``pulse_sync`` is a toggle crossing;
 * the first stage of any other ``sync_bit`` is a two-flop crossing;
-* an asynchronous reset pin is a reset path, listed without a bound.
+* an asynchronous reset pin is a reset crossing, listed without a bound.
 
 The routed delay of a crossing is the clock-to-output time of its source, the routing and
 logic delays and the setup time of the flop it lands in, without clock skew. A crossing fails
@@ -313,6 +360,20 @@ ahead of a synchronizer, when its pair of clocks and synchronizer has no row in 
 above, or when its delay exceeds the bound of that row. Words written into a FIFO memory leave
 no timing path, because the block RAM registers its read and the distributed RAM is read with
 an address of the read clock, so their pointers cover them.
+
+A reset crossing passes only when it lands in a synchronizer that a reset row names for its
+pair of clocks. Its assertion needs no timing. Its release can fall next to a clock edge,
+which the first stage of a synchronizer absorbs, and a later stage takes its data straight
+from an earlier one on the same clock, reset net and reset value, so it holds its value at
+the release. The first stage is the flop that drives ``meta`` of a ``sync_bit``, or
+``wr_side_meta`` or ``rd_side_meta`` of ``stg_cdc_fifo``. A synchronizer alone is not
+enough. One that carries data and is reset from another domain changes its output at the
+assertion, at any point of its own clock, and the logic behind it can see the change in
+different cycles, so only the synchronizers that the table names pass. Row 9 has no
+synchronizer, and its reset may land only in flops of ``clock_monitor`` on a receive clock,
+which are those of the divider. A reset crossing fails when its pair of clocks has no reset
+row, or when it lands anywhere else, even in a synchronizer that a row names for another
+pair.
 
 The same check reads each seed's log and report. Every clock of the table in Clocks must be in
 the post-route timing summary at its own frequency and meet it, and the hold violations of
