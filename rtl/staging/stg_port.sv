@@ -79,8 +79,11 @@ module stg_port
   assign head_write    = tbl_write[rd_ptr[PW-1:0]];
   assign head_words_m1 = tbl_words_m1[rd_ptr[PW-1:0]];
 
-  assign rsp_valid     = (count != '0) && (aborting || fr_rsp_valid);
-  assign fr_rsp_ready  = rsp_ready && !aborting && (count != '0);
+  // The far side's FIFOs learn of its reset through synchronizers of their own,
+  // which may lag far_reset by a cycle, so no response is taken from them once
+  // far_reset is up. Every request in the table then completes with an abort.
+  assign rsp_valid     = (count != '0) && (aborting || (fr_rsp_valid && !far_reset));
+  assign fr_rsp_ready  = rsp_ready && !aborting && !far_reset && (count != '0);
   assign rsp_kind      = (aborting ? head_write : fr_rsp[WORD_W]) ? STG_WACK : STG_RDATA;
   assign rsp_tag       = tbl_tag[rd_ptr[PW-1:0]];
   assign rsp_data      = aborting ? '0 : fr_rsp[WORD_W-1:0];
