@@ -762,11 +762,15 @@ module tb_staging #(
       @(posedge sdram_clk);
       #1.3;
       sdram_rst_n = 1'b0;
+      resets_seen = 0;
+      $display("%t SDRAM-domain reset asserted", $realtime);
+
+      // The port sees the reset through its synchronizer two core cycles later, and a
+      // request that it takes before then completes with an abort.
+      wait (far_reset);
       g_req[0].force_addr = g_req[0].priv_base + 32'h1000;
       g_req[0].force_write = 1'b1;
-      resets_seen = 0;
       post_reset = 1'b1;
-      $display("%t SDRAM-domain reset asserted", $realtime);
       #(reset_len);
       @(posedge sdram_clk);
       sdram_rst_n = 1'b1;

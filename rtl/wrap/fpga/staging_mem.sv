@@ -55,25 +55,17 @@ module staging_mem
   localparam int UW        = $clog2(RSP_DEPTH) + 1;
 
   // FAR-SIDE STATE IN THE CORE DOMAIN
-  // The synchronizers are reset by the SDRAM-domain reset too, so far_reset rises
-  // at once when that reset is asserted and stays up until every channel has run
-  // its initialization again.
+  // The SDRAM-domain reset clears the channels' initialized flops, and far_reset
+  // follows them through the synchronizer alone, so it changes only at core_clk
+  // edges. It stays up until every channel has run its initialization again.
   logic [2:0] sd_init_done;
   logic       far_reset_q;
-  logic       core_alive;
 
   sync_bit #(.WIDTH(3)) u_init_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n && sdram_rst_n),
+    .rst_n (core_rst_n),
     .d     (sd_init_done),
     .q     (init_done)
-  );
-
-  sync_bit u_core_alive_sync (
-    .clk   (sdram_clk),
-    .rst_n (core_rst_n && sdram_rst_n),
-    .d     (1'b1),
-    .q     (core_alive)
   );
 
   assign far_reset = !(&init_done);
@@ -89,7 +81,7 @@ module staging_mem
   for (genvar c = 0; c < 3; c++) begin : g_capture
     sync_bit #(.WIDTH(21)) u_capture_sync (
       .clk   (core_clk),
-      .rst_n (core_rst_n && sdram_rst_n),
+      .rst_n (core_rst_n),
       .d     ({sd_capture[c][31:30], sd_capture[c][28:24], sd_capture[c][20:16], sd_capture[c][11:8],
                sd_capture[c][4:0]}),
       .q     ({capture[c][31:30], capture[c][28:24], capture[c][20:16], capture[c][11:8],
@@ -128,6 +120,7 @@ module staging_mem
   logic [5:0]            x_rsp_valid, x_rsp_ready, s_rsp_push;
   logic [5:0][128:0]     x_rsp, s_rsp;
   logic [5:0][UW-1:0]    s_rsp_used;
+  logic [5:0]            s_rsp_up;
   logic [5:0]            abort_event;
 
   for (genvar r = 0; r < 6; r++) begin : g_req
@@ -184,6 +177,7 @@ module staging_mem
     stg_cdc_fifo #(.WIDTH($bits(xreq_t)), .DEPTH(4)) u_req_fifo (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
+      .wr_up    (),
       .wr_valid (x_req_valid[r]),
       .wr_ready (x_req_ready[r]),
       .wr_data  (x_req[r]),
@@ -201,6 +195,7 @@ module staging_mem
     stg_cdc_fifo #(.WIDTH(W*9/8), .DEPTH(WD), .OUT_STAGE(1'b1)) u_wd_fifo (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
+      .wr_up    (),
       .wr_valid (x_wvalid[r]),
       .wr_ready (x_wready[r]),
       .wr_data  (wd_word),
@@ -222,6 +217,7 @@ module staging_mem
     stg_cdc_fifo #(.WIDTH(W + 1), .DEPTH(RD), .IN_STAGE(1'b1)) u_rsp_fifo (
       .wr_clk   (sdram_clk),
       .wr_rst_n (sdram_rst_n),
+      .wr_up    (s_rsp_up[r]),
       .wr_valid (s_rsp_push[r]),
       .wr_ready (),
       .wr_data  ({s_rsp[r][128], s_rsp[r][W-1:0]}),
@@ -246,11 +242,16 @@ module staging_mem
                    far_reset && !far_reset_q, abort_event};
 
   // SDRAM DOMAIN
+  // The sequencers run only while every response FIFO takes words, which its
+  // reset handshake allows only once the core side is out of reset.
+  logic             core_alive;
   logic [2:0]       c_cs_n, c_ras_n, c_cas_n, c_we_n, c_dq_oe;
   logic [2:0][1:0]  c_ba;
   logic [2:0][12:0] c_a;
   logic [2:0][3:0]  c_dqm;
   logic [2:0][31:0] c_dq_out, c_dq_rise, c_dq_fall;
+
+  assign core_alive = &s_rsp_up;
 
   stg_sdram_side #(
     .INIT_CYCLES     (INIT_CYCLES),
@@ -329,6 +330,7 @@ module stg_cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  output logic             wr_up,           // write side out of the reset handshake
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -370,36 +372,74 @@ module stg_cdc_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  // Either side's reset resets both sides at once, and each side is released by
-  // a synchronizer of its own clock. Synthesis must keep every FIFO's
-  // synchronizers apart, or one merged copy would drive the resets of all the
-  // FIFOs of a clock across the die. The data registers of the two optional
-  // stages have reset copies of their own, since they are as wide as the word.
-  logic       wr_side_rst_n;
-  logic       rd_side_rst_n;
-  logic       both_rst_n;
-  (* async_reg = "true" *) logic wr_side_meta;
-  (* async_reg = "true" *) logic rd_side_meta;
+  // Each side's flops are reset by its own domain's reset alone. A reset of the
+  // other side reaches them only as a level through a two-flop synchronizer, so
+  // no flop sees it change near its clock edge. The write side leads. It holds
+  // itself empty (wr_clear) during its own reset and while the read side asks
+  // for it after a read-side reset (rd_request). The read side holds itself
+  // empty while it sees wr_clear (rd_seen), and the write side runs again once
+  // it sees rd_seen without rd_request. The read side follows when wr_clear
+  // falls. Either side's reset therefore empties both sides before either runs.
+  // Each side's logic is held by a reset flop of its own clock that follows the
+  // handshake (wr_side_rst_n, rd_side_rst_n), so it enters and leaves reset at
+  // that clock's edges.
+  //
+  // A Gray pointer has no reset and changes only while the other side ignores
+  // it, so it is never sampled in its jump to zero: the read side zeroes its
+  // pointer while it sees wr_clear, the write side while it sees rd_seen.
+  logic wr_clear;
+  logic wr_clear_next;
+  logic wr_side_rst_n;
+  logic rd_request;
+  logic rd_seen;
+  logic rd_side_rst_n;
+  logic rd_request_w, rd_seen_w;
+  logic wr_clear_r;
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
+  sync_bit #(.WIDTH(2)) u_rd_state_sync (
+    .clk(wr_clk), .rst_n(wr_rst_n), .d({rd_request, rd_seen}), .q({rd_request_w, rd_seen_w})
+  );
+
+  assign wr_clear_next = wr_clear ? (!rd_seen_w || rd_request_w) : rd_request_w;
 
   (* keep *)
-  always_ff @(posedge wr_clk or negedge both_rst_n) begin
-    if (!both_rst_n) {wr_side_rst_n, wr_side_meta} <= 2'b00;
-    else {wr_side_rst_n, wr_side_meta} <= {wr_side_meta, 1'b1};
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_clear      <= 1'b1;
+      wr_side_rst_n <= 1'b0;
+    end else begin
+      wr_clear      <= wr_clear_next;
+      wr_side_rst_n <= !wr_clear_next;
+    end
   end
+
+  sync_bit u_wr_clear_sync (
+    .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_clear), .q(wr_clear_r)
+  );
 
   (* keep *)
-  always_ff @(posedge rd_clk or negedge both_rst_n) begin
-    if (!both_rst_n) {rd_side_rst_n, rd_side_meta} <= 2'b00;
-    else {rd_side_rst_n, rd_side_meta} <= {rd_side_meta, 1'b1};
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_request    <= 1'b1;
+      rd_seen       <= 1'b0;
+      rd_side_rst_n <= 1'b0;
+    end else begin
+      if (wr_clear_r) rd_request <= 1'b0;
+      rd_seen       <= wr_clear_r;
+      rd_side_rst_n <= !rd_request && !wr_clear_r;
+    end
   end
 
+  assign wr_up = !wr_clear;
 
   // WRITE PORT
   // With IN_STAGE the word is registered before it reaches the memory. The
   // writer must then have reserved the space, since wr_ready cannot stop a word
-  // already in the stage, and the count lags a cycle more.
+  // already in the stage, and the count lags a cycle more. The data registers
+  // of the two optional stages have reset copies of their own, since they are
+  // as wide as the word. Synthesis must keep every FIFO's copies apart, or one
+  // merged copy would drive the data resets of all the FIFOs of a clock across
+  // the die.
   logic             in_valid;
   logic [WIDTH-1:0] in_data;
 
@@ -407,8 +447,8 @@ module stg_cdc_fifo #(
     logic wr_data_rst_n;
 
     (* keep *)
-    always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-      if (!wr_side_rst_n) wr_data_rst_n <= 1'b0;
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) wr_data_rst_n <= 1'b0;
       else wr_data_rst_n <= 1'b1;
     end
 
@@ -447,7 +487,6 @@ module stg_cdc_fifo #(
     if (!wr_side_rst_n) begin
       wr_ptr_bin    <= '0;
       wr_ptr_next   <= (AW+1)'(1);
-      wr_ptr_gray   <= '0;
       wr_next_gray  <= to_gray((AW+1)'(1));
       rd_ptr_part_w <= '0;
       rd_ptr_bin_w  <= '0;
@@ -457,13 +496,20 @@ module stg_cdc_fifo #(
       if (do_write) begin
         wr_ptr_bin   <= wr_ptr_next;
         wr_ptr_next  <= wr_ptr_next + 1'b1;
-        wr_ptr_gray  <= wr_next_gray;
         wr_next_gray <= to_gray(wr_ptr_next + 1'b1);
       end
       full          <= do_write ? (wr_next_gray == wr_limit) : (wr_ptr_gray == wr_limit);
       rd_ptr_part_w <= group_part(rd_ptr_gray_w);
       rd_ptr_bin_w  <= group_total(rd_ptr_part_w);
       wr_used       <= wr_ptr_bin - rd_ptr_bin_w;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      if (rd_seen_w) wr_ptr_gray <= '0;
+    end else if (do_write) begin
+      wr_ptr_gray <= wr_next_gray;
     end
   end
 
@@ -492,7 +538,6 @@ module stg_cdc_fifo #(
     if (!rd_side_rst_n) begin
       rd_addr      <= '0;
       rd_ptr_next  <= (AW+1)'(1);
-      rd_ptr_gray  <= '0;
       rd_next_gray <= to_gray((AW+1)'(1));
       waiting      <= 1'b0;
       mem_valid    <= 1'b0;
@@ -500,13 +545,17 @@ module stg_cdc_fifo #(
       if (fetch) begin
         rd_addr      <= rd_ptr_next[AW-1:0];
         rd_ptr_next  <= rd_ptr_next + 1'b1;
-        rd_ptr_gray  <= rd_next_gray;
         rd_next_gray <= to_gray(rd_ptr_next + 1'b1);
       end
       waiting <= fetch ? (rd_next_gray != wr_ptr_gray_r) : (rd_ptr_gray != wr_ptr_gray_r);
       if (fetch) mem_valid <= 1'b1;
       else if (mem_take) mem_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (wr_clear_r) rd_ptr_gray <= '0;
+    else if (fetch) rd_ptr_gray <= rd_next_gray;
   end
 
   // READ PORT
@@ -528,8 +577,8 @@ module stg_cdc_fifo #(
     logic             rd_data_rst_n;
 
     (* keep *)
-    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-      if (!rd_side_rst_n) rd_data_rst_n <= 1'b0;
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) rd_data_rst_n <= 1'b0;
       else rd_data_rst_n <= 1'b1;
     end
 
