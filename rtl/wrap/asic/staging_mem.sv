@@ -84,28 +84,38 @@ module staging_mem
   end
 
   // MEMORY AND ITS RESET
-  // The model's reset is the SDRAM-domain reset. Contents are lost on it, and the
-  // model comes up a few cycles after release, as the channels do after
-  // initialization.
+  // The memory, the queues and far_ready stand for the SDRAM domain. Its reset
+  // loses the contents and drops every request that arrives while far_ready is
+  // low. The core side learns of the reset only through the synchronizer, as in
+  // the FPGA view, and far_ready stays low until it has, so a reset shorter than
+  // a core cycle is not missed. The model comes up a few cycles later, as the
+  // channels do after initialization.
   logic [127:0] mem [2**21];
+  logic         far_ready;
   logic         model_up;
   logic [3:0]   up_count;
   logic         far_reset_q;
   longint unsigned cycle;
 
+  always_ff @(posedge core_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) far_ready <= 1'b0;
+    else if (!model_up) far_ready <= 1'b1;
+  end
+
   sync_bit u_up_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n && sdram_rst_n),
-    .d     (1'b1),
+    .rst_n (core_rst_n),
+    .d     (far_ready),
     .q     (model_up)
   );
 
-  always_ff @(posedge core_clk or negedge model_up) begin
-    if (!model_up) up_count <= '0;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) up_count <= '0;
+    else if (!model_up) up_count <= '0;
     else if (up_count != 4'hF) up_count <= up_count + 1'b1;
   end
 
-  assign init_done = {3{up_count == 4'hF}};
+  assign init_done = {3{model_up && up_count == 4'hF}};
   assign far_reset = !(&init_done);
 
   // The memory is written by blocking assignment from several processes, as a
@@ -183,8 +193,8 @@ module staging_mem
     assign fr_req_ready = model_up;
     assign fr_wready    = model_up;
 
-    always @(posedge core_clk or negedge model_up) begin
-      if (!model_up) begin
+    always @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n || !model_up) begin
         words.delete();
         rdata.delete();
         preq.delete();
@@ -216,8 +226,8 @@ module staging_mem
         beat <= next_beat;
 
         // arrivals
-        if (fr_wvalid && fr_wready) words.push_back(fr_wdata);
-        if (fr_req_valid && fr_req_ready) begin
+        if (fr_wvalid && fr_wready && far_ready) words.push_back(fr_wdata);
+        if (fr_req_valid && fr_req_ready && far_ready) begin
           due = cycle + 64'(latency) + ((jitter != 0) ? 64'($urandom_range(jitter)) : 64'd0);
           if (pdue.size() != 0 && due < pdue[pdue.size()-1]) due = pdue[pdue.size()-1];
           preq.push_back(fr_req);
