@@ -144,7 +144,12 @@ FPGA view:
   staging FIFOs of the FPGA view): Gray-coded pointers through two-flop synchronizers.
   ``stg_cdc_fifo`` compares full and empty on registered Gray pointers and may register its
   write port or its read, so that the SDRAM domain meets its clock on the real pins. Both
-  sides show empty and full while either side is in reset.
+  sides show empty and full while either side is in reset. Each side's flops are reset by
+  its own domain's reset alone, and a reset of the other side reaches them through a
+  handshake of two-flop synchronized levels (write side empty, read side reset, read side
+  empty), so a side empties itself two or three of its own cycles after the other side's
+  reset asserts. The write side runs again only once the read side is empty, and the read
+  side once the write side runs.
   The frame FIFO instead stops its write side at once and lets the read side finish the
   frame it has begun, through a handshake of two-flop synchronized levels (write side up,
   read side clear). Its write side is released only when the read side is clear. The
@@ -216,12 +221,15 @@ FPGA view:
      - none
    * - 10
      - core ↔ sdram_clk
-     - staging request, write data and response of requesters 0 to 5 (18 FIFOs)
-     - dual-clock FIFO
-     - pointer bits within 7 ns
+     - staging request, write data and response of requesters 0 to 5 (18 FIFOs), and the
+       reset handshake of each (``wr_clear``, ``rd_request``, ``rd_seen``)
+     - dual-clock FIFO, two-flop for the handshake
+     - pointer bits within 7 ns, handshake one destination period
    * - 11
      - sdram_clk → core
-     - channel initialized [2:0], far side in reset or initializing (``stg_far_reset``)
+     - channel initialized [2:0], far side in reset or initializing (``stg_far_reset``).
+       The SDRAM-domain reset clears the source flops, and the synchronizer is reset by
+       the core reset alone.
      - two-flop
      - 20 ns
    * - 12
@@ -386,11 +394,20 @@ synchronizer, and not from the LUT that combines power-on, the hold bit and the
 clock-lost bit. A glitch of that LUT would otherwise reset the port, since nothing on its
 way across the die filters it.
 
-The staging unit's ``stg_far_reset`` (crossing 11) is taken by each lane into a flop of
-its own before any lane logic uses it, so a lane acts on an SDRAM-domain reset one core
-cycle after the staging port, the ring manager and the host staging access. The staging
-port starts its aborts in that same cycle, and no abort reaches a lane before the lane has
-seen the rise.
+No flop of the core domain is reset by ``sdram_rst_n``, and no flop of the SDRAM domain by
+``core_rst_n``. The staging unit's ``stg_far_reset`` comes from the synchronizer of
+crossing 11 alone, so it rises two or three core cycles after the SDRAM-domain reset
+asserts and changes only at ``core_clk`` edges. A request that the staging port takes in
+those cycles is dropped on the SDRAM side and completes with an abort like every other
+request in its table, and the port takes no response from the far side once
+``stg_far_reset`` is up. The ASIC view's memory model runs on ``core_clk``, and its far
+side (the memory, the queues and a ready flop) is cleared by ``sdram_rst_n`` and reaches the
+core side through the same kind of synchronizer.
+
+``stg_far_reset`` is taken by each lane into a flop of its own before any lane logic uses
+it, so a lane acts on an SDRAM-domain reset one core cycle after the staging port, the ring
+manager and the host staging access. The staging port starts its aborts in that same
+cycle, and no abort reaches a lane before the lane has seen the rise.
 
 The request for a host core reset comes from a core-domain register that the reset itself
 clears. It is therefore carried to ``clk_ref`` by a toggle synchronizer whose source is reset

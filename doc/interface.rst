@@ -990,7 +990,9 @@ Each domain can be reset alone. No port accepts a transfer while the logic behin
 in reset: the dual-clock FIFOs show empty and full on both sides while either side is in
 reset, the staging port holds ``req_ready`` low while the SDRAM domain is in reset or
 initializing, and the bridge takes no byte from ``usb_d`` while either of its domains is
-in reset.
+in reset. The staging FIFOs and the staging port learn of an SDRAM-domain reset through
+synchronizers, two or three core cycles after it asserts (``stg_far_reset`` rises then). A
+request taken in those cycles completes with the abort status.
 
 .. list-table::
    :header-rows: 1

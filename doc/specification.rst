@@ -157,7 +157,8 @@ The rules of the port:
 * The core side of each requester keeps a table of its outstanding requests. When the
   SDRAM domain is reset, every outstanding request completes in order with
   ``rsp_abort``. ``req_ready`` stays low, and ``stg_far_reset`` high, while the SDRAM
-  domain is in reset or initializing.
+  domain is in reset or initializing, from two or three core cycles after the reset
+  asserts, when its synchronizer has seen it. A request taken before then is aborted too.
 * A requester keeps no more read words outstanding than its response FIFO can hold, and a
   write request is offered to the arbiter only when all of its words are in the write
   FIFO. A slow requester therefore never stalls a channel for the others.
