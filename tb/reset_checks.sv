@@ -14,7 +14,10 @@ module reset_checks;
   localparam int NUM_DOMAINS = 8;
 
   localparam int FIRST_ACCESS_CORE_LIMIT = 40;   // core cycles from a reset end to the bus request
-  localparam int FIRST_BYTE_USB_LIMIT    = 10;   // bridge cycles from the USB reset end to the byte
+  // The byte FIFO's write side waits for the core side to leave reset (u_usb_alive, three
+  // core cycles) and to hold itself (one more), seen through two bridge flops, so the first
+  // byte needs about twelve bridge cycles.
+  localparam int FIRST_BYTE_USB_LIMIT    = 14;   // bridge cycles from the USB reset end to the byte
 
   int    errors = 0;
   bit    armed = 1'b0;          // set at the first core reset release, before which flops are random
@@ -187,30 +190,31 @@ module reset_checks;
         fail($sformatf("staging request of requester %0d accepted during a reset", r));
   end
 
-  // Bridge: no byte taken from or given to the pins while either domain of the bridge is in
-  // reset, and the two byte FIFOs take and give nothing on a side in reset.
+  // Bridge: no byte taken from or given to the pins while the bridge domain is in reset,
+  // and each side of the two byte FIFOs takes and gives nothing while its own domain is
+  // in reset.
   always @(posedge usb_clk) begin
     if (armed && tb_top.usb_rd_n === 1'b0 && tb_top.usb_rxf_n === 1'b0 &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge took a byte while one of its domains is in reset");
+        !tb_top.u_dut.usb_dom_rst_n)
+      fail("bridge took a byte while its domain is in reset");
     if (armed && tb_top.usb_wr_n === 1'b0 && tb_top.usb_txe_n === 1'b0 &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge sent a byte while one of its domains is in reset");
+        !tb_top.u_dut.usb_dom_rst_n)
+      fail("bridge sent a byte while its domain is in reset");
     if (armed && tb_top.u_dut.u_host_link.fe_rx_valid && tb_top.u_dut.u_host_link.rx_wr_ready &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge receive FIFO written while a side is in reset");
+        !tb_top.u_dut.usb_dom_rst_n)
+      fail("bridge receive FIFO written while its side is in reset");
     if (armed && tb_top.u_dut.u_host_link.fe_tx_valid && tb_top.u_dut.u_host_link.fe_tx_taken &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge transmit FIFO read while a side is in reset");
+        !tb_top.u_dut.usb_dom_rst_n)
+      fail("bridge transmit FIFO read while its side is in reset");
   end
 
   always @(posedge core_clk) begin
     if (armed && tb_top.u_dut.u_host_link.rx_valid && tb_top.u_dut.u_host_link.rx_ready &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge receive FIFO read while a side is in reset");
+        !tb_top.u_dut.host_rst_n)
+      fail("bridge receive FIFO read while its side is in reset");
     if (armed && tb_top.u_dut.u_host_link.tx_valid && tb_top.u_dut.u_host_link.tx_ready &&
-        !(tb_top.u_dut.usb_dom_rst_n && tb_top.u_dut.host_rst_n))
-      fail("bridge transmit FIFO written while a side is in reset");
+        !tb_top.u_dut.host_rst_n)
+      fail("bridge transmit FIFO written while its side is in reset");
   end
 
   // Transmit domain: the forwarded clock stops low and the outputs stay low while it is in

@@ -1,7 +1,4 @@
 // Dual-clock FIFO with Gray-coded pointers.
-// Both sides read as empty and full while either side is in reset: the write side
-// drops its ready and the read side its valid, so no transfer is accepted across a
-// side whose logic is in reset.
 module async_fifo #(
   parameter int WIDTH = 72,
   parameter int DEPTH = 512   // power of two
@@ -30,17 +27,56 @@ module async_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  // Each side's logic is reset by either side's reset, asserted at once and
-  // released through a reset synchronizer of its own clock.
+  // Each side's flops are reset by its own domain's reset alone, and a reset of the
+  // other side reaches them only as a level through a two-flop synchronizer. The
+  // write side holds itself empty (wr_clear) during its own reset and while the read
+  // side asks for it after a read-side reset (rd_request). The read side holds itself
+  // empty while it sees wr_clear (rd_seen), and the write side runs again once it sees
+  // rd_seen without rd_request. Either side's reset therefore empties both sides
+  // before either runs, and both sides read as empty and full meanwhile.
+  //
+  // A Gray pointer has no reset and changes only while the other side ignores it, so
+  // it is never sampled in its jump to zero.
+  logic wr_clear;
+  logic wr_clear_next;
   logic wr_side_rst_n;
+  logic rd_request;
+  logic rd_seen;
   logic rd_side_rst_n;
+  logic rd_request_w, rd_seen_w;
+  logic wr_clear_r;
 
-  sync_bit u_wr_side_rst (
-    .clk(wr_clk), .rst_n(wr_rst_n & rd_rst_n), .d(1'b1), .q(wr_side_rst_n)
+  sync_bit #(.WIDTH(2)) u_rd_state_sync (
+    .clk(wr_clk), .rst_n(wr_rst_n), .d({rd_request, rd_seen}), .q({rd_request_w, rd_seen_w})
   );
-  sync_bit u_rd_side_rst (
-    .clk(rd_clk), .rst_n(rd_rst_n & wr_rst_n), .d(1'b1), .q(rd_side_rst_n)
+
+  assign wr_clear_next = wr_clear ? (!rd_seen_w || rd_request_w) : rd_request_w;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_clear      <= 1'b1;
+      wr_side_rst_n <= 1'b0;
+    end else begin
+      wr_clear      <= wr_clear_next;
+      wr_side_rst_n <= !wr_clear_next;
+    end
+  end
+
+  sync_bit u_wr_clear_sync (
+    .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_clear), .q(wr_clear_r)
   );
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_request    <= 1'b1;
+      rd_seen       <= 1'b0;
+      rd_side_rst_n <= 1'b0;
+    end else begin
+      if (wr_clear_r) rd_request <= 1'b0;
+      rd_seen       <= wr_clear_r;
+      rd_side_rst_n <= !rd_request && !wr_clear_r;
+    end
+  end
 
   // WRITE SIDE
   logic [AW:0] wr_ptr_bin, wr_ptr_gray;
@@ -55,11 +91,14 @@ module async_fifo #(
   assign wr_next      = wr_ptr_bin + 1'b1;
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) begin
-      wr_ptr_bin  <= '0;
-      wr_ptr_gray <= '0;
+    if (!wr_side_rst_n) wr_ptr_bin <= '0;
+    else if (do_write) wr_ptr_bin <= wr_next;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      if (rd_seen_w) wr_ptr_gray <= '0;
     end else if (do_write) begin
-      wr_ptr_bin  <= wr_next;
       wr_ptr_gray <= wr_next ^ (wr_next >> 1);
     end
   end
@@ -97,17 +136,18 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
-      rd_ptr_bin  <= '0;
-      rd_ptr_gray <= '0;
-      mem_valid   <= 1'b0;
+      rd_ptr_bin <= '0;
+      mem_valid  <= 1'b0;
     end else begin
-      if (fetch) begin
-        rd_ptr_bin  <= rd_next;
-        rd_ptr_gray <= rd_next ^ (rd_next >> 1);
-      end
+      if (fetch) rd_ptr_bin <= rd_next;
       if (fetch) mem_valid <= 1'b1;
       else if (rd_ready) mem_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (wr_clear_r) rd_ptr_gray <= '0;
+    else if (fetch) rd_ptr_gray <= rd_next ^ (rd_next >> 1);
   end
 
   assign rd_valid = mem_valid;

@@ -273,8 +273,9 @@ module nvt_top
   logic                         bus_timeout;
 
   // The command parser restarts with the bridge domain, so a USB reset in the middle
-  // of a command does not leave it waiting for bytes that will never come.
-  sync_bit u_usb_alive (.clk(core_clk), .rst_n(core_rst_n & usb_dom_rst_n), .d(1'b1), .q(usb_alive));
+  // of a command does not leave it waiting for bytes that will never come. The USB
+  // reset is taken as data, so the parser enters and leaves reset at core_clk edges.
+  sync_bit u_usb_alive (.clk(core_clk), .rst_n(core_rst_n), .d(usb_dom_rst_n), .q(usb_alive));
   assign host_rst_n = core_rst_n & usb_alive;
 
   host_link u_host_link (

@@ -187,7 +187,7 @@ module host_unit_tb;
   logic                         bad_command;
   logic                         bus_timeout;
 
-  sync_bit u_usb_alive (.clk(core_clk), .rst_n(core_rst_n & usb_dom_rst_n), .d(1'b1), .q(usb_alive));
+  sync_bit u_usb_alive (.clk(core_clk), .rst_n(core_rst_n), .d(usb_dom_rst_n), .q(usb_alive));
   assign host_rst_n = core_rst_n & usb_alive;
 
   host_link u_host_link (

@@ -356,9 +356,9 @@ there and reports the first access after it.
 |---|---|---|
 | MAC FIFO sides | a write while the receive or core side is in reset, a read while the core is | `mac_fifo` (write only) |
 | staging port | a request taken while `stg_far_reset` is high or the core is in reset | `stg_ready` |
-| bridge | a byte taken from or given to `usb_d`, or a byte FIFO side moving, while either bridge domain is in reset | `bridge` (byte taken only) |
+| bridge | a byte taken from or given to `usb_d` while the bridge domain is in reset, or a byte FIFO side moving while its own domain is | `bridge` (byte taken only) |
 | transmit pins | `rgmii_txc`, `rgmii_txd` or `rgmii_tx_ctl` not low from the second `tx_clk` edge of a transmit reset | `tx_pins` |
-| first access | its bus request more than 40 core cycles after the reset's end, or after a USB reset its command byte more than 10 bridge cycles after it | `first_late` |
+| first access | its bus request more than 40 core cycles after the reset's end, or after a USB reset its command byte more than 14 bridge cycles after it | `first_late` |
 | first frame | the preamble of the first frame after a receive reset not at the first rising edge after its end | `first_frame` |
 | tail copy | the register block's tail copy differs from the ring manager's tail when an OPEN takes it | `tail_copy` |
 | head copies | a head written in the ring manager not in every lane's copy exactly two cycles later, in order | `head_copy` |
