@@ -151,8 +151,8 @@ FPGA view:
 * **Dual-clock FIFO** (``async_fifo``, ``mac_frame_fifo``, and ``stg_cdc_fifo`` for the 18
   staging FIFOs of the FPGA view): Gray-coded pointers through two-flop synchronizers.
   ``stg_cdc_fifo`` compares full and empty on registered Gray pointers and may register its
-  write port or its read, so that the SDRAM domain meets its clock on the real pins. Both
-  sides show empty and full while either side is in reset. Each side's flops are reset by
+  write port or its read, so that the SDRAM domain meets its clock on the real pins. In
+  ``async_fifo`` and ``stg_cdc_fifo`` each side's flops are reset by
   its own domain's reset alone, and a reset of the other side reaches them through a
   handshake of two-flop synchronized levels (write side empty, read side reset, read side
   empty), so a side empties itself two or three of its own cycles after the other side's
@@ -232,10 +232,9 @@ FPGA view:
      - none
    * - 10
      - core ↔ sdram_clk
-     - staging request, write data and response of requesters 0 to 5 (18 FIFOs), and the
-       reset handshake of each (``wr_clear``, ``rd_request``, ``rd_seen``)
-     - dual-clock FIFO, two-flop for the handshake
-     - pointer bits within 7 ns, handshake one destination period
+     - staging request, write data and response of requesters 0 to 5 (18 FIFOs)
+     - dual-clock FIFO
+     - pointer bits within 7 ns
    * - 11
      - sdram_clk → core
      - channel initialized [2:0], far side in reset or initializing (``stg_far_reset``).
@@ -250,9 +249,10 @@ FPGA view:
      - pointer bits within 16.7 ns
    * - 13
      - usb reset → core
-     - ``usb_alive``
-     - two-flop (``u_usb_alive``), on the reset of its destination flops
-     - none (reset path)
+     - ``usb_alive``, the USB-domain reset taken as data, which resets the host link's
+       core side at a ``core_clk`` edge
+     - two-flop (``u_usb_alive``)
+     - 20 ns
    * - 14
      - PLLs → core
      - lock of PLL A and B
@@ -320,32 +320,26 @@ FPGA view:
      - asynchronous assertion, two-flop release in ``sdram_clk`` (``u_sdram_rst``)
      - none (reset path)
    * - 26
-     - core → sdram_clk
-     - core reset into the staging memory's core-running level (``core_alive``)
-     - two-flop (``u_core_alive_sync``), on the reset of its destination flops
-     - none (reset path)
-   * - 27
-     - the two clocks of an ``async_fifo`` or ``stg_cdc_fifo`` (core ↔ sdram_clk, core ↔
-       usb_clk)
-     - either side's reset into the release of the other side
-     - asynchronous assertion, two-flop release in each side's clock (``u_wr_side_rst``
-       and ``u_rd_side_rst`` in ``async_fifo``, ``wr_side`` and ``rd_side`` in
-       ``stg_cdc_fifo``)
-     - none (reset path)
-   * - 28
      - clk_ref, core → usb_clk
      - ``por_n`` and the stretched bridge reset request into the USB reset
      - asynchronous assertion, two-flop release in ``usb_clk`` (``u_usb_rst``)
      - none (reset path)
-   * - 29
+   * - 27
      - core → rx_clk[k]
      - core reset into the reset of the MAC's event toggles
      - asynchronous assertion, two-flop release in ``rx_clk[k]`` (``u_event_rst``)
      - none (reset path)
+   * - 28
+     - the two clocks of an ``async_fifo`` or ``stg_cdc_fifo`` (core ↔ sdram_clk, core ↔
+       usb_clk)
+     - reset handshake: write side clearing (``wr_clear``) to the read side, read side
+       requesting a clear (``rd_request``) and holding (``rd_seen``) to the write side
+     - two-flop (``u_wr_clear_sync``, ``u_rd_state_sync``)
+     - one destination period
 
 A Gray pointer is bounded by the faster of its two periods, so the destination never sees
 two bits of one pointer change between samples. Toggle and two-flop crossings are bounded
-by one destination period. Rows 8, 9, 13, 16, 21 and 23 to 29 and the resets of row 3 carry
+by one destination period. Rows 8, 9, 16, 21 and 23 to 27 and the resets of row 3 carry
 resets, not data, and need no bound.
 nextpnr times paths between clocks that it takes as related, and
 its ``set_false_path`` has no effect, so these bounds are checked by the project's own pass
@@ -381,8 +375,8 @@ A reset crossing passes only when it lands in a synchronizer that a reset row na
 pair of clocks. Its assertion needs no timing. Its release can fall next to a clock edge,
 which the first stage of a synchronizer absorbs, and a later stage takes its data straight
 from an earlier one on the same clock, reset net and reset value, so it holds its value at
-the release. The first stage is the flop that drives ``meta`` of a ``sync_bit``, or
-``wr_side_meta`` or ``rd_side_meta`` of ``stg_cdc_fifo``. A synchronizer alone is not
+the release. The first stage is the flop that drives ``meta`` of a ``sync_bit``. A
+synchronizer alone is not
 enough. One that carries data and is reset from another domain changes its output at the
 assertion, at any point of its own clock, and the logic behind it can see the change in
 different cycles, so only the synchronizers that the table names pass. Row 9 has no

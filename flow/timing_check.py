@@ -31,15 +31,18 @@ TARGETS = ["rx_clk[0]", "rx_clk[1]", "rx_clk[2]", "rx_clk[3]", "tx_clk", "core_c
 BOUNDS = {
     ("rx", "core", "gray"): ("1", 8.0),
     ("core", "rx", "gray"): ("2", 8.0),
-    ("rx", "core", "two-flop"): ("3 5 6 7", 20.0),
+    ("rx", "core", "two-flop"): ("3 5 6 7 28", 20.0),
     ("rx", "core", "toggle"): ("4", 20.0),
     ("core", "sdram", "gray"): ("10", 7.0),
     ("sdram", "core", "gray"): ("10", 7.0),
-    ("sdram", "core", "two-flop"): ("11 18", 20.0),
+    ("core", "sdram", "two-flop"): ("28", 7.0),
+    ("sdram", "core", "two-flop"): ("11 18 28", 20.0),
     ("sdram", "core", "toggle"): ("19", 20.0),
     ("usb", "core", "gray"): ("12", 16.7),
     ("core", "usb", "gray"): ("12", 16.7),
-    ("usb", "core", "two-flop"): ("13", 20.0),
+    ("core", "usb", "two-flop"): ("28", 16.7),
+    ("usb", "core", "two-flop"): ("13 28", 20.0),
+    ("core", "rx", "two-flop"): ("28", 8.0),
     ("pll", "core", "two-flop"): ("14", 20.0),
     ("core", "ref", "toggle"): ("15", 40.0),
     ("core", "tx", "two-flop"): ("22", 8.0),
@@ -57,15 +60,12 @@ RESET_ROWS = {
     ("core", "tx"): [("24", "synchronizer", r"u_tx_rst")],
     ("ref", "sdram"): [("21", "synchronizer", r"u_sdram_por_sync"), ("25", "synchronizer", r"u_sdram_rst")],
     ("pll", "sdram"): [("25", "synchronizer", r"u_sdram_rst")],
-    ("core", "sdram"): [("25", "synchronizer", r"u_sdram_rst"), ("26", "synchronizer", r"u_core_alive_sync"),
-                        ("27", "synchronizer", r"(?:wr|rd)_side")],
-    ("sdram", "core"): [("27", "synchronizer", r"(?:wr|rd)_side")],
-    ("ref", "usb"): [("28", "synchronizer", r"u_usb_rst")],
-    ("core", "usb"): [("28", "synchronizer", r"u_usb_rst"), ("27", "synchronizer", r"u_(?:wr|rd)_side_rst")],
-    ("usb", "core"): [("13", "synchronizer", r"u_usb_alive"), ("27", "synchronizer", r"u_(?:wr|rd)_side_rst")],
+    ("core", "sdram"): [("25", "synchronizer", r"u_sdram_rst")],
+    ("ref", "usb"): [("26", "synchronizer", r"u_usb_rst")],
+    ("core", "usb"): [("26", "synchronizer", r"u_usb_rst")],
     ("core", "rx"): [("8", "synchronizer", r"u_rx_rst"), ("3", "synchronizer", r"u_wr_side_rst"),
-                     ("29", "synchronizer", r"u_event_rst")],
-    ("rx", "core"): [("3", "synchronizer", r"u_rd_hold"), ("27", "synchronizer", r"u_rd_side_rst")],
+                     ("27", "synchronizer", r"u_event_rst")],
+    ("rx", "core"): [("3", "synchronizer", r"u_rd_hold")],
     ("ref", "rx"): [("9", "source", "rtl/top/clock_monitor.sv")],
 }
 RELATED = {("sdram", "sdram_out"): "17"}
@@ -80,11 +80,9 @@ SYNC_STAGES = [
     (re.compile(r"(.+)\.meta(?:\[\d+\])?"), "two-flop"),
 ]
 
-# The first stage of a synchronizer drives a net named after it, "meta" in sync_bit and
-# "wr_side_meta" or "rd_side_meta" in the reset handshake of stg_cdc_fifo.
+# The first stage of a synchronizer drives a net named after it, "meta" in sync_bit.
 FIRST_STAGES = [
     re.compile(r"(.+)\.meta(?:\[\d+\])?"),
-    re.compile(r"(.+\.(?:wr|rd)_side)_meta"),
 ]
 
 STAGE_PARAMETERS = ("REGSET", "SRMODE", "CLKMUX", "LSRMUX")  # alike in every stage

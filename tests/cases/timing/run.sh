@@ -95,22 +95,22 @@ fi
 expect hold 1 "FAIL 1 hold violations" 1 --clocks clk_ref
 
 # RESET CROSSINGS
-# The core reset reaches the write side of each FIFO only through its global buffer.
+# The core reset reaches the event toggles' reset synchronizer only through its global buffer.
 for port in 0 1; do
-    if grep -qE "^  3 +core_clk +rx_clk\[$port\] +reset .* ok +g_port\[$port\]\.u_fifo\.u_wr_side_rst " "$work/good.out"; then
+    if grep -qE "^  27 +core_clk +rx_clk\[$port\] +reset .* ok +g_port\[$port\]\.u_event_rst " "$work/good.out"; then
         echo "pass good reset through the global buffer, port $port"
     else
-        echo "FAIL good: no planned reset crossing core_clk -> rx_clk[$port] into g_port[$port].u_fifo.u_wr_side_rst"
+        echo "FAIL good: no planned reset crossing core_clk -> rx_clk[$port] into g_port[$port].u_event_rst"
         failures=$((failures + 1))
     fi
 done
 
 # Three planted reset crossings fail, each for its own reason, and nothing else does.
-expect unplanned 1 "(tests/cases/timing/tmg_pair.sv:130): reset crossing pin -> core_clk is not in the plan" \
+expect unplanned 1 "(tests/cases/timing/tmg_pair.sv:135): reset crossing pin -> core_clk is not in the plan" \
     1 --clocks "$PAIR_CLOCKS"
-expect unplanned 1 "reset lands in a flop that is not a synchronizer stage, which none of the reset rows of rx_clk[0] -> core_clk (3, 27) names" \
+expect unplanned 1 "reset lands in a flop that is not a synchronizer stage, which none of the reset rows of rx_clk[0] -> core_clk (3) names" \
     1 --clocks "$PAIR_CLOCKS"
-expect unplanned 1 "reset lands in synchronizer g_unplanned.u_far_sync, which none of the reset rows of core_clk -> rx_clk[1] (3, 8, 29) names" \
+expect unplanned 1 "reset lands in synchronizer g_unplanned.u_far_sync, which none of the reset rows of core_clk -> rx_clk[1] (3, 8, 27) names" \
     1 --clocks "$PAIR_CLOCKS"
 others=$(grep "^  FAIL " "$work/unplanned.out" | grep -vc "): reset ")
 if [ "$others" -ne 0 ]; then

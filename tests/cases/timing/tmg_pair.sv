@@ -44,6 +44,7 @@ module tmg_pair #(
   logic [1:0]      rd_valid;
   logic [1:0][3:0] rd_data;
   logic [1:0]      event_seen;
+  logic [1:0]      event_rst_n;
   logic [1:0]      level;
   logic            far_seen;
 
@@ -84,9 +85,13 @@ module tmg_pair #(
       .rd_data  (rd_data[k])
     );
 
+    // The event toggles take the core reset, through its global buffer, beside the receive
+    // reset, so their reset pins are reached from two clocks.
+    sync_bit u_event_rst (.clk(rgmii_rxc[k]), .rst_n(core_rst_n & rx_rst_n[k]), .d(1'b1), .q(event_rst_n[k]));
+
     pulse_sync u_event (
       .src_clk   (rgmii_rxc[k]),
-      .src_rst_n (rx_rst_n[k]),
+      .src_rst_n (event_rst_n[k]),
       .src_pulse (sample[k] && count[k] == 4'd15),
       .dst_clk   (core_clk),
       .dst_rst_n (core_rst_n),
