@@ -170,6 +170,7 @@ module sdram_ctrl
   logic               n_want_pre, n_want_act, n_want_rw;
   logic [3:0]         n_bank_oh;
   logic [NUM_REQ-1:0] n_issue;      // owner, if its epoch still matches
+  logic               n_orphan;     // owner reset since the grant, n_issue empty
   logic [7:0]         n_words;      // words of the burst the owner takes
   logic               n_perm;       // the owner lets this op start its burst
   logic [NUM_REQ-1:0][TURNS-1:0] hs_sel;   // owner and turn, one-hot
@@ -465,10 +466,13 @@ module sdram_ctrl
       n_want_rw   <= 1'b0;
       n_bank_oh   <= '0;
       n_issue     <= '0;
+      n_orphan    <= 1'b0;
       n_words     <= '0;
       n_perm      <= 1'b0;
       n_sel       <= '0;
     end else begin
+      logic [NUM_REQ-1:0] issue_next;
+
       if (go_n) begin
         n_op       <= hs_op;
         n_valid    <= 1'b1;
@@ -492,17 +496,21 @@ module sdram_ctrl
         end
       end
 
-      // The epoch is compared every cycle, so an op that waits across a core-domain
-      // reset of its owner never signals the new sequencer.
-      if (go_n) n_issue <= (NUM_REQ'(1) << hs_op.owner) & ~(epoch_q ^ {NUM_REQ{hs_op.epoch}});
-      else n_issue <= (NUM_REQ'(1) << n_op.owner) & ~(epoch_q ^ {NUM_REQ{n_op.epoch}});
+      // The epoch is compared every cycle. An op whose owner has been reset since
+      // its grant signals nothing to the sequencer, and it starts without a
+      // permission, because the sequencer counts its turns from 0 again and may
+      // never give the op's turn.
+      if (go_n) issue_next = (NUM_REQ'(1) << hs_op.owner) & ~(epoch_q ^ {NUM_REQ{hs_op.epoch}});
+      else issue_next = (NUM_REQ'(1) << n_op.owner) & ~(epoch_q ^ {NUM_REQ{n_op.epoch}});
+      n_issue  <= issue_next;
+      n_orphan <= (issue_next == '0);
 
       // The permission arrives four cycles after the issue pulse that changes
       // it. A stale copy still names the turn of the op that has just started,
       // so it never lets the next op go. n_perm is held low in the op's first
-      // cycle, before n_sel names it.
+      // cycle, before n_sel and n_orphan name it.
       if (go_n) n_sel <= hs_sel;
-      n_perm <= !go_n && |(n_sel & perm_q);
+      n_perm <= !go_n && (|(n_sel & perm_q) || n_orphan);
     end
   end
 
