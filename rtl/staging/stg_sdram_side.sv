@@ -48,11 +48,14 @@ module stg_sdram_side
   // REQUESTER RESET AND EPOCH
   // A core-domain reset resets the sequencers only. Ops already handed to a channel
   // still run on the SDRAM, and the epoch bit keeps their data and returns away
-  // from the requester's next requests. The channels compare against their own
-  // copies of the epoch, which follow it a cycle late, and a return passes their
-  // check up to four cycles before it reaches a sequencer, so the sequencers leave
-  // reset eight cycles after the epoch has changed. Each sequencer has its own
-  // reset register, since one net to all of them is too long to reach in a cycle.
+  // from the requester's next requests. The epoch changes in the cycle in which the
+  // sequencers enter reset. From then on the channels start the old ops at once,
+  // without a permission, and refresh goes on however long the reset lasts. The
+  // channels compare against their own copies of the epoch, which follow it a cycle
+  // late, and the last word of a burst that passed their check reaches its sequencer
+  // eleven cycles after the epoch changed, well before the sequencer leaves reset
+  // eight cycles after the core domain. Each sequencer has its own reset register,
+  // since one net to all of them is too long to reach in a cycle.
   logic                core_alive_q;
   logic [NUM_REQ-1:0]  epoch;
   logic [2:0]          release_count;
@@ -67,7 +70,7 @@ module stg_sdram_side
       seq_release   <= 1'b0;
     end else begin
       core_alive_q <= core_alive;
-      if (core_alive && !core_alive_q) epoch <= ~epoch;
+      if (!core_alive && core_alive_q) epoch <= ~epoch;
       if (!core_alive) release_count <= '0;
       else if (release_count != '1) release_count <= release_count + 1'b1;
       seq_release <= core_alive && (release_count == '1);
@@ -82,8 +85,28 @@ module stg_sdram_side
     end
   end
 
+  // An op takes its epoch on its way to the arbiter. A grant already under way when
+  // the sequencer enters reset picks up the sequencer's reset op, so the epoch is held
+  // through the reset and marks that op as an old one too.
+  logic [NUM_REQ-1:0] op_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) op_epoch <= '0;
+    else
+      for (int r = 0; r < NUM_REQ; r++)
+        if (seq_rst_n[r]) op_epoch[r] <= epoch[r];
+  end
+
+  function automatic op_t with_epoch(input op_t op, input logic op_ep);
+    op_t stamped;
+    stamped       = op;
+    stamped.epoch = op_ep;
+    return stamped;
+  endfunction
+
   // SEQUENCERS
   logic [NUM_REQ-1:0][NUM_CHAN-1:0]   op_cand;
+  op_t  [NUM_REQ-1:0]                 seq_ops;      // before the epoch is set
   op_t  [NUM_REQ-1:0]                 ops;
   logic [NUM_REQ-1:0]                 req_grant;
   logic [NUM_CHAN-1:0]                accept;
@@ -130,7 +153,6 @@ module stg_sdram_side
     ) u_seq (
       .clk        (clk),
       .rst_n      (seq_rst_n[r]),
-      .epoch      (epoch[r]),
       .req_valid  (req_valid[r]),
       .req_pop    (req_pop[r]),
       .req        (req[r]),
@@ -140,7 +162,7 @@ module stg_sdram_side
       .rsp        (rsp_word),
       .rsp_used   (rsp_used[r]),
       .op_cand    (op_cand[r]),
-      .op         (ops[r]),
+      .op         (seq_ops[r]),
       .grant      (req_grant[r]),
       .issue      (issue),
       .perm       (seq_perm[r]),
@@ -154,6 +176,7 @@ module stg_sdram_side
     );
 
     assign rsp[r] = 129'({rsp_word[W], 128'(rsp_word[W-1:0])});
+    assign ops[r] = with_epoch(seq_ops[r], op_epoch[r]);
   end
 
   // ARBITER

@@ -11,7 +11,6 @@ module stg_seq
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          epoch,
 
   // REQUEST AND WRITE DATA FIFOS
   input  logic                          req_valid,
@@ -145,7 +144,6 @@ module stg_seq
           op.first <= cur_first;
           op.last  <= 3'(4'(cur_first) + c_used - 4'd1);
           op.owner <= OWNER;
-          op.epoch <= epoch;
           op.turn  <= 3'(grant_turn);
           op_chan  <= cur_chan;
           op_used  <= 7'(c_used);
