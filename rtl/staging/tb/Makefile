@@ -36,7 +36,7 @@ asic: $(BUILD)/asic/Vtb_staging
 	$(BUILD)/asic/Vtb_staging +seed=4 +stg_latency=100 +stg_jitter=200 +reset_len=20000
 
 # Each check must fire on its own fault: name of the fault, then the tag it must raise.
-INJECT := late:reset perm:lane wdata:wdata trcd:sdram refresh:sdram data:data order:order chanorder:chanorder ack:ack abort:abort hang:hang ready:reset
+INJECT := late:reset perm:lane wdata:wdata trcd:sdram refresh:sdram data:data order:order chanorder:chanorder ack:ack abort:abort hang:hang ready:reset orphan:hang stray:epoch
 
 .PHONY: inject
 inject: $(BUILD)/fpga/Vtb_staging

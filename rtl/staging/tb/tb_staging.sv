@@ -1,4 +1,4 @@
-// Unit testbench of the staging memory: six random requesters, scoreboard and SDRAM-domain reset.
+// Unit testbench of the staging memory: six random requesters, scoreboard, core-domain and SDRAM-domain resets.
 `timescale 1ns/1ps
 
 module tb_staging #(
@@ -44,6 +44,7 @@ module tb_staging #(
   real    lane_mbps;        // lane write rate in the mix, 0 for as fast as possible
   realtime reset_at;
   realtime reset_len;
+  int     core_resets;      // core-domain resets in mid-traffic before the SDRAM-domain reset
 
   initial begin
     inject = "";
@@ -55,6 +56,8 @@ module tb_staging #(
     void'($value$plusargs("lane_mbps=%f", lane_mbps));
     reset_at = 0;
     reset_len = 1000.0;
+    core_resets = 3;
+    void'($value$plusargs("core_resets=%d", core_resets));
     void'($value$plusargs("inject=%s", inject));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("requests=%d", run_requests));
@@ -260,6 +263,7 @@ module tb_staging #(
   int     issued_requests [6];
   bit     far_reset_q = 1'b1;
   bit     invalidate_now;
+  bit     core_reset_on = 1'b0;
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
@@ -269,6 +273,7 @@ module tb_staging #(
     far_reset_q <= far_reset;
     if (far_reset && !far_reset_q && traffic_on) begin
       foreach (shared_known[k]) shared_known[k] = 1'b0;
+      if (core_reset_on) shared_pending.delete();
       for (int r = 0; r < 6; r++)
         for (int c = 0; c < 3; c++) if (expect_ops.exists(3 * r + c)) expect_ops[3 * r + c].delete();
 `ifndef ASIC_VIEW
@@ -457,8 +462,20 @@ module tb_staging #(
     endfunction
 
     always @(posedge core_clk) begin
+      // A core-domain reset drops every outstanding request without a response.
+      if (core_reset_on) begin
+        outq.delete();
+        priv.delete();
+        state <= 0;
+        req_valid[gr] <= 1'b0;
+        wvalid[gr] <= 1'b0;
+        force_write = 1'b0;
+        force_read = 1'b0;
+        last_progress = core_cycle;
+      end
+
       // abort marking comes first, so a beat in this cycle sees it
-      if (far_reset) begin
+      if (far_reset && !core_reset_on) begin
         foreach (outq[i])
           if (!outq[i].doomed) begin
             if (inject == "abort" && gr == 0 && i == 0 && resets_seen == 0) continue;
@@ -595,7 +612,7 @@ module tb_staging #(
         wvalid[gr] <= 1'b0;
       end
 
-      if (state == 0 && !(req_valid[gr] && req_ready[gr]) && traffic_on && !draining &&
+      if (state == 0 && !(req_valid[gr] && req_ready[gr]) && traffic_on && !draining && !core_reset_on &&
           outq.size() < 20 && (mix != 0 || $urandom_range(2) != 0) &&
           !(mix != 0 && gr < 4 && lane_mbps > 0 && $realtime < next_due)) begin
         cur = make_txn();
@@ -615,6 +632,16 @@ module tb_staging #(
   end
 
 `ifndef ASIC_VIEW
+  // OPS OF THE EPOCH BEFORE A CORE-DOMAIN RESET
+  // They still run on the SDRAM, with no owner, so the order and spacing checks skip
+  // them. An SDRAM-domain reset ends them all.
+  logic [5:0] old_epoch;
+  bit         old_ops = 1'b0;
+
+  function automatic bit is_old_op(input op_t op);
+    return old_ops && op.epoch == old_epoch[op.owner];
+  endfunction
+
   // ORDER OF BLOCKS PER REQUESTER AND CHANNEL
   // Each burst decision is matched against the next block that requester sent
   // to that channel.
@@ -623,9 +650,10 @@ module tb_staging #(
 
   for (genvar c = 0; c < 3; c++) begin : g_order
     always @(posedge sdram_clk) begin
-      if (sdram_rst_n && (dut.u_sdram_side.g_chan[c].u_ctrl.do_rd || dut.u_sdram_side.g_chan[c].u_ctrl.do_wr)) begin
-        op_t op;
-        op = dut.u_sdram_side.g_chan[c].u_ctrl.n_op;
+      op_t op;
+      op = dut.u_sdram_side.g_chan[c].u_ctrl.n_op;
+      if (sdram_rst_n && (dut.u_sdram_side.g_chan[c].u_ctrl.do_rd || dut.u_sdram_side.g_chan[c].u_ctrl.do_wr) &&
+          !is_old_op(op)) begin
         bursts[c]++;
         if (!expect_ops.exists(3 * int'(op.owner) + c) || expect_ops[3 * int'(op.owner) + c].size() == 0) begin
           fail("chanorder", $sformatf("channel %0d: burst of requester %0d that was never requested", c, op.owner));
@@ -640,10 +668,11 @@ module tb_staging #(
     end
   end
 
-  // Write words must be waiting when the shifter takes them.
+  // Write words must be waiting when the shifter takes them. A core-domain reset
+  // empties the FIFO a cycle or two before it reaches the sequencer.
   for (genvar r = 0; r < 6; r++) begin : g_wcheck
     always @(posedge sdram_clk) begin
-      if (sdram_rst_n && dut.u_sdram_side.g_seq[r].u_seq.wd_pop && !dut.g_req[r].wd_valid_unused)
+      if (sdram_rst_n && !core_reset_on && dut.u_sdram_side.g_seq[r].u_seq.wd_pop && !dut.g_req[r].wd_valid_unused)
         fail("wdata", $sformatf("requester %0d: write word missing at the burst", r));
     end
   end
@@ -662,12 +691,27 @@ module tb_staging #(
         1: begin dr = dut.u_sdram_side.g_chan[1].u_ctrl.do_rd; dw = dut.u_sdram_side.g_chan[1].u_ctrl.do_wr; op = dut.u_sdram_side.g_chan[1].u_ctrl.n_op; end
         default: begin dr = dut.u_sdram_side.g_chan[2].u_ctrl.do_rd; dw = dut.u_sdram_side.g_chan[2].u_ctrl.do_wr; op = dut.u_sdram_side.g_chan[2].u_ctrl.n_op; end
       endcase
-      if (sdram_rst_n && (dr || dw)) begin
+      if (sdram_rst_n && (dr || dw) && !is_old_op(op)) begin
         if (sd_cycle - last_burst[op.owner] < 8)
           fail("lane", $sformatf("requester %0d: bursts %0d cycles apart", op.owner, sd_cycle - last_burst[op.owner]));
         last_burst[op.owner] = sd_cycle;
         if (traffic_on) data_cycles[c] += 8;
       end
+    end
+  end
+
+  // RETURNS AFTER A SEQUENCER RESET
+  // A sequencer takes no read word or acknowledgment before its first burst since its
+  // reset, since every earlier burst belongs to the epoch before.
+  bit fresh [6];
+
+  for (genvar r = 0; r < 6; r++) begin : g_fresh
+    initial fresh[r] = 1'b0;
+    always @(posedge sdram_clk) begin
+      if (!dut.u_sdram_side.seq_rst_n[r]) fresh[r] <= 1'b1;
+      else if (dut.u_sdram_side.g_seq[r].u_seq.issue_in != '0) fresh[r] <= 1'b0;
+      if (sdram_rst_n && fresh[r] && dut.u_sdram_side.g_seq[r].u_seq.sel_valid)
+        fail("epoch", $sformatf("requester %0d: return before its first burst since the sequencer reset", r));
     end
   end
 
@@ -691,6 +735,19 @@ module tb_staging #(
     if (inject == "wdata") begin
       wait (traffic_on);
       force dut.g_req[1].wd_valid_unused = 1'b0;
+    end
+    if (inject == "orphan") begin
+      wait (traffic_on);
+      force dut.u_sdram_side.g_chan[0].u_ctrl.n_orphan = 1'b0;
+    end
+    if (inject == "stray") begin
+      wait (core_reset_on);
+      wait (!dut.u_sdram_side.seq_rst_n[0]);
+      wait (dut.u_sdram_side.seq_rst_n[0]);
+      repeat (4) @(posedge sdram_clk);
+      force dut.u_sdram_side.ret_valid_q = 18'h1;
+      @(posedge sdram_clk);
+      release dut.u_sdram_side.ret_valid_q;
     end
 
   end
@@ -758,10 +815,38 @@ module tb_staging #(
       // phase 1: random traffic
       wait (issued_requests[0] >= run_requests && issued_requests[4] >= run_requests);
 
+      // Core-domain resets in mid-traffic, asserted at a random point and phase and held
+      // for the 640 ns of a register reset. The last is held for 10 us, longer than the
+      // SDRAM's refresh interval, as by an unlocked PLL. Traffic goes on after each.
+      for (int k = 0; k < core_resets; k++) begin
+        int base;
+        repeat ($urandom_range(300)) @(posedge core_clk);
+        #($urandom_range(199) * 0.1);
+        core_reset_on = 1'b1;
+`ifndef ASIC_VIEW
+        old_epoch = dut.u_sdram_side.epoch;
+        old_ops = 1'b1;
+`endif
+        core_rst_n = 1'b0;
+        $display("%t core-domain reset asserted", $realtime);
+        #((k == core_resets - 1) ? 10000.0 : 640.0 + $urandom_range(100));
+        @(posedge core_clk);
+        #1.0;
+        core_rst_n = 1'b1;
+        wait (!far_reset);
+        core_reset_on = 1'b0;
+        $display("%t far side ready after the core-domain reset", $realtime);
+        base = issued_requests[0];
+        wait (issued_requests[0] >= base + run_requests / 4);
+      end
+
       // SDRAM-domain reset in mid-traffic, requester 0 then writes and reads back
       @(posedge sdram_clk);
       #1.3;
       sdram_rst_n = 1'b0;
+`ifndef ASIC_VIEW
+      old_ops = 1'b0;
+`endif
       g_req[0].force_addr = g_req[0].priv_base + 32'h1000;
       g_req[0].force_write = 1'b1;
       resets_seen = 0;
