@@ -19,9 +19,20 @@ LINK_TIMEOUT_NS = 10000
 UNUSED_ADDRESSES = (0x000018, 0x0000FC, 0x04000C, 0x080028, 0x06_0000, 0xFFFFFC)
 READ_ONLY = ((SYS_ID, ID_VALUE), (SYS_VERSION, VERSION_VALUE))
 
+# CONNECTIONS, COUNTERS, RING ECC
+CONN_BASE = 0x010000
+COUNT_BASE = 0x020000
+COUNTER_SETTLE_NS = 10000           # a count lags its event by at most one sweep
+ECC_INJECT, ECC_LAST_ERROR = 0x050000, 0x050004
+SYS_MDIO_STATUS = 0x000034
+MDIO_BUSY = 0x1
+
 # QUEUE REGISTERS
 QUEUE_BASE = 0x030000
 QUEUE_HEAD = 0x00
+QUEUE_TAIL = 0x04
+QUEUE_CONSUMER = 0x08
+QUEUE_OWNER = 0x14
 QUEUE_FETCH = 0x18
 QUEUE_UNUSED = 0x1C
 SIDE_BASE = 0x120000
@@ -34,6 +45,8 @@ ADDRESS_SPAN = 1 << 25              # ADDR holds bits 24:2 and wraps
 TIMEOUT_LATENCY = 6000              # core cycles, above the bus time-out of 4,096
 TIMEOUT_SETTLE_NS = 150000          # the late answer has come back before the next access
 DEFAULT_LATENCY = 8
+LOCK_LOSS_LATENCY = 100             # core cycles, well past the synchronizer of the far-side reset
+HOST_REQUESTER = 5
 
 # BRIDGE COMMANDS
 CMD_WRITE, CMD_READ, CMD_BURST, CMD_FIXED = 1, 2, 3, 4
@@ -56,6 +69,71 @@ WORDS = 12
 NUM_GROUPS = 4
 CAPTURE_TIMEOUT_NS = 100000
 
+
+# DOCUMENTED REGISTER MAP
+# Offsets of the registers in each region of the interface note's register map. Every other
+# address reads 0 and ignores a write.
+SYSTEM_REGISTERS = (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x020, 0x024, 0x030, 0x034, 0x040,
+                    0x044, 0x048)
+CONNECTION_REGISTERS = (0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18)     # of 0x20 a connection
+QUEUE_REGISTERS = (0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18)          # of 0x20 a queue
+COUNTERS = frozenset([32 * k + n for k in range(md.NUM_PORTS) for n in list(range(5)) + list(range(8, 32))]
+                     + list(range(128, 134)) + list(range(160, 173)) + list(range(176, 182)))
+STAGE_REGISTERS = (0x0, 0x4, 0x8)
+ECC_REGISTERS = (0x0, 0x4)
+TRACE_REGISTERS = (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x030,
+                   0x034, 0x038, 0x03C)
+TRACE_BUFFER_SPAN = (0x4000, 0x4000 + 4 * 12 * 1024)
+SQE_WINDOW = (0x100000, 0x100000 + md.NUM_QUEUES * md.RING_ENTRIES * 64)
+SIDE_WINDOW = (0x120000, 0x120000 + md.NUM_QUEUES * md.RING_ENTRIES * 16)
+
+
+def documented(address):
+    """True where the register map places a register or a window word."""
+    address &= 0xFFFFFC
+    region, offset = address >> 16, address & 0xFFFF
+    if region == 0x00:
+        return offset in SYSTEM_REGISTERS
+    if region == 0x01:
+        return offset < 0x20 * md.NUM_CONN and offset % 0x20 in CONNECTION_REGISTERS
+    if region == 0x02:
+        return offset // 4 in COUNTERS
+    if region == 0x03:
+        return offset < 0x20 * md.NUM_QUEUES and offset % 0x20 in QUEUE_REGISTERS
+    if region == 0x04:
+        return offset in STAGE_REGISTERS
+    if region == 0x05:
+        return offset in ECC_REGISTERS
+    if region == 0x08:
+        return offset in TRACE_REGISTERS or TRACE_BUFFER_SPAN[0] <= offset < TRACE_BUFFER_SPAN[1]
+    return SQE_WINDOW[0] <= address < SQE_WINDOW[1] or SIDE_WINDOW[0] <= address < SIDE_WINDOW[1]
+
+
+# HOLE PROBES
+# For each region: its base, the offset bits above its registers that a decode could drop,
+# the holes among its registers and just above the last, the registers of queue 0,
+# connection 0 or lane 0 that a dropped bit would fold a read onto (each reads other than 0
+# in a case that uses them), and the one it would fold a write onto. The words written cannot
+# start a command, a reset, a frame or an injection wherever they land.
+HOLE_WORD = 0x5AA5FCF8
+SYSTEM_HOLE_WORD = 0x5AA5FC00        # no hold, pulse or PHY reset bit of RESET_CTRL or PHY_RESET
+ECC_HOLE_INJECT = 0x00050300         # INJECT before the probes: queue 3, bit 5, not armed
+ECC_HOLE_WORD = 0x00060400           # not armed either
+STAGE_HOLE_ADDRESS = 0x1800040       # ADDR before the probes, above the engine's map
+HOLE_REGIONS = {
+    "system": (0x000000, range(7, 16), (0x018, 0x01C, 0x028, 0x02C, 0x038, 0x03C, 0x04C),
+               (SYS_ID, SYS_SCRATCH), SYS_SCRATCH),
+    "connections": (0x010000, range(11, 16), (0x01C, 0x7FC), (0x00, 0x0C), 0x0C),
+    "counters": (0x020000, range(10, 16), (0x014, 0x01C, 0x094, 0x218, 0x2B4, 0x2D8, 0x2FC, 0x300, 0x360),
+                 (0x000, 0x060), None),
+    "queues": (0x030000, range(11, 16), (0x01C, 0x7FC), (QUEUE_TAIL, QUEUE_OWNER), QUEUE_HEAD),
+    "staging": (0x040000, range(4, 16), (0x00C,), (0x000,), 0x000),
+    "ecc": (0x050000, range(3, 16), (0x008, 0x00C), (0x000,), 0x000),
+    "trace": (0x080000, range(6, 14), (0x028, 0x02C, 0x040, 0x3FFC), (0x024,), 0x010),
+    "windows": (0x120000, range(15, 16), (), (0x000, 0x004), None),
+    "unmapped": (0x000000, range(0), (0x060000, 0x070004, 0x090000, 0x0FFFFC, 0x130004, 0x140000,
+                                      0x230004, 0x430004, 0x830000, 0x830004, 0xFFFFFC), (), None),
+}
 
 class Sample:
     """What is known of a stored sample: the known bits and their values."""
@@ -166,6 +244,86 @@ class Registers:
         script.write(side, FULL)
         script.read(side, 0)
 
+    def op_register_holes(self, script, region):
+        """Holes of one region of the register map and the addresses that would fold onto its
+        registers if a decode dropped an offset bit: each reads 0 and ignores a write, and the
+        registers it could fold onto keep their values."""
+        base, bits, holes, read_anchors, write_anchor = HOLE_REGIONS[region]
+        value = {"system": SYSTEM_HOLE_WORD, "ecc": ECC_HOLE_WORD}.get(region, HOLE_WORD)
+        if region == "queues":
+            queue = self.engine.queues[0]
+            if queue.consumer or queue.tail == queue.head:
+                raise md.ModelError("register_holes queues needs entries in queue 0 with its consumer off")
+            value = queue.tail % 64
+        script.comment("register map holes: %s" % region)
+        if region == "ecc":
+            self.engine.inject_written = ECC_HOLE_INJECT
+            self.engine.injection = None
+            script.write(base, ECC_HOLE_INJECT)
+            script.read(base, ECC_HOLE_INJECT)
+        elif region == "staging":
+            self.stage_address = STAGE_HOLE_ADDRESS
+            script.write(STAGE_ADDR, STAGE_HOLE_ADDRESS)
+        probes = {base + hole: True for hole in holes}
+        for bit in bits:
+            for anchor in read_anchors:
+                probes.setdefault(base + (1 << bit) + anchor, False)
+            if write_anchor is not None:
+                probes[base + (1 << bit) + write_anchor] = True
+        for address, write in probes.items():
+            if documented(address):
+                raise md.ModelError("%06x is a register of the map, not a hole" % address)
+            script.read(address, 0)
+            if write:
+                script.write(address, value)
+                script.read(address, 0)
+        if hasattr(self, "holes_" + region):
+            getattr(self, "holes_" + region)(script)
+
+    def holes_system(self, script):
+        script.read(SYS_ID, ID_VALUE)
+        script.read(SYS_SCRATCH, script.scratch)
+        script.read(SYS_RESET_CTRL, script.holds)
+        script.read(SYS_PHY_RESET, 0)
+        script.read(SYS_MDIO_STATUS, 0, MDIO_BUSY)
+
+    def holes_connections(self, script):
+        regs = self.engine.regs[0]
+        script.read(CONN_BASE + 0x00, regs.host_ip)
+        script.read(CONN_BASE + 0x04, regs.local_ip)
+        script.read(CONN_BASE + 0x08, (regs.host_port << 16) | regs.local_port)
+        script.read(CONN_BASE + 0x0C, regs.isn)
+        script.read(CONN_BASE + 0x10, regs.port | (regs.queue << 8) | (regs.hdgst << 16) | (regs.ddgst << 17))
+
+    def holes_counters(self, script):
+        script.lines.append("WAIT_NS %d" % COUNTER_SETTLE_NS)
+        for n in (md.EV_FRAME_GOOD, md.EV_POSTED):
+            script.read(COUNT_BASE + 4 * n, self.engine.counters[n])
+
+    def holes_queues(self, script):
+        queue = self.engine.queues[0]
+        script.read(QUEUE_BASE + QUEUE_HEAD, queue.effective_head() % 64)
+        script.read(QUEUE_BASE + QUEUE_TAIL, queue.tail % 64)
+        script.read(QUEUE_BASE + QUEUE_CONSUMER, int(queue.consumer))
+        script.read(QUEUE_BASE + QUEUE_OWNER, self.engine.owner_word(0), 0x7F)
+        script.lines.append("WAIT_NS %d" % COUNTER_SETTLE_NS)
+        script.read(COUNT_BASE + 4 * md.EV_RING_HEAD_REFUSED, self.engine.counters[md.EV_RING_HEAD_REFUSED])
+
+    def holes_staging(self, script):
+        script.read(STAGE_ADDR, self.stage_address)
+        script.read(STAGE_STATUS, int(self.stage_aborted))
+
+    def holes_ecc(self, script):
+        script.read(ECC_INJECT, self.engine.inject_written)
+        script.read(ECC_LAST_ERROR, self.engine.last_error)
+
+    def holes_trace(self, script):
+        for name, offset, words, limit in SETTINGS:
+            for word in range(words):
+                script.read(TRACE_BASE + offset + 4 * word, (self.trace[name] >> (32 * word)) & FULL)
+        script.read(TRACE_INFO, INFO_VALUE)
+        script.read(TRACE_STATUS, self.state, 0x3)
+
     def op_refused_free(self, script, queue):
         """A HEAD write that is refused: the same count while the consumer owns the queue,
         or one past the tail while it is off. HEAD stays as it was and counter 132 counts."""
@@ -248,6 +406,26 @@ class Registers:
         script.write(STAGE_DATA, 0x5A5A5A5A)
         script.read(STAGE_ADDR, address + 8)
         self.stage_address = address + 8
+        self.stage_aborted = True
+
+    def lock_loss_read(self, script, address, taken, event, phase_ps, hold):
+        """A DATA read that the loss of PLL B's lock meets waiting for the staging port or, when
+        taken, outstanding. Either way it is answered as aborted. The ASIC view's memory model
+        holds a taken read long enough for the SDRAM-domain reset to abort it, as the SDRAM
+        does in the FPGA view, and stays at a latency of 8 cycles afterwards."""
+        self.check_area(address, 1)
+        script.comment("host DATA read at %07x aborted by the lock loss" % address)
+        if taken:
+            script.lines.append("STG_LATENCY %d 0" % LOCK_LOSS_LATENCY)
+        script.write(STAGE_ADDR, address)
+        script.lines.append("PLL_UNLOCK %s %d %d" % (event, phase_ps, hold))
+        script.read(STAGE_DATA, 0)
+        script.read(STAGE_STATUS, 1)
+        script.read(STAGE_ADDR, address + 4)
+        if taken:
+            script.lines.append("STG_LATENCY %d 0" % DEFAULT_LATENCY)
+            self.engine.counters[md.EV_STG_BASE + HOST_REQUESTER] += 1
+        self.stage_address = address + 4
         self.stage_aborted = True
 
     def sdram_reset(self):

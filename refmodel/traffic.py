@@ -2,6 +2,7 @@ import copy
 import os
 
 from . import frames as fr
+from .host_regs import HOLE_REGIONS
 from .nvme import MAX_DATA, Prng, build_capsule, make_sqe
 
 NUM_PORTS = 4
@@ -389,6 +390,32 @@ def cmd_sdram_reset(scenario, words):
                        options.get("host_access")))
 
 
+def cmd_lock_loss(scenario, words):
+    """PLL B loses its lock, which resets the SDRAM domain as RESET_CTRL[5] does."""
+    options = parse_options(words, values={"at": parse_int, "hold": parse_int, "read_waiting": parse_int,
+                                           "read_taken": parse_int, "lane": parse_int})
+    phase_ps = options.get("at", 10000)
+    hold = options.get("hold", 20000)
+    triggers = [key for key in ("read_waiting", "read_taken", "lane") if key in options]
+    if not 0 < phase_ps < 20000:
+        raise ValueError("the lock is lost 1 to 19999 ps after a core clock edge")
+    if hold < 5000:
+        raise ValueError("hold the lock low for at least 5000 ns")
+    if len(triggers) > 1:
+        raise ValueError("lock_loss takes one of read_waiting, read_taken and lane")
+    trigger = triggers[0] if triggers else "core"
+    late = bool(scenario.phase.late_ops)
+    if trigger == "lane":
+        port = options["lane"]
+        if not 0 <= port < NUM_PORTS:
+            raise ValueError("no lane %d" % port)
+        if not late or not scenario.phase.frames[port]:
+            raise ValueError("lock_loss lane follows after, in a phase with frames on the port")
+    elif late:
+        raise ValueError("only lock_loss lane follows after")
+    host_op(scenario, ("lock_loss", phase_ps, hold, late, trigger, options.get(trigger)))
+
+
 # DOMAIN RESETS
 def first_access(scenario, words):
     """Splits off "first read", "first data" or "first open <name> [open options]", the
@@ -639,6 +666,12 @@ def cmd_phy_reset(scenario, words):
     if any(ports & (1 << port) for port in scenario.clock_stopped):
         raise ValueError("phy_reset of a port whose receive clock is stopped")
     host_op(scenario, ("phy_reset", ports, hold, tuple(scenario.speed)))
+
+
+def cmd_register_holes(scenario, words):
+    if len(words) != 1 or words[0] not in HOLE_REGIONS:
+        raise ValueError("register_holes takes one region: %s" % ", ".join(HOLE_REGIONS))
+    host_op(scenario, ("register_holes", words[0]))
 
 
 def cmd_queue_registers(scenario, words):
@@ -991,6 +1024,7 @@ COMMANDS = {
     "free": (cmd_free, 1),
     "wait": (cmd_wait, 1),
     "sdram_reset": (cmd_sdram_reset, 0),
+    "lock_loss": (cmd_lock_loss, 0),
     "tx_reset": (cmd_tx_reset, 0),
     "usb_reset": (cmd_usb_reset, 0),
     "core_reset": (cmd_core_reset, 0),
@@ -1008,6 +1042,7 @@ COMMANDS = {
     "register_map": (cmd_register_map, 0),
     "phy_reset": (cmd_phy_reset, 1),
     "queue_registers": (cmd_queue_registers, 1),
+    "register_holes": (cmd_register_holes, 1),
     "refused_free": (cmd_refused_free, 1),
     "usb_bytes": (cmd_usb_bytes, 1),
     "stage_write": (cmd_stage_write, 2),
