@@ -235,6 +235,107 @@
     join_none
     release_frames(port, count);
   endtask
+  // PLL B LOCK LOSS
+  // PLL_UNLOCK drops the SDRAM PLL's lock <ps> after a core_clk edge and raises it again
+  // <ns> after the drop: the next edge (CORE), the edge at which staging requester r raises
+  // a request (REQUEST<r>), or the next edge at which r's request is taken (ACCEPT<r>). The
+  // line returns at once, so the lines after it can make the request, and the script sees
+  // the loss in STATUS[1]. The FPGA view drops the LOCK output of its PLL model. The ASIC
+  // view's clock model is part of the design, so its lock output is forced low instead.
+  localparam int PLL_CORE    = 0;
+  localparam int PLL_REQUEST = 1;
+  localparam int PLL_ACCEPT  = 2;
+
+  task automatic set_sdram_lock(input logic locked);
+`ifdef TB_VIEW_FPGA
+    if (locked) u_dut.u_pll_sdram.u_pll.regain_lock();
+    else u_dut.u_pll_sdram.u_pll.lose_lock();
+`elsif TB_VIEW_ASIC
+    if (locked) release u_dut.u_pll_sdram.locked;
+    else force u_dut.u_pll_sdram.locked = 1'b0;
+`endif
+  endtask
+
+  task automatic pll_unlock(input int kind, input int requester, input longint phase_ps,
+                            input longint hold_ns);
+`ifdef TB_VIEW_STUB
+`elsif TB_VIEW_NETLIST
+`else
+    case (kind)
+      PLL_CORE: @(posedge u_dut.core_clk);
+      PLL_REQUEST: begin
+        wait (u_dut.stg_req_valid[requester] !== 1'b1);
+        do @(u_dut.stg_req_valid); while (u_dut.stg_req_valid[requester] !== 1'b1);
+      end
+      default: do @(posedge u_dut.core_clk);
+               while (!(u_dut.stg_req_valid[requester] && u_dut.stg_req_ready[requester]));
+    endcase
+    #(phase_ps / 1000.0);
+    $display("[%0t] PLL B loses its lock for %0d ns", $realtime, hold_ns);
+    u_sdram0.pause_refresh_checks();
+    u_sdram1.pause_refresh_checks();
+    u_sdram2.pause_refresh_checks();
+    set_sdram_lock(1'b0);
+    fork
+      begin
+        #(hold_ns * 1.0);
+        u_sdram0.lose_contents();
+        u_sdram1.lose_contents();
+        u_sdram2.lose_contents();
+        set_sdram_lock(1'b1);
+        $display("[%0t] PLL B locked again", $realtime);
+      end
+    join_none
+`endif
+  endtask
+
+  task automatic run_pll_unlock(inout logic ok);
+    int     kind;
+    int     requester;
+    longint phase_ps;
+    longint hold_ns;
+    kind = -1;
+    requester = 0;
+    if (!next_token()) begin
+      parse_error("event missing");
+      ok = 1'b0;
+    end else if (token_text == "CORE") begin
+      kind = PLL_CORE;
+    end else begin
+      for (int r = 0; r < 6; r++) begin
+        if (token_text == 128'({"REQUEST", 8'("0" + r)})) begin
+          kind = PLL_REQUEST;
+          requester = r;
+        end
+        if (token_text == 128'({"ACCEPT", 8'("0" + r)})) begin
+          kind = PLL_ACCEPT;
+          requester = r;
+        end
+      end
+      if (kind < 0) begin
+        parse_error("event is CORE, REQUEST<r> or ACCEPT<r> with r from 0 to 5");
+        ok = 1'b0;
+      end
+    end
+    decimal_argument("phase", phase_ps, ok);
+    decimal_argument("hold", hold_ns, ok);
+    if (ok && (phase_ps < 1 || phase_ps > 19999)) begin
+      parse_error("phase is 1 to 19999 ps");
+      ok = 1'b0;
+    end
+    line_end(ok);
+    if (!ok || dry_run) return;
+`ifdef TB_VIEW_STUB
+    check(1'b0, "PLL_UNLOCK: the stub view has no PLLs");
+`elsif TB_VIEW_NETLIST
+    check(1'b0, "PLL_UNLOCK: the netlist view keeps none of the names it needs");
+`else
+    fork
+      pll_unlock(kind, requester, phase_ps, hold_ns);
+    join_none
+`endif
+  endtask
+
   // STAGING MEMORY BY ADDRESS
   // The staged data are read straight from the memory models of the view, so that a case can
   // compare every byte of its slots without the time of the host path. The FPGA view follows
@@ -266,7 +367,7 @@
   function automatic int model_errors();
     return u_checks.errors + u_sdram0.errors + u_sdram1.errors + u_sdram2.errors + u_usb.errors +
            g_phy[0].u_phy.errors + g_phy[1].u_phy.errors + g_phy[2].u_phy.errors +
-           g_phy[3].u_phy.errors + u_mdio.errors + loss_errors
+           g_phy[3].u_phy.errors + u_mdio.errors + loss_errors + far_errors
 `ifdef TB_VIEW_FPGA
            + capture_errors + u_dut.u_pll_sdram.u_pll.errors + u_dut.u_pll_core.u_pll.errors
 `endif
@@ -666,6 +767,8 @@
       line_end(ok);
       if (ok) send_total[first] += second;
       if (ok && !dry_run) send_at_rx_reset_end(first, second);
+    end else if (command == "PLL_UNLOCK") begin
+      run_pll_unlock(ok);
     end else if (command == "USB_BYTES") begin
       while (ok && next_token()) begin
         if (!token_is_hex || token_length > 2) begin

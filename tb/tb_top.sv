@@ -134,6 +134,7 @@ module tb_top;
   end
 
   `include "loss_monitor.svh"
+  `include "far_reset_monitor.svh"
 
   // SDRAM
   // The read-capture budget of the clock and reset plan assumes 4.0 ns from an I/O register's

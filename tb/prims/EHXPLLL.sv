@@ -116,6 +116,7 @@ module EHXPLLL #(
 
   reg     clock_out [4];
   reg     locked;
+  reg     lock_lost;     // LOCK held low by the testbench
   reg     running;
   integer generation;
   real    t_align;
@@ -129,8 +130,8 @@ module EHXPLLL #(
   assign CLKOS    = clock_out[1];
   assign CLKOS2   = clock_out[2];
   assign CLKOS3   = clock_out[3];
-  assign LOCK     = locked;
-  assign INTLOCK  = locked;
+  assign LOCK     = locked && !lock_lost;
+  assign INTLOCK  = locked && !lock_lost;
   assign REFCLK   = CLKI;
   assign CLKINTFB = clock_out[feedback_output()];
 
@@ -194,6 +195,19 @@ module EHXPLLL #(
       locked     = 1'b0;
     end
   end
+
+  // LOCK LOSS
+  // The testbench drops LOCK and raises it again while the outputs run on, as a disturbed
+  // reference would make the device do without stopping its VCO.
+  initial lock_lost = 1'b0;
+
+  task lose_lock();
+    lock_lost = 1'b1;
+  endtask
+
+  task regain_lock();
+    lock_lost = 1'b0;
+  endtask
 
   // DYNAMIC PHASE
   // A step moves the selected output's next rising edge that is not yet scheduled, so it

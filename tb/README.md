@@ -62,7 +62,7 @@ the four-state run, Four-state run).
 | `+plant_delay_line=<n>` | 0 | script line n starts 20 ns (one core cycle) late |
 | `+plant_slot_read` | off | every `TRACE` line that runs also reads ID |
 | `+plant_record=<n>`, `+plant_record_bit=<b>` | none, 0 | bit b of sample n is inverted in the probe record |
-| `+plant=<fault>` | none | a planted fault of the reset checks (see Reset checks), for `tb/plant_checks.sh` |
+| `+plant=<fault>` | none | a planted fault of the reset checks (see Reset checks), for `tb/plant_checks.sh`, or of the far-side reset monitor |
 | `+sdram_read_path=<ns>`, `+sdram_read_path<c>=<ns>` | 5.4 | round trip of the read data of every SDRAM channel, or of channel c |
 | `+sdram_capture_setup=<ns>`, `+sdram_capture_hold=<ns>` (and `<c>=`) | 0, 0 | setup and hold of the capturing register, which narrow the read data eye (their sum must stay under 4.1 ns) |
 | `+sdram_board=<ns>`, `+sdram_board<c>=<ns>` | off | round trip of the board; the model then drives DQ until tHZ plus this after a read burst |
@@ -105,6 +105,7 @@ the destination MAC through the FCS. The runner adds these operations. The gener
 | `USB_BYTES <b0> <b1> ...` | raw bytes to the bridge, for bad commands |
 | `GATE <domain> <byte>` | holds byte `<byte>` of the next command in the bridge until the reset of `CORE`, `TX`, `SDRAM` or `USB` ends |
 | `SEND_AT_RX_END <port> <count>` | releases frames that start at the first receive clock edge after the port's MAC write side leaves reset |
+| `PLL_UNLOCK <event> <ps> <ns>` | drops PLL B's lock `<ps>` after a rising `core_clk` edge and raises it again `<ns>` later, and returns at once. The edge is the next one (`CORE`), the one at which staging requester r raises a request (`REQUEST<r>`), or the next one at which r's request is taken (`ACCEPT<r>`) |
 
 A write of `RESET_CTRL` that sets bit 5 pauses the refresh checks of all three SDRAMs. The
 write that clears it again makes them lose their contents and require a new initialization,
@@ -207,7 +208,8 @@ The primitive models follow the behaviour that the ECP5 documentation describes.
 measures its reference and runs the VCO at the reference divided by CLKI_DIV and multiplied
 by CLKFB_DIV and by the divider of the feedback output. Each output lies CPHASE − (DIV − 1)
 plus FPHASE/8 VCO periods after the feedback output, which is in phase with the reference.
-LOCK rises 10 µs after the outputs start. With `DPHASE_SOURCE` enabled, the falling edge of
+LOCK rises 10 µs after the outputs start, and `PLL_UNLOCK` holds it low while the outputs
+run on. With `DPHASE_SOURCE` enabled, the falling edge of
 a PHASESTEP pulse moves the output that PHASESEL selects (0 to 2 for CLKOS to CLKOS3) by an
 eighth of a VCO period, later with PHASEDIR 0 and earlier with 1, from its next rising edge
 not yet scheduled. That reading of the sysCLOCK guide was not checked against its text. IDDRX1F presents both samples of a cycle on
@@ -369,6 +371,32 @@ run fails with its check's message. The parts that no plant reaches have not bee
 fail: the MAC FIFO read side, the bridge's output and FIFO sides, an abort ahead of the
 lane's view of the rise, and an unfinished post.
 
+## Far-side reset monitor
+
+`far_reset_monitor.svh`, included in `tb_top.sv`, watches `sdram_rst_n`, `stg_far_reset`
+and the staging ports of the design by name, the same in both views. `stg_far_reset`
+crosses into the core domain through a two-flop synchronizer (clock and reset plan,
+crossing 11), so the monitor fails a run when it:
+
+- changes other than at a rising edge of `core_clk`;
+- rises before the second `core_clk` edge after `sdram_rst_n` falls, or is still low at
+  the third while the SDRAM domain stays in reset;
+- rises without an SDRAM-domain reset, or falls while the domain is in reset;
+- sees a staging request taken while `sdram_rst_n` is low.
+
+It prints the phase of each assertion in the core cycle and the edges to the rise. Nothing
+is judged while the core domain is in reset, nor before its first release. The lanes' view
+of the rise, the order of aborts and the posts at the rise are the reset checks' (Reset
+checks). The monitor was seen to fail at 8b60726, whose synchronizer is reset by
+`sdram_rst_n` itself, so that `stg_far_reset` rose in the same time step as every
+assertion: at the phase of the lock loss in `lock_loss_phases` and `lock_loss_host`, and
+zero edges after a `RESET_CTRL[5]` write in every case that makes one. The other checks
+were each seen to fail with a plant of their own on the ASIC view in `lock_loss_phases`
+(`+plant=far_late`, `far_drop`, `far_spurious` and `far_taken`, which hold the rise back
+for four cycles, drop the signal for a cycle, raise it for a cycle outside a reset and
+present a host request taken in the reset). `tb/plant_checks.sh` does not run these
+plants.
+
 ## Clock-loss monitor
 
 `loss_monitor.svh`, included in `tb_top.sv`, watches each lane core by name, which is the
@@ -403,8 +431,10 @@ wrong burst (`runs/sdtrain-sweep.md`).
   1 against the model's 0. Icarus sees every clash as X.
 - Hold on the bridge pins (0 ns) is not checked. The FPGA's own input setup and hold are not
   checked in any model.
-- The PLL model has no output enables or trim delays, lock does not fall when the
-  reference stops, and PHASELOADREG is only flagged, not modelled.
+- The PLL model has no output enables or trim delays, lock falls only at a `PLL_UNLOCK`
+  and not when the reference stops, its outputs run on while it is unlocked, and
+  PHASELOADREG is only flagged, not modelled. The ASIC view's clock model is part of the
+  design, so `PLL_UNLOCK` forces its lock output low there.
 - The PHY's receive clock runs while the PHY is in reset, and the PHY needs no time between
   its reset and the first management frame.
 - The MDIO model drives each bit of a read 300 ns after MDC rises, the latest time that
