@@ -93,6 +93,22 @@ Connections and host operations
        staging memory. See the reference model for its outcome. With
        ``host_access`` (not with ``first``), a host DATA read and write at
        ``addr`` are made before the release, each aborted at once.
+   * - ``lock_loss [at <ps>] [hold <ns>] [read_waiting <addr> | read_taken <addr> | lane <port>]``
+     - PLL B loses its lock ``at`` ps after a rising edge of ``core_clk`` (1 to
+       19,999, default 10,000) and locks again ``hold`` ns later (default 20,000,
+       at least 5,000). Its SDRAM-domain reset has the outcome of an
+       ``sdram_reset``. The script polls ``STATUS[1]`` until it shows the loss, reads
+       staging ready as 0 and polls both until they read 1. The edge is the next
+       one, or with ``read_waiting`` the one at which a host DATA read of ``addr``
+       raises its staging request, so the reset meets the read waiting for the
+       port. With ``read_taken`` it is the edge at which the port takes the read,
+       which is then outstanding, and the ASIC view's memory model answers that
+       read after 100 cycles and later ones after 8. Either read is answered as
+       aborted, and only the taken one counts on 165. With ``lane`` (behind
+       ``after``) it is the edge at which the port takes the first request of the
+       port's lane, whose frames in the phase must be out-of-order segments alone,
+       so the reset meets a window write of a connection that holds an island.
+       Counters 160 to 165 are then left out.
    * - ``tx_reset [hold <ns>] [first <access>]``
      - Holds the transmit domain in reset (``RESET_CTRL[4]``) for ``hold`` ns
        (default 5,000) and releases it.
@@ -274,6 +290,16 @@ model beside it (``refmodel/host_regs.py``) predicts every value they read.
      - Writes a HEAD that is refused (the tail while the consumer is on, one
        past the tail otherwise), which counts on 132, and reads HEAD
        unchanged.
+   * - ``register_holes <region>``
+     - Probes one region of the register map (``system``, ``connections``,
+       ``counters``, ``queues``, ``staging``, ``ecc``, ``trace``, ``windows`` or
+       ``unmapped``): its holes, the word above its last register, and the word at
+       each offset bit above its registers plus a register of queue 0, connection
+       0 or lane 0 that a decode without the bit would fold onto. Each reads 0,
+       and where a write could land on a register it is written and read as 0
+       again. The region's registers are then read unchanged. ``queues`` needs
+       entries in queue 0 with its consumer off and writes the tail as the
+       folded HEAD, and ``ecc`` first writes an unarmed ``INJECT``.
    * - ``trace_set [group <g>] [offset <o>] [value <v>] [mask <m>] [pre <n>] [post <n>] [occurrence <n>]``
      - Writes the named trace settings, then reads every setting and INFO.
        Writes during a capture are ignored.
@@ -859,6 +885,30 @@ full-length runs outside CI.
      - 15 µs
      - trace ARM, FORCE and STOP, match triggers on groups 0 to 3, a wrapped
        and an unwrapped capture, settings ignored while armed
+   * - reg_holes
+     - 0
+     - 1
+     - 874
+     - 3
+     - 7 µs
+     - holes and folded addresses of every region of the register map read 0
+       and ignore writes, the registers they would fold onto unchanged
+   * - lock_loss_phases
+     - 0 to 3
+     - 9
+     - 6,162
+     - 8
+     - 17 µs
+     - PLL B's lock lost at four phases of the core cycle and at a lane's window
+       write, lost entries, failed connections
+   * - lock_loss_host
+     - 0
+     - 2
+     - 1,024
+     - 2
+     - 9 µs
+     - PLL B's lock lost while a host DATA read waits for the staging port and
+       while it is outstanding
    * - linerate_8k
      - 0 to 3
      - 5,808
@@ -918,9 +968,9 @@ fault of the design. The ring
 counters (128 to 132), staging counters (160 to 166) and the bad USB command
 counter (180) are expected at their values without error injection, resets
 or clock loss (zero, apart from entries consumed, refused HEAD writes and bad bridge
-bytes of the register checks). Counters 133 (entries with lost data)
-and 181 (register bus time-outs) are not checked, since only the ASIC view's staging
-model can be slowed past the time-out. The model does not cover
+bytes of the register checks). Counter 133 counts each entry with lost data that
+the consumer takes. Counter 181 (register bus time-outs) is not checked, since only the
+ASIC view's staging model can be slowed past the time-out. The model does not cover
 staging aborts, error injection or the trace beyond the register checks.
 
 Trace lines leave the model's state alone, and the trace check, not the script, judges
@@ -985,8 +1035,11 @@ before the reset keeps its SQE and side entry but loses its staged data, which
 is then neither read back nor predicted. Entries that the consumer had taken
 before the reset were already folded into the signature. When the consumer
 later takes an entry whose data was lost, counter 130 is left out, because
-its CRC of the lost data may or may not match. An ``sdram_reset`` after
-``after`` may find requests outstanding, so counters 160 to 165 are left out.
+its CRC of the lost data may or may not match, and counter 133 counts it. An
+``sdram_reset`` after ``after`` may find requests outstanding, so counters 160 to
+165 are left out, and so is 133 when the consumer took entries in that phase, since
+an aborted consumer read marks its entry lost too. A ``lock_loss`` is applied in
+the same way.
 
 A capsule header that finds its queue full, with the consumer off, makes the
 lane wait there, and the rest of that segment and the lane's replay wait with

@@ -248,17 +248,16 @@ covered, since the reason would then be wrong. Each check was seen to fail on a 
 waiver: one moved by a line, one with its source text changed, one on a declaration and
 one on a covered line.
 
-The waivers are of four kinds:
+The waivers are of three kinds:
 
 - constant functions (``event_counters.sv`` and ``lane_crc.sv``)
 - ``default`` branches of state machines whose states do not fill their encoding
 - an input tied off at the top (the reset of the ASIC core PLL model) and a limit that
   the MAC never lets a frame reach (the word index of ``steer_parse.sv``)
-- a host staging access aborted while in flight (``host_stage.sv``)
 
-The far-side reset rises only on a ``RESET_CTRL`` write or a core reset, and the bus
-carries one transaction at a time, so it never meets a host DATA access that is under
-way. The host unit testbench checks the aborted response.
+A host DATA access aborted while it waits for the staging port or is outstanding is not
+waived. The far-side reset also rises when PLL B loses its lock, which the host does not
+order against its accesses, and ``lock_loss_host`` makes both happen.
 
 Cases for coverage
 ~~~~~~~~~~~~~~~~~~

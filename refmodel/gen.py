@@ -162,6 +162,7 @@ def run(scenario, data_limit=None):
         injected = any(op[0] == "inject" for op in phase.host_ops)
 
         # TRAFFIC
+        engine.phase_counters = list(engine.counters)
         engine.replay_seen = [False] * NUM_PORTS
         sent = False
         for port in range(NUM_PORTS):
@@ -495,6 +496,8 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         script.write(SYS_RESET_CTRL, script.holds)
         first_after(scenario, engine, script, first, "SDRAM", bound_queues, False, False)
         script.poll(SYS_STATUS, STAGING_READY, STAGING_READY, STAGING_READY_TIMEOUT_NS)
+    elif kind == "lock_loss":
+        lock_loss(engine, script, *op[1:])
     elif kind == "tx_reset":
         first = op[2]
         first_before(scenario, engine, script, first, False)
@@ -552,6 +555,41 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         script.comment("receive domain of port %d released, its frames start at the reset's end" % port)
         script.lines.append("SEND_AT_RX_END %x %x" % (port, len(phase.frames[port])))
         script.write(SYS_RESET_CTRL, script.holds)
+
+
+# PLL B LOCK LOSS
+# The testbench drops the lock a given time after a core clock edge: the next one, the one at
+# which the host's DATA read raises its staging request (requester 5), the one at which the
+# staging port takes that read, or the one at which it takes the first request of a lane.
+STATUS_SDRAM_LOCKED = 0x2
+LOCK_LOSS_TIMEOUT_NS = 100000
+HOST_REQUESTER = 5
+
+
+def lock_loss(engine, script, phase_ps, hold, late, trigger, argument):
+    if trigger == "lane":
+        port = argument
+        base = 32 * port
+        if engine.counters[base + md.EV_IN_ORDER] != engine.phase_counters[base + md.EV_IN_ORDER] or \
+                engine.counters[base + md.EV_OUT_OF_ORDER] == engine.phase_counters[base + md.EV_OUT_OF_ORDER]:
+            raise md.ModelError("lock_loss lane %d needs out-of-order segments alone on the port in its phase"
+                                % port)
+        event = "ACCEPT%d" % port
+    else:
+        event = {"core": "CORE", "read_waiting": "REQUEST%d" % HOST_REQUESTER,
+                 "read_taken": "ACCEPT%d" % HOST_REQUESTER}[trigger]
+    script.comment("PLL B loses its lock %d ps after a core clock edge (%s) for %d ns"
+                   % (phase_ps, event, hold))
+    engine.sdram_reset(during_traffic=late)
+    if trigger in ("read_waiting", "read_taken"):
+        engine.registers.lock_loss_read(script, argument, trigger == "read_taken", event, phase_ps, hold)
+    else:
+        script.lines.append("PLL_UNLOCK %s %d %d" % (event, phase_ps, hold))
+    engine.registers.sdram_reset()
+    script.poll(SYS_STATUS, 0, STATUS_SDRAM_LOCKED, LOCK_LOSS_TIMEOUT_NS)
+    script.read(SYS_STATUS, 0, STAGING_READY)
+    script.poll(SYS_STATUS, STAGING_READY | STATUS_SDRAM_LOCKED, STAGING_READY | STATUS_SDRAM_LOCKED,
+                STAGING_READY_TIMEOUT_NS)
 
 
 def trace_operation(script, op):

@@ -55,6 +55,7 @@ EV_RING_ECC_UNCORRECTABLE = 129
 EV_RING_CRC_MISMATCH = 130
 EV_RING_CONSUMED = 131
 EV_RING_HEAD_REFUSED = 132
+EV_RING_LOST_CONSUMED = 133
 EV_STG_BASE = 160
 EV_STG_FAR_RESET = 166
 STAGING_ABORT_EVENTS = tuple(range(EV_STG_BASE, EV_STG_BASE + 6))
@@ -69,7 +70,7 @@ REPLAY_RACE_EVENTS = (EV_IN_ORDER, EV_OUT_OF_ORDER, EV_DUPLICATE, EV_BEYOND_WIND
                       EV_CONN_DEAD, EV_OVERLAP)
 UNPREDICTED_EVENTS = tuple(32 * k + e for k in range(NUM_PORTS) for e in UNPREDICTED_LANE_EVENTS)
 CHECKED_EVENTS = tuple(n for n in range(EV_SYS_BASE + 5)
-                       if n not in UNPREDICTED_EVENTS and (n < 133 or 160 <= n < 167 or n >= EV_SYS_BASE))
+                       if n not in UNPREDICTED_EVENTS and (n < 134 or 160 <= n < 167 or n >= EV_SYS_BASE))
 # MAC FIFO drops and queue-full waits. A ``lossless`` scenario must not make the lane wait.
 LOSSLESS_EVENTS = tuple(32 * k + e for k in range(NUM_PORTS) for e in (EV_FIFO_DROP, EV_QUEUE_FULL_WAIT))
 ECC_EVENTS = (EV_RING_ECC_CORRECTED, EV_RING_ECC_UNCORRECTABLE)
@@ -361,6 +362,8 @@ class Engine:
     def consume(self, queue, entry):
         queue.signature = crc32c_update(
             queue.signature, entry.read_sqe(self) + struct.pack("<HI", entry.dlen, entry.dcrc))
+        if not entry.staged:
+            self.counters[EV_RING_LOST_CONSUMED] += 1
         if not entry.staged and entry.dlen:
             # the consumer's CRC of lost data may or may not match
             self.unpredicted.add(EV_RING_CRC_MISMATCH)
@@ -396,6 +399,11 @@ class Engine:
             raise ModelError("SDRAM-domain reset while a lane waits at a full queue is not modelled")
         if during_traffic:
             self.unpredicted.update(STAGING_ABORT_EVENTS)
+            # A consumer read that the reset aborts marks its entry lost too, so the count is
+            # left out where the consumer had entries to take in the phase.
+            before = getattr(self, "phase_counters", None)
+            if before is None or before[EV_RING_CONSUMED] != self.counters[EV_RING_CONSUMED]:
+                self.unpredicted.add(EV_RING_LOST_CONSUMED)
         self.counters[EV_STG_FAR_RESET] += 1
         for conn in range(NUM_CONN):
             ctx = self.contexts[conn]
