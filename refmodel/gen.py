@@ -231,7 +231,12 @@ def poll_links(script, speeds, ports):
 
 
 def unchecked_counters(scenario, engine):
-    return set(scenario.order_free_counters) | engine.unpredicted
+    unchecked = set(scenario.order_free_counters) | engine.unpredicted
+    # Whether an order-free queue held entries when the SDRAM domain was reset is not known,
+    # so neither is how many lost entries its consumer took.
+    if scenario.order_free_queues and engine.counters[md.EV_STG_FAR_RESET]:
+        unchecked.add(md.EV_RING_LOST_CONSUMED)
+    return unchecked
 
 
 def command_status(script, engine, conn):

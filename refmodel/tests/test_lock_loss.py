@@ -52,6 +52,12 @@ class LockLossTest(unittest.TestCase):
         with self.assertRaises(md.ModelError):
             run("capsule a dlen 600\ncut a\nafter 0\nlock_loss lane 0\n")
 
+    def test_lost_count_of_an_order_free_queue(self):
+        scenario = parse_traffic("seed 5\n" + HEADER + "order_free queue 4\nlock_loss\nconsumer 4 on\n")
+        engine, _ = gen.run(scenario)
+        self.assertEqual(engine.counters[md.EV_RING_LOST_CONSUMED], 2)
+        self.assertIn(md.EV_RING_LOST_CONSUMED, gen.unchecked_counters(scenario, engine))
+
     def test_options(self):
         for text in ("lock_loss at 20000\n", "lock_loss hold 4000\n", "lock_loss lane 0\n",
                      "lock_loss read_waiting 0x1800000 lane 0\n", "cut a\nafter 0\nlock_loss\n"):
