@@ -132,3 +132,52 @@ PASS: line coverage 99.1 % without waived lines
 The same figure at 869b4cd, where `flow/coverage.sh` runs the cases through
 `flow/ci_sims.sh` instead of its own copy of the case loop: 36 cases passing on every view,
 97.4 % of all lines and 99.1 % without the waived ones, 11 min 33 s beside a CI run.
+
+## Host staging aborts reached: 5f75c3f
+
+Two waivers of `host_stage.sv` (the REQUEST abort, lines 96 to 103, and the aborted
+response, line 115) rested on the far-side reset rising only on a `RESET_CTRL` write or
+a core reset. It also rises when PLL B loses its lock, which the host does not order
+against its accesses. The testbench's PLL model now drops its lock at a chosen phase of
+`core_clk` (`PLL_UNLOCK`), and `lock_loss_host` loses it while a host DATA read waits for
+the staging port and again while one is outstanding. Both reads are answered as aborted,
+as the interface note and the model say, and both waivers are gone. `reg_holes` and
+`lock_loss_phases` joined the CI list with it.
+
+`flow/coverage.sh 2` at 5f75c3f, 39 cases, 30 min 5 s with two cases at a time beside
+other work:
+
+```
+rtl/host                     674     607     90.1      62      99.2     370     302
+rtl/ring                     846     843     99.6       0      99.6     575     572
+total                       4594    4484     97.6      73      99.2    2727    2627
+line coverage 97.6 % of all 4594 lines, 99.2 % of the 4521 lines that are not waived (73 waived)
+PASS: line coverage 99.2 % without waived lines
+```
+
+The step failed all the same, as it must on this RTL, with 9 of the 39 cases failing
+under coverage. `reg_holes` failed on the queue and ECC decodes. Eight cases with an
+SDRAM-domain reset (`review_sdram_decay`, `model_close_unposted`, `model_reset_in_stage`,
+`model_reset_posted`, `reset_sdram`, `host_access`, `lock_loss_phases`,
+`lock_loss_host`) failed on the far-side reset monitor alone, whose synchronizer is reset
+by `sdram_rst_n`. Every other check of theirs passed, and their lines are counted.
+
+The before column is the same coverage files without the three new cases, reported with
+main's waivers. It equals the record at 869b4cd, whose RTL, waivers and case list 8b60726
+shares.
+
+| Figure | 8b60726 | 5f75c3f |
+|---|---|---|
+| CI cases | 36 | 39 |
+| lines hit, of 4,594 | 4,473 (97.4 %) | 4,484 (97.6 %) |
+| waived lines | 82 | 73 |
+| lines hit, not waived | 99.1 % of 4,512 | 99.2 % of 4,521 |
+| points hit, of 2,727 | 2,623 | 2,627 |
+| `host_stage.sv`, hit and waived | 56 and 10 of 66 | 65 and 1 of 66 |
+
+Besides the nine lines that were waived, `reg_holes` reaches two lines that no case did:
+the result field of a read of an empty connection offset (`conn_mgr.sv:431`) and the
+branch of an ECC address that is neither `INJECT` nor `LAST_ERROR` (`ring_regs.sv:289`).
+No line that 8b60726 reached is missed. The figure is to be made again once the queue and
+ECC decodes and the far-side synchronizer are mended, since those changes touch
+`ring_regs.sv` and the staging memory.
