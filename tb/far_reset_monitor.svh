@@ -95,7 +95,7 @@
         release u_dut.stg_far_reset;
       end
       "far_drop": begin
-        @(posedge u_dut.stg_far_reset iff u_dut.sdram_rst_n === 1'b0);
+        do @(posedge u_dut.stg_far_reset); while (u_dut.sdram_rst_n !== 1'b0);
         @(negedge u_dut.core_clk);
         force u_dut.stg_far_reset = 1'b0;
         @(negedge u_dut.core_clk);
