@@ -91,9 +91,8 @@ module stg_seq
   logic [2:0]          push_q;
   logic                credit_ok;
 
-
-
-  assign req_pop  = (state == S_IDLE) && req_valid;
+  // A request that arrives while the sequencer is in reset waits for it.
+  assign req_pop  = (state == S_IDLE) && req_valid && part_rst_n[R_SPLIT];
   assign issued   = |issue_in;
 
   /* verilator lint_off UNUSEDSIGNAL */
