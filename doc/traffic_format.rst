@@ -85,6 +85,10 @@ Connections and host operations
        at the queue goes on.
    * - ``wait <ns>``
      - A plain delay in the host script.
+   * - ``counters <n> [<n> ...]``
+     - Polls each named event counter for the count that the model predicts at this
+       point. Not after ``after``, since a count lags its event, and only for counters
+       that the scenario checks.
    * - ``sdram_reset [hold <ns>] [first <access>] [host_access <addr>]``
      - Holds the SDRAM domain in reset (``RESET_CTRL[5]``) for ``hold`` ns
        (default 20,000, at least 5,000), checks that staging ready

@@ -437,6 +437,13 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
                        % (" and ".join(str(b) for b in bits), word, queue))
         script.write(ECC_INJECT, value)
         script.read(ECC_INJECT, value)
+    elif kind == "counters":
+        unchecked = unchecked_counters(scenario, engine)
+        script.comment("event counters %s" % " ".join(str(n) for n in op[1]))
+        for n in op[1]:
+            if n not in md.CHECKED_EVENTS or n in unchecked:
+                raise md.ModelError("counter %d is not predicted, so counters cannot read it" % n)
+            script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
     elif kind == "wait":
         script.lines.append("WAIT_NS %d" % op[1])
     elif kind == "stg_latency":

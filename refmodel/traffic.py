@@ -748,6 +748,15 @@ def cmd_order_free(scenario, words):
         scenario.order_free_counters.add(value)
 
 
+def cmd_counters(scenario, words):
+    numbers = [parse_int(w) for w in words]
+    if not all(0 <= n < 192 for n in numbers) or len(set(numbers)) != len(numbers):
+        raise ValueError("counters takes different counter numbers of 0 to 191")
+    if scenario.phase.late_ops:
+        raise ValueError("counters comes before the traffic of its phase, since counts lag their events")
+    host_op(scenario, ("counters", tuple(numbers)))
+
+
 def cmd_inject(scenario, words):
     options = parse_options(words[1:], values={"word": parse_int}, lists=("bits",))
     queue = parse_int(words[0])
@@ -1055,6 +1064,7 @@ COMMANDS = {
     "data_limit": (cmd_data_limit, 1),
     "lossless": (cmd_lossless, 0),
     "inject": (cmd_inject, 1),
+    "counters": (cmd_counters, 1),
     "capsule": (cmd_capsule, 1),
     "raw": (cmd_raw, 2),
     "cut": (cmd_cut, 1),

@@ -629,6 +629,25 @@ class OrderFreeTest(unittest.TestCase):
         self.assertIn(24, summary["counters_not_predicted"])
         self.assertNotIn("24", summary["counters"])
 
+    def test_counters_read_where_written(self):
+        text = "capsule a dlen 8\ncut a\nphase\ncounters 16 24 29\nrst a\nphase\ncounters 29\n"
+        _, _, script = run(text)
+        lines = script.lines
+        first = lines.index("# event counters 16 24 29")
+        self.assertEqual(lines[first + 1:first + 4], ["POLL 020040 00000001 ffffffff 100000",
+                                                      "POLL 020060 00000001 ffffffff 100000",
+                                                      "POLL 020074 00000000 ffffffff 100000"])
+        second = lines.index("# event counters 29")
+        self.assertEqual(lines[second + 1], "POLL 020074 00000001 ffffffff 100000")
+
+    def test_counters_refused(self):
+        for text in ("counters 192\n", "counters 29 29\n", "capsule a\ncut a\nafter 10\ncounters 29\n"):
+            with self.assertRaises(TrafficError, msg=text):
+                parse_traffic(HEADER % ("0", "") + text)
+        for text in ("order_free counter 24\ncounters 24\n", "counters 21\n", "counters 140\n"):
+            with self.assertRaises(md.ModelError, msg=text):
+                run(text)
+
     def test_bad_order_free(self):
         for text in ("order_free queue 64\n", "order_free entry 1\n", "order_free counter 200\n"):
             with self.assertRaises(TrafficError, msg=text):
