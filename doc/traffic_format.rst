@@ -812,6 +812,14 @@ full-length runs outside CI.
      - 4
      - 48 µs
      - core reset three times inside the last frames, a first access after each
+   * - reset_core_staging
+     - 0 to 3
+     - 49
+     - 40,967
+     - 32
+     - 96 µs
+     - core reset three times while the lanes write slots and the consumer reads them
+       on every port, refresh of every channel, staging after the last bring-up
    * - reset_button
      - 2, 3
      - 6

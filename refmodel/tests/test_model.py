@@ -358,6 +358,14 @@ class StagedSlotTest(unittest.TestCase):
         _, _, script = run("order_free queue 2\ncapsule a dlen 10\ncut a\n")
         self.assertEqual(self.staged(script), [])
 
+    def test_core_reset_forgets_the_old_slots(self):
+        text = "capsule a dlen 300\ncut a\nphase\ncore_reset\nphase\nopen a isn 0x900\n" \
+            "capsule a dlen 40\ncut a\n"
+        _, engine, script = run(text, digests="")
+        self.assertEqual(engine.queues[2].posted[0].slot, 64)
+        self.assertEqual(engine.known_ranges(64), [(0, 40)])
+        self.assertEqual([line.split()[1:3] for line in self.staged(script)], [["0080000", "28"]])
+
 
 class RefusedOpenTest(unittest.TestCase):
     def test_refused_open_keeps_the_stream(self):

@@ -137,7 +137,7 @@ each line, so `tb/compare_views.sh` compares the slots of the two views too.
 | Cases | Host path (`STAGE DATA`) | `STAGED` |
 |---|---|---|
 | CI list, `--data-limit 512` | first and last 512 bytes of each slot left in a ring, all of it up to 1,024 bytes | every known byte of every slot |
-| `error_mix` in CI, `--data-limit 64` | first and last 64 bytes of each slot left in a ring | every known byte of every slot |
+| `error_mix` and `reset_core_staging` in CI, `--data-limit 64` | first and last 64 bytes of each slot left in a ring | every known byte of every slot |
 | `linerate_8k`, `model_window_stall`, `replay_linerate` | none (the consumer frees every entry) | every known byte of every slot |
 | `error_mix_long` (`data_limit 512`) | first and last 512 bytes of each slot left in a ring | every known byte of every slot |
 | `min_capsules`, `min_frames` | none (the capsules carry no data) | none (nothing is staged) |
