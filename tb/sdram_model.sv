@@ -7,7 +7,8 @@
 module sdram_model #(
   parameter int  CHANNEL         = 0,
   parameter real READ_PATH_DELAY = 0.0,     // ns, pads and board from the clock pin to the read capture
-  parameter real T_POWER_UP      = 100.0e3  // ns, NOP only after power-up
+  parameter real T_POWER_UP      = 100.0e3, // ns, NOP only after power-up
+  parameter int  REFRESH_LIMIT   = 0        // clocks from one REFRESH to the next, 0 for no limit
 ) (
   input  logic        clk,
   input  logic        cs_n,
@@ -72,8 +73,8 @@ module sdram_model #(
     CHK_CLOCK_PERIOD, CHK_CLOCK_PULSE, CHK_SETUP, CHK_HOLD, CHK_UNKNOWN_INPUT,
     CHK_POWER_UP, CHK_INIT_ORDER, CHK_NOT_INITIALIZED, CHK_ACT_OPEN_BANK, CHK_IDLE_BANK,
     CHK_TRCD, CHK_TRAS, CHK_TRP, CHK_TRC, CHK_TRRD, CHK_TWR, CHK_TMRD, CHK_TRFC,
-    CHK_BANK_NOT_IDLE, CHK_REFRESH_OVERDUE, CHK_REFRESH_WINDOW, CHK_MODE_REGISTER,
-    CHK_CONTENTION, NUM_CHECKS
+    CHK_BANK_NOT_IDLE, CHK_REFRESH_OVERDUE, CHK_REFRESH_WINDOW, CHK_REFRESH_INTERVAL,
+    CHK_MODE_REGISTER, CHK_CONTENTION, NUM_CHECKS
   } check_e;
 
   int  check_count [NUM_CHECKS];
@@ -103,6 +104,7 @@ module sdram_model #(
       CHK_BANK_NOT_IDLE:   return "bank not idle";
       CHK_REFRESH_OVERDUE: return "refresh overdue";
       CHK_REFRESH_WINDOW:  return "refresh window";
+      CHK_REFRESH_INTERVAL: return "refresh interval";
       CHK_MODE_REGISTER:   return "mode register";
       CHK_CONTENTION:      return "bus contention";
       default:             return "?";
@@ -185,6 +187,9 @@ module sdram_model #(
   logic        window_reported;
   real         row_refreshed [ROWS];
   int          refresh_row;
+  longint      refresh_edge;      // edge of the last REFRESH, or of the MRS that ended the initialization
+  longint      longest_gap;       // clocks, over every checked span
+  logic        interval_reported;
 
   // statistics
   longint      count_activate;
@@ -247,6 +252,9 @@ module sdram_model #(
     overdue_reported    = 1'b0;
     window_reported     = 1'b0;
     refresh_row         = 0;
+    refresh_edge        = 0;
+    longest_gap         = 0;
+    interval_reported   = 1'b0;
     count_activate      = 0;
     count_read          = 0;
     count_write         = 0;
@@ -289,6 +297,9 @@ module sdram_model #(
   task automatic print_summary();
     $display("sdram%0d: %0d ACTIVE, %0d READ, %0d WRITE, %0d REFRESH, %0d errors", CHANNEL,
              count_activate, count_read, count_write, count_refresh, errors);
+    if (REFRESH_LIMIT > 0)
+      $display("sdram%0d: longest time without REFRESH %0d clocks, limit %0d", CHANNEL,
+               longest_gap, REFRESH_LIMIT);
     for (int i = 0; i < NUM_CHECKS; i++)
       if (check_count[i] != 0)
         $display("sdram%0d:   %0d x %s", CHANNEL, check_count[i], check_name(i));
@@ -423,6 +434,8 @@ module sdram_model #(
     refresh_balance   = 0;
     overdue_reported  = 1'b0;
     window_reported   = 1'b0;
+    refresh_edge      = edge_count;
+    interval_reported = 1'b0;
     for (int r = 0; r < ROWS; r++) row_refreshed[r] = $realtime;
   endtask
 
@@ -545,6 +558,9 @@ module sdram_model #(
           row_refreshed[refresh_row] = $realtime;
           refresh_row = (refresh_row + 1) % ROWS;
           if (refresh_balance < REF_POSTPONE) refresh_balance++;
+          if (edge_count - refresh_edge > longest_gap) longest_gap = edge_count - refresh_edge;
+          refresh_edge      = edge_count;
+          interval_reported = 1'b0;
         end
         t_refresh = $realtime;
       end
@@ -638,6 +654,16 @@ module sdram_model #(
     end
 
     if (command != CMD_NOP) execute(command);
+
+    // A controller that stops refreshing is caught within the interval it was built for,
+    // long before the refresh checks below see the average rate fall behind.
+    if (REFRESH_LIMIT > 0 && refresh_checked && !interval_reported &&
+        edge_count - refresh_edge > REFRESH_LIMIT) begin
+      interval_reported = 1'b1;
+      longest_gap       = edge_count - refresh_edge;
+      fail(CHK_REFRESH_INTERVAL, $sformatf("no REFRESH for %0d clocks, limit %0d", edge_count - refresh_edge,
+                                           REFRESH_LIMIT));
+    end
 
     // write data of this edge
     write_now   = write_active;

@@ -143,18 +143,26 @@ module tb_top;
   // share the outward delay, so their relative timing at the SDRAM is unchanged.
   localparam real SDRAM_READ_PATH = 5.4;
 
+  // The controllers refresh every 1,000 clocks (specification, SDRAM efficiency and load). A
+  // refresh that falls due waits for the ops under way and a PRECHARGE ALL, so 100 clocks are
+  // added, which keeps the limit inside the part's average interval of 7.8125 us (1,116 clocks).
+  localparam int SDRAM_REFRESH_LIMIT = 1000 + 100;
+
   // The data buses are named per channel, because a generate loop cannot pick an inout port.
-  sdram_model #(.CHANNEL(0), .READ_PATH_DELAY(SDRAM_READ_PATH)) u_sdram0 (
+  sdram_model #(.CHANNEL(0), .READ_PATH_DELAY(SDRAM_READ_PATH), .REFRESH_LIMIT(SDRAM_REFRESH_LIMIT))
+    u_sdram0 (
     .clk (sd_clk[0]), .cs_n (sd_cs_n[0]), .ras_n (sd_ras_n[0]), .cas_n (sd_cas_n[0]),
     .we_n (sd_we_n[0]), .ba (sd_ba[0]), .a (sd_a[0]), .dqm (sd_dqm[0]), .dq (sd0_dq)
   );
 
-  sdram_model #(.CHANNEL(1), .READ_PATH_DELAY(SDRAM_READ_PATH)) u_sdram1 (
+  sdram_model #(.CHANNEL(1), .READ_PATH_DELAY(SDRAM_READ_PATH), .REFRESH_LIMIT(SDRAM_REFRESH_LIMIT))
+    u_sdram1 (
     .clk (sd_clk[1]), .cs_n (sd_cs_n[1]), .ras_n (sd_ras_n[1]), .cas_n (sd_cas_n[1]),
     .we_n (sd_we_n[1]), .ba (sd_ba[1]), .a (sd_a[1]), .dqm (sd_dqm[1]), .dq (sd1_dq)
   );
 
-  sdram_model #(.CHANNEL(2), .READ_PATH_DELAY(SDRAM_READ_PATH)) u_sdram2 (
+  sdram_model #(.CHANNEL(2), .READ_PATH_DELAY(SDRAM_READ_PATH), .REFRESH_LIMIT(SDRAM_REFRESH_LIMIT))
+    u_sdram2 (
     .clk (sd_clk[2]), .cs_n (sd_cs_n[2]), .ras_n (sd_ras_n[2]), .cas_n (sd_cas_n[2]),
     .we_n (sd_we_n[2]), .ba (sd_ba[2]), .a (sd_a[2]), .dqm (sd_dqm[2]), .dq (sd2_dq)
   );

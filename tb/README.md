@@ -200,6 +200,14 @@ a burst until tHZ (5.4 ns) plus the board's round trip, when that is later than 
 the data, because the write data of this testbench leave the pins without pad delay. The
 model's own unit harness runs without it.
 
+In the top level each SDRAM model also fails the run when its channel goes more than
+1,100 clocks without a REFRESH, from the end of an initialization until its refresh
+checks pause. The controllers refresh every 1,000 clocks (specification, SDRAM efficiency
+and load), and the margin covers a refresh that waits for the ops under way. The summary
+gives each channel's longest time without a REFRESH. The unit harness has no scenario for
+this check. It was seen to fail on `reset_core_staging` at commit 8b60726, where channels
+1 and 2 issued no command after the first core reset (`no REFRESH for 1101 clocks`).
+
 `usb_bridge_model` is a 245-style synchronous FIFO at 60 MHz. A byte moves at a rising edge
 where RD# and RXF# are low, or WR# and TXE# are low. The bridge drives the bus while OE# is
 low, and its flags and read data change 7.15 ns after the edge.
