@@ -746,6 +746,14 @@ full-length runs outside CI.
      - 33
      - 22 µs
      - OPEN written while a CLOSE waits for a lane held at a full queue
+   * - close_discard_count
+     - 1
+     - 26
+     - 16,430
+     - order free
+     - 136 µs
+     - CLOSE written 0 to 10 µs after a segment that carries a whole capsule, one core
+       cycle apart around the post, counters 29 and 31 after every try
    * - model_reset_in_stage
      - 0
      - 2

@@ -24,6 +24,7 @@ POSTED = {
     "review_many_conns": 128,
     "model_close_in_capsule": 0,
     "model_close_unposted": 1,
+    "close_discard_count": 26,
     "model_open_stale_tail": 33,
     "model_reset_in_stage": 0,
     "model_reset_posted": 1,
