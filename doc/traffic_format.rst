@@ -85,6 +85,10 @@ Connections and host operations
        at the queue goes on.
    * - ``wait <ns>``
      - A plain delay in the host script.
+   * - ``counters <n> [<n> ...]``
+     - Polls each named event counter for the count that the model predicts at this
+       point. Not after ``after``, since a count lags its event, and only for counters
+       that the scenario checks.
    * - ``sdram_reset [hold <ns>] [first <access>] [host_access <addr>]``
      - Holds the SDRAM domain in reset (``RESET_CTRL[5]``) for ``hold`` ns
        (default 20,000, at least 5,000), checks that staging ready
@@ -742,6 +746,14 @@ full-length runs outside CI.
      - 33
      - 22 µs
      - OPEN written while a CLOSE waits for a lane held at a full queue
+   * - close_discard_count
+     - 1
+     - 26
+     - 16,430
+     - order free
+     - 136 µs
+     - CLOSE written 0 to 10 µs after a segment that carries a whole capsule, one core
+       cycle apart around the post, counters 29 and 31 after every try
    * - model_reset_in_stage
      - 0
      - 2
@@ -808,6 +820,14 @@ full-length runs outside CI.
      - 4
      - 48 µs
      - core reset three times inside the last frames, a first access after each
+   * - reset_core_staging
+     - 0 to 3
+     - 49
+     - 40,967
+     - 32
+     - 96 µs
+     - core reset three times while the lanes write slots and the consumer reads them
+       on every port, refresh of every channel, staging after the last bring-up
    * - reset_button
      - 2, 3
      - 6

@@ -358,6 +358,14 @@ class StagedSlotTest(unittest.TestCase):
         _, _, script = run("order_free queue 2\ncapsule a dlen 10\ncut a\n")
         self.assertEqual(self.staged(script), [])
 
+    def test_core_reset_forgets_the_old_slots(self):
+        text = "capsule a dlen 300\ncut a\nphase\ncore_reset\nphase\nopen a isn 0x900\n" \
+            "capsule a dlen 40\ncut a\n"
+        _, engine, script = run(text, digests="")
+        self.assertEqual(engine.queues[2].posted[0].slot, 64)
+        self.assertEqual(engine.known_ranges(64), [(0, 40)])
+        self.assertEqual([line.split()[1:3] for line in self.staged(script)], [["0080000", "28"]])
+
 
 class RefusedOpenTest(unittest.TestCase):
     def test_refused_open_keeps_the_stream(self):
@@ -628,6 +636,25 @@ class OrderFreeTest(unittest.TestCase):
         self.assertEqual(summary["queues"]["2"], {"owner": 0x40, "order_free": True})
         self.assertIn(24, summary["counters_not_predicted"])
         self.assertNotIn("24", summary["counters"])
+
+    def test_counters_read_where_written(self):
+        text = "capsule a dlen 8\ncut a\nphase\ncounters 16 24 29\nrst a\nphase\ncounters 29\n"
+        _, _, script = run(text)
+        lines = script.lines
+        first = lines.index("# event counters 16 24 29")
+        self.assertEqual(lines[first + 1:first + 4], ["POLL 020040 00000001 ffffffff 100000",
+                                                      "POLL 020060 00000001 ffffffff 100000",
+                                                      "POLL 020074 00000000 ffffffff 100000"])
+        second = lines.index("# event counters 29")
+        self.assertEqual(lines[second + 1], "POLL 020074 00000001 ffffffff 100000")
+
+    def test_counters_refused(self):
+        for text in ("counters 192\n", "counters 29 29\n", "capsule a\ncut a\nafter 10\ncounters 29\n"):
+            with self.assertRaises(TrafficError, msg=text):
+                parse_traffic(HEADER % ("0", "") + text)
+        for text in ("order_free counter 24\ncounters 24\n", "counters 21\n", "counters 140\n"):
+            with self.assertRaises(md.ModelError, msg=text):
+                run(text)
 
     def test_bad_order_free(self):
         for text in ("order_free queue 64\n", "order_free entry 1\n", "order_free counter 200\n"):

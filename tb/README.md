@@ -137,7 +137,7 @@ each line, so `tb/compare_views.sh` compares the slots of the two views too.
 | Cases | Host path (`STAGE DATA`) | `STAGED` |
 |---|---|---|
 | CI list, `--data-limit 512` | first and last 512 bytes of each slot left in a ring, all of it up to 1,024 bytes | every known byte of every slot |
-| `error_mix` in CI, `--data-limit 64` | first and last 64 bytes of each slot left in a ring | every known byte of every slot |
+| `error_mix` and `reset_core_staging` in CI, `--data-limit 64` | first and last 64 bytes of each slot left in a ring | every known byte of every slot |
 | `linerate_8k`, `model_window_stall`, `replay_linerate` | none (the consumer frees every entry) | every known byte of every slot |
 | `error_mix_long` (`data_limit 512`) | first and last 512 bytes of each slot left in a ring | every known byte of every slot |
 | `min_capsules`, `min_frames` | none (the capsules carry no data) | none (nothing is staged) |
@@ -199,6 +199,14 @@ setup and hold would. With `+sdram_board` the model drives noise after the last 
 a burst until tHZ (5.4 ns) plus the board's round trip, when that is later than the end of
 the data, because the write data of this testbench leave the pins without pad delay. The
 model's own unit harness runs without it.
+
+In the top level each SDRAM model also fails the run when its channel goes more than
+1,100 clocks without a REFRESH, from the end of an initialization until its refresh
+checks pause. The controllers refresh every 1,000 clocks (specification, SDRAM efficiency
+and load), and the margin covers a refresh that waits for the ops under way. The summary
+gives each channel's longest time without a REFRESH. The unit harness has no scenario for
+this check. It was seen to fail on `reset_core_staging` at commit 8b60726, where channels
+1 and 2 issued no command after the first core reset (`no REFRESH for 1101 clocks`).
 
 `usb_bridge_model` is a 245-style synchronous FIFO at 60 MHz. A byte moves at a rising edge
 where RD# and RXF# are low, or WR# and TXE# are low. The bridge drives the bus while OE# is
