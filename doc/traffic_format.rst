@@ -103,9 +103,10 @@ Connections and host operations
        at least 5,000). Its SDRAM-domain reset has the outcome of an
        ``sdram_reset``. The script polls ``STATUS[1]`` until it shows the loss, reads
        staging ready as 0 and polls both until they read 1. The edge is the next
-       one, or with ``read_waiting`` the one at which a host DATA read of ``addr``
-       raises its staging request, so the reset meets the read waiting for the
-       port. With ``read_taken`` it is the edge at which the port takes the read,
+       one, or with ``read_waiting`` the one at which the host link raises the bus
+       request of a host DATA read of ``addr``. The far-side reset then rises, two
+       edges later, as the host staging access raises its staging request, so the
+       reset meets the read waiting for the port. With ``read_taken`` it is the edge at which the port takes the read,
        which is then outstanding, and the ASIC view's memory model answers that
        read after 100 cycles and later ones after 8. Either read is answered as
        aborted, and only the taken one counts on 165. With ``lane`` (behind

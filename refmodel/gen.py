@@ -588,7 +588,7 @@ def lock_loss(engine, script, phase_ps, hold, late, trigger, argument):
                                 % port)
         event = "ACCEPT%d" % port
     else:
-        event = {"core": "CORE", "read_waiting": "REQUEST%d" % HOST_REQUESTER,
+        event = {"core": "CORE", "read_waiting": "DATA",
                  "read_taken": "ACCEPT%d" % HOST_REQUESTER}[trigger]
     script.comment("PLL B loses its lock %d ps after a core clock edge (%s) for %d ns"
                    % (phase_ps, event, hold))

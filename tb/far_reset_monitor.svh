@@ -3,9 +3,10 @@
   // two-flop synchronizer (clock and reset plan, crossing 11), so it may change only at a
   // rising edge of core_clk, may rise no earlier than the second edge after sdram_rst_n
   // falls, and must be high from the third edge on while the SDRAM domain stays in reset.
-  // No staging request may be taken while sdram_rst_n is low. Each rise is reported with
-  // the phase of the reset's assertion in the core cycle. Nothing is judged while the core
-  // domain is in reset. The stub and netlist views keep none of these names.
+  // A staging request taken before the rise is dropped on the SDRAM side and answered with
+  // an abort, but none may be taken from the rise on while sdram_rst_n is low. Each rise is
+  // reported with the phase of the reset's assertion in the core cycle. Nothing is judged
+  // while the core domain is in reset. The stub and netlist views keep none of these names.
   localparam int FAR_RISE_FIRST = 2;        // core edges from the assertion
   localparam int FAR_RISE_LAST  = 3;
 
@@ -35,7 +36,8 @@
   always @(posedge u_dut.core_clk) begin
     far_edge_time = $realtime;
     if (far_edges < 1000) far_edges++;
-    if (far_armed && u_dut.core_rst_n === 1'b1 && u_dut.sdram_rst_n === 1'b0)
+    if (far_armed && u_dut.core_rst_n === 1'b1 && u_dut.sdram_rst_n === 1'b0 &&
+        (u_dut.stg_far_reset === 1'b1 || far_edges > FAR_RISE_LAST))
       for (int r = 0; r < 6; r++)
         if (u_dut.stg_req_valid[r] && u_dut.stg_req_ready[r])
           far_fail($sformatf("staging request of requester %0d taken %0d core edges after sdram_rst_n fell",
@@ -81,7 +83,7 @@
   // +plant=far_late holds stg_far_reset low for four core cycles from the first SDRAM-domain
   // reset, far_drop drops it for a cycle after its first rise, far_spurious raises it for a
   // cycle while the SDRAM domain runs, and far_taken presents a host staging request taken
-  // in the first core cycle of the first reset. Each must make its check above fail.
+  // in the cycle after the first rise. Each must make its check above fail.
   string far_plant = "";
 
   initial begin
@@ -109,7 +111,7 @@
         release u_dut.stg_far_reset;
       end
       "far_taken": begin
-        @(negedge u_dut.sdram_rst_n);
+        do @(posedge u_dut.stg_far_reset); while (u_dut.sdram_rst_n !== 1'b0);
         @(negedge u_dut.core_clk);
         force u_dut.stg_req_valid = 6'h20;
         force u_dut.stg_req_ready = 6'h20;

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs each planted fault of tb/reset_checks.sv on the ASIC view as last built and passes
-# only if the run fails with the message of the check that the fault must trip.
+# Runs each planted fault of tb/reset_checks.sv and tb/far_reset_monitor.svh on the ASIC view
+# as last built and passes only if the run fails with the message of the check that the fault
+# must trip.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,15 +12,16 @@ failed=0
 # script's own checks fail from there on and would wait out their polls.
 plant() {
   local fault=$1 case_name=$2 limit_us=$3 message=$4
+  local checker=${5:-"ERROR reset_checks:"}
   local log=build/tb/asic/plant-$fault.txt
   tb/run.sh --view asic --no-build --run "plant-$fault" --data-limit 512 \
     "tests/cases/$case_name.traffic" +plant="$fault" +timeout_us="$limit_us" > "$log" 2>&1
   local status=$?
-  if [ $status -ne 0 ] && grep -q "ERROR reset_checks: .*$message" "build/tb/asic/plant-$fault.log"; then
-    echo "PASS plant $fault on $case_name: $(grep -m1 "ERROR reset_checks" "build/tb/asic/plant-$fault.log")"
+  if [ $status -ne 0 ] && grep -q "$checker .*$message" "build/tb/asic/plant-$fault.log"; then
+    echo "PASS plant $fault on $case_name: $(grep -m1 "$checker" "build/tb/asic/plant-$fault.log")"
     passed=$((passed + 1))
   else
-    echo "FAIL plant $fault on $case_name: exit $status, no '$message' from reset_checks"
+    echo "FAIL plant $fault on $case_name: exit $status, no '$message' from '$checker'"
     tail -5 "$log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi
@@ -35,6 +37,12 @@ plant bridge    reset_usb 300 "bridge took a byte while its domain is in reset"
 plant tx_pins   reset_tx 300 "transmit pins .* while the transmit domain is in reset"
 plant first_late reset_tx 300 "first access after the transmit reset came"
 plant first_frame reset_rx 300 "did not start in the first receive cycle"
+
+monitor="far-side reset monitor: ERROR:"
+plant far_late     reset_sdram 300 "stg_far_reset still low" "$monitor"
+plant far_drop     reset_sdram 300 "stg_far_reset fell while the SDRAM domain is in reset" "$monitor"
+plant far_spurious reset_sdram 300 "stg_far_reset rose although sdram_rst_n did not fall" "$monitor"
+plant far_taken    reset_sdram 300 "staging request of requester 5 taken" "$monitor"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

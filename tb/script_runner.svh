@@ -238,13 +238,16 @@
   // PLL B LOCK LOSS
   // PLL_UNLOCK drops the SDRAM PLL's lock <ps> after a core_clk edge and raises it again
   // <ns> after the drop: the next edge (CORE), the edge at which staging requester r raises
-  // a request (REQUEST<r>), or the next edge at which r's request is taken (ACCEPT<r>). The
+  // a request (REQUEST<r>), the next edge at which r's request is taken (ACCEPT<r>), or the
+  // edge at which the host link raises a bus request for the staged-data DATA register
+  // (DATA), two cycles before the host staging access raises its staging request. The
   // line returns at once, so the lines after it can make the request, and the script sees
   // the loss in STATUS[1]. The FPGA view drops the LOCK output of its PLL model. The ASIC
   // view's clock model is part of the design, so its lock output is forced low instead.
   localparam int PLL_CORE    = 0;
   localparam int PLL_REQUEST = 1;
   localparam int PLL_ACCEPT  = 2;
+  localparam int PLL_DATA    = 3;
 
   task automatic set_sdram_lock(input logic locked);
 `ifdef TB_VIEW_FPGA
@@ -266,6 +269,10 @@
       PLL_REQUEST: begin
         wait (u_dut.stg_req_valid[requester] !== 1'b1);
         do @(u_dut.stg_req_valid); while (u_dut.stg_req_valid[requester] !== 1'b1);
+      end
+      PLL_DATA: begin
+        wait (u_dut.m_req !== 1'b1);
+        do @(u_dut.m_req); while (!(u_dut.m_req === 1'b1 && u_dut.m_addr == 24'h04_0004));
       end
       default: do @(posedge u_dut.core_clk);
                while (!(u_dut.stg_req_valid[requester] && u_dut.stg_req_ready[requester]));
@@ -301,6 +308,8 @@
       ok = 1'b0;
     end else if (token_text == "CORE") begin
       kind = PLL_CORE;
+    end else if (token_text == "DATA") begin
+      kind = PLL_DATA;
     end else begin
       for (int r = 0; r < 6; r++) begin
         if (token_text == 128'({"REQUEST", 8'("0" + r)})) begin
@@ -313,7 +322,7 @@
         end
       end
       if (kind < 0) begin
-        parse_error("event is CORE, REQUEST<r> or ACCEPT<r> with r from 0 to 5");
+        parse_error("event is CORE, DATA, REQUEST<r> or ACCEPT<r> with r from 0 to 5");
         ok = 1'b0;
       end
     end

@@ -37,7 +37,7 @@ class LockLossTest(unittest.TestCase):
 
     def test_host_reads(self):
         engine, lines = run("lock_loss read_waiting 0x1800100 at 5000\nlock_loss read_taken 0x1800200\n")
-        waiting = lines.index("PLL_UNLOCK REQUEST5 5000 20000")
+        waiting = lines.index("PLL_UNLOCK DATA 5000 20000")
         self.assertEqual(lines[waiting + 1:waiting + 4], ["R 040004 00000000 ffffffff", "R 040008 00000001 ffffffff",
                                                           "R 040000 01800104 ffffffff"])
         taken = lines.index("PLL_UNLOCK ACCEPT5 10000 20000")

@@ -22,7 +22,7 @@ bash .ci/run
 It installs what it lacks from Debian's packages, lints the RTL, checks that the documents
 render, runs the reference model's unit tests, the pin plan checks, the routed timing check's
 own cases and those of the I/O delay script, the unit testbenches of the host side, the
-trace unit, the ring manager and the lane side by side with the testbench models' own
+trace unit, the ring manager, the lane and the staging memory side by side with the testbench models' own
 harnesses (`tb/unit/run_unit.sh`), runs every case of
 `tb/ci_cases.txt` on the FPGA view and on the ASIC view at two staging latencies and compares
 their reads, runs the planted faults of the testbench's reset checks, runs the trace

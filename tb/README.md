@@ -105,7 +105,7 @@ the destination MAC through the FCS. The runner adds these operations. The gener
 | `USB_BYTES <b0> <b1> ...` | raw bytes to the bridge, for bad commands |
 | `GATE <domain> <byte>` | holds byte `<byte>` of the next command in the bridge until the reset of `CORE`, `TX`, `SDRAM` or `USB` ends |
 | `SEND_AT_RX_END <port> <count>` | releases frames that start at the first receive clock edge after the port's MAC write side leaves reset |
-| `PLL_UNLOCK <event> <ps> <ns>` | drops PLL B's lock `<ps>` after a rising `core_clk` edge and raises it again `<ns>` later, and returns at once. The edge is the next one (`CORE`), the one at which staging requester r raises a request (`REQUEST<r>`), or the next one at which r's request is taken (`ACCEPT<r>`) |
+| `PLL_UNLOCK <event> <ps> <ns>` | drops PLL B's lock `<ps>` after a rising `core_clk` edge and raises it again `<ns>` later, and returns at once. The edge is the next one (`CORE`), the one at which staging requester r raises a request (`REQUEST<r>`), the next one at which r's request is taken (`ACCEPT<r>`), or the one at which the host link raises a bus request for the staged-data DATA register (`DATA`) |
 
 A write of `RESET_CTRL` that sets bit 5 pauses the refresh checks of all three SDRAMs. The
 write that clears it again makes them lose their contents and require a new initialization,
@@ -390,7 +390,9 @@ crossing 11), so the monitor fails a run when it:
 - rises before the second `core_clk` edge after `sdram_rst_n` falls, or is still low at
   the third while the SDRAM domain stays in reset;
 - rises without an SDRAM-domain reset, or falls while the domain is in reset;
-- sees a staging request taken while `sdram_rst_n` is low.
+- sees a staging request taken from the rise on while `sdram_rst_n` is low. A request
+  taken in the cycles before the rise is dropped on the SDRAM side and answered with an
+  abort (specification, Reset of one domain).
 
 It prints the phase of each assertion in the core cycle and the edges to the rise. Nothing
 is judged while the core domain is in reset, nor before its first release. The lanes' view
@@ -398,12 +400,11 @@ of the rise, the order of aborts and the posts at the rise are the reset checks'
 checks). The monitor was seen to fail at 8b60726, whose synchronizer is reset by
 `sdram_rst_n` itself, so that `stg_far_reset` rose in the same time step as every
 assertion: at the phase of the lock loss in `lock_loss_phases` and `lock_loss_host`, and
-zero edges after a `RESET_CTRL[5]` write in every case that makes one. The other checks
-were each seen to fail with a plant of their own on the ASIC view in `lock_loss_phases`
+zero edges after a `RESET_CTRL[5]` write in every case that makes one. Each check also
+fails on a plant of its own, run by `tb/plant_checks.sh` on the ASIC view in `reset_sdram`
 (`+plant=far_late`, `far_drop`, `far_spurious` and `far_taken`, which hold the rise back
 for four cycles, drop the signal for a cycle, raise it for a cycle outside a reset and
-present a host request taken in the reset). `tb/plant_checks.sh` does not run these
-plants.
+present a host request taken in the cycle after the rise).
 
 ## Clock-loss monitor
 
