@@ -181,3 +181,26 @@ branch of an ECC address that is neither `INJECT` nor `LAST_ERROR` (`ring_regs.s
 No line that 8b60726 reached is missed. The figure is to be made again once the queue and
 ECC decodes and the far-side synchronizer are mended, since those changes touch
 `ring_regs.sv` and the staging memory.
+
+## At 53b3882
+
+`flow/coverage.sh 4` at 53b3882, with the reset, decode and count mends of
+`runs/reset-mends.md` and 41 CI cases (`close_discard_count` and `reset_core_staging`
+joined the list). Every case passed under coverage, and the step passed:
+
+```
+rtl/host                     674     607     90.1      62      99.2     370     302
+rtl/ring                     845     842     99.6       0      99.6     575     572
+rtl/staging                 1198    1190     99.3       0      99.3     608     602
+total                       4648    4537     97.6      73      99.2    2775    2674
+line coverage 97.6 % of all 4648 lines, 99.2 % of the 4575 lines that are not waived (73 waived)
+PASS: line coverage 99.2 % without waived lines
+```
+
+`host_stage.sv` keeps 65 of its 66 lines hit, the REQUEST abort and the aborted response
+among them, now with the lock loss placed two cycles before the read's staging request
+(`lock_loss_host`). The line count grew with the reset handshakes of the two FIFO cores and
+the channel's start without a permission. Three lines of the mended files are missed:
+the two branches of the ring registers' window reads taken while a lane is posting the
+entry (`ring_regs.sv:239` and `253`) and a staging port's abort count stepping down
+(`stg_port.sv:127`).

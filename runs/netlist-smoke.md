@@ -44,3 +44,19 @@ PASS smoke: RTL and netlist read identical values (1295 reads)
 The netlist run counts five checks fewer because the clock plan check and the reset checks
 look at names that the netlist does not keep. The netlist view built in about 40 minutes on
 4 compiler jobs beside a place and route, and the case ran in 124 s.
+
+## At feb122a
+
+`make netlist-smoke` on the netlist of feb122a (52,434 LUT4, 39,396 TRELLIS_FF, 3,633 CCU2C,
+758 TRELLIS_DPR16X4, 182 DP16KD; the netlist that `make pnr` routed in `runs/pnr-full.md`),
+with the reset mends of `runs/reset-mends.md`:
+
+```
+PASS smoke rtl: 1301 passed, 0 failed
+PASS smoke netlist: 1296 passed, 0 failed
+PASS smoke: RTL and netlist read identical values (1296 reads)
+3 passed, 0 failed
+```
+
+The netlist view built in about 20 minutes beside four place-and-route seeds and a coverage
+run. Each run counts one check more than at 15ad0ab, whose source was not traced.

@@ -165,7 +165,7 @@ The failure of review_sdram_decay is the same in all three runs: line 622 reads 
 - With the lanes at 125 MB/s the efficiency reads about 60 %, because the channels are no longer saturated. The 72 % with unpaced lanes is the controller's figure for this mix. Half the bursts still need an activate, and a burst to the bank of the op under way still waits for it.
 - The consumer's margin is 2 % (480 of 470 MB/s). Its own order rule allows 571 MB/s.
 - The whole staging memory is 9,685 logic cells with 20 block RAMs, against the 5,000 LUTs and 12 block RAMs of the customer's estimate. The host's FIFOs, the consumer's write data FIFO and the six request FIFOs remain in 184 distributed RAMs. With every FIFO but the request FIFOs made 512 deep, a trial build packed to 9,080 logic cells with 28 block RAMs. That was not committed, since it goes beyond the specification's 20.
-- A core-domain reset alone is handled by the sequencers' reset and an epoch bit on every op, but it is not simulated.
+- A core-domain reset alone is handled by the sequencers' reset and an epoch bit on every op. It was not simulated in these runs. The staging unit testbench and `reset_core_staging` run it since 53b3882 (`runs/reset-mends.md`).
 - The nextpnr runs time only the SDRAM domain, on two seeds at grade 8. The crossings into the core domain go through `async_fifo` and `sync_bit` and are not bounded here.
 
 ## Read-capture training (40b5332)
