@@ -15,12 +15,15 @@ ASIC    := $(COMMON) $(ROOT)/rtl/wrap/asic/sram_dc.sv $(ROOT)/rtl/wrap/asic/stag
 all: fpga asic model
 
 $(BUILD)/fpga/Vtb_staging: $(FPGA)
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -Mdir $(BUILD)/fpga $(FPGA)
 
 $(BUILD)/model/Vtb_staging: $(FPGA) $(ROOT)/tb/sdram_model.sv
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -DPROJECT_SDRAM_MODEL -Mdir $(BUILD)/model $(FPGA) $(ROOT)/tb/sdram_model.sv
 
 $(BUILD)/asic/Vtb_staging: $(ASIC)
+	mkdir -p $(BUILD)
 	verilator $(VFLAGS) -DASIC_VIEW -Mdir $(BUILD)/asic $(ASIC)
 
 fpga: $(BUILD)/fpga/Vtb_staging
