@@ -63,3 +63,12 @@ prediction give 4.5 cycles, steps 12 to 27, at the same 5.4 ns round trip. The c
 yet known (a four-state compare of the SDRAM model's unknown bytes between the data eyes is
 the first suspect), so the four-state run prints that difference without counting it, and
 the window is judged in the Verilator runs only.
+
+## At the reset mends
+
+`make fourstate` in the CI run of be9b015 on a clean clone (the RTL of feb122a, with the
+far-side and USB resets through synchronizers and the reset handshake of every dual-clock
+FIFO): 319 passed, 0 failed, 0 unknown values on the checked outputs, and the planted
+unknown caught. The training in Icarus still ends at
+register 0x4E08080B on every channel, against the prediction's latency 4.5 cycles, steps 12
+to 27, and the run still prints that difference without counting it.

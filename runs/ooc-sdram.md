@@ -180,3 +180,20 @@ With the stepper, the trainer and the training logic of each channel (`stg_phase
 
 Both meet 190 MHz, a third above 142.857 MHz. Seeds 3 and 4 were not run. The image on
 the real pins is in the run record SDRAM timing image.
+
+## Epoch mend out of context
+
+The staging unit out of context at 190 MHz (`--out-of-context --placer static`, four seeds),
+before and after the channel's start of an orphaned op and the epoch flip at the sequencers'
+reset (`runs/reset-mends.md`), measured on those two changes alone, before the FIFO reset
+handshakes and the sequencer's pop gate joined them:
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| before | 201.65 | 189.54 | 185.91 | 191.86 |
+| with the epoch mend | 196.39 | 184.50 | 194.74 | 196.23 |
+
+The unit grew from 8,255 to 8,285 logic cells. None of the worst paths goes through the new
+logic; all are in the read-capture training. The worst seed of each leaves 29 to 30 % above
+142.857 MHz, short of a third. The whole image's sdram_clk figures are in
+`runs/pnr-full.md`.

@@ -82,3 +82,10 @@ case at staging latency 2, as the CI list does, and row 14 was caught that way a
 Two rows are in the constraints (both `LOCATE`) and one in the PLL settings. No draw has
 yet hit an `IO_TYPE`, a `FREQUENCY`, or the lane's digest, writer or post units, the trace
 unit or the MAC, each of which has its check in the table of checks.
+
+## At the reset mends
+
+The CI run of be9b015 on a clean clone planted every active row in its own copy of the
+design (the RTL of feb122a): `10 of 10 planted faults caught`, rows 2 and 13 equivalent and
+not run. Row 5 (`sdram_ctrl.sv`) still finds its line after the channel's epoch mend and was
+caught by the FPGA view's smoke case in 430 s.

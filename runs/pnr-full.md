@@ -445,7 +445,47 @@ controller to the top of the die, away from its pins at the bottom. A region for
 channel's controller in the floorplan, or a register on the compare result, is the fix in
 view; neither was tried.
 
-`runs/placement-15ad0ab-s1.png` is seed 1 in the colours above.
+Its picture was replaced by that of feb122a (below).
+
+## make pnr at feb122a
+
+`make pnr` at commit feb122a, with the reset, decode and count mends of
+`runs/reset-mends.md` (the far-side reset and the USB reset through synchronizers, the
+reset handshake of every dual-clock FIFO, the channel's start of an orphaned op, the full
+register decode, the quiet CLOSE discard), on the flow of 15ad0ab. Synthesis gave 52,434
+LUT4, 39,396 flip-flops, 3,633 CCU2C and 182 DP16KD. The netlist packs to 66,826 of 83,640
+logic cells (80 %), 39,094 flip-flops, 182 of 208 DP16KD and 244 I/O. Every seed routed
+and every seed met every clock:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 65.16 | 64.96 | 67.98 | 66.42 |
+| sdram_clk | 142.857 | 151.84 | 145.58 | 147.65 | 155.67 |
+| rx_clk[0] | 125 | 172.68 | 193.35 | 185.94 | 164.12 |
+| rx_clk[1] | 125 | 159.46 | 161.55 | 182.45 | 173.61 |
+| rx_clk[2] | 125 | 176.52 | 183.76 | 177.75 | 150.65 |
+| rx_clk[3] | 125 | 152.23 | 179.53 | 186.29 | 170.01 |
+| tx_clk | 125 | 199.76 | 194.17 | 214.04 | 187.90 |
+| usb_clk | 60 | 169.43 | 161.11 | 162.95 | 163.72 |
+| clk_ref | 25 | 368.19 | 289.35 | 335.46 | 309.60 |
+| Router1 time, s | | 1,936 | 2,669 | 1,649 | 1,410 |
+
+Seed 2 met sdram_clk this time, by 1.9 %, where at 15ad0ab it missed it. The margin on that clock still depends on the seed.
+
+`make timing` ran the reset rule of the mended check for the first time on the whole
+image. Every reset crossing (148 lines over the four seeds) lands in a synchronizer that its
+row names, none crosses from the SDRAM or USB domain into the core, and the new row 28 (the
+FIFO reset handshakes) is within one destination period:
+
+```
+  22       core_clk   tx_clk     two-flop        3   1.72    8.0     0  ok      g_tx[0].u_txc_pattern.u_status_sync.meta (link_up[0])
+  hold: 0 violations in the post-route analysis (log complete to 'Program finished normally.')
+release rule (committed seed 1 and one other, four seeds reported): met
+verdict: PASS
+```
+
+The largest Gray-coded crossing is 3.07 ns against 7.0 ns. `runs/placement-feb122a-s1.png`
+is seed 1 in the colours above, which replaces the picture of 15ad0ab.
 
 ## What failed or went unchecked
 
@@ -453,7 +493,8 @@ view; neither was tried.
   routed the image.
 - The bitstream was not loaded on a board. The read-capture training has run in simulation
   only, not on the routed image's delays.
-- Seed 2 of 15ad0ab misses sdram_clk (127.39 MHz).
+- Seed 2 of 15ad0ab missed sdram_clk (127.39 MHz). At feb122a every seed met it, seed 2 by
+  1.9 %.
 - The half-perimeter tables come from one placement of one seed each, and the placer's
   estimates of the earlier attempts are estimates, not routed figures.
 - The analytic placer was compared with the static one on one netlist only.
