@@ -536,8 +536,8 @@ takes no input or output delay constraints and reports nothing for it. We take t
 FPGA's own delays from the routed SDF of ``make pnr`` at 1de9205, seed 1, and mark every
 other figure as assumed. The external figures are those of the standard or of a typical
 part of the class, the board figures are estimates, and all of them must be checked
-against the parts and the board that are built. The routed SDF of 15ad0ab, seed 1, gives
-the same I/O cell figures (``flow/io_delays.py``: 0.050 ns from a data pad to its I/O cell,
+against the parts and the board that are built. The routed SDFs of 15ad0ab and feb122a,
+seed 1, give the same I/O cell figures (``flow/io_delays.py``: 0.050 ns from a data pad to its I/O cell,
 0.250 ns from a receive clock pad to its DCCA, 0.500 ns from the I/O cell clock to the
 captured data), although the SDRAM data pins now enter through IDDRX1F cells and the
 forwarded SDRAM clocks are three PLL outputs.

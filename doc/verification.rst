@@ -365,12 +365,10 @@ record Line coverage of the CI cases):
      - 96.8 %
      - 98.7 %
 
-At 6c9b3f4, with main merged and 36 CI cases (the per-domain resets, MDIO, 10 and
-100 Mb/s, the error mix with ECC injection, replay and the read-capture training among
-them), every case passed under coverage and the figure is 97.4 % of 4,594 lines and
-99.1 % of the 4,512 lines that are not waived. Two ``default`` branches of code added by
-the merge were waived with it (``usb_fifo_if.sv`` and ``mac_tx_clock.sv``), 82 lines in
-all.
+At 53b3882, with 41 CI cases (the per-domain resets, MDIO, 10 and 100 Mb/s, the error mix
+with ECC injection, replay, the read-capture training, the losses of PLL B's lock and the
+register holes among them), every case passed under coverage and the figure is 97.6 % of
+4,648 lines and 99.2 % of the 4,575 lines that are not waived, with 73 lines waived.
 
 .. list-table::
    :header-rows: 1
@@ -383,11 +381,11 @@ all.
      - Unwaived
    * - host
      - 674
-     - 71
-     - 88.6 %
-     - 99.0 %
+     - 62
+     - 90.1 %
+     - 99.2 %
    * - lane
-     - 882
+     - 885
      - 8
      - 97.5 %
      - 98.4 %
@@ -397,41 +395,42 @@ all.
      - 97.5 %
      - 97.9 %
    * - ring
-     - 846
+     - 845
      - 0
-     - 99.5 %
-     - 99.5 %
+     - 99.6 %
+     - 99.6 %
    * - staging
-     - 1,183
+     - 1,198
      - 0
-     - 99.4 %
-     - 99.4 %
+     - 99.3 %
+     - 99.3 %
    * - steer, top, trace, common
-     - 501
+     - 519
      - 1
      - 99.8 %
      - 100.0 %
    * - wrap
-     - 227
+     - 246
      - 1
-     - 98.7 %
-     - 99.1 %
+     - 98.8 %
+     - 99.2 %
    * - total
-     - 4,594
-     - 82
-     - 97.4 %
-     - 99.1 %
+     - 4,648
+     - 73
+     - 97.6 %
+     - 99.2 %
 
-The 39 lines still missed at 6c9b3f4 are these:
+The 38 lines still missed at 53b3882 are these:
 
-- a connection command in the first cycles after a core reset and one branch of the
-  STATUS read (``conn_mgr.sv``), and reads of ``SDRAM_CAPTURE0`` to 2, which no case makes
+- a connection command in the first cycles after a core reset (``conn_mgr.sv``), and reads
+  of ``SDRAM_CAPTURE0`` to 2, which no case makes
 - two resume points of the PDU walk (a segment that starts after a complete header not
   yet checked, and one that starts at the end of a PDU whose header was checked) and
   seven replay and window-space branches of ``lane_reasm.sv``
 - a preamble byte other than 0x55 or 0xD5 and a symbol error in a frame, which the PHY
   model cannot send, a frame FIFO overflow and the receive FIFO flush of a receive reset
-- the saturation of the pending ECC event count, a host ring access that waits for a
-  lane's slot, and one branch of the ECC register read
-- a training that finds no window or fails its confirming trial (``sdram_ctrl.sv``), and
-  a phase step of the ASIC view's SDRAM PLL model
+- the saturation of the pending ECC event count and a host ring access that waits for a
+  lane's slot
+- a training that finds no window or fails its confirming trial (``sdram_ctrl.sv``), a
+  staging port's abort count stepping down, and a phase step of the ASIC view's SDRAM PLL
+  model

@@ -64,11 +64,9 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route, timing and netlist figures are from commit 15ad0ab, whose RTL is the RTL of
-this commit except `sdram_ctrl.sv` and `stg_train.sv`, rewritten for Icarus and proven equal
-to the routed ones by yosys (`runs/fourstate.md`). The full-length runs are from c021301, the
-line coverage from c03322e and the CI figures from cf9a867, unless a record says
-otherwise.
+place-and-route, timing and netlist figures are from commit feb122a, whose RTL and flow are
+those of this commit. The line coverage is from 53b3882, the full-length runs from be9b015
+and the CI figures from 3895822, all with the same RTL, unless a record says otherwise.
 
 Met:
 
@@ -77,16 +75,16 @@ Met:
   training, the MDIO master, the trace unit with 1,024 samples of 360 bits, every one of the
   244 ports with its pin and I/O standard (`doc/pin_plan.rst`, checked against the
   synthesized ports in CI).
-- The full image places and routes on the LFE5U-85F-8BG756 (66,353 of 83,640 logic cells,
-  79 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds, and
-  the committed seed 1 and seeds 3 and 4 meet every clock: core_clk 64.1 to 67.6 MHz against
-  50, sdram_clk 148.3 to 148.4 MHz against 142.857, the receive clocks 161.0 to 192.5 MHz
-  and tx_clk 173.0 to 223.7 MHz against 125, usb_clk 159.6 to 162.3 MHz against 60. Seed 2
-  misses sdram_clk at 127.39 MHz (Known issues, item 15). `make timing` passes the release
-  rule: no hold violation reported, every Gray-coded crossing within its bound (2.86 ns at
-  most against 7.0 ns), every other crossing within its row and every reset crossing one of
-  the plan's exempt rows (`runs/pnr-full.md`, placement in
-  `runs/placement-15ad0ab-s1.png`). `make bitstream` packs seed 1; the bitstream has not
+- The full image places and routes on the LFE5U-85F-8BG756 (66,826 of 83,640 logic cells,
+  80 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds, and
+  every seed meets every clock: core_clk 65.0 to 68.0 MHz against 50, sdram_clk 145.6 to
+  155.7 MHz against 142.857, the receive clocks 150.7 to 193.4 MHz and tx_clk 187.9 to
+  214.0 MHz against 125, usb_clk 161.1 to 169.4 MHz against 60. `make timing` passes the
+  release rule: no hold violation reported, every Gray-coded crossing within its bound
+  (3.07 ns at most against 7.0 ns), every other crossing within its row, and every reset
+  crossing landing in a synchronizer that its row of the plan names, with none from the
+  SDRAM or USB domain into the core (`runs/pnr-full.md`, placement in
+  `runs/placement-feb122a-s1.png`). `make bitstream` packs seed 1; the bitstream has not
   been loaded on a board.
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. Every CI case passes on
@@ -99,12 +97,17 @@ Met:
   domain's reset alone in mid-traffic with an access in the first cycle after it (the
   `reset_` cases), clock loss at 10, 100 and 1000 Mb/s, on two ports at once, during a
   replay and across a half-staged capsule (the `clock_loss` cases, every loss failed and
-  flushed within 12.1 µs against 100 µs), replay against live traffic, and the read-capture
-  training at three round trips.
+  flushed within 12.1 µs against 100 µs), replay against live traffic, the read-capture
+  training at three round trips, core resets with slot writes and consumer reads in flight
+  on every SDRAM channel (`reset_core_staging`, with a refresh-interval check on every
+  channel), losses of PLL B's lock at four phases of the core clock and against a host
+  DATA access (`lock_loss_phases`, `lock_loss_host`), a CLOSE swept over a capsule in the
+  post FIFO (`close_discard_count`) and every hole of the register map (`reg_holes`).
 - The testbench asserts on both views that no port takes a transfer while its logic is in
   reset, that the tail copy is current at every OPEN, that head copies lag by exactly two
-  cycles and that the lanes see a far-side reset a cycle late, each seen to fail on a planted
-  fault in CI (`tb/plant_checks.sh`).
+  cycles, that the lanes see a far-side reset a cycle late and that the far-side reset
+  changes only at a core clock edge two or three edges after the SDRAM reset, each seen to
+  fail on a planted fault in CI (`tb/plant_checks.sh`).
 - Arming, capturing and reading back the trace change no cycle of the engine: the trace
   check runs one scenario three times a view and finds the cycle-stamped engine event logs
   identical, and the captured samples equal the probed signals (`make trace-check`, in CI,
@@ -113,21 +116,21 @@ Met:
   3 and 30 at 0 and every known slot byte compared: `linerate_8k`, `min_capsules`,
   `min_frames`, `model_window_stall` and `replay_linerate`, which fills the largest legal
   hole on four ports at line rate without a MAC FIFO drop, and `error_mix_long`, the error
-  mix at line rate with a full window replayed on every port (`runs/long-staged.md`). The
-  rates were
+  mix at line rate with a full window replayed on every port (`runs/long-staged.md`, at
+  be9b015). The rates were
   measured at f8741b2 (consumer at 464 to 466 MB/s against 470 MB/s offered, 6.23 M
   entries/s, `runs/long-runs.md`); the rate instrumentation was not run again since.
-- The smoke case passes on the synthesized netlist with the reads of the RTL
+- The smoke case passes on the synthesized netlist of feb122a with the reads of the RTL
   (`make netlist-smoke`, `runs/netlist-smoke.md`), and the four-state Icarus run of the top
   level shows no unknown value on any control output from power-up through the SDRAM
   initialization, the MDIO bring-up, one OPEN and two frames (`make fourstate`, in CI,
   `runs/fourstate.md`).
 - Line coverage of the RTL (wrappers of both views included) over the CI cases on both views,
-  merged, is 97.4 % of all 4,594 lines and 99.1 % of the 4,512 lines that are not waived,
-  against the 90 % target. The 82 waived lines (constant functions run at elaboration,
-  unused state codes, a tied-off PLL reset, a word-index limit and a host abort that the bus
-  order rules out) are listed with their reasons in `tests/coverage_waivers.txt`
-  (`make coverage`, `doc/verification.rst`, `runs/line-coverage.md`).
+  merged, is 97.6 % of all 4,648 lines and 99.2 % of the 4,575 lines that are not waived,
+  against the 90 % target. The 73 waived lines (constant functions run at elaboration,
+  unused state codes, a tied-off PLL reset and a word-index limit) are listed with their
+  reasons in `tests/coverage_waivers.txt` (`make coverage`, `doc/verification.rst`,
+  `runs/line-coverage.md`).
 - CI plants every fault of `tests/cases/faults.txt` (10 active rows, two of them pin
   locations and one a PLL setting) in its own copy of the design and fails unless its check
   catches it (`runs/planted-faults.md`).
@@ -142,17 +145,18 @@ Met:
 - Out of context the units meet a third above their clocks: ring manager 92.8 and 95.9 MHz
   (`runs/ooc-ring.md`), lane core 88.5 and 89.1 MHz with the replay order
   (`runs/replay-linerate.md`), SDRAM domain 198.4 and 191.2 MHz with the training
-  (`runs/ooc-sdram.md`), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
+  (`runs/ooc-sdram.md`; 184.5 to 196.4 MHz on four seeds with the epoch mend, one of them
+  under 190), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
   292.8 and 305.9 MHz, trace unit 103.3 to 108.0 MHz (all grade 8).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder in 13 minutes 45 s
-  on this machine (55 passed, 0 failed, 36 CI cases on three runs each, commit cf9a867), and
-  again at 869b4cd (55 passed, 0 failed, 19 min 38 s while a coverage run shared the machine).
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at 3895822: 61
+  passed, 0 failed, 41 CI cases on three runs each, in 20 minutes 10 s while the full-length
+  runs shared the machine (13 minutes 45 s idle at cf9a867 with 36 cases).
 
 Open:
 
 - RGMII receive closes only with the PHY's receive delay, and the SDRAM read capture rests
   on a training that has run only in simulation (Known issues, item 5).
-- Seed 2 misses sdram_clk (Known issues, item 15).
+- sdram_clk's margin depends on the seed (Known issues, item 15).
 - Logic and block RAM use exceed the customer's estimates (Known issues, item 2).
 - `replay_alone`: one connection alone at line rate behind a full replay backlog outruns
   replay on the FPGA view (Known issues, item 10).
@@ -165,7 +169,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 1. The image routes only with router1 and the block RAM floorplan of `flow/floorplan.py`.
    Router2 stops converging at about 9,500 overused wires, and without the floorplan the
    placer scatters each unit's block RAMs over the die (`runs/pnr-full.md`). Routing takes
-   23 to 28 minutes a seed at 15ad0ab. The SDRAM clock's margin rests on the placer keeping
+   23 to 45 minutes a seed at feb122a. The SDRAM clock's margin rests on the placer keeping
    each channel's logic near its pins and each write-data FIFO's first flop next to its block
    RAM, which could be the block RAM's own output register if the inference used it.
 2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, measured at commit
@@ -173,7 +177,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
    4,500 then (10,365 packed cells out of context after the banked array, `runs/ooc-ring.md`),
    staging memory 8,841 against 5,000 with 24 block RAMs against 12, register bus and host
    side 5,838 against 3,000. The lanes are below their estimate (7,908 against 9,900 each).
-   The whole image packs to 66,353 logic cells at 15ad0ab against 55,600 LUTs estimated,
+   The whole image packs to 66,826 logic cells at feb122a against 55,600 LUTs estimated,
    with the read-capture training (about 1,900 LUT4), the MDIO master and the replay order
    added since, and uses 182 block RAMs against 154.
 3. SDRAM efficiency is about 71 % with the channels saturated and the consumer gets 479 to
@@ -217,7 +221,8 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
    capture configuration (`tb/README.md`, Trace non-interference check). Each domain's reset
    alone is tested at the top in mid-traffic with an access in the first cycle after it ends
    (the `reset_` cases), except an SDRAM-domain reset with slot writes outstanding, which
-   only `model_reset_in_stage` comes near, and a USB reset that drops a pending reply.
+   only `model_reset_in_stage` and the lane-triggered loss of `lock_loss_phases` (a window
+   write) come near, and a USB reset that drops a pending reply.
 8. The event counters size each pending count from a table of the largest event rate of its
    source, which is reasoning about the other units and not a measurement. The sticky
    `saturated` flag (STATUS[12]) shows a count that reached its limit.
@@ -245,7 +250,8 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     the host path (`STAGE DATA`) reads only up to 512 bytes at each end of a slot in CI.
 12. There are two dual-clock FIFO cores: `stg_cdc_fifo` for the 18 staging FIFOs of the FPGA
     view (Gray-compared registered flags, two-stage count, optional input and output stages)
-    and the common `async_fifo`, now used only by the two bridge FIFOs. They should become one,
+    and the common `async_fifo`, now used only by the two bridge FIFOs. Both have the same
+    reset handshake. They should become one,
     but the staging core's registered fill count lags writes by up to two cycles, and the
     bridge's receive side stops with six places left on that count, so the bridge margin has
     to be derived again first.
@@ -263,20 +269,38 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     OPEN and `reset_core` once through the pins, behind an OPEN that waits for the tail-copy
     clear after a core reset. No top-level case places a field write behind an OPEN that
     does not wait.
-15. Seed 2 of `make pnr` at 15ad0ab misses sdram_clk at 127.39 MHz (seeds 1, 3 and 4 meet it
-    at 148.3 to 148.4 MHz). Its worst path crosses channel 2's controller from row 76 to row
-    21 and back, and on the other seeds the worst path is channel 2's training compare
-    result, placed near PLL B at the top while the command logic sits near the pins at the
-    bottom. A floorplan region for each channel's controller or a register on the compare
-    result is the fix in view; neither was tried. The SDRAM image alone
+15. sdram_clk's margin depends on the seed. At feb122a every seed meets it, seed 2 by 1.9 %
+    (145.58 MHz), while at 15ad0ab seed 2 missed it at 127.39 MHz, with its worst path
+    across channel 2's controller from row 76 to row 21 and back. On the other seeds of
+    15ad0ab the worst path was channel 2's training compare result, placed near PLL B at the
+    top while the command logic sits near the pins at the bottom. A floorplan region for each
+    channel's controller or a register on the compare result is the fix in view; neither was
+    tried. The SDRAM image alone
     (`flow/sdram_image/run.sh`) missed 142.857 MHz on seeds 1 and 2 at 40b5332 in the same
     way (`runs/sdram-image.md`).
 16. A slave that answers the register bus after its 4,096-cycle time-out has that answer
     taken for the next transaction waiting on the bus (`doc/interface.rst`), found by
-    reading `regbus_decode.sv` and not fixed; no case reaches it. Line coverage misses 39
+    reading `regbus_decode.sv` and not fixed; no case reaches it. Line coverage misses 38
     lines that are not waived (`doc/verification.rst`, Line coverage), among them the
     reads of `SDRAM_CAPTURE0` to `2`, PHY symbol errors and bad preamble bytes, and ECC
     event saturation.
+
+17. The routed check finds synchronizers by the end of their instance path and first stages
+    by the net name `meta`, which the routed netlist keeps today. A lost name gives a false
+    failure, not a false pass. Synthesis merges identical synchronizers, so a merged one is
+    checked as the one copy that remains, and the two PLL locks are one source group to the
+    check. Without an SDF the check stops on an IOLOGIC pin that its cell table lacks, so the
+    whole image is checked only through the SDF.
+18. The reset handshakes bring their own limits. A staging request taken in the two or three
+    core cycles before the far-side reset rises is dropped on the SDRAM side and aborted
+    (`doc/specification.rst`, Reset of one domain). The toggle of each channel's periodic
+    check is reset with the SDRAM domain, so an SDRAM-domain reset after an odd number of
+    check mismatches would count one more on 170 to 172, found by reading the RTL and not
+    run. The FIFO handshake assumes that a
+    side's own reset outlasts the other side's synchronizer, and two SDRAM resets within
+    about 100 ns were reasoned about, not simulated. nextpnr does not time the reset-to-output
+    arcs of the flops that hold each FIFO side in reset. The first command byte after a USB
+    reset now comes 12 bridge cycles after its end in `reset_usb` (the testbench allows 14).
 
 ## Tools
 

@@ -129,3 +129,28 @@ sims: 6 passed, 0 failed, 1 listed misses
 `error_mix_long`, which dropped frames while the lane drained its replay backlogs first,
 passes with the new order, and leaves the known-miss list. `replay_alone` fails on the FPGA
 view only, as in its own record (`runs/replay-linerate.md`).
+
+## At be9b015
+
+`make sim-long`'s list (`flow/ci_sims.sh tb/long_cases.txt 4`, views in a build folder of
+their own) on the RTL of feb122a, with the reset, decode and count mends of
+`runs/reset-mends.md`, about 45 minutes on four jobs beside a CI run and a place and route:
+
+| Case | FPGA view, s | ASIC lat 2, s | ASIC lat 40, s | Result |
+|---|---|---|---|---|
+| linerate_8k | 1,110 | 289 | 296 | pass, reads identical |
+| min_capsules | 331 | 86 | 86 | pass, reads identical |
+| min_frames | 218 | 60 | 62 | pass, reads identical |
+| model_window_stall | 120 | 33 | 31 | pass, reads identical |
+| replay_linerate | 338 | 73 | 77 | pass, reads identical |
+| error_mix_long | 1,215 | 214 | 523 | pass, reads identical (28,501 reads) |
+| replay_alone | 565, fail | 46 | 51 | miss on the FPGA view, listed |
+
+```
+MISS sim-replay_alone, listed in tests/known_misses.txt: 3 passed, 2 failed
+sims: 6 passed, 0 failed, 1 listed misses
+```
+
+`replay_alone` fails on the FPGA view only, with queue 8's tail at 0x1b where 0x20 is
+expected (`FAIL line 74: POLL 030104`), the known miss of `runs/replay-linerate.md`; its
+cause was not traced again in this run. The rate instrumentation was not run.
