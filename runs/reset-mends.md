@@ -123,6 +123,9 @@ the build.
 
 ## What was not run or is open
 
+- `reset_core_staging` was seen to have one lane slot write and a consumer read outstanding
+  at its first reset (FPGA event log). How many requests were in flight at the second and
+  third resets was not counted.
 - The refresh-interval check has no scenario in the SDRAM model's own harness. It was seen
   to fail only on `reset_core_staging` at 8b60726.
 - `close_discard_count` reaches the post FIFO wait in few tries at staging latency 2 (the
