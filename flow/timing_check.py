@@ -80,10 +80,8 @@ SYNC_STAGES = [
     (re.compile(r"(.+)\.meta(?:\[\d+\])?"), "two-flop"),
 ]
 
-# The first stage of a synchronizer drives a net named after it, "meta" in sync_bit.
-FIRST_STAGES = [
-    re.compile(r"(.+)\.meta(?:\[\d+\])?"),
-]
+# The first stage of a synchronizer is the sync_bit flop that drives its net "meta".
+FIRST_STAGE = SYNC_STAGES[-1][0]
 
 STAGE_PARAMETERS = ("REGSET", "SRMODE", "CLKMUX", "LSRMUX")  # alike in every stage
 
@@ -818,12 +816,9 @@ class Design:
         cell = self.cells[cell_name]
         found = None
         if cell["type"] == "TRELLIS_FF":
-            name = self.net_name(cell_name, "Q")
-            for pattern in FIRST_STAGES:
-                match = pattern.fullmatch(name)
-                if match:
-                    found = match.group(1)
-                    break
+            match = FIRST_STAGE.fullmatch(self.net_name(cell_name, "Q"))
+            if match:
+                found = match.group(1)
             data = [self.bit(cell_name, port) for port in ("DI", "M") if self.bit(cell_name, port) is not None]
             earlier = {self.driver.get(bit) for bit in data}
             if found is None and len(earlier) == 1:
