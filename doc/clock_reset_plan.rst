@@ -152,11 +152,11 @@ FPGA view:
   staging FIFOs of the FPGA view): Gray-coded pointers through two-flop synchronizers.
   ``stg_cdc_fifo`` compares full and empty on registered Gray pointers and may register its
   write port or its read, so that the SDRAM domain meets its clock on the real pins. In
-  ``async_fifo`` and ``stg_cdc_fifo`` each side's flops are reset by
-  its own domain's reset alone, and a reset of the other side reaches them through a
-  handshake of two-flop synchronized levels (write side empty, read side reset, read side
-  empty), so a side empties itself two or three of its own cycles after the other side's
-  reset asserts. The write side runs again only once the read side is empty, and the read
+  ``async_fifo`` and ``stg_cdc_fifo`` each side's flops are reset by its own domain's reset
+  alone, and a reset of the other side reaches them through a shared handshake
+  (``cdc_reset_handshake``) of two-flop synchronized levels (write side empty, read side
+  reset, read side empty), so a side empties itself two or three of its own cycles after
+  the other side's reset asserts. The write side runs again only once the read side is empty, and the read
   side once the write side runs.
   The frame FIFO instead stops its write side at once and lets the read side finish the
   frame it has begun, through a handshake of two-flop synchronized levels (write side up,
@@ -334,7 +334,7 @@ FPGA view:
        usb_clk)
      - reset handshake: write side clearing (``wr_clear``) to the read side, read side
        requesting a clear (``rd_request``) and holding (``rd_seen``) to the write side
-     - two-flop (``u_wr_clear_sync``, ``u_rd_state_sync``)
+     - two-flop (``u_wr_clear_sync``, ``u_rd_state_sync`` in ``cdc_reset_handshake``)
      - one destination period
 
 A Gray pointer is bounded by the faster of its two periods, so the destination never sees

@@ -8,6 +8,7 @@ rtl/trace/trace_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/clear_count.sv
 rtl/common/pulse_sync.sv
+rtl/common/cdc_reset_handshake.sv
 rtl/common/async_fifo.sv
 rtl/mac/mac_rgmii_rx.sv
 rtl/mac/mac_framer.sv

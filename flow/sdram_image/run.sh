@@ -27,7 +27,7 @@ aim=190
 # SYNTHESIS
 yosys -q -l "$out/yosys.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
   read_slang --empty-blackboxes flow/ecp5_blackboxes.sv \
-    rtl/common/nvt_pkg.sv rtl/staging/stg_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv \
+    rtl/common/nvt_pkg.sv rtl/staging/stg_pkg.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/cdc_reset_handshake.sv rtl/common/async_fifo.sv \
     rtl/staging/stg_port.sv rtl/staging/stg_arbiter.sv rtl/staging/stg_seq.sv rtl/staging/sdram_ctrl.sv \
     rtl/staging/stg_phase.sv rtl/staging/stg_train.sv rtl/staging/stg_sdram_side.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv \
     rtl/wrap/fpga/reset_buf.sv rtl/wrap/fpga/staging_mem.sv flow/sdram_image/sdram_image.sv --top sdram_image; \

@@ -2,6 +2,7 @@ rtl/common/nvt_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/clear_count.sv
 rtl/common/pulse_sync.sv
+rtl/common/cdc_reset_handshake.sv
 rtl/common/async_fifo.sv
 rtl/wrap/asic/sram_dp.sv
 rtl/wrap/asic/sram_dc.sv

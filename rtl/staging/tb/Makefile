@@ -3,7 +3,7 @@ BUILD   ?= $(ROOT)/build/sdram
 VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-TIMESCALEMOD -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-SYMRSVDWORD --no-sched-zero-delay --top-module tb_staging
 
 COMMON  := $(ROOT)/rtl/common/nvt_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/pulse_sync.sv \
-           $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/staging/stg_pkg.sv $(ROOT)/rtl/staging/stg_port.sv
+           $(ROOT)/rtl/common/cdc_reset_handshake.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/staging/stg_pkg.sv $(ROOT)/rtl/staging/stg_port.sv
 SDRAM   := $(ROOT)/rtl/staging/stg_seq.sv $(ROOT)/rtl/staging/stg_arbiter.sv \
            $(ROOT)/rtl/staging/sdram_ctrl.sv $(ROOT)/rtl/staging/stg_phase.sv $(ROOT)/rtl/staging/stg_train.sv $(ROOT)/rtl/staging/stg_sdram_side.sv
 FPGA    := $(COMMON) $(ROOT)/rtl/wrap/fpga/sram_dc.sv $(ROOT)/rtl/wrap/asic/io_cells.sv $(SDRAM) \

@@ -372,63 +372,19 @@ module stg_cdc_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  // Each side's flops are reset by its own domain's reset alone. A reset of the
-  // other side reaches them only as a level through a two-flop synchronizer, so
-  // no flop sees it change near its clock edge. The write side leads. It holds
-  // itself empty (wr_clear) during its own reset and while the read side asks
-  // for it after a read-side reset (rd_request). The read side holds itself
-  // empty while it sees wr_clear (rd_seen), and the write side runs again once
-  // it sees rd_seen without rd_request. The read side follows when wr_clear
-  // falls. Either side's reset therefore empties both sides before either runs.
-  // Each side's logic is held by a reset flop of its own clock that follows the
-  // handshake (wr_side_rst_n, rd_side_rst_n), so it enters and leaves reset at
-  // that clock's edges.
-  //
   // A Gray pointer has no reset and changes only while the other side ignores
   // it, so it is never sampled in its jump to zero: the read side zeroes its
   // pointer while it sees wr_clear, the write side while it sees rd_seen.
   logic wr_clear;
-  logic wr_clear_next;
   logic wr_side_rst_n;
-  logic rd_request;
-  logic rd_seen;
-  logic rd_side_rst_n;
-  logic rd_request_w, rd_seen_w;
+  logic rd_seen_w;
   logic wr_clear_r;
+  logic rd_side_rst_n;
 
-  sync_bit #(.WIDTH(2)) u_rd_state_sync (
-    .clk(wr_clk), .rst_n(wr_rst_n), .d({rd_request, rd_seen}), .q({rd_request_w, rd_seen_w})
+  cdc_reset_handshake u_handshake (
+    .wr_clk, .wr_rst_n, .wr_clear, .wr_side_rst_n, .rd_seen_w,
+    .rd_clk, .rd_rst_n, .wr_clear_r, .rd_side_rst_n
   );
-
-  assign wr_clear_next = wr_clear ? (!rd_seen_w || rd_request_w) : rd_request_w;
-
-  (* keep *)
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_clear      <= 1'b1;
-      wr_side_rst_n <= 1'b0;
-    end else begin
-      wr_clear      <= wr_clear_next;
-      wr_side_rst_n <= !wr_clear_next;
-    end
-  end
-
-  sync_bit u_wr_clear_sync (
-    .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_clear), .q(wr_clear_r)
-  );
-
-  (* keep *)
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_request    <= 1'b1;
-      rd_seen       <= 1'b0;
-      rd_side_rst_n <= 1'b0;
-    end else begin
-      if (wr_clear_r) rd_request <= 1'b0;
-      rd_seen       <= wr_clear_r;
-      rd_side_rst_n <= !rd_request && !wr_clear_r;
-    end
-  end
 
   assign wr_up = !wr_clear;
 

@@ -34,10 +34,10 @@ route() {
     echo $? > "$work/$name/rc_s1"
 }
 
-PAIR="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
+PAIR="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/cdc_reset_handshake.sv rtl/common/async_fifo.sv
       rtl/top/clock_monitor.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
       rtl/wrap/fpga/reset_buf.sv tests/cases/timing/tmg_pair.sv"
-CELLS="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv
+CELLS="flow/ecp5_blackboxes.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/cdc_reset_handshake.sv rtl/common/async_fifo.sv
        rtl/wrap/fpga/sram_dp.sv rtl/wrap/fpga/sram_dc.sv rtl/wrap/fpga/io_cells.sv rtl/wrap/fpga/plls.sv
        tests/cases/timing/tmg_cells.sv"
 (route good tmg_pair tmg_pair.lpf $PAIR; route unplanned tmg_pair tmg_pair.lpf $PAIR -G UNPLANNED_RESET=1) &

@@ -64,8 +64,10 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route, timing and netlist figures are from commit feb122a, whose RTL and flow are
-those of this commit. The line coverage is from 53b3882, the full-length runs from be9b015
+place-and-route, timing and netlist figures are from commit feb122a. Its RTL differs from
+this commit's only in the reset handshake that the two dual-clock FIFO cores now share
+(`cdc_reset_handshake`), proven equal to each core's copy by yosys
+(`runs/reset-mends.md`). The line coverage is from 53b3882, the full-length runs from be9b015
 and the CI figures from 3895822, all with the same RTL, unless a record says otherwise.
 
 Met:
@@ -250,8 +252,8 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     the host path (`STAGE DATA`) reads only up to 512 bytes at each end of a slot in CI.
 12. There are two dual-clock FIFO cores: `stg_cdc_fifo` for the 18 staging FIFOs of the FPGA
     view (Gray-compared registered flags, two-stage count, optional input and output stages)
-    and the common `async_fifo`, now used only by the two bridge FIFOs. Both have the same
-    reset handshake. They should become one,
+    and the common `async_fifo`, now used only by the two bridge FIFOs. They share one reset
+    handshake (`cdc_reset_handshake`). They should become one,
     but the staging core's registered fill count lags writes by up to two cycles, and the
     bridge's receive side stops with six places left on that count, so the bridge margin has
     to be derived again first.

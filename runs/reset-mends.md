@@ -132,3 +132,27 @@ the build.
   wait is five cycles), and the window positions were measured with seed 1 only.
 - The far-side rise is judged in zero-delay simulation. That the routed image has no other
   path from a foreign reset into core logic rests on the routed check.
+
+## One reset handshake for both FIFO cores
+
+After the layout, the reset handshake that `async_fifo` and `stg_cdc_fifo` each carried as
+a copy of the same 40 lines moved into `cdc_reset_handshake`, which both instantiate. yosys
+proved each core equal to its copy at feb122a (`read_slang`, `proc`, `flatten`,
+`memory_map`, `async2sync`, then `equiv_make`, `equiv_simple -seq 5`, `equiv_induct -seq 5`,
+`equiv_status -assert`):
+
+| Core | Parameters | `$equiv` cells proven |
+|---|---|---|
+| `async_fifo` | WIDTH 8, DEPTH 16 (the bridge FIFOs) | 263 of 263 |
+| `stg_cdc_fifo` | WIDTH 40, DEPTH 4 | 446 of 446 |
+| `stg_cdc_fifo` | WIDTH 72, DEPTH 32, OUT_STAGE | 2,892 of 2,892 |
+| `stg_cdc_fifo` | WIDTH 65, DEPTH 32, IN_STAGE | 2,558 of 2,558 |
+
+The proof was seen to fail once, with the read side's release in the new module taken
+without `wr_clear_r` (33 unproven). The widths are not those of every instance, which the
+logic does not depend on. Synthesis of the whole view gives 52,404 LUT4 against 52,434 at
+feb122a, with the same 39,396 flip-flops, so the routed figures are of feb122a's netlist,
+not of this one. After the move the host unit testbench, the staging unit testbench, the
+timing check's own cases, the four-state run, the reset plants (14 passed) and six CI
+cases on both views (`smoke`, `reset_usb`, `reset_sdram`, `reset_core_staging`,
+`lock_loss_phases`, `host_access`) pass.
