@@ -68,7 +68,7 @@ place-and-route, timing and netlist figures are from commit feb122a. Its RTL dif
 this commit's only in the reset handshake that the two dual-clock FIFO cores now share
 (`cdc_reset_handshake`), proven equal to each core's copy by yosys
 (`runs/reset-mends.md`). The line coverage is from 53b3882, the full-length runs from be9b015
-and the CI figures from 3895822, all with the same RTL, unless a record says otherwise.
+and the CI figures from 7296843, unless a record says otherwise.
 
 Met:
 
@@ -150,9 +150,8 @@ Met:
   (`runs/ooc-sdram.md`; 184.5 to 196.4 MHz on four seeds with the epoch mend, one of them
   under 190), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
   292.8 and 305.9 MHz, trace unit 103.3 to 108.0 MHz (all grade 8).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at 3895822: 61
-  passed, 0 failed, 41 CI cases on three runs each, in 20 minutes 10 s while the full-length
-  runs shared the machine (13 minutes 45 s idle at cf9a867 with 36 cases).
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at 7296843: 61
+  passed, 0 failed, 41 CI cases on three runs each, in 16 minutes 14 s on this machine.
 
 Open:
 
