@@ -92,9 +92,11 @@ module staging_mem
     assign capture[c][15:12] = '0;
     assign capture[c][7:5]   = '0;
 
+    // The toggle keeps its value through an SDRAM-domain reset, as the core side
+    // keeps running and would take its return to 0 as a mismatch.
     pulse_sync u_check_sync (
       .src_clk   (sdram_clk),
-      .src_rst_n (sdram_rst_n),
+      .src_rst_n (sdram_por_n),
       .src_pulse (sd_check_mismatch[c]),
       .dst_clk   (core_clk),
       .dst_rst_n (core_rst_n),
