@@ -164,6 +164,10 @@ FPGA view:
   specification gives the behaviour under Frame FIFO reset.
 * **Toggle synchronizer** (``pulse_sync``): an event toggles a source flop, and the
   destination sees an edge after two flops. Events must be three destination cycles apart.
+  The destination takes no change as an event in the first three cycles after its own
+  reset, because its flops hold no sample of the source before then, so it starts from
+  whatever value the toggle has. The source toggle must not be reset while the
+  destination runs, as its return to 0 would be an event.
 * **Two-flop synchronizer** (``sync_bit``): static or quasi-static bits, and reset release.
 * **Clock monitor** (``clock_monitor``): a divide-by-16 in the receive domain whose top bit
   is brought into the core domain through ``sync_bit``. Its present bit in turn asserts
@@ -284,7 +288,8 @@ FPGA view:
    * - 19
      - sdram_clk → core
      - periodic check mismatch of channel c
-     - toggle
+     - toggle, source reset at power-on only (``sdram_por_n``), so that it keeps its
+       value through an SDRAM-domain reset
      - 20 ns
    * - 20
      - sdram_clk → PLL B

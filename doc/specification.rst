@@ -1035,9 +1035,11 @@ Reset of one domain
 -------------------
 
 Every domain has its own reset, asserted asynchronously and released in its own clock.
-Every dual-clock FIFO shows empty and full on both sides while either side is in reset, so
-no port takes a transfer while the logic behind it is in reset. The frame FIFO is the one
-exception, and finishes the frame its read side has begun (see Frame FIFO reset). The
+A dual-clock FIFO shows empty and full on both sides while either side is in reset, once
+each side has learned of it. A side learns of its own reset at once and of the other
+side's through synchronizers, within the bound that the interface note gives under Resets
+against traffic and accesses. The frame FIFO is the one exception, and finishes the frame
+its read side has begun (see Frame FIFO reset). The
 outcome seen at the pins and registers is listed in the interface note. Inside:
 
 * **Receive domain k.** As for clock loss. The MAC restarts from idle and waits for a

@@ -294,10 +294,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     whole image is checked only through the SDF.
 18. The reset handshakes bring their own limits. A staging request taken in the two or three
     core cycles before the far-side reset rises is dropped on the SDRAM side and aborted
-    (`doc/specification.rst`, Reset of one domain). The toggle of each channel's periodic
-    check is reset with the SDRAM domain, so an SDRAM-domain reset after an odd number of
-    check mismatches would count one more on 170 to 172, found by reading the RTL and not
-    run. The FIFO handshake assumes that a
+    (`doc/specification.rst`, Reset of one domain). The FIFO handshake assumes that a
     side's own reset outlasts the other side's synchronizer, and two SDRAM resets within
     about 100 ns were reasoned about, not simulated. nextpnr does not time the reset-to-output
     arcs of the flops that hold each FIFO side in reset. The first command byte after a USB
