@@ -60,3 +60,19 @@ PASS smoke: RTL and netlist read identical values (1296 reads)
 
 The netlist view built in about 20 minutes beside four place-and-route seeds and a coverage
 run. Each run counts one check more than at 15ad0ab, whose source was not traced.
+
+## At 037d92c
+
+`make netlist-smoke` on the netlist of 037d92c (52,546 LUT4, 39,401 TRELLIS_FF, 3,633 CCU2C,
+758 TRELLIS_DPR16X4, 182 DP16KD; the netlist that `make pnr` routed for the mend of the
+periodic check toggle, `runs/check-toggle.md`):
+
+```
+PASS smoke rtl: 1301 passed, 0 failed
+PASS smoke netlist: 1296 passed, 0 failed
+PASS smoke: RTL and netlist read identical values (1296 reads)
+3 passed, 0 failed
+```
+
+The run took 27 min 16 s of wall time with 3 compiler jobs, beside four place-and-route
+seeds.
