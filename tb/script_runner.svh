@@ -30,6 +30,7 @@
   logic         plant_slot_read;  // +plant_slot_read: every TRACE line run also reads ID
   int           gate_domain;      // reset whose end releases the next command, -1 for none
   int           gate_offset;      // byte of that command held until then
+  logic         unlogged;         // the reads of a VIEW line stay out of the reads log
 
   task automatic check(input logic ok, input string message);
     if (ok) passed++;
@@ -388,7 +389,7 @@
   // although status bits outside a mask differ between them.
   task automatic log_read(input string kind, input logic [23:0] address, input logic [31:0] value,
                           input logic [31:0] mask);
-    if (reads_log != 0) $fdisplay(reads_log, "%s %06h %08h", kind, address, value & mask);
+    if (reads_log != 0 && !unlogged) $fdisplay(reads_log, "%s %06h %08h", kind, address, value & mask);
   endtask
 
   task automatic run_read(inout logic ok);
@@ -506,18 +507,33 @@
     logic [31:0] mask;
     logic [31:0] value;
     longint      timeout;
+    longint      interval;
     real         deadline;
+    real         started;
     hex_argument("address", 6, address, ok);
     hex_argument("expected value", 8, expect_value, ok);
     hex_argument("mask", 8, mask, ok);
     decimal_argument("time-out", timeout, ok);
+
+    // optional interval from one read to the next
+    interval = 0;
+    if (ok && next_token()) begin
+      if (!token_is_decimal || token_length > 15) begin
+        parse_error("interval is not a decimal number");
+        ok = 1'b0;
+      end else begin
+        interval = token_decimal;
+      end
+    end
     line_end(ok);
     if (!ok || dry_run) return;
     deadline = $realtime + timeout;
     apply_gate();
     forever begin
+      started = $realtime;
       u_usb.register_read(address[23:0], value);
       if ((value & mask) == expect_value || $realtime >= deadline) break;
+      if ($realtime < started + interval) #(started + interval - $realtime);
     end
     log_read("POLL", address[23:0], value, mask);
     check((value & mask) == expect_value,
@@ -551,6 +567,116 @@
       u_sdram1.lose_contents();
       u_sdram2.lose_contents();
     end
+  endtask
+
+  // VIEW LINES
+  // A VIEW line runs its R or POLL in the named view only, the FPGA lines also in the
+  // netlist view. Its reads are checked but not logged, so that the reads logs of the
+  // two views still compare where a register depends on the view's staging memory.
+`ifdef TB_VIEW_ASIC
+  localparam logic IN_FPGA_VIEW = 1'b0;
+  localparam logic IN_ASIC_VIEW = 1'b1;
+`elsif TB_VIEW_STUB
+  localparam logic IN_FPGA_VIEW = 1'b0;
+  localparam logic IN_ASIC_VIEW = 1'b0;
+`else
+  localparam logic IN_FPGA_VIEW = 1'b1;
+  localparam logic IN_ASIC_VIEW = 1'b0;
+`endif
+
+  task automatic run_view(inout logic ok);
+    logic         here;
+    logic         saved_dry_run;
+    logic [127:0] view;
+    logic [127:0] operation;
+    here = 1'b0;
+    if (!next_token()) begin
+      parse_error("view missing");
+      ok = 1'b0;
+    end else if (token_text == "FPGA" || token_text == "ASIC") begin
+      view = token_text;
+      here = token_text == "FPGA" ? IN_FPGA_VIEW : IN_ASIC_VIEW;
+    end else begin
+      parse_error("view is FPGA or ASIC");
+      ok = 1'b0;
+    end
+    if (ok && !next_token()) begin
+      parse_error("operation missing");
+      ok = 1'b0;
+    end
+    if (!ok) begin
+      skip_line();
+      return;
+    end
+    operation     = token_text;
+    saved_dry_run = dry_run;
+    dry_run       = dry_run || !here;
+    unlogged      = 1'b1;
+    if (operation == "R") run_read(ok);
+    else if (operation == "POLL") run_poll(ok);
+    else begin
+      parse_error("VIEW takes R or POLL");
+      ok = 1'b0;
+      skip_line();
+    end
+    unlogged = 1'b0;
+    dry_run  = saved_dry_run;
+    if (ok && !dry_run && !here)
+      $display("[%0t] VIEW %0s line skipped in this view", $realtime, view);
+  endtask
+
+  // SDRAM WORDS
+  // SDRAM_DAMAGE inverts one bit of a word in an SDRAM model and SDRAM_MEND puts the word
+  // back. The ASIC view has no SDRAM behind its staging port, so the lines are skipped there.
+  task automatic damage_sdram(input int channel, input logic [23:0] address, input int bit_index);
+`ifdef TB_VIEW_ASIC
+    $display("[%0t] SDRAM_DAMAGE skipped in this view", $realtime);
+`elsif TB_VIEW_STUB
+    $display("[%0t] SDRAM_DAMAGE skipped in this view", $realtime);
+`else
+    logic done;
+    case (channel)
+      0:       u_sdram0.damage_word(address, bit_index, done);
+      1:       u_sdram1.damage_word(address, bit_index, done);
+      default: u_sdram2.damage_word(address, bit_index, done);
+    endcase
+    check(done, $sformatf("SDRAM_DAMAGE: channel %0d already holds a damaged word", channel));
+`endif
+  endtask
+
+  task automatic mend_sdram(input int channel);
+`ifdef TB_VIEW_ASIC
+    $display("[%0t] SDRAM_MEND skipped in this view", $realtime);
+`elsif TB_VIEW_STUB
+    $display("[%0t] SDRAM_MEND skipped in this view", $realtime);
+`else
+    logic done;
+    case (channel)
+      0:       u_sdram0.mend_word(done);
+      1:       u_sdram1.mend_word(done);
+      default: u_sdram2.mend_word(done);
+    endcase
+    check(done, $sformatf("SDRAM_MEND: channel %0d holds no damaged word, or it was written since", channel));
+`endif
+  endtask
+
+  task automatic run_sdram_damage(inout logic ok);
+    logic [31:0] channel;
+    logic [31:0] bank;
+    logic [31:0] row;
+    logic [31:0] column;
+    logic [31:0] bit_index;
+    hex_argument("channel", 1, channel, ok);
+    hex_argument("bank", 1, bank, ok);
+    hex_argument("row", 4, row, ok);
+    hex_argument("column", 3, column, ok);
+    hex_argument("bit", 2, bit_index, ok);
+    if (ok && (channel > 2 || bank > 3 || row > 32'h1FFF || column > 32'h1FF || bit_index > 31)) begin
+      parse_error("channel 0 to 2, bank 0 to 3, row 0 to 1fff, column 0 to 1ff, bit 0 to 1f");
+      ok = 1'b0;
+    end
+    line_end(ok);
+    if (ok && !dry_run) damage_sdram(channel, {bank[1:0], row[12:0], column[8:0]}, bit_index);
   endtask
 
   // TRACE LINES
@@ -778,6 +904,18 @@
       if (ok && !dry_run) send_at_rx_reset_end(first, second);
     end else if (command == "PLL_UNLOCK") begin
       run_pll_unlock(ok);
+    end else if (command == "SDRAM_DAMAGE") begin
+      run_sdram_damage(ok);
+    end else if (command == "SDRAM_MEND") begin
+      hex_argument("channel", 1, first, ok);
+      if (ok && first > 2) begin
+        parse_error("no such channel");
+        ok = 1'b0;
+      end
+      line_end(ok);
+      if (ok && !dry_run) mend_sdram(first);
+    end else if (command == "VIEW") begin
+      run_view(ok);
     end else if (command == "USB_BYTES") begin
       while (ok && next_token()) begin
         if (!token_is_hex || token_length > 2) begin
@@ -809,6 +947,7 @@
     foreach (send_total[k]) send_total[k] = 0;
     gate_domain  = -1;
     gate_offset  = 0;
+    unlogged     = 1'b0;
     dry_run      = $test$plusargs("parse_only");
     trace_level  = 0;
     void'($value$plusargs("trace_level=%d", trace_level));

@@ -121,6 +121,11 @@ module sdram_model #(
   // MEMORY AND STATE
   logic [31:0] mem [WORDS];
 
+  logic        damage_set;        // a word is damaged (SDRAM_DAMAGE)
+  logic [23:0] damage_address;
+  logic [31:0] damage_value;      // the word as damaged
+  logic [31:0] damage_original;
+
   typedef enum int {INIT_POWER_UP, INIT_PRECHARGE, INIT_REFRESH_MRS, INIT_DONE} init_e;
   init_e init_state;
   int    init_refreshes;
@@ -259,6 +264,7 @@ module sdram_model #(
     count_read          = 0;
     count_write         = 0;
     count_refresh       = 0;
+    damage_set          = 1'b0;
     random_state        = 32'h9E37_79B9 + CHANNEL;
     void'($value$plusargs("sdram_print_limit=%d", print_limit));
     read_path     = READ_PATH_DELAY;
@@ -283,11 +289,44 @@ module sdram_model #(
   // is filled with noise and a new initialization is required before the next access.
   task automatic lose_contents();
     for (int i = 0; i < WORDS; i++) mem[i] = next_random();
+    damage_set      = 1'b0;
     init_state      = INIT_PRECHARGE;
     init_refreshes  = 0;
     refresh_checked = 1'b0;
     $display("[%0t] sdram%0d: contents lost, initialization required", $realtime, CHANNEL);
   endtask
+
+  // DAMAGED WORD
+  // One bit of one word can be inverted and the word put back later, so that the
+  // controller's reads of it fail on purpose. A loss of contents forgets the damage.
+  task automatic damage_word(input logic [23:0] address, input int bit_index, output logic ok);
+    ok = !damage_set;
+    if (!ok) return;
+    damage_set      = 1'b1;
+    damage_address  = address;
+    damage_original = mem[address];
+    damage_value    = mem[address] ^ (32'd1 << bit_index);
+    mem[address]    = damage_value;
+    $display("[%0t] sdram%0d: bit %0d of word %06h inverted, %08h to %08h", $realtime, CHANNEL,
+             bit_index, address, damage_original, damage_value);
+  endtask
+
+  // Fails if no word is damaged, or if the word was written while damaged.
+  task automatic mend_word(output logic ok);
+    ok = damage_in_place();
+    if (ok) begin
+      mem[damage_address] = damage_original;
+      $display("[%0t] sdram%0d: word %06h put back", $realtime, CHANNEL, damage_address);
+    end else if (damage_set) begin
+      $display("[%0t] sdram%0d: word %06h written while damaged, left as it is", $realtime, CHANNEL,
+               damage_address);
+    end
+    damage_set = 1'b0;
+  endtask
+
+  function automatic logic damage_in_place();
+    return damage_set && mem[damage_address] == damage_value;
+  endfunction
 
   // Refresh checks pause from here to the end of the next initialization.
   task automatic pause_refresh_checks();

@@ -280,8 +280,20 @@ module tb_top;
                           u_dut.sdram_capture[2][30];
 
   // Every periodic check read that does not compare is an error, and the first one of each
-  // channel that compares is logged.
+  // channel that compares is logged. The one exception is a channel whose model holds a
+  // word of the check's burst that the script damaged (SDRAM_DAMAGE), for as long as the
+  // word stays damaged.
   int check_reads [3] = '{0, 0, 0};
+
+  localparam logic [20:0] CHECK_BURST = {2'b00, 13'h1FFF, 6'd0};   // bank 0, row 8191, column 0
+
+  function automatic logic check_burst_damaged(input int channel);
+    case (channel)
+      0:       return u_sdram0.damage_in_place() && u_sdram0.damage_address[23:3] == CHECK_BURST;
+      1:       return u_sdram1.damage_in_place() && u_sdram1.damage_address[23:3] == CHECK_BURST;
+      default: return u_sdram2.damage_in_place() && u_sdram2.damage_address[23:3] == CHECK_BURST;
+    endcase
+  endfunction
 
   task automatic note_check(input int channel, input logic done, input logic [1:0] kind,
                             input logic mismatch);
@@ -290,7 +302,10 @@ module tb_top;
       if (check_reads[channel] == 1)
         $display("[%0t] sdram%0d: first periodic check read compared", $realtime, channel);
     end
-    if (mismatch) begin
+    if (mismatch && check_burst_damaged(channel)) begin
+      $display("[%0t] sdram%0d: periodic check read did not compare, as the damaged word requires",
+               $realtime, channel);
+    end else if (mismatch) begin
       capture_errors++;
       $display("[%0t] sdram%0d: ERROR periodic check read did not compare", $realtime, channel);
     end

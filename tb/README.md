@@ -75,9 +75,9 @@ random initial values. They are design faults all the same, and a run that avoid
 `+verilator+rand+reset+0` says so in the CI list.
 
 The reads log has no times, so the logs of two runs (for example the two views) can be
-compared with `diff`. A POLL logs only its last read, because the number of reads depends on
-timing. Bits outside a read's mask are logged as 0, because status bits such as the SDRAM
-channel states differ between the views.
+compared with `diff`. A POLL logs only its last read, because the number of reads depends
+on timing. Bits outside a read's mask are logged as 0, because status bits such as the
+SDRAM channel states differ between the views, and a `VIEW` line logs nothing.
 
 With `+parse_only` the runner also checks that the `SEND` lines of each port release
 exactly the frames of its frames file.
@@ -105,7 +105,18 @@ the destination MAC through the FCS. The runner adds these operations. The gener
 | `USB_BYTES <b0> <b1> ...` | raw bytes to the bridge, for bad commands |
 | `GATE <domain> <byte>` | holds byte `<byte>` of the next command in the bridge until the reset of `CORE`, `TX`, `SDRAM` or `USB` ends |
 | `SEND_AT_RX_END <port> <count>` | releases frames that start at the first receive clock edge after the port's MAC write side leaves reset |
+| `SDRAM_DAMAGE <channel> <bank> <row> <column> <bit>` | inverts one bit of a word in the channel's SDRAM model, once the model holds no other damaged word (FPGA and netlist views) |
+| `SDRAM_MEND <channel>` | puts the damaged word back, and fails if there is none or if it was written in between (FPGA and netlist views) |
+| `VIEW <view> <operation>` | runs an `R` or `POLL` line in the `FPGA` (also netlist) or `ASIC` view only, checked but kept out of the reads log |
 | `PLL_UNLOCK <event> <ps> <ns>` | drops PLL B's lock `<ps>` after a rising `core_clk` edge and raises it again `<ns>` later, and returns at once. The edge is the next one (`CORE`), the one at which staging requester r raises a request (`REQUEST<r>`), the next one at which r's request is taken (`ACCEPT<r>`), or the one at which the host link raises a bus request for the staged-data DATA register (`DATA`) |
+
+`POLL` takes an optional fifth argument, the time in ns from the start of one read to
+the start of the next, where it would otherwise read again at once. The ASIC view skips
+`SDRAM_DAMAGE` and `SDRAM_MEND` with a message, since its staging memory has no SDRAM, and
+a loss of contents forgets the damage. A `VIEW` line is for a register whose value depends
+on that difference, such as the periodic check counters (170 to 172), which the ASIC view
+reads as 0. Its reads stay out of the reads log, so the logs of the two views still
+compare, and each view checks its own value.
 
 A write of `RESET_CTRL` that sets bit 5 pauses the refresh checks of all three SDRAMs. The
 write that clears it again makes them lose their contents and require a new initialization,
@@ -424,15 +435,20 @@ three have finished, with the window predicted from the SDRAM model's round trip
 hold (FPGA view only). A result must equal the prediction made with steps whose capture
 edge lies within 2 ps of an eye edge failing, or the one with them passing. A failed
 channel is compared on its failed bit alone. At the same moments the stepper's count of
-each forwarded clock is compared with the net steps of the PLL model, and every periodic
-check read that does not compare is an error. `tb/sdtrain_sweep.sh` (`make sim-sdtrain`)
-runs this over round trips from 0.5 to 9.84 ns without and with the budget's assumed setup
-and hold (0.5 and 1.0 ns), and the cases `tests/cases/sdtrain_resets` (SDRAM-domain resets
-spread over a training, then the reset button) and `tests/cases/sdtrain_no_window`, in
-which channel 1 has no window. These three checks were each seen to fail once, at commit
-40b5332, on a fault planted in a copy of the sources and removed again: a prediction moved
-by 0.6 ns, a stepper count that skips one step, and a periodic check compared against the
-wrong burst (`runs/sdtrain-sweep.md`).
+each forwarded clock is compared with the net steps of the PLL model. Every periodic check
+read that does not compare is an error, unless the script has damaged a word of burst B
+(bank 0, row 8191, columns 0 to 7) in that channel's SDRAM model and the word still holds
+the damaged value. The exception was seen to fail once each way, in `sdram_check_count` on
+copies of the testbench: an `SDRAM_MEND` that left the word damaged gave `ERROR periodic
+check read did not compare` on channels 2 and 0 at their next checks, and the exception
+looked up on the wrong channel gave it on channel 0 at its damaged check.
+`tb/sdtrain_sweep.sh` (`make sim-sdtrain`) runs this over round trips from 0.5 to 9.84 ns
+without and with the budget's assumed setup and hold (0.5 and 1.0 ns), and the cases
+`tests/cases/sdtrain_resets` (SDRAM-domain resets spread over a training, then the reset
+button) and `tests/cases/sdtrain_no_window`, in which channel 1 has no window. These three
+checks were each seen to fail once, at commit 40b5332, on a fault planted in a copy of the
+sources and removed again: a prediction moved by 0.6 ns, a stepper count that skips one
+step, and a periodic check compared against the wrong burst (`runs/sdtrain-sweep.md`).
 
 ## Known gaps
 
