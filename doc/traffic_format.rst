@@ -88,10 +88,18 @@ Connections and host operations
    * - ``counters <n> [<n> ...]``
      - Polls each named event counter for the count that the model predicts at this
        point. Not after ``after``, since a count lags its event, and only for counters
-       that the scenario checks.
+       that the scenario checks or for 170 to 172 (see ``check_mismatch``).
+   * - ``check_mismatch <c> [<c> ...]``
+     - Makes the next periodic read-capture check of each SDRAM channel ``c`` fail. The
+       script inverts bit 0 of word 3 of burst B (bank 0, row 8191, column 3) in the
+       channel's SDRAM model (``SDRAM_DAMAGE``), polls counter 170 + c every 2 µs for up
+       to 125 µs until it counts the check, puts the word back at once (``SDRAM_MEND``)
+       and reads counters 170 to 172. The counts hold for the FPGA view. The ASIC view has
+       no SDRAM and reads 0, so a count other than 0 is read by a ``VIEW`` line for each
+       view, here and in ``counters`` and the final checks, which then include 170 to 172.
    * - ``sdram_reset [hold <ns>] [first <access>] [host_access <addr>]``
      - Holds the SDRAM domain in reset (``RESET_CTRL[5]``) for ``hold`` ns
-       (default 20,000, at least 5,000), checks that staging ready
+       (default 20,000, at least 1,000), checks that staging ready
        (``STATUS[11]``) reads 0, releases the domain and polls staging ready
        for up to 1 ms, so the frames of its phase are sent to a ready
        staging memory. See the reference model for its outcome. With
@@ -493,8 +501,9 @@ decimal. Lines starting with ``#`` are comments.
      - Waits until every released frame has been sent.
    * - ``WAIT_NS <n>``
      - Waits n ns.
-   * - ``POLL <addr> <expect> <mask> <timeout_ns>``
-     - Reads until (data & mask) = expect, fails at the time-out.
+   * - ``POLL <addr> <expect> <mask> <timeout_ns> [<interval_ns>]``
+     - Reads until (data & mask) = expect, fails at the time-out. With an interval, a
+       read starts every ``<interval_ns>`` (decimal) instead of right after the last.
    * - ``STG_LATENCY <cycles> <jitter>``
      - Latency and jitter of the ASIC view's staging memory model for the
        requests that follow. The FPGA view's testbench skips the line.
@@ -523,6 +532,12 @@ decimal. Lines starting with ``#`` are comments.
    * - ``LINK_SPEED <port> <mbps> <ns>``
      - The PHY model takes its link down for ``<ns>`` (decimal) and brings it up at
        10, 100 or 1000 Mb/s. Returns when the link is up again.
+   * - ``SDRAM_DAMAGE <channel> <bank> <row> <column> <bit>``, ``SDRAM_MEND <channel>``
+     - Inverts one bit of a word in the channel's SDRAM model, and puts the word back.
+       The ASIC view skips both.
+   * - ``VIEW FPGA|ASIC <operation>``
+     - Runs an ``R`` or ``POLL`` in the named view only and leaves its reads out of the
+       reads log.
    * - ``END``
      - Last line.
 
@@ -930,6 +945,14 @@ full-length runs outside CI.
      - 9 µs
      - PLL B's lock lost while a host DATA read waits for the staging port and
        while it is outstanding
+   * - sdram_check_count
+     - none
+     - 0
+     - 0
+     - 0
+     - 0 µs
+     - periodic read-capture checks of all three channels made to fail, counters 170
+       to 172 across an SDRAM-domain reset and a core-domain reset
    * - linerate_8k
      - 0 to 3
      - 5,808
@@ -991,7 +1014,10 @@ counter (180) are expected at their values without error injection, resets
 or clock loss (zero, apart from entries consumed, refused HEAD writes and bad bridge
 bytes of the register checks). Counter 133 counts each entry with lost data that
 the consumer takes. Counter 181 (register bus time-outs) is not checked, since only the
-ASIC view's staging model can be slowed past the time-out. The model does not cover
+ASIC view's staging model can be slowed past the time-out. The periodic check counters
+(170 to 172) count each ``check_mismatch`` of their channel, are left alone by an
+``sdram_reset`` or ``lock_loss`` and cleared by a ``core_reset``. They are predicted for
+the FPGA view, and the ASIC view, which has no SDRAM, reads 0. The model does not cover
 staging aborts, error injection or the trace beyond the register checks.
 
 Trace lines leave the model's state alone, and the trace check, not the script, judges

@@ -103,11 +103,16 @@ class Script:
     def write(self, addr, data):
         self.lines.append("W %06x %08x" % (addr, data & FULL))
 
-    def read(self, addr, expect, mask=FULL):
-        self.lines.append("R %06x %08x %08x" % (addr, expect & mask, mask))
+    # A view ("FPGA" or "ASIC") makes the read a VIEW line, run in that view only and kept out
+    # of the reads log.
+    def read(self, addr, expect, mask=FULL, view=None):
+        self.lines.append(view_prefix(view) + "R %06x %08x %08x" % (addr, expect & mask, mask))
 
-    def poll(self, addr, expect, mask, timeout_ns):
-        self.lines.append("POLL %06x %08x %08x %d" % (addr, expect & mask, mask, timeout_ns))
+    def poll(self, addr, expect, mask, timeout_ns, interval_ns=None, view=None):
+        line = "POLL %06x %08x %08x %d" % (addr, expect & mask, mask, timeout_ns)
+        if interval_ns is not None:
+            line += " %d" % interval_ns
+        self.lines.append(view_prefix(view) + line)
 
     def staged(self, addr, data):
         words = words_of(bytes(data) + bytes(-len(data) % 4))
@@ -121,6 +126,10 @@ class Script:
 
     def text(self):
         return "\n".join(self.lines + ["END"]) + "\n"
+
+
+def view_prefix(view):
+    return "" if view is None else "VIEW %s " % view
 
 
 def words_of(data):
@@ -205,6 +214,8 @@ def run(scenario, data_limit=None):
 
 
 def checked_counters(scenario):
+    if scenario.check_mismatches:
+        return md.CHECKED_EVENTS + md.CHECK_EVENTS
     return md.CHECKED_EVENTS
 
 
@@ -441,9 +452,14 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         unchecked = unchecked_counters(scenario, engine)
         script.comment("event counters %s" % " ".join(str(n) for n in op[1]))
         for n in op[1]:
+            if n in md.CHECK_EVENTS:
+                check_count(script, engine, n, COMMAND_TIMEOUT_NS)
+                continue
             if n not in md.CHECKED_EVENTS or n in unchecked:
                 raise md.ModelError("counter %d is not predicted, so counters cannot read it" % n)
             script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
+    elif kind == "check_mismatch":
+        check_mismatch(engine, script, op[1])
     elif kind == "wait":
         script.lines.append("WAIT_NS %d" % op[1])
     elif kind == "stg_latency":
@@ -604,6 +620,48 @@ def lock_loss(engine, script, phase_ps, hold, late, trigger, argument):
                 STAGING_READY_TIMEOUT_NS)
 
 
+# PERIODIC READ-CAPTURE CHECK
+# The check reads burst B in bank 0, row 8191, columns 0 to 7 of its channel, every 16th
+# refresh (112 us). Its count reaches the counter within a sweep, so the poll gives it a
+# period and 13 us.
+CHECK_ROW = 0x1FFF
+CHECK_WORD = 3
+CHECK_POLL_TIMEOUT_NS = 125000
+CHECK_POLL_INTERVAL_NS = 2000
+
+
+def check_count(script, engine, n, timeout_ns=None):
+    """Counter 170 + c as predicted for the FPGA view. The ASIC view has no SDRAM and reads 0,
+    so a count other than 0 is read by a line for each view."""
+    address = COUNT_BASE + 4 * n
+    count = engine.counters[n]
+    views = [None] if count == 0 else ["FPGA", "ASIC"]
+    for view in views:
+        expect = count if view in (None, "FPGA") else 0
+        if timeout_ns is None:
+            script.read(address, expect, view=view)
+        else:
+            script.poll(address, expect, FULL, timeout_ns, view=view)
+
+
+def check_mismatch(engine, script, channels):
+    """One failing periodic check on each channel: bit 0 of word 3 of burst B is inverted in
+    the channel's SDRAM model until the FPGA view has counted the check, then put back at
+    once. The checks of the channels fall within a few microseconds of each other."""
+    script.comment("periodic read-capture check of channel%s %s fails once (FPGA view)"
+                   % ("s" if len(channels) > 1 else "", " and ".join(str(c) for c in channels)))
+    for channel in channels:
+        engine.check_mismatch(channel)
+        script.lines.append("SDRAM_DAMAGE %x 0 %x %x 0" % (channel, CHECK_ROW, CHECK_WORD))
+    for channel in channels:
+        n = md.EV_STG_CHECK_BASE + channel
+        script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, CHECK_POLL_TIMEOUT_NS,
+                    CHECK_POLL_INTERVAL_NS, view="FPGA")
+        script.lines.append("SDRAM_MEND %x" % channel)
+    for n in md.CHECK_EVENTS:
+        check_count(script, engine, n)
+
+
 def trace_operation(script, op):
     """Trace accesses at level 1 (arm and capture) and 2 (buffer read-back). The model does
     not cover the trace, and the trace check judges what these lines read."""
@@ -638,7 +696,9 @@ def final_checks(engine, script, data_limit=None, free_queues=(), free_counters=
     script.comment("FINAL CHECKS")
     script.comment("event counters")
     for n in checked:
-        if n not in free_counters:
+        if n in md.CHECK_EVENTS:
+            check_count(script, engine, n, COMMAND_TIMEOUT_NS)
+        elif n not in free_counters:
             script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
 
     script.comment("connections")

@@ -59,6 +59,10 @@ EV_RING_LOST_CONSUMED = 133
 EV_STG_BASE = 160
 EV_STG_FAR_RESET = 166
 STAGING_ABORT_EVENTS = tuple(range(EV_STG_BASE, EV_STG_BASE + 6))
+# Periodic read-capture check of channel 0 to 2. Only the FPGA view has SDRAM channels, so
+# these counts hold for that view, and the ASIC view reads 0.
+EV_STG_CHECK_BASE = 170
+CHECK_EVENTS = tuple(range(EV_STG_CHECK_BASE, EV_STG_CHECK_BASE + 3))
 EV_SYS_BASE = 176
 CLOCK_LOSS_EVENTS = tuple(EV_SYS_BASE + k for k in range(NUM_PORTS))
 
@@ -415,6 +419,11 @@ class Engine:
             for entry in queue.posted:
                 entry.staged = False
         self.slots = {}
+
+    def check_mismatch(self, channel):
+        """A periodic check of the channel that did not compare. Nothing but its count changes,
+        and neither an SDRAM-domain reset nor its release counts."""
+        self.counters[EV_STG_CHECK_BASE + channel] += 1
 
     def clock_stop(self, port):
         """Loss of the port's receive clock, declared after the frames before the stop."""

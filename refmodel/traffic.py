@@ -131,6 +131,7 @@ class Scenario:
         self.rx_held = set()
         self.start_speed = [1000] * NUM_PORTS
         self.speed = [1000] * NUM_PORTS
+        self.check_mismatches = False   # counters 170 to 172 are checked at the end
 
     def byte_ns(self, port):
         return 8000 // self.speed[port]
@@ -382,8 +383,8 @@ def cmd_sdram_reset(scenario, words):
     words, first = first_access(scenario, words)
     options = parse_options(words, values={"hold": parse_int, "host_access": parse_int})
     hold = options.get("hold", 20000)
-    if hold < 5000:
-        raise ValueError("hold the SDRAM domain in reset for at least 5000 ns")
+    if hold < 1000:
+        raise ValueError("hold the SDRAM domain in reset for at least 1000 ns")
     if first is not None and "host_access" in options:
         raise ValueError("sdram_reset takes first or host_access, not both")
     host_op(scenario, ("sdram_reset", hold, bool(scenario.phase.late_ops), open_after_reset(scenario, first),
@@ -757,6 +758,16 @@ def cmd_counters(scenario, words):
     host_op(scenario, ("counters", tuple(numbers)))
 
 
+def cmd_check_mismatch(scenario, words):
+    channels = [parse_int(w) for w in words]
+    if not all(0 <= c < 3 for c in channels) or len(set(channels)) != len(channels):
+        raise ValueError("check_mismatch takes different channels of 0 to 2")
+    if scenario.phase.late_ops:
+        raise ValueError("check_mismatch comes before the traffic of its phase, since it reads counters")
+    host_op(scenario, ("check_mismatch", tuple(channels)))
+    scenario.check_mismatches = True
+
+
 def cmd_inject(scenario, words):
     options = parse_options(words[1:], values={"word": parse_int}, lists=("bits",))
     queue = parse_int(words[0])
@@ -1065,6 +1076,7 @@ COMMANDS = {
     "lossless": (cmd_lossless, 0),
     "inject": (cmd_inject, 1),
     "counters": (cmd_counters, 1),
+    "check_mismatch": (cmd_check_mismatch, 1),
     "capsule": (cmd_capsule, 1),
     "raw": (cmd_raw, 2),
     "cut": (cmd_cut, 1),
