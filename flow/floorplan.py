@@ -74,4 +74,45 @@ placed += place(r"u_staging\.g_req\[4\]\.u_(rsp|wd)_fifo\.", [(46, 48, 4)], 4)
 placed += place(r"u_staging\.g_req\[5\]\.u_(rsp|wd)_fifo\.", [(70, 48, 4)], 4)
 placed += place(r"u_trace\.g_ram\[\d+\]\.", [(82, 16, 20)], 20)
 
-print(f"floorplan: {placed} block RAMs placed")
+# WRITE-DATA FIFO OUTPUT COPIES
+# A block RAM output takes about 4.1 ns from the SDRAM clock, which leaves under 3 ns of
+# route to the first flop. The placer pulls that flop (mem_copy) halfway to the SDRAM
+# logic, up to 58 columns away, so each copy is bound to the flop sites nearest its
+# memories, two to a slice, which share the copy's clock and reset. The consumer's FIFO is
+# distributed RAM and has no copy to bind.
+flop_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        spot = ctx.getBelLocation(bel)
+        flop_sites.setdefault((spot.x, spot.y), []).append(bel)
+
+copy_flops = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and re.search(r"u_wd_fifo\.g_out\.mem_copy", name):
+        copy_flops.append((name, cell))
+
+held = 0
+for requester in range(6):
+    pattern = rf"u_staging\.g_req\[{requester}\]\.u_wd_fifo\."
+    spots = [ctx.getBelLocation(cell.bel) for name, cell in rams if re.search(pattern, name)]
+    if not spots:
+        continue
+    centre_x = sum(spot.x for spot in spots) / len(spots)
+    centre_y = spots[0].y
+    tiles = sorted(flop_sites, key=lambda tile: (abs(tile[0] - centre_x) + abs(tile[1] - centre_y), tile))
+    free = [bel for tile in tiles for bel in sorted(flop_sites[tile], key=str) if ctx.checkBelAvail(bel)]
+    copies = sorted([item for item in copy_flops if re.search(pattern, item[0])], key=lambda item: natural(item[0]))
+    if not copies:
+        raise SystemExit(f"floorplan: no output copy flop matches {pattern}")
+    for name, cell in copies:
+        while free:
+            bel = free.pop(0)
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            if ctx.isBelLocationValid(bel, False):
+                break
+            ctx.unbindBel(bel)
+        else:
+            raise SystemExit(f"floorplan: no flop site left for {name}")
+        held += 1
+
+print(f"floorplan: {placed} block RAMs placed, {held} write-data FIFO output flops held beside them")
