@@ -1439,9 +1439,10 @@ phase inputs' timing. Each time all channels have finished training, the testben
 compares the registers with the window predicted from the model's figures, and the
 stepper's counts with the steps that the PLL model has taken, and it fails every periodic
 check read that does not compare, except on a channel whose burst B a case has damaged in
-the SDRAM model on purpose, for as long as the damaged word is in place. Cases reset the SDRAM domain at several points of a
-training and press the reset button after one. ``make sim-sdtrain`` runs these over round
-trips from 0.5 to 9.84 ns (run record Read-capture training over the round trips).
+the SDRAM model on purpose, for as long as the damaged word is in place. Cases reset the
+SDRAM domain at several points of a training and press the reset button after one.
+``make sim-sdtrain`` runs these over round trips from 0.5 to 9.84 ns (run record
+Read-capture training over the round trips).
 
 Resources
 ~~~~~~~~~
