@@ -525,7 +525,7 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         script.write(SYS_RESET_CTRL, script.holds | USB_RESET_PULSE)
         first_after(scenario, engine, script, first, "USB", bound_queues, False, True)
     elif kind == "core_reset":
-        button, first = op[1], op[2]
+        button, first, zeros = op[1], op[2], op[3]
         first_before(scenario, engine, script, first, True)
         engine.core_reset(button=button is not None)
         engine.registers.core_reset()
@@ -539,6 +539,14 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
             script.comment("reset button held for %d ns" % button)
             script.lines.append("RESET_BUTTON %d" % button)
         first_after(scenario, engine, script, first, "CORE", bound_queues, True, button is None)
+        if zeros:
+            # The bridge may take some of the zeros while the core domain is in reset, and
+            # those are lost, so the count of bad commands is not known.
+            script.comment("%d bytes of 0x00 straight behind the write" % zeros)
+            script.lines.append("USB_BYTES " + " ".join(["00"] * zeros))
+            engine.unpredicted.add(host_regs.EV_BAD_COMMAND)
+            script.comment("ID read behind the zeros, the host's check of its place")
+            script.read(SYS_ID, ID_VALUE)
         if button is not None:
             script.poll(SYS_STATUS, STAGING_READY, STAGING_READY, STAGING_READY_TIMEOUT_NS)
             script.poll(SYS_STATUS, clocks_present(engine), RX_CLOCKS_PRESENT, RX_CLOCKS_TIMEOUT_NS)

@@ -469,10 +469,15 @@ def cmd_usb_reset(scenario, words):
 
 def cmd_core_reset(scenario, words):
     words, first = first_access(scenario, words)
-    options = parse_options(words, values={"button": parse_int})
+    options = parse_options(words, values={"button": parse_int, "zeros": parse_int})
     button = options.get("button")
+    zeros = options.get("zeros", 0)
     if button is not None and button < 100:
         raise ValueError("press the button for at least 100 ns")
+    if zeros and (button is not None or first is not None):
+        raise ValueError("zeros follows the RESET_CTRL write alone, without button or first")
+    if "zeros" in options and not 1 <= zeros <= 4096:
+        raise ValueError("zeros takes 1 to 4096 bytes")
     phase = scenario.phase
     if phase.late_ops:
         cut_at_late_op(scenario, "core_reset", [k for k in range(NUM_PORTS) if phase.frames[k]],
@@ -481,7 +486,7 @@ def cmd_core_reset(scenario, words):
         conn.bound = False
     scenario.queue_owner.clear()
     scenario.rx_held.clear()
-    host_op(scenario, ("core_reset", button, open_after_reset(scenario, first)))
+    host_op(scenario, ("core_reset", button, open_after_reset(scenario, first), zeros))
 
 
 def cmd_rx_hold(scenario, words):

@@ -29,6 +29,20 @@ class SystemTest(unittest.TestCase):
                 with self.assertRaises(md.ModelError):
                     script_of("usb_bytes %s\n" % data)
 
+    def test_zeros_behind_a_core_reset(self):
+        # Some zeros may be lost in the reset, so the bad commands are not predicted.
+        engine, lines = script_of("scratch 0x1234\ncore_reset zeros 20\nregister_map\n")
+        write = lines.index("W 00000c 00000100")
+        self.assertEqual(lines[write + 2], "USB_BYTES " + " ".join(["00"] * 20))
+        self.assertEqual(lines[write + 4], "R 000000 4e564d54 ffffffff")
+        self.assertIn(md.EV_SYS_BASE + 4, engine.unpredicted)
+        self.assertEqual(reads(lines, 0x000008)[-1], "R 000008 00000000 ffffffff")
+        for text in ("core_reset zeros 8 first read\n", "core_reset zeros 8 button 200\n",
+                     "core_reset zeros 0\n"):
+            with self.subTest(text):
+                with self.assertRaises(TrafficError):
+                    parse_traffic(text)
+
     def test_phy_reset_link_bits(self):
         _, lines = script_of("phy_reset 0x6 hold 2000\n")
         self.assertIn("POLL 000010 00012000 0001e000 10000", lines)
