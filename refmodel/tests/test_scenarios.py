@@ -37,6 +37,7 @@ POSTED = {
     "reset_usb": 16,
     "reset_core": 4,
     "reset_core_staging": 32,
+    "reset_core_bytes": 3,
     "reset_button": 3,
     "reset_sdram": 12,
     "plant_far_post": 2,
