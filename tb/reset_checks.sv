@@ -192,29 +192,103 @@ module reset_checks;
 
   // Bridge: no byte taken from or given to the pins while the bridge domain is in reset,
   // and each side of the two byte FIFOs takes and gives nothing while its own domain is
-  // in reset.
+  // in reset. A side learns of a reset of the other domain through synchronizers, so it
+  // is judged by that reset only from a bound on, counted in edges of its own clock from
+  // the assertion (edge 1 is the first edge after it).
+  //
+  // The USB side of a byte FIFO sees a core-domain reset (host_rst_n) through two flops
+  // and its reset flop, so it moves its last byte at the fourth usb_clk edge at the latest,
+  // where the first flop resolves a metastable sample to the old value. The front end can
+  // be in IDLE deciding to read at that edge, and its state machine and RD# pad register
+  // then take one more byte from usb_d at the seventh edge. The core side is put in reset
+  // by u_usb_alive at the third core_clk edge after a USB-domain reset at the latest.
+  localparam int BRIDGE_FIFO_EDGES = 4;   // usb_clk edges of host_rst_n low, FIFO sides
+  localparam int BRIDGE_PIN_EDGES  = 7;   // usb_clk edges of host_rst_n low, usb_d
+  localparam int HOST_LINK_EDGES   = 3;   // core_clk edges of usb_dom_rst_n low
+
+  int  core_reset_edges = 0;   // usb_clk edges since host_rst_n fell, 0 while it is high
+  int  usb_reset_edges  = 0;   // core_clk edges since usb_dom_rst_n fell
+
+  // Bytes on usb_d in a core-domain reset, reported at its end and in the summary
+  int  reset_bytes_taken = 0;
+  int  reset_bytes_sent  = 0;
+  int  reset_last_edge   = 0;
+  int  bytes_taken_total = 0;
+  int  bytes_sent_total  = 0;
+  int  latest_byte_edge  = 0;
+
   always @(posedge usb_clk) begin
-    if (armed && tb_top.usb_rd_n === 1'b0 && tb_top.usb_rxf_n === 1'b0 &&
-        !tb_top.u_dut.usb_dom_rst_n)
-      fail("bridge took a byte while its domain is in reset");
-    if (armed && tb_top.usb_wr_n === 1'b0 && tb_top.usb_txe_n === 1'b0 &&
-        !tb_top.u_dut.usb_dom_rst_n)
-      fail("bridge sent a byte while its domain is in reset");
-    if (armed && tb_top.u_dut.u_host_link.fe_rx_valid && tb_top.u_dut.u_host_link.rx_wr_ready &&
-        !tb_top.u_dut.usb_dom_rst_n)
-      fail("bridge receive FIFO written while its side is in reset");
-    if (armed && tb_top.u_dut.u_host_link.fe_tx_valid && tb_top.u_dut.u_host_link.fe_tx_taken &&
-        !tb_top.u_dut.usb_dom_rst_n)
-      fail("bridge transmit FIFO read while its side is in reset");
+    logic taken;
+    logic sent;
+    logic fifo_written;
+    logic fifo_read;
+
+    if (tb_top.u_dut.host_rst_n) core_reset_edges = 0;
+    else core_reset_edges++;
+
+    taken        = tb_top.usb_rd_n === 1'b0 && tb_top.usb_rxf_n === 1'b0;
+    sent         = tb_top.usb_wr_n === 1'b0 && tb_top.usb_txe_n === 1'b0;
+    fifo_written = tb_top.u_dut.u_host_link.fe_rx_valid && tb_top.u_dut.u_host_link.rx_wr_ready;
+    fifo_read    = tb_top.u_dut.u_host_link.fe_tx_valid && tb_top.u_dut.u_host_link.fe_tx_taken;
+
+    if (armed && !tb_top.u_dut.usb_dom_rst_n) begin
+      if (taken) fail("bridge took a byte while its domain is in reset");
+      if (sent) fail("bridge sent a byte while its domain is in reset");
+      if (fifo_written) fail("bridge receive FIFO written while its side is in reset");
+      if (fifo_read) fail("bridge transmit FIFO read while its side is in reset");
+    end else if (armed && core_reset_edges > 0) begin
+      if (taken && core_reset_edges > BRIDGE_PIN_EDGES)
+        fail($sformatf("bridge took a byte at usb_clk edge %0d after host_rst_n fell", core_reset_edges));
+      if (sent && core_reset_edges > BRIDGE_PIN_EDGES)
+        fail($sformatf("bridge sent a byte at usb_clk edge %0d after host_rst_n fell", core_reset_edges));
+      if (fifo_written && core_reset_edges > BRIDGE_FIFO_EDGES)
+        fail($sformatf("bridge receive FIFO written at usb_clk edge %0d after host_rst_n fell",
+                       core_reset_edges));
+      if (fifo_read && core_reset_edges > BRIDGE_FIFO_EDGES)
+        fail($sformatf("bridge transmit FIFO read at usb_clk edge %0d after host_rst_n fell",
+                       core_reset_edges));
+
+      if (taken || sent) begin
+        reset_bytes_taken += int'(taken);
+        reset_bytes_sent  += int'(sent);
+        reset_last_edge    = core_reset_edges;
+        bytes_taken_total += int'(taken);
+        bytes_sent_total  += int'(sent);
+        if (core_reset_edges > latest_byte_edge) latest_byte_edge = core_reset_edges;
+      end
+    end
+  end
+
+  initial forever begin
+    @(posedge tb_top.u_dut.host_rst_n);
+    if (armed && reset_bytes_taken + reset_bytes_sent > 0)
+      $display("[%0t] bridge in the core-domain reset: %0d bytes taken and %0d sent, the last at usb_clk edge %0d after host_rst_n fell",
+               $realtime, reset_bytes_taken, reset_bytes_sent, reset_last_edge);
+    reset_bytes_taken = 0;
+    reset_bytes_sent  = 0;
   end
 
   always @(posedge core_clk) begin
-    if (armed && tb_top.u_dut.u_host_link.rx_valid && tb_top.u_dut.u_host_link.rx_ready &&
-        !tb_top.u_dut.host_rst_n)
-      fail("bridge receive FIFO read while its side is in reset");
-    if (armed && tb_top.u_dut.u_host_link.tx_valid && tb_top.u_dut.u_host_link.tx_ready &&
-        !tb_top.u_dut.host_rst_n)
-      fail("bridge transmit FIFO written while its side is in reset");
+    logic fifo_read;
+    logic fifo_written;
+
+    if (tb_top.u_dut.usb_dom_rst_n) usb_reset_edges = 0;
+    else usb_reset_edges++;
+
+    fifo_read    = tb_top.u_dut.u_host_link.rx_valid && tb_top.u_dut.u_host_link.rx_ready;
+    fifo_written = tb_top.u_dut.u_host_link.tx_valid && tb_top.u_dut.u_host_link.tx_ready;
+
+    if (armed && !tb_top.u_dut.host_rst_n) begin
+      if (fifo_read) fail("bridge receive FIFO read while its side is in reset");
+      if (fifo_written) fail("bridge transmit FIFO written while its side is in reset");
+    end else if (armed && usb_reset_edges > HOST_LINK_EDGES) begin
+      if (fifo_read)
+        fail($sformatf("bridge receive FIFO read at core_clk edge %0d after usb_dom_rst_n fell",
+                       usb_reset_edges));
+      if (fifo_written)
+        fail($sformatf("bridge transmit FIFO written at core_clk edge %0d after usb_dom_rst_n fell",
+                       usb_reset_edges));
+    end
   end
 
   // Transmit domain: the forwarded clock stops low and the outputs stay low while it is in
@@ -373,6 +447,13 @@ module reset_checks;
   // a far-side reset, bridge takes a byte during a USB reset, tx_pins raises a forwarded
   // clock during a transmit reset, and first_late and first_frame, in the script runner,
   // present the first access late. Each must make its check above fail.
+  //
+  // The bridge plants of a core-domain reset move a byte on usb_d (take, send) or through a
+  // FIFO's USB side (fifo_write, fifo_read) at the usb_clk edge after the check's bound
+  // (late), and the host_link plants one through a FIFO's core side at the core_clk edge
+  // after the bound of a USB-domain reset, with host_rst_n held high so that only the bound
+  // judges it. A late plant must fail, and a last plant, at the bound itself, must not.
+  // host_link_read_reset reads the receive FIFO's core side in a core-domain reset.
   initial begin
     @(posedge tb_top.u_dut.core_rst_n);
     case (plant)
@@ -428,6 +509,83 @@ module reset_checks;
         release tb_top.usb_rd_n;
         release tb_top.usb_rxf_n;
       end
+      "bridge_take_late", "bridge_take_last", "bridge_send_late": begin
+        int at_edge;
+        at_edge = plant == "bridge_take_last" ? BRIDGE_PIN_EDGES : BRIDGE_PIN_EDGES + 1;
+        plant_core_reset_edge(at_edge);
+        // The pins keep a forced value after the release until their drivers assign them
+        // again, so they are held high through the next edge before the release.
+        if (plant == "bridge_send_late") begin
+          force tb_top.usb_wr_n = 1'b0;
+          force tb_top.usb_txe_n = 1'b0;
+          @(negedge usb_clk);
+          force tb_top.usb_wr_n = 1'b1;
+          force tb_top.usb_txe_n = 1'b1;
+          @(posedge usb_clk);
+          #8;
+          release tb_top.usb_wr_n;
+          release tb_top.usb_txe_n;
+        end else begin
+          force tb_top.usb_rd_n = 1'b0;
+          force tb_top.usb_rxf_n = 1'b0;
+          @(negedge usb_clk);
+          force tb_top.usb_rd_n = 1'b1;
+          force tb_top.usb_rxf_n = 1'b1;
+          @(posedge usb_clk);
+          #8;
+          release tb_top.usb_rd_n;
+          release tb_top.usb_rxf_n;
+        end
+      end
+      "bridge_fifo_write_late", "bridge_fifo_write_last", "bridge_fifo_read_late": begin
+        int at_edge;
+        at_edge = plant == "bridge_fifo_write_last" ? BRIDGE_FIFO_EDGES : BRIDGE_FIFO_EDGES + 1;
+        plant_core_reset_edge(at_edge);
+        if (plant == "bridge_fifo_read_late") begin
+          force tb_top.u_dut.u_host_link.fe_tx_valid = 1'b1;
+          force tb_top.u_dut.u_host_link.fe_tx_taken = 1'b1;
+        end else begin
+          force tb_top.u_dut.u_host_link.fe_rx_valid = 1'b1;
+          force tb_top.u_dut.u_host_link.rx_wr_ready = 1'b1;
+        end
+        @(negedge usb_clk);
+        release tb_top.u_dut.u_host_link.fe_tx_valid;
+        release tb_top.u_dut.u_host_link.fe_tx_taken;
+        release tb_top.u_dut.u_host_link.fe_rx_valid;
+        release tb_top.u_dut.u_host_link.rx_wr_ready;
+      end
+      "host_link_read_late", "host_link_read_last", "host_link_write_late": begin
+        int at_edge;
+        at_edge = plant == "host_link_read_last" ? HOST_LINK_EDGES : HOST_LINK_EDGES + 1;
+        @(negedge tb_top.u_dut.usb_dom_rst_n);
+        force tb_top.u_dut.host_rst_n = 1'b1;
+        @(negedge core_clk iff usb_reset_edges == at_edge - 1);
+        $display("[%0t] reset_checks: planted transfer at core_clk edge %0d after usb_dom_rst_n fell",
+                 $realtime, at_edge);
+        if (plant == "host_link_write_late") begin
+          force tb_top.u_dut.u_host_link.tx_valid = 1'b1;
+          force tb_top.u_dut.u_host_link.tx_ready = 1'b1;
+        end else begin
+          force tb_top.u_dut.u_host_link.rx_valid = 1'b1;
+          force tb_top.u_dut.u_host_link.rx_ready = 1'b1;
+        end
+        @(negedge core_clk);
+        release tb_top.u_dut.u_host_link.tx_valid;
+        release tb_top.u_dut.u_host_link.tx_ready;
+        release tb_top.u_dut.u_host_link.rx_valid;
+        release tb_top.u_dut.u_host_link.rx_ready;
+        release tb_top.u_dut.host_rst_n;
+      end
+      "host_link_read_reset": begin
+        if (tb_top.u_dut.host_rst_n !== 1'b1) @(posedge tb_top.u_dut.host_rst_n);
+        @(negedge tb_top.u_dut.host_rst_n);
+        @(negedge core_clk);
+        force tb_top.u_dut.u_host_link.rx_valid = 1'b1;
+        force tb_top.u_dut.u_host_link.rx_ready = 1'b1;
+        @(negedge core_clk);
+        release tb_top.u_dut.u_host_link.rx_valid;
+        release tb_top.u_dut.u_host_link.rx_ready;
+      end
       "tx_pins": begin
         @(negedge tb_top.u_dut.tx_rst_n);
         repeat (4) @(posedge tb_top.u_dut.tx_clk);
@@ -439,10 +597,21 @@ module reset_checks;
     endcase
   end
 
+  // Waits for the falling usb_clk edge before edge n of the next core-domain reset.
+  task automatic plant_core_reset_edge(input int n);
+    if (tb_top.u_dut.host_rst_n !== 1'b1) @(posedge tb_top.u_dut.host_rst_n);
+    @(negedge tb_top.u_dut.host_rst_n);
+    @(negedge usb_clk iff core_reset_edges == n - 1);
+    $display("[%0t] reset_checks: planted transfer at usb_clk edge %0d after host_rst_n fell",
+             $realtime, n);
+  endtask
+
   // SUMMARY
   function automatic void summary();
     $display("reset_checks: %0d errors, %0d OPEN tail copies and %0d head copies compared, %0d far-side rises, %0d posts under way at a rise, %0d first accesses, %0d cycles of field writes held by an OPEN",
              errors, opens_checked, heads_checked, far_rises, posts_under_way, first_reports, field_write_held);
+    $display("reset_checks: %0d bytes taken from usb_d and %0d sent in core-domain resets, the latest at usb_clk edge %0d after host_rst_n fell",
+             bytes_taken_total, bytes_sent_total, latest_byte_edge);
   endfunction
 `endif
 

@@ -366,7 +366,9 @@ there and reports the first access after it.
 |---|---|---|
 | MAC FIFO sides | a write while the receive or core side is in reset, a read while the core is | `mac_fifo` (write only) |
 | staging port | a request taken while `stg_far_reset` is high or the core is in reset | `stg_ready` |
-| bridge | a byte taken from or given to `usb_d` while the bridge domain is in reset, or a byte FIFO side moving while its own domain is | `bridge` (byte taken only) |
+| bridge, USB reset | a byte taken from or given to `usb_d`, or a byte FIFO's USB side moving, while `usb_dom_rst_n` is low | `bridge` (byte taken only) |
+| bridge, core reset | a byte taken from or given to `usb_d` after the seventh `usb_clk` edge from the fall of `host_rst_n`, or a byte FIFO's USB side moving after the fourth | `bridge_take_late`, `bridge_send_late`, `bridge_fifo_write_late`, `bridge_fifo_read_late` |
+| host link | a byte FIFO's core side moving while `host_rst_n` is low, or after the third `core_clk` edge from the fall of `usb_dom_rst_n` | `host_link_read_reset`, `host_link_read_late`, `host_link_write_late` |
 | transmit pins | `rgmii_txc`, `rgmii_txd` or `rgmii_tx_ctl` not low from the second `tx_clk` edge of a transmit reset | `tx_pins` |
 | first access | its bus request more than 40 core cycles after the reset's end, or after a USB reset its command byte more than 14 bridge cycles after it | `first_late` |
 | first frame | the preamble of the first frame after a receive reset not at the first rising edge after its end | `first_frame` |
@@ -374,10 +376,33 @@ there and reports the first access after it.
 | head copies | a head written in the ring manager not in every lane's copy exactly two cycles later, in order | `head_copy` |
 | far-side reset | a lane's view of `stg_far_reset` not the port's a cycle late, an abort before it, a post under way at the rise not finished, or a capsule that waited at the rise posted | `far_reset`, `far_post` |
 
+The two domains of the host link learn of each other's resets through synchronizers, so a
+bridge side is judged by the other domain's reset only after a bound, counted in edges of
+its own clock from the assertion (edge 1 is the first edge after it). A byte FIFO's USB side
+sees the fall of `host_rst_n` through two flops and its own reset flop, which is four
+`usb_clk` edges when the first flop resolves a metastable sample to the old value. The front
+end may then have decided to read at that edge, and its state machine and RD# pad register
+take one more byte from `usb_d` at the seventh edge. Bytes taken in a core-domain reset are
+lost. The core side is put in reset by `u_usb_alive`, at the third `core_clk` edge after
+`usb_dom_rst_n` falls at the latest. The simulators resolve no sample metastable, so in
+them every side learns of the reset one edge earlier.
+
+A run prints the bytes on `usb_d` at the end of every core-domain reset that had any, and
+their total and latest edge in its summary. `reset_core_bytes` sends 1,500 bytes of 0x00
+straight behind its core reset. Over seeds 1 to 16 the bridge took bytes from `usb_d` after
+the fall of `host_rst_n` in 10 ASIC runs and 12 FPGA runs, up to 5 bytes in a run, the last
+at edge 6 on both views. The runs of seeds 2, 7 and 13 on the ASIC view and 8 and 11 on the
+FPGA view failed before the reset, in the MDIO status reads or the PLL and read-capture
+checks after power-on, as smoke does with seeds 2, 8 and 11.
+
 `tb/plant_checks.sh` runs every plant on the ASIC view as last built and passes only if each
-run fails with its check's message. The parts that no plant reaches have not been seen to
-fail: the MAC FIFO read side, the bridge's output and FIFO sides, an abort ahead of the
-lane's view of the rise, and an unfinished post.
+run fails with its check's message. The `host_link` plants that judge the bound hold
+`host_rst_n` high. Three plants move a byte at a bound itself, where the check must stay
+silent: `bridge_take_last` at the seventh `usb_clk` edge, `bridge_fifo_write_last` at the
+fourth and `host_link_read_last` at the third `core_clk` edge. The parts that no plant
+reaches have not been seen to fail: the MAC FIFO read side, the bridge's byte sent and FIFO
+sides in a USB reset, the transmit FIFO's core side in a core-domain reset, an abort ahead
+of the lane's view of the rise, and an unfinished post.
 
 ## Far-side reset monitor
 
