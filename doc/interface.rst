@@ -993,12 +993,14 @@ Resets against traffic and accesses
 Each domain can be reset alone. No port accepts a transfer while the logic behind it is
 in reset, except in the first cycles of a reset of the domain on the other side of a
 crossing. A dual-clock FIFO side learns of a reset of the other side through a two-flop
-synchronizer and a reset flop of its own, up to four of its own clock edges after the
-reset asserts. Until then it may still take entries, which are lost, and give entries
-written before the reset. From then on the FIFO shows empty and full on both sides until
-both run again. The bridge's front end adds its state and pad registers, so the bridge
-may take bytes from ``usb_d`` at the first seven ``usb_clk`` edges after a core-domain
-reset asserts, and they are lost. It takes none while its own domain is in reset. The
+synchronizer and a reset flop of its own, so it may still move entries at the first four
+edges of its own clock after that reset asserts. Entries it takes then are lost, and
+entries it gives were written before the reset. From then on the FIFO shows empty and
+full on both sides until both run again. The bridge's front end adds its state and pad
+registers, so the bridge may take bytes from ``usb_d`` at the first seven ``usb_clk``
+edges after a core-domain reset asserts, and they are lost. It takes none while its own
+domain is in reset. The host link's core side stops within three core clock edges of a
+USB-domain reset, which reaches it through ``u_usb_alive`` ahead of its FIFOs. The
 staging port holds ``req_ready`` low while the SDRAM domain is in reset or initializing.
 It learns of an SDRAM-domain reset through synchronizers two or three core cycles after
 it asserts (``stg_far_reset`` rises then), ahead of its FIFOs, and takes nothing from

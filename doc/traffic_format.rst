@@ -127,7 +127,7 @@ Connections and host operations
        (default 5,000) and releases it.
    * - ``usb_reset [first <access>]``
      - Writes the USB reset pulse (``RESET_CTRL[9]``).
-   * - ``core_reset [button <ns>] [first <access>]``
+   * - ``core_reset [button <ns>] [first <access>] [zeros <n>]``
      - Writes the core reset pulse (``RESET_CTRL[8]``), or holds ``rst_btn_n``
        low for ``button`` ns (at least 100), after which it polls staging ready
        and the receive clocks present. The button is pressed once the bridge has
@@ -136,7 +136,11 @@ Connections and host operations
        of every port with frames in the phase. Every connection is unbound, so
        the next OPEN of each is a new stream. The core reset holds the PHYs in
        reset too, so the receive clock delay of every PHY is then set again
-       through MDIO, as at bring-up.
+       through MDIO, as at bring-up. With ``zeros`` (1 to 4,096, not with
+       ``button`` or ``first``), n bytes of 0x00 follow the write at once and ID
+       is read behind them. The bridge may take some of them
+       in the first cycles of the reset and lose them, so counter 180 (USB bad
+       command) is not predicted after it.
    * - ``rx_hold <port>``
      - Holds the port's receive domain in reset (``RESET_CTRL[k]``), polls the
        STATUS of every connection that the hold fails and the lane's counters 29
