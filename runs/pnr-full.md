@@ -484,8 +484,81 @@ release rule (committed seed 1 and one other, four seeds reported): met
 verdict: PASS
 ```
 
-The largest Gray-coded crossing is 3.07 ns against 7.0 ns. `runs/placement-feb122a-s1.png`
-is seed 1 in the colours above, which replaces the picture of 15ad0ab.
+The largest Gray-coded crossing is 3.07 ns against 7.0 ns. Its placement picture was
+replaced by that of 64109ad (below).
+
+## make pnr at 037d92c and 64109ad
+
+037d92c resets the periodic check toggle at power-on only and lets `pulse_sync` settle for
+three cycles after its reset (`runs/check-toggle.md`). Synthesis gave 52,546 LUT4, 39,401
+flip-flops, 3,633 CCU2C and 182 DP16KD, and the netlist packs to 66,942 of 83,640 logic
+cells (80 %), 39,099 flip-flops, 182 DP16KD and 244 I/O. `make pnr` on that netlist, with
+the floorplan of feb122a, missed sdram_clk on seeds 1 and 2:
+
+```
+ERROR: Max frequency for clock '$glbnet$sdram_clk': 126.04 MHz (FAIL at 142.86 MHz)   (seed 1)
+ERROR: Max frequency for clock '$glbnet$sdram_clk': 131.08 MHz (FAIL at 142.86 MHz)   (seed 2)
+```
+
+Both worst paths were a write-data FIFO's block RAM output into its `mem_copy` flop, the
+path class that c612009 had missed on:
+
+```
+clk-to-q   4.099    4.099  (120,82)         u_staging.g_req[1].u_wd_fifo.u_mem.mem.0.1 CLKB -> DOA17
+routing    3.835    7.934  (120,82)->(62,59) net u_staging.g_req[1].u_wd_fifo.mem_data[53] to M
+```
+
+`mem_copy` has one input, from the block RAM, and one output, into the register beside the
+SDRAM logic, so the analytic placer is free to put it halfway, 58 columns from the memory
+on seed 1 and 61 on seed 2 (requester 5). 64109ad binds each copy flop in the floorplan to
+the free flop sites nearest its block RAMs, two to a slice, as the block RAMs themselves are
+bound (`flow/floorplan.py`, 360 flops of the five FIFOs in block RAM). A rectangular region
+around the memories was tried first and did not legalize in HeAP (no legal site after 10,001
+attempts for a flop of requester 5's copy), so it was dropped. The netlist is the same, so
+the netlist smoke run of 037d92c stands for it (`runs/netlist-smoke.md`).
+
+`make pnr` at 64109ad, seeds 1 to 4 side by side, 47 min 29 s of wall time. Every seed routed
+and met every clock:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 67.37 | 69.13 | 66.26 | 69.68 |
+| sdram_clk | 142.857 | 161.37 | 149.45 | 153.16 | 149.59 |
+| rx_clk[0] | 125 | 184.37 | 164.99 | 183.12 | 173.13 |
+| rx_clk[1] | 125 | 180.73 | 184.88 | 180.21 | 175.07 |
+| rx_clk[2] | 125 | 172.41 | 155.67 | 158.43 | 179.28 |
+| rx_clk[3] | 125 | 182.75 | 171.35 | 166.56 | 168.80 |
+| tx_clk | 125 | 191.35 | 185.74 | 182.25 | 178.35 |
+| usb_clk | 60 | 152.42 | 152.28 | 150.31 | 159.44 |
+| clk_ref | 25 | 258.00 | 245.16 | 242.42 | 242.13 |
+| Router1 time, s | | 1,879 | 1,911 | 1,893 | 1,950 |
+
+| sdram_clk, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 037d92c, floorplan of feb122a | 126.04 | 131.08 | 144.15 | 153.85 |
+| 64109ad, copy flops bound | 161.37 | 149.45 | 153.16 | 149.59 |
+| placer's estimate at 037d92c | 98.88 | 103.32 | 116.96 | 116.96 |
+| placer's estimate at 64109ad | 114.40 | 116.96 | 112.87 | 119.49 |
+
+No block RAM output is the worst sdram_clk path on any seed now. The worst are routing
+across the SDRAM logic: a sequencer flop of requester 2 into channel 0's controller on seeds
+2 and 4 (5.2 ns of routing in 6.7 ns), and a training flop of channel 1 (seed 1) or 2 (seed
+3) into its controller. sdram_clk keeps 4.6 % on its worst seed, short of the third that a
+unit should keep out of context.
+
+`make timing` on the four seeds of 64109ad passes the release rule. No hold violation is
+reported, the largest Gray-coded crossing is 3.89 ns against 7.0 ns, and every reset
+crossing (148 lines over the four seeds) lands in a synchronizer that its row of the plan
+names, none from the SDRAM or USB domain into the core:
+
+```
+  10       core_clk   sdram_clk  gray            3   3.89    7.0     0  ok      u_staging.g_req[4].u_req_fifo.u_wr_ptr_sync.meta (...)
+  25       pll        sdram_clk  reset           2   4.77      -     1  ok      u_reset.u_sdram_rst (pll_sdram_locked)
+release rule (committed seed 1 and one other, four seeds reported): met
+verdict: PASS
+```
+
+`runs/placement-64109ad-s1.png` is seed 1 in the colours above.
 
 ## What failed or went unchecked
 
@@ -493,8 +566,10 @@ is seed 1 in the colours above, which replaces the picture of 15ad0ab.
   routed the image.
 - The bitstream was not loaded on a board. The read-capture training has run in simulation
   only, not on the routed image's delays.
-- Seed 2 of 15ad0ab missed sdram_clk (127.39 MHz). At feb122a every seed met it, seed 2 by
-  1.9 %.
+- Seed 2 of 15ad0ab missed sdram_clk (127.39 MHz), and seeds 1 and 2 of 037d92c missed it
+  on the write-data FIFO copy. At 64109ad every seed meets it, the worst by 4.6 %.
+- The bound copy flops were placed by their names' order, not bit by bit beside the block
+  RAM that drives each one; every copy flop lies within three tiles (Manhattan) of one of its block RAMs on seed 1.
 - The half-perimeter tables come from one placement of one seed each, and the placer's
   estimates of the earlier attempts are estimates, not routed figures.
 - The analytic placer was compared with the static one on one netlist only.
