@@ -365,10 +365,11 @@ record Line coverage of the CI cases):
      - 96.8 %
      - 98.7 %
 
-At 53b3882, with 41 CI cases (the per-domain resets, MDIO, 10 and 100 Mb/s, the error mix
-with ECC injection, replay, the read-capture training, the losses of PLL B's lock and the
-register holes among them), every case passed under coverage and the figure is 97.6 % of
-4,648 lines and 99.2 % of the 4,575 lines that are not waived, with 73 lines waived.
+At 47824af, with 43 CI cases (the per-domain resets, MDIO, 10 and 100 Mb/s, the error mix
+with ECC injection, replay, the read-capture training, the losses of PLL B's lock, the
+register holes and the periodic check counts among them), every case passed under coverage
+and the figure is 97.6 % of 4,635 lines and 99.2 % of the 4,562 lines that are not waived,
+with 73 lines waived.
 
 .. list-table::
    :header-rows: 1
@@ -405,17 +406,17 @@ register holes among them), every case passed under coverage and the figure is 9
      - 99.3 %
      - 99.3 %
    * - steer, top, trace, common
-     - 519
+     - 523
      - 1
      - 99.8 %
      - 100.0 %
    * - wrap
-     - 246
+     - 229
      - 1
-     - 98.8 %
-     - 99.2 %
+     - 98.7 %
+     - 99.1 %
    * - total
-     - 4,648
+     - 4,635
      - 73
      - 97.6 %
      - 99.2 %

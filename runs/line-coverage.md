@@ -204,3 +204,25 @@ the channel's start without a permission. Three lines of the mended files are mi
 the two branches of the ring registers' window reads taken while a lane is posting the
 entry (`ring_regs.sv:239` and `253`) and a staging port's abort count stepping down
 (`stg_port.sv:127`).
+
+## At 47824af
+
+`flow/coverage.sh 4` at 47824af, with the toggle synchronizer's settling cycles and the
+check toggle's power-on reset of 037d92c (`runs/check-toggle.md`) and 43 CI cases
+(`sdram_check_count` and `reset_core_bytes` joined the list). Every case passed under
+coverage, and the step passed, in 20 min 56 s beside a routing run:
+
+```
+rtl/common                    71      71    100.0       0     100.0      56      56
+rtl/host                     674     607     90.1      62      99.2     370     302
+rtl/staging                 1198    1190     99.3       0      99.3     608     602
+rtl/wrap                     229     226     98.7       1      99.1     168     165
+total                       4635    4524     97.6      73      99.2    2765    2664
+line coverage 97.6 % of all 4635 lines, 99.2 % of the 4562 lines that are not waived (73 waived)
+PASS: line coverage 99.2 % without waived lines
+```
+
+Every line of `pulse_sync.sv` is hit, the settling cycles among them. 38 lines that are not
+waived stay missed, as at 53b3882. The line count fell by 13 against 53b3882, because the
+two FIFO cores now share one copy of the reset handshake (`cdc_reset_handshake.sv`, 17
+lines).
