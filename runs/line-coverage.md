@@ -223,6 +223,7 @@ PASS: line coverage 99.2 % without waived lines
 ```
 
 Every line of `pulse_sync.sv` is hit, the settling cycles among them. 38 lines that are not
-waived stay missed, as at 53b3882. The line count fell by 13 against 53b3882, because the
-two FIFO cores now share one copy of the reset handshake (`cdc_reset_handshake.sv`, 17
-lines).
+waived stay missed, 38 as at 53b3882. The line count fell by 13 against 53b3882: the
+wrappers lost 17 lines and the common units gained 4, as the two FIFO cores have shared one
+copy of the reset handshake (`cdc_reset_handshake.sv`, 17 lines) since 7296843 and
+`pulse_sync` gained its settling flops.
