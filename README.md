@@ -64,11 +64,11 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route, timing and netlist figures are from commit feb122a. Its RTL differs from
-this commit's only in the reset handshake that the two dual-clock FIFO cores now share
-(`cdc_reset_handshake`), proven equal to each core's copy by yosys
-(`runs/reset-mends.md`). The line coverage is from 53b3882, the full-length runs from be9b015
-and the CI figures from 7296843, unless a record says otherwise.
+place-and-route and timing figures are from commit 64109ad and the netlist smoke run from
+037d92c, whose RTL and synthesized netlist are this commit's (64109ad changed only the
+floorplan). The line coverage is from 47824af, the full-length runs from be9b015 (RTL before
+the reset handshakes of 7296843 and the toggle mend of 037d92c, not run again since) and the
+CI figures from CI_COMMIT, unless a record says otherwise.
 
 Met:
 
@@ -77,16 +77,16 @@ Met:
   training, the MDIO master, the trace unit with 1,024 samples of 360 bits, every one of the
   244 ports with its pin and I/O standard (`doc/pin_plan.rst`, checked against the
   synthesized ports in CI).
-- The full image places and routes on the LFE5U-85F-8BG756 (66,826 of 83,640 logic cells,
+- The full image places and routes on the LFE5U-85F-8BG756 (66,942 of 83,640 logic cells,
   80 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds, and
-  every seed meets every clock: core_clk 65.0 to 68.0 MHz against 50, sdram_clk 145.6 to
-  155.7 MHz against 142.857, the receive clocks 150.7 to 193.4 MHz and tx_clk 187.9 to
-  214.0 MHz against 125, usb_clk 161.1 to 169.4 MHz against 60. `make timing` passes the
+  every seed meets every clock: core_clk 66.3 to 69.7 MHz against 50, sdram_clk 149.5 to
+  161.4 MHz against 142.857, the receive clocks 155.7 to 184.9 MHz and tx_clk 178.4 to
+  191.4 MHz against 125, usb_clk 150.3 to 159.4 MHz against 60. `make timing` passes the
   release rule: no hold violation reported, every Gray-coded crossing within its bound
-  (3.07 ns at most against 7.0 ns), every other crossing within its row, and every reset
+  (3.89 ns at most against 7.0 ns), every other crossing within its row, and every reset
   crossing landing in a synchronizer that its row of the plan names, with none from the
   SDRAM or USB domain into the core (`runs/pnr-full.md`, placement in
-  `runs/placement-feb122a-s1.png`). `make bitstream` packs seed 1; the bitstream has not
+  `runs/placement-64109ad-s1.png`). `make bitstream` packs seed 1; the bitstream has not
   been loaded on a board.
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. Every CI case passes on
@@ -104,9 +104,13 @@ Met:
   on every SDRAM channel (`reset_core_staging`, with a refresh-interval check on every
   channel), losses of PLL B's lock at four phases of the core clock and against a host
   DATA access (`lock_loss_phases`, `lock_loss_host`), a CLOSE swept over a capsule in the
-  post FIFO (`close_discard_count`) and every hole of the register map (`reg_holes`).
+  post FIFO (`close_discard_count`), every hole of the register map (`reg_holes`), the
+  periodic check counters through an SDRAM-domain and a core-domain reset
+  (`sdram_check_count`) and host bytes waiting in the bridge through a core-domain reset
+  (`reset_core_bytes`).
 - The testbench asserts on both views that no port takes a transfer while its logic is in
-  reset, that the tail copy is current at every OPEN, that head copies lag by exactly two
+  reset, nor after the bound that the interface note gives for a reset on the other side of
+  a crossing (Resets against traffic and accesses), that the tail copy is current at every OPEN, that head copies lag by exactly two
   cycles, that the lanes see a far-side reset a cycle late and that the far-side reset
   changes only at a core clock edge two or three edges after the SDRAM reset, each seen to
   fail on a planted fault in CI (`tb/plant_checks.sh`).
@@ -122,13 +126,13 @@ Met:
   be9b015). The rates were
   measured at f8741b2 (consumer at 464 to 466 MB/s against 470 MB/s offered, 6.23 M
   entries/s, `runs/long-runs.md`); the rate instrumentation was not run again since.
-- The smoke case passes on the synthesized netlist of feb122a with the reads of the RTL
+- The smoke case passes on the synthesized netlist of 037d92c with the reads of the RTL
   (`make netlist-smoke`, `runs/netlist-smoke.md`), and the four-state Icarus run of the top
   level shows no unknown value on any control output from power-up through the SDRAM
   initialization, the MDIO bring-up, one OPEN and two frames (`make fourstate`, in CI,
   `runs/fourstate.md`).
 - Line coverage of the RTL (wrappers of both views included) over the CI cases on both views,
-  merged, is 97.6 % of all 4,648 lines and 99.2 % of the 4,575 lines that are not waived,
+  merged, is 97.6 % of all 4,635 lines and 99.2 % of the 4,562 lines that are not waived,
   against the 90 % target. The 73 waived lines (constant functions run at elaboration,
   unused state codes, a tied-off PLL reset and a word-index limit) are listed with their
   reasons in `tests/coverage_waivers.txt` (`make coverage`, `doc/verification.rst`,
@@ -161,6 +165,8 @@ Open:
 - Logic and block RAM use exceed the customer's estimates (Known issues, item 2).
 - `replay_alone`: one connection alone at line rate behind a full replay backlog outruns
   replay on the FPGA view (Known issues, item 10).
+- Top-level runs with some seeds other than CI's fail at power-on, on either view (Known
+  issues, item 19).
 - The items listed below.
 
 ## Known issues
@@ -170,15 +176,17 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 1. The image routes only with router1 and the block RAM floorplan of `flow/floorplan.py`.
    Router2 stops converging at about 9,500 overused wires, and without the floorplan the
    placer scatters each unit's block RAMs over the die (`runs/pnr-full.md`). Routing takes
-   23 to 45 minutes a seed at feb122a. The SDRAM clock's margin rests on the placer keeping
-   each channel's logic near its pins and each write-data FIFO's first flop next to its block
-   RAM, which could be the block RAM's own output register if the inference used it.
+   31 to 33 minutes a seed at 64109ad. The floorplan also binds each write-data FIFO's first
+   flop (`mem_copy`) beside its block RAMs, which the placer had put up to 61 columns away,
+   a miss of sdram_clk on two seeds of 037d92c. The block RAM's own output register would do
+   the same without a floorplan if the inference used it. The SDRAM clock's margin still
+   rests on the placer keeping each channel's logic near its pins.
 2. Logic use exceeds the estimates (`doc/specification.rst`, Resources, measured at commit
    db04213 and not measured per unit since): ring manager 12,368 LUT4 equivalents against
    4,500 then (10,365 packed cells out of context after the banked array, `runs/ooc-ring.md`),
    staging memory 8,841 against 5,000 with 24 block RAMs against 12, register bus and host
    side 5,838 against 3,000. The lanes are below their estimate (7,908 against 9,900 each).
-   The whole image packs to 66,826 logic cells at feb122a against 55,600 LUTs estimated,
+   The whole image packs to 66,942 logic cells at 037d92c against 55,600 LUTs estimated,
    with the read-capture training (about 1,900 LUT4), the MDIO master and the replay order
    added since, and uses 182 block RAMs against 154.
 3. SDRAM efficiency is about 71 % with the channels saturated and the consumer gets 479 to
@@ -270,13 +278,16 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     OPEN and `reset_core` once through the pins, behind an OPEN that waits for the tail-copy
     clear after a core reset. No top-level case places a field write behind an OPEN that
     does not wait.
-15. sdram_clk's margin depends on the seed. At feb122a every seed meets it, seed 2 by 1.9 %
-    (145.58 MHz), while at 15ad0ab seed 2 missed it at 127.39 MHz, with its worst path
-    across channel 2's controller from row 76 to row 21 and back. On the other seeds of
-    15ad0ab the worst path was channel 2's training compare result, placed near PLL B at the
-    top while the command logic sits near the pins at the bottom. A floorplan region for each
-    channel's controller or a register on the compare result is the fix in view; neither was
-    tried. The SDRAM image alone
+15. sdram_clk's margin depends on the seed. At 64109ad every seed meets it, the worst by
+    4.6 % (149.45 MHz on seed 2), short of the third that a unit keeps out of context. Its
+    worst paths are routing across the SDRAM logic, from a sequencer into channel 0's
+    controller (5.2 ns of routing in 6.7 ns) or from a channel's training logic into its
+    controller. At 15ad0ab seed 2 missed it at 127.39 MHz across channel 2's controller,
+    whose training compare result the placer had put near PLL B at the top while the
+    command logic sits near the pins at the bottom. A floorplan region for each channel's
+    controller or a register on the compare result is the fix in view. Regions did not
+    legalize in the analytic placer when tried for the FIFO copy flops (`runs/pnr-full.md`),
+    and no register was tried. The SDRAM image alone
     (`flow/sdram_image/run.sh`) missed 142.857 MHz on seeds 1 and 2 at 40b5332 in the same
     way (`runs/sdram-image.md`).
 16. A slave that answers the register bus after its 4,096-cycle time-out has that answer
@@ -299,6 +310,25 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     about 100 ns were reasoned about, not simulated. nextpnr does not time the reset-to-output
     arcs of the flops that hold each FIFO side in reset. The first command byte after a USB
     reset now comes 12 bridge cycles after its end in `reset_usb` (the testbench allows 14).
+    The bridge may take bytes from `usb_d` in the first seven `usb_clk` edges of a
+    core-domain reset, and they are lost (`doc/interface.rst`, Resets against traffic and
+    accesses). Over 16 seeds a view, `reset_core_bytes` saw 21 such bytes on the ASIC view
+    and 20 on the FPGA view, the last at edge 6. No plant exercises a byte sent or a FIFO
+    side moving during a USB-domain reset, or the transmit FIFO's core side during a
+    core-domain reset.
+19. The top-level runs start every flop at a random value and CI runs seed 1 only. With
+    other seeds some runs fail at power-on, before any case traffic: `reset_core_bytes`
+    fails on the ASIC view with seeds 2, 7 and 13 (MDIO_STATUS reads random values such as
+    `ca780002` at bring-up) and on the FPGA view with seeds 8 and 11 (read-capture errors
+    and a measured `sdram_clk` period of 0 ns), and `smoke` fails in the same way with seed
+    2 on the ASIC view and seeds 8 and 11 on the FPGA view. Other cases were not run with
+    other seeds. In the ASIC view the
+    MDIO master's frame side runs on the housekeeping clock, which stands still while the
+    core reset holds its divider. Our reading is that Verilator gives a flop with an
+    asynchronous reset its reset only at a falling edge of the reset or at an edge of its
+    clock, so a reset that is low from time 0 leaves those flops at their random values,
+    which a chip's level-sensitive reset would clear. This was not confirmed by a run with the
+    reset pulsed, and the FPGA view's failures were not traced.
 
 ## Tools
 
