@@ -22,8 +22,8 @@ bound of 7.
 
 `reset_core_bytes` writes RESET_CTRL = 0x100 with 1,500 bytes of 0x00 sent straight behind
 it, so that bytes wait in the bridge chip through the reset. Bytes taken from `usb_d` after
-the fall of `host_rst_n`, seeds 1 to 16 on each view (branch head e103a62, whose testbench
-is this commit's):
+the fall of `host_rst_n`, seeds 1 to 16 on each view, on the testbench merged in cb20d5e
+before its last edits, which renamed variables and changed plant code only:
 
 | View | Runs with bytes | Bytes by seed 1 to 16 | Total | Latest edge |
 |---|---|---|---|---|

@@ -39,3 +39,13 @@ channel 1. The ASIC view has no SDRAM, skips the damage and checks 0.
 On 037d92c the ASIC view passed at staging latencies 2 and 40 with reads identical to the
 FPGA view's (557 reads) on seeds 1, 3, 4 and 5. Seed 2 fails on the ASIC view in the first
 MDIO status read, in this case and in `smoke` on both commits (README, Known issues).
+
+## Layout
+
+`make pnr` on the netlist of 037d92c missed sdram_clk on seeds 1 and 2, on a write-data
+FIFO's copy flop that the placer had put far from its block RAM, not on the mended logic.
+The floorplan of 64109ad binds those flops beside their memories, and every seed then met
+every clock, with `make timing` passing the release rule (`runs/pnr-full.md`). The netlist
+smoke run passes on the netlist of 037d92c (`runs/netlist-smoke.md`), line coverage at
+47824af hits every line of `pulse_sync.sv` (`runs/line-coverage.md`), and `make fourstate`
+at 1512eeb passed (319 passed, no unknown output, the planted unknown caught).

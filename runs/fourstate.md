@@ -72,3 +72,14 @@ FIFO): 319 passed, 0 failed, 0 unknown values on the checked outputs, and the pl
 unknown caught. The training in Icarus still ends at
 register 0x4E08080B on every channel, against the prediction's latency 4.5 cycles, steps 12
 to 27, and the run still prints that difference without counting it.
+
+## At 1512eeb
+
+`make fourstate` with the toggle synchronizer's settling cycles of 037d92c, 2 min 28 s of
+wall time beside four place-and-route seeds:
+
+```
+319 passed, 0 failed
+four-state watch: 0 unknown values on the checked outputs
+caught  planted unknown on led[3]
+```
