@@ -11,16 +11,25 @@ failed=0
 
 # The runs stop at a time-out shortly after the point where the check must fire, because the
 # script's own checks fail from there on and would wait out their polls.
+# run_plant leaves the run's exit status in status, its output in log and the simulation's
+# log in sim_log, which is removed first so that a run that never starts finds none.
+run_plant() {
+  local fault=$1 case_name=$2 limit_us=$3
+  log=build/tb/asic/plant-$fault.txt
+  sim_log=build/tb/asic/plant-$fault.log
+  rm -f "$sim_log"
+  tb/run.sh --view asic --no-build --run "plant-$fault" --data-limit 512 \
+    "tests/cases/$case_name.traffic" +plant="$fault" +timeout_us="$limit_us" > "$log" 2>&1
+  status=$?
+}
+
 plant() {
   local fault=$1 case_name=$2 limit_us=$3 message=$4
   local checker=${5:-"ERROR reset_checks:"}
-  local log=build/tb/asic/plant-$fault.txt
-  rm -f "build/tb/asic/plant-$fault.log"
-  tb/run.sh --view asic --no-build --run "plant-$fault" --data-limit 512 \
-    "tests/cases/$case_name.traffic" +plant="$fault" +timeout_us="$limit_us" > "$log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -q "$checker .*$message" "build/tb/asic/plant-$fault.log"; then
-    echo "PASS plant $fault on $case_name: $(grep -m1 "$checker" "build/tb/asic/plant-$fault.log")"
+  local log sim_log status
+  run_plant "$fault" "$case_name" "$limit_us"
+  if [ $status -ne 0 ] && grep -q "$checker .*$message" "$sim_log"; then
+    echo "PASS plant $fault on $case_name: $(grep -m1 "$checker" "$sim_log")"
     passed=$((passed + 1))
   else
     echo "FAIL plant $fault on $case_name: exit $status, no '$message' from '$checker'"
@@ -44,12 +53,8 @@ plant first_frame reset_rx 300 "did not start in the first receive cycle"
 # transfer and no message of the reset checks, whatever else fails.
 allowed() {
   local fault=$1 case_name=$2 limit_us=$3 marker=$4
-  local log=build/tb/asic/plant-$fault.txt
-  local sim_log=build/tb/asic/plant-$fault.log
-  rm -f "$sim_log"
-  tb/run.sh --view asic --no-build --run "plant-$fault" --data-limit 512 \
-    "tests/cases/$case_name.traffic" +plant="$fault" +timeout_us="$limit_us" > "$log" 2>&1
-  local status=$?
+  local log sim_log status
+  run_plant "$fault" "$case_name" "$limit_us"
   if grep -q "reset_checks: planted transfer at $marker" "$sim_log" 2> /dev/null &&
      ! grep -q "ERROR reset_checks:" "$sim_log"; then
     echo "PASS plant $fault on $case_name: transfer at $marker taken without a reset check message (exit $status)"
