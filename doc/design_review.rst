@@ -367,7 +367,8 @@ the plan alone, before its RTL was written.
      - The testbench's window prediction applies the same rule in every FPGA-view case and
        in ``make sim-sdtrain`` (31 runs pass at 40b5332, the shortest run 8 steps). Every
        periodic check read is checked by the testbench, which was seen to fail on a planted
-       fault. Counters 170 to 172 are read by no case.
+       fault. ``sdram_check_count`` makes one check fail on each channel and reads counters
+       170 to 172 after an SDRAM-domain and after a core-domain reset.
    * - 27
      - At latency 5 the read-to-write turnaround is not derived. Word 7 is captured at
        edge 12, where a WRITE 12 cycles after the READ starts to drive the pins, and a long
