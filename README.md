@@ -68,7 +68,7 @@ place-and-route and timing figures are from commit 64109ad and the netlist smoke
 037d92c, whose RTL and synthesized netlist are this commit's (64109ad changed only the
 floorplan). The line coverage is from 47824af, the full-length runs from be9b015 (RTL before
 the reset handshakes of 7296843 and the toggle mend of 037d92c, not run again since) and the
-CI figures from bb4fc80, unless a record says otherwise.
+CI figures from e14f9a9, unless a record says otherwise.
 
 Met:
 
@@ -154,9 +154,9 @@ Met:
   (`runs/ooc-sdram.md`; 184.5 to 196.4 MHz on four seeds with the epoch mend, one of them
   under 190), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
   292.8 and 305.9 MHz, trace unit 103.3 to 108.0 MHz (all grade 8).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at bb4fc80: 63
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at e14f9a9: 63
   passed, 0 failed, 43 CI cases on three runs each, the planted faults 10 of 10 and the
-  reset plants 24 of 24, in 20 minutes 41 s on this machine.
+  reset plants 24 of 24, in 21 minutes 43 s on this machine.
 
 Open:
 
