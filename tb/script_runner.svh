@@ -660,6 +660,26 @@
 `endif
   endtask
 
+  // SDRAM_TRAIN_FAIL makes every read of the training row in a channel's SDRAM model carry a
+  // wrong bit, so that the trainings after it fail at every step, and SDRAM_TRAIN_MEND ends
+  // that. The ASIC view has no training and skips both.
+  task automatic block_training(input int channel, input logic blocked);
+`ifdef TB_VIEW_ASIC
+    $display("[%0t] %s skipped in this view", $realtime, blocked ? "SDRAM_TRAIN_FAIL" : "SDRAM_TRAIN_MEND");
+`elsif TB_VIEW_STUB
+    $display("[%0t] %s skipped in this view", $realtime, blocked ? "SDRAM_TRAIN_FAIL" : "SDRAM_TRAIN_MEND");
+`else
+    logic done;
+    case (channel)
+      0:       u_sdram0.block_training(blocked, done);
+      1:       u_sdram1.block_training(blocked, done);
+      default: u_sdram2.block_training(blocked, done);
+    endcase
+    if (blocked) check(done, $sformatf("SDRAM_TRAIN_FAIL: the training of channel %0d is already blocked", channel));
+    else check(done, $sformatf("SDRAM_TRAIN_MEND: the training of channel %0d is not blocked", channel));
+`endif
+  endtask
+
   task automatic run_sdram_damage(inout logic ok);
     logic [31:0] channel;
     logic [31:0] bank;
@@ -914,6 +934,14 @@
       end
       line_end(ok);
       if (ok && !dry_run) mend_sdram(first);
+    end else if (command == "SDRAM_TRAIN_FAIL" || command == "SDRAM_TRAIN_MEND") begin
+      hex_argument("channel", 1, first, ok);
+      if (ok && first > 2) begin
+        parse_error("no such channel");
+        ok = 1'b0;
+      end
+      line_end(ok);
+      if (ok && !dry_run) block_training(first, command == "SDRAM_TRAIN_FAIL");
     end else if (command == "VIEW") begin
       run_view(ok);
     end else if (command == "USB_BYTES") begin

@@ -125,6 +125,7 @@ module sdram_model #(
   logic [23:0] damage_address;
   logic [31:0] damage_value;      // the word as damaged
   logic [31:0] damage_original;
+  logic        training_blocked;  // reads of the training row carry a wrong bit (SDRAM_TRAIN_FAIL)
 
   typedef enum int {INIT_POWER_UP, INIT_PRECHARGE, INIT_REFRESH_MRS, INIT_DONE} init_e;
   init_e init_state;
@@ -265,6 +266,7 @@ module sdram_model #(
     count_write         = 0;
     count_refresh       = 0;
     damage_set          = 1'b0;
+    training_blocked    = 1'b0;
     random_state        = 32'h9E37_79B9 + CHANNEL;
     void'($value$plusargs("sdram_print_limit=%d", print_limit));
     read_path     = READ_PATH_DELAY;
@@ -327,6 +329,24 @@ module sdram_model #(
   function automatic logic damage_in_place();
     return damage_set && mem[damage_address] == damage_value;
   endfunction
+
+  // BLOCKED TRAINING
+  // Every beat read from the training row (bank 0, row 8191) has bit 0 inverted while the
+  // training is blocked, so that no step of a training, nor the confirming trial or a
+  // periodic check, reads the pattern back. No pattern word differs from another in a
+  // single bit, so the flipped word matches none at any latency. A loss of contents keeps
+  // the block, because it must last through the SDRAM-domain resets that start a training.
+  localparam logic [14:0] TRAINING_ROW = {2'b00, 13'h1FFF};
+
+  task automatic block_training(input logic blocked, output logic ok);
+    ok = training_blocked != blocked;
+    training_blocked = blocked;
+    if (ok && blocked)
+      $display("[%0t] sdram%0d: reads of the training row carry a wrong bit from here", $realtime,
+               CHANNEL);
+    else if (ok)
+      $display("[%0t] sdram%0d: reads of the training row are right again", $realtime, CHANNEL);
+  endtask
 
   // Refresh checks pause from here to the end of the next initialization.
   task automatic pause_refresh_checks();
@@ -737,6 +757,8 @@ module sdram_model #(
     if (next_valid) begin
       beat_valid[next_edge % 16] = 1'b0;
       next_data   = mem[beat_address[next_edge % 16]];
+      if (training_blocked && beat_address[next_edge % 16][23:9] == TRAINING_ROW)
+        next_data = next_data ^ 32'd1;
       next_enable = ~dqm_history[(edge_count - 1) % 4];
     end
     if (edge_enable != 4'b0000 && next_enable == 4'b0000 && board >= 0.0 &&

@@ -173,7 +173,8 @@ module tb_top;
   // stepper's counts with the steps that the PLL model has taken. A step whose capture edge
   // lies within 2 ps of an eye edge may go either way, so a result must equal the one
   // predicted with such steps failing or the one with them passing. A failed channel is
-  // compared on its failed bit alone.
+  // compared on its failed bit alone. A channel whose model blocks the training
+  // (SDRAM_TRAIN_FAIL) is predicted with every step failing.
 `ifdef TB_VIEW_FPGA
   localparam int  TRAIN_FIRST  = 8;
   localparam int  TRAIN_LAST   = 27;
@@ -193,7 +194,7 @@ module tb_top;
   } capture_t;
 
   function automatic capture_t predicted(input real read_path, input real setup, input real hold,
-                                         input logic edges_pass);
+                                         input logic edges_pass, input logic blocked);
     capture_t result;
     int best_length, best_first, best_latency;
     best_length  = 0;
@@ -213,6 +214,7 @@ module tb_top;
         capture   = 3.5 * (7 + l);
         if (edges_pass) pass = capture >= eye_open - EYE_SLACK && capture <= eye_close + EYE_SLACK;
         else pass = capture > eye_open + EYE_SLACK && capture < eye_close - EYE_SLACK;
+        if (blocked) pass = 1'b0;
         if (pass) begin
           if (run_length == 0) run_first = k;
           run_length++;
@@ -240,10 +242,10 @@ module tb_top;
   endfunction
 
   task automatic check_capture(input int channel, input logic [31:0] register, input real read_path,
-                               input real setup, input real hold);
+                               input real setup, input real hold, input logic blocked);
     capture_t strict, loose;
-    strict = predicted(read_path, setup, hold, 1'b0);
-    loose  = predicted(read_path, setup, hold, 1'b1);
+    strict = predicted(read_path, setup, hold, 1'b0, blocked);
+    loose  = predicted(read_path, setup, hold, 1'b1, blocked);
     if (same(strict, register) || same(loose, register)) begin
       $display("[%0t] sdram%0d: read capture %s, step %0d, latency %0d half cycles, run %0d to %0d (read path %0.3f ns, setup %0.3f, hold %0.3f)",
                $realtime, channel, register[31] ? "failed" : "trained", register[4:0], register[11:8],
@@ -323,9 +325,12 @@ module tb_top;
   initial forever begin
     wait (training_settled);
     check_steps();
-    check_capture(0, u_dut.sdram_capture[0], u_sdram0.read_path, u_sdram0.capture_setup, u_sdram0.capture_hold);
-    check_capture(1, u_dut.sdram_capture[1], u_sdram1.read_path, u_sdram1.capture_setup, u_sdram1.capture_hold);
-    check_capture(2, u_dut.sdram_capture[2], u_sdram2.read_path, u_sdram2.capture_setup, u_sdram2.capture_hold);
+    check_capture(0, u_dut.sdram_capture[0], u_sdram0.read_path, u_sdram0.capture_setup, u_sdram0.capture_hold,
+                  u_sdram0.training_blocked);
+    check_capture(1, u_dut.sdram_capture[1], u_sdram1.read_path, u_sdram1.capture_setup, u_sdram1.capture_hold,
+                  u_sdram1.training_blocked);
+    check_capture(2, u_dut.sdram_capture[2], u_sdram2.read_path, u_sdram2.capture_setup, u_sdram2.capture_hold,
+                  u_sdram2.training_blocked);
     wait (!training_settled);
   end
 `endif

@@ -107,13 +107,15 @@ the destination MAC through the FCS. The runner adds these operations. The gener
 | `SEND_AT_RX_END <port> <count>` | releases frames that start at the first receive clock edge after the port's MAC write side leaves reset |
 | `SDRAM_DAMAGE <channel> <bank> <row> <column> <bit>` | inverts one bit of a word in the channel's SDRAM model, once the model holds no other damaged word (FPGA and netlist views) |
 | `SDRAM_MEND <channel>` | puts the damaged word back, and fails if there is none or if it was written in between (FPGA and netlist views) |
+| `SDRAM_TRAIN_FAIL <channel>`, `SDRAM_TRAIN_MEND <channel>` | inverts bit 0 of every beat that the channel's SDRAM model reads from the training row (bank 0, row 8191) until the mend, and fails if the row is already in that state (FPGA and netlist views) |
 | `VIEW <view> <operation>` | runs an `R` or `POLL` line in the `FPGA` (also netlist) or `ASIC` view only, checked but kept out of the reads log |
 | `PLL_UNLOCK <event> <ps> <ns>` | drops PLL B's lock `<ps>` after a rising `core_clk` edge and raises it again `<ns>` later, and returns at once. The edge is the next one (`CORE`), the one at which staging requester r raises a request (`REQUEST<r>`), the next one at which r's request is taken (`ACCEPT<r>`), or the one at which the host link raises a bus request for the staged-data DATA register (`DATA`) |
 
 `POLL` takes an optional fifth argument, the time in ns from the start of one read to
 the start of the next, where it would otherwise read again at once. The ASIC view skips
-`SDRAM_DAMAGE` and `SDRAM_MEND` with a message, since its staging memory has no SDRAM, and
-a loss of contents forgets the damage. A `VIEW` line is for a register whose value depends
+`SDRAM_DAMAGE`, `SDRAM_MEND`, `SDRAM_TRAIN_FAIL` and `SDRAM_TRAIN_MEND` with a message,
+since its staging memory has no SDRAM, and a loss of contents forgets the damage but not a
+blocked training row. A `VIEW` line is for a register whose value depends
 on that difference, such as the periodic check counters (170 to 172), which the ASIC view
 reads as 0. Its reads stay out of the reads log, so the logs of the two views still
 compare, and each view checks its own value.
@@ -459,7 +461,10 @@ The testbench also compares the read-capture training of each channel, every tim
 three have finished, with the window predicted from the SDRAM model's round trip, setup and
 hold (FPGA view only). A result must equal the prediction made with steps whose capture
 edge lies within 2 ps of an eye edge failing, or the one with them passing. A failed
-channel is compared on its failed bit alone. At the same moments the stepper's count of
+channel is compared on its failed bit alone. A channel whose training row is blocked
+(`SDRAM_TRAIN_FAIL`) is predicted with every step failing, which was seen to fail once in
+`sdram_train_count` on a copy of the testbench that left the block out of channel 0's
+prediction (`ERROR read capture: register c0000012, expected failed 0`). At the same moments the stepper's count of
 each forwarded clock is compared with the net steps of the PLL model. Every periodic check
 read that does not compare is an error, unless the script has damaged a word of burst B
 (bank 0, row 8191, columns 0 to 7) in that channel's SDRAM model and the word still holds
