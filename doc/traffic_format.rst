@@ -88,7 +88,8 @@ Connections and host operations
    * - ``counters <n> [<n> ...]``
      - Polls each named event counter for the count that the model predicts at this
        point. Not after ``after``, since a count lags its event, and only for counters
-       that the scenario checks or for 170 to 172 (see ``check_mismatch``).
+       that the scenario checks or for 167 to 172 (see ``check_mismatch`` and
+       ``train_fail``).
    * - ``check_mismatch <c> [<c> ...]``
      - Makes the next periodic read-capture check of each SDRAM channel ``c`` fail. The
        script inverts bit 0 of word 3 of burst B (bank 0, row 8191, column 3) in the
@@ -97,6 +98,22 @@ Connections and host operations
        and reads counters 170 to 172. The counts hold for the FPGA view. The ASIC view has
        no SDRAM and reads 0, so a count other than 0 is read by a ``VIEW`` line for each
        view, here and in ``counters`` and the final checks, which then include 170 to 172.
+   * - ``train_fail <c> [<c> ...]``
+     - Reads ``SDRAM_CAPTURE`` of every channel as trained, holds the SDRAM domain in reset
+       for 1,000 ns and, inside the hold, makes every read of bank 0, row 8191 in the SDRAM
+       model of each channel ``c`` carry a wrong bit (``SDRAM_TRAIN_FAIL``). The training
+       after the release then fails at every step. The script polls every channel's done
+       bit, reads ``SDRAM_CAPTURE`` c as 0xC0000012 (failed, step 18, no run), STATUS[11:8]
+       with those channels not initialized and staging not ready, and, 10 µs later,
+       counters 167 to 169 with one count for each failed channel. The ASIC view has no
+       training, skips the block and reads done, staging ready and 0, each by ``VIEW``
+       lines. The final checks then include 167 to 169. Until ``train_mend`` the scenario
+       has no frames and only ``counters``, ``wait`` and ``core_reset`` without ``button``
+       or ``first``, after which the capture registers, STATUS and counters 167 to 169
+       are read again.
+   * - ``train_mend``
+     - Ends the block of every channel inside another 1,000 ns SDRAM-domain hold, polls
+       staging ready, reads every channel trained and counters 167 to 169 unchanged.
    * - ``sdram_reset [hold <ns>] [first <access>] [host_access <addr>]``
      - Holds the SDRAM domain in reset (``RESET_CTRL[5]``) for ``hold`` ns
        (default 20,000, at least 1,000), checks that staging ready
@@ -539,6 +556,9 @@ decimal. Lines starting with ``#`` are comments.
    * - ``SDRAM_DAMAGE <channel> <bank> <row> <column> <bit>``, ``SDRAM_MEND <channel>``
      - Inverts one bit of a word in the channel's SDRAM model, and puts the word back.
        The ASIC view skips both.
+   * - ``SDRAM_TRAIN_FAIL <channel>``, ``SDRAM_TRAIN_MEND <channel>``
+     - Inverts bit 0 of every beat that the channel's SDRAM model reads from bank 0, row
+       8191, from here on, and stops doing so. The ASIC view skips both.
    * - ``VIEW FPGA|ASIC <operation>``
      - Runs an ``R`` or ``POLL`` in the named view only and leaves its reads out of the
        reads log.
@@ -957,6 +977,14 @@ full-length runs outside CI.
      - 0 µs
      - periodic read-capture checks of all three channels made to fail, counters 170
        to 172 across an SDRAM-domain reset and a core-domain reset
+   * - sdram_train_count
+     - none
+     - 0
+     - 0
+     - 0
+     - 0 µs
+     - read-capture trainings of channels 0 and 2 made to fail, counters 160 to 172
+       after a core-domain reset, a passing training after the block is lifted
    * - linerate_8k
      - 0 to 3
      - 5,808
@@ -1021,7 +1049,11 @@ the consumer takes. Counter 181 (register bus time-outs) is not checked, since o
 ASIC view's staging model can be slowed past the time-out. The periodic check counters
 (170 to 172) count each ``check_mismatch`` of their channel, are left alone by an
 ``sdram_reset`` or ``lock_loss`` and cleared by a ``core_reset``. They are predicted for
-the FPGA view, and the ASIC view, which has no SDRAM, reads 0. The model does not cover
+the FPGA view, and the ASIC view, which has no SDRAM, reads 0. The same holds for the
+training counters (167 to 169), which count each channel of a ``train_fail`` once. A
+``core_reset`` clears them and keeps the failed trainings, because it repeats none. The
+far-side reset stays up in the FPGA view after a failed training, so the SDRAM-domain
+reset of ``train_mend`` counts on 166 in the ASIC view alone. The model does not cover
 staging aborts, error injection or the trace beyond the register checks.
 
 Trace lines leave the model's state alone, and the trace check, not the script, judges

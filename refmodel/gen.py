@@ -214,9 +214,12 @@ def run(scenario, data_limit=None):
 
 
 def checked_counters(scenario):
+    checked = md.CHECKED_EVENTS
+    if scenario.train_failures:
+        checked += md.TRAIN_EVENTS
     if scenario.check_mismatches:
-        return md.CHECKED_EVENTS + md.CHECK_EVENTS
-    return md.CHECKED_EVENTS
+        checked += md.CHECK_EVENTS
+    return checked
 
 
 def inject_word(engine):
@@ -452,14 +455,15 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         unchecked = unchecked_counters(scenario, engine)
         script.comment("event counters %s" % " ".join(str(n) for n in op[1]))
         for n in op[1]:
-            if n in md.CHECK_EVENTS:
-                check_count(script, engine, n, COMMAND_TIMEOUT_NS)
-                continue
-            if n not in md.CHECKED_EVENTS or n in unchecked:
+            if n not in md.VIEW_EVENTS and (n not in md.CHECKED_EVENTS or n in unchecked):
                 raise md.ModelError("counter %d is not predicted, so counters cannot read it" % n)
-            script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
+            check_count(script, engine, n, COMMAND_TIMEOUT_NS)
     elif kind == "check_mismatch":
         check_mismatch(engine, script, op[1])
+    elif kind == "train_fail":
+        train_fail(engine, script, op[1])
+    elif kind == "train_mend":
+        train_mend(engine, script)
     elif kind == "wait":
         script.lines.append("WAIT_NS %d" % op[1])
     elif kind == "stg_latency":
@@ -572,6 +576,9 @@ def host_operation(scenario, engine, script, op, bound_queues, management):
         script.lines.append("WAIT_NS %d" % CORE_RESET_SETTLE_NS)
         management.read_status = 0
         management.bring_up(script, range(NUM_PORTS))
+        if engine.training_failed:
+            script.comment("trainings after the core reset, which repeats none")
+            training_reads(engine, script)
     elif kind == "rx_hold":
         port = op[1]
         failed = engine.rx_hold(port)
@@ -639,13 +646,11 @@ CHECK_POLL_INTERVAL_NS = 2000
 
 
 def check_count(script, engine, n, timeout_ns=None):
-    """Counter 170 + c as predicted for the FPGA view. The ASIC view has no SDRAM and reads 0,
-    so a count other than 0 is read by a line for each view."""
+    """Counter n, read by a line for each view where the views count it differently, because
+    the ASIC view has no SDRAM (counters 166 to 172)."""
     address = COUNT_BASE + 4 * n
-    count = engine.counters[n]
-    views = [None] if count == 0 else ["FPGA", "ASIC"]
-    for view in views:
-        expect = count if view in (None, "FPGA") else 0
+    fpga, asic = engine.counters[n], engine.asic_count(n)
+    for view, expect in ([(None, fpga)] if fpga == asic else [("FPGA", fpga), ("ASIC", asic)]):
         if timeout_ns is None:
             script.read(address, expect, view=view)
         else:
@@ -668,6 +673,77 @@ def check_mismatch(engine, script, channels):
         script.lines.append("SDRAM_MEND %x" % channel)
     for n in md.CHECK_EVENTS:
         check_count(script, engine, n)
+
+
+# READ-CAPTURE TRAINING
+# The block goes into the SDRAM models while the domain is held in reset, so no periodic
+# check meets it, and the training after the release fails at every step. SDRAM_CAPTURE
+# then reads done and failed, the clock at step 18 and every other field 0. The ASIC view
+# has no training and reads done alone. Counts are read 10 us after the last event.
+SYS_CAPTURE = 0x000040
+CAPTURE_DONE = 0x40000000
+CAPTURE_DONE_FAILED = 0xC0000000
+CAPTURE_NOTHING_PASSED = 0xC0000012
+CHANNELS_INITIALIZED = 0x700
+TRAIN_HOLD_NS = 1000
+TRAINING_TIMEOUT_NS = 1000000
+COUNT_SETTLE_NS = 10000
+
+
+def train_fail(engine, script, channels):
+    script.comment("read-capture training of channel%s %s made to fail (FPGA view), SDRAM domain held "
+                   "in reset for %d ns" % ("s" if len(channels) > 1 else "",
+                                            " and ".join(str(c) for c in channels), TRAIN_HOLD_NS))
+    for channel in range(md.NUM_CHANNELS):
+        script.read(SYS_CAPTURE + 4 * channel, CAPTURE_DONE, CAPTURE_DONE_FAILED)
+    engine.train_fail(channels)
+    retrain(engine, script, ["SDRAM_TRAIN_FAIL %x" % c for c in channels])
+    for channel in range(md.NUM_CHANNELS):
+        script.poll(SYS_CAPTURE + 4 * channel, CAPTURE_DONE, CAPTURE_DONE, TRAINING_TIMEOUT_NS)
+    script.poll(SYS_STATUS, STAGING_READY, STAGING_READY, STAGING_READY_TIMEOUT_NS, view="ASIC")
+    training_reads(engine, script)
+
+
+def train_mend(engine, script):
+    channels = sorted(engine.training_failed)
+    script.comment("read-capture training of channel%s %s mended, SDRAM domain held in reset for %d ns"
+                   % ("s" if len(channels) > 1 else "", " and ".join(str(c) for c in channels), TRAIN_HOLD_NS))
+    engine.train_mend()
+    retrain(engine, script, ["SDRAM_TRAIN_MEND %x" % c for c in channels])
+    script.poll(SYS_STATUS, STAGING_READY, STAGING_READY, STAGING_READY_TIMEOUT_NS)
+    training_reads(engine, script)
+
+
+def retrain(engine, script, model_lines):
+    """An SDRAM-domain reset with the SDRAM models changed while the domain is held."""
+    engine.registers.sdram_reset()
+    script.write(SYS_RESET_CTRL, script.holds | HOLD_SDRAM)
+    script.lines += model_lines
+    script.lines.append("WAIT_NS %d" % TRAIN_HOLD_NS)
+    script.read(SYS_STATUS, 0, STAGING_READY)
+    script.write(SYS_RESET_CTRL, script.holds)
+
+
+def training_reads(engine, script):
+    """SDRAM_CAPTURE of every channel, STATUS[11:8] and, 10 us on, counters 167 to 169."""
+    failed = engine.training_failed
+    for channel in range(md.NUM_CHANNELS):
+        address = SYS_CAPTURE + 4 * channel
+        if channel in failed:
+            script.read(address, CAPTURE_NOTHING_PASSED, view="FPGA")
+            script.read(address, CAPTURE_DONE, view="ASIC")
+        else:
+            script.read(address, CAPTURE_DONE, CAPTURE_DONE_FAILED)
+    mask = STAGING_READY | CHANNELS_INITIALIZED
+    if failed:
+        trained = sum(0x100 << c for c in range(md.NUM_CHANNELS) if c not in failed)
+        script.read(SYS_STATUS, trained, mask, view="FPGA")
+        script.read(SYS_STATUS, mask, mask, view="ASIC")
+    else:
+        script.read(SYS_STATUS, mask, mask)
+    script.lines.append("WAIT_NS %d" % COUNT_SETTLE_NS)
+    for n in md.TRAIN_EVENTS:
+        check_count(script, engine, n, COMMAND_TIMEOUT_NS)
 
 
 def trace_operation(script, op):
@@ -704,10 +780,8 @@ def final_checks(engine, script, data_limit=None, free_queues=(), free_counters=
     script.comment("FINAL CHECKS")
     script.comment("event counters")
     for n in checked:
-        if n in md.CHECK_EVENTS:
+        if n in md.VIEW_EVENTS or n not in free_counters:
             check_count(script, engine, n, COMMAND_TIMEOUT_NS)
-        elif n not in free_counters:
-            script.poll(COUNT_BASE + 4 * n, engine.counters[n], FULL, COMMAND_TIMEOUT_NS)
 
     script.comment("connections")
     for c in range(md.NUM_CONN):

@@ -59,10 +59,14 @@ EV_RING_LOST_CONSUMED = 133
 EV_STG_BASE = 160
 EV_STG_FAR_RESET = 166
 STAGING_ABORT_EVENTS = tuple(range(EV_STG_BASE, EV_STG_BASE + 6))
-# Periodic read-capture check of channel 0 to 2. Only the FPGA view has SDRAM channels, so
-# these counts hold for that view, and the ASIC view reads 0.
+# Failed read-capture training and periodic check of channel 0 to 2. Only the FPGA view has
+# SDRAM channels, so these counts hold for that view, and the ASIC view reads 0.
+EV_STG_TRAIN_BASE = 167
+TRAIN_EVENTS = tuple(range(EV_STG_TRAIN_BASE, EV_STG_TRAIN_BASE + 3))
 EV_STG_CHECK_BASE = 170
 CHECK_EVENTS = tuple(range(EV_STG_CHECK_BASE, EV_STG_CHECK_BASE + 3))
+VIEW_EVENTS = TRAIN_EVENTS + CHECK_EVENTS
+NUM_CHANNELS = 3
 EV_SYS_BASE = 176
 CLOCK_LOSS_EVENTS = tuple(EV_SYS_BASE + k for k in range(NUM_PORTS))
 
@@ -237,6 +241,8 @@ class Engine:
         self.inject_written = 0                    # last value written to INJECT
         self.last_error = 0                        # LAST_ERROR
         self.slots = {}                            # slot -> (bytes, known flags)
+        self.training_failed = set()               # channels whose training failed (FPGA view)
+        self.far_resets_asic = 0                   # SDRAM-domain resets counted by the ASIC view alone
 
     # STAGED SLOTS
     # Each slot keeps the bytes that are certain to be in it. A posted capsule's data is, and
@@ -408,7 +414,11 @@ class Engine:
             before = getattr(self, "phase_counters", None)
             if before is None or before[EV_RING_CONSUMED] != self.counters[EV_RING_CONSUMED]:
                 self.unpredicted.add(EV_RING_LOST_CONSUMED)
-        self.counters[EV_STG_FAR_RESET] += 1
+        # After a failed training the far-side reset is still up, so the FPGA view sees no rise.
+        if self.training_failed:
+            self.far_resets_asic += 1
+        else:
+            self.counters[EV_STG_FAR_RESET] += 1
         for conn in range(NUM_CONN):
             ctx = self.contexts[conn]
             if self.state[conn] != OPEN or ctx is None:
@@ -424,6 +434,33 @@ class Engine:
         """A periodic check of the channel that did not compare. Nothing but its count changes,
         and neither an SDRAM-domain reset nor its release counts."""
         self.counters[EV_STG_CHECK_BASE + channel] += 1
+
+    def train_fail(self, channels):
+        """An SDRAM-domain reset whose training fails on the channels, each counted once in the
+        FPGA view. Their far side stays in reset, and staging stays not ready there."""
+        if self.training_failed:
+            raise ModelError("a training failed already, so train_fail must wait for train_mend")
+        self.sdram_reset()
+        for channel in channels:
+            self.counters[EV_STG_TRAIN_BASE + channel] += 1
+        self.training_failed = set(channels)
+
+    def train_mend(self):
+        """An SDRAM-domain reset after which every channel trains. A passing training counts
+        nothing."""
+        if not self.training_failed:
+            raise ModelError("train_mend without a failed training")
+        self.sdram_reset()
+        self.training_failed = set()
+
+    def asic_count(self, n):
+        """Counter n as the ASIC view reads it. That view has no training and no periodic check,
+        and it counts every SDRAM-domain reset on 166."""
+        if n in VIEW_EVENTS:
+            return 0
+        if n == EV_STG_FAR_RESET:
+            return self.counters[n] + self.far_resets_asic
+        return self.counters[n]
 
     def clock_stop(self, port):
         """Loss of the port's receive clock, declared after the frames before the stop."""
@@ -462,15 +499,18 @@ class Engine:
         self.rx_held[port] = False
 
     def core_reset(self, button=False):
-        """Core-domain reset, after every frame before it. Only the connection fields survive.
-        The button also resets the receive and SDRAM domains, which leaves nothing else."""
+        """Core-domain reset, after every frame before it. Only the connection fields survive,
+        and the SDRAM domain's trainings, which a core reset does not repeat. The button also
+        resets the receive and SDRAM domains, which leaves nothing else."""
         regs = self.regs
         stopped = self.clock_stopped
         unpredicted = self.unpredicted
+        training_failed = self.training_failed
         self.__init__()
         self.regs = regs
         self.clock_stopped = stopped
         self.unpredicted = unpredicted
+        self.training_failed = training_failed
 
     def recount_consumed(self):
         self.counters[EV_RING_CONSUMED] = sum(q.consumed() for q in self.queues)

@@ -132,6 +132,8 @@ class Scenario:
         self.start_speed = [1000] * NUM_PORTS
         self.speed = [1000] * NUM_PORTS
         self.check_mismatches = False   # counters 170 to 172 are checked at the end
+        self.train_failures = False     # and counters 167 to 169
+        self.training_failed = set()    # channels whose training fails until train_mend
 
     def byte_ns(self, port):
         return 8000 // self.speed[port]
@@ -305,12 +307,22 @@ def add_frame(scenario, port, frame):
         raise ValueError("port %d has its receive clock stopped (clock_start first)" % port)
     if port in scenario.rx_held:
         raise ValueError("port %d is held in reset (rx_release first)" % port)
+    if scenario.training_failed:
+        raise ValueError("no frame while a training fails, since staging is not ready (train_mend first)")
     frame.byte_ns = scenario.byte_ns(port)
     scenario.phase.frames[port].append(frame)
     scenario.phase.traffic_seen = True
 
 
+# Staging stays not ready in the FPGA view while a training fails, so only these host
+# operations go on, and a core reset only by RESET_CTRL without a first access.
+WHILE_TRAINING_FAILS = ("counters", "wait", "core_reset", "train_mend")
+
+
 def host_op(scenario, op):
+    if scenario.training_failed and (op[0] not in WHILE_TRAINING_FAILS or
+                                     op[0] == "core_reset" and (op[1] is not None or op[2] is not None)):
+        raise ValueError("%s while a training fails, since staging is not ready (train_mend first)" % op[0])
     if scenario.phase.late_ops:
         scenario.phase.late_ops[-1][1].append(op)
         return
@@ -773,6 +785,30 @@ def cmd_check_mismatch(scenario, words):
     scenario.check_mismatches = True
 
 
+def cmd_train_fail(scenario, words):
+    channels = [parse_int(w) for w in words]
+    if not all(0 <= c < 3 for c in channels) or len(set(channels)) != len(channels):
+        raise ValueError("train_fail takes different channels of 0 to 2")
+    if scenario.training_failed:
+        raise ValueError("train_fail names every channel at once, so train_mend comes first")
+    if scenario.phase.late_ops:
+        raise ValueError("train_fail comes before the traffic of its phase, since it reads counters")
+    host_op(scenario, ("train_fail", tuple(channels)))
+    scenario.train_failures = True
+    scenario.training_failed = set(channels)
+
+
+def cmd_train_mend(scenario, words):
+    if words:
+        raise ValueError("train_mend takes no arguments")
+    if not scenario.training_failed:
+        raise ValueError("train_mend without a train_fail before it")
+    if scenario.phase.late_ops:
+        raise ValueError("train_mend comes before the traffic of its phase, since it reads counters")
+    host_op(scenario, ("train_mend",))
+    scenario.training_failed = set()
+
+
 def cmd_inject(scenario, words):
     options = parse_options(words[1:], values={"word": parse_int}, lists=("bits",))
     queue = parse_int(words[0])
@@ -1082,6 +1118,8 @@ COMMANDS = {
     "inject": (cmd_inject, 1),
     "counters": (cmd_counters, 1),
     "check_mismatch": (cmd_check_mismatch, 1),
+    "train_fail": (cmd_train_fail, 1),
+    "train_mend": (cmd_train_mend, 0),
     "capsule": (cmd_capsule, 1),
     "raw": (cmd_raw, 2),
     "cut": (cmd_cut, 1),

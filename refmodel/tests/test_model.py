@@ -720,6 +720,7 @@ SCRIPT_LINE = re.compile(r"^(#.*|W [0-9a-f]{6} [0-9a-f]{8}|R [0-9a-f]{6} [0-9a-f
                       r"SEND_AT_RX_END [0-3] [0-9a-f]+|RESET_BUTTON [0-9]+|END|PLL_UNLOCK (CORE|DATA|REQUEST[0-5]|ACCEPT[0-5]) [0-9]+ [0-9]+|"
                       r"STAGED [0-9a-f]{7} [0-9a-f]{1,4}( [0-9a-f]{8})+|USB_BYTES( [0-9a-f]{2})+|"
                       r"SDRAM_DAMAGE [0-2] [0-3] [0-9a-f]{1,4} [0-9a-f]{1,3} [0-9a-f]{1,2}|SDRAM_MEND [0-2]|"
+                      r"SDRAM_TRAIN_(FAIL|MEND) [0-2]|"
                       r"POLL [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8} [0-9]+ [0-9]+|"
                       r"VIEW (FPGA|ASIC) (R [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8}|"
                       r"POLL [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8} [0-9]+( [0-9]+)?)|"
