@@ -57,6 +57,7 @@ POSTED = {
     "lock_loss_phases": 8,
     "lock_loss_host": 2,
     "sdram_check_count": 0,
+    "sdram_train_count": 0,
 }
 LONG = {"linerate_8k": 1024, "min_capsules": 32000, "model_window_stall": 16, "min_frames": 1600,
         "replay_linerate": 236, "error_mix_long": 306,
