@@ -73,10 +73,13 @@ module staging_mem
   // TRAINING RESULT IN THE CORE DOMAIN
   // Quasi-static fields, fixed before their done bit rises (crossing 18), and the
   // check mismatches as pulses. A training failure counts where its failed bit rises.
+  // A core reset leaves the SDRAM side's failed bit set, so no rise is taken until
+  // the synchronizer and failed_q hold samples of it, three cycles after the reset.
   logic [2:0][31:0] sd_capture;
   logic [2:0]       sd_check_mismatch;
   logic [2:0]       check_event;
   logic [2:0]       failed_q;
+  logic [2:0]       failed_settle;   // shifts in ones after the core reset
 
   for (genvar c = 0; c < 3; c++) begin : g_capture
     sync_bit #(.WIDTH(21)) u_capture_sync (
@@ -105,8 +108,13 @@ module staging_mem
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) failed_q <= '0;
-    else failed_q <= {capture[2][31], capture[1][31], capture[0][31]};
+    if (!core_rst_n) begin
+      failed_q      <= '0;
+      failed_settle <= '0;
+    end else begin
+      failed_q      <= {capture[2][31], capture[1][31], capture[0][31]};
+      failed_settle <= {failed_settle[1:0], 1'b1};
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -240,7 +248,8 @@ module staging_mem
     end
   end
 
-  assign events = {3'd0, check_event, {capture[2][31], capture[1][31], capture[0][31]} & ~failed_q,
+  assign events = {3'd0, check_event,
+                   {3{failed_settle[2]}} & {capture[2][31], capture[1][31], capture[0][31]} & ~failed_q,
                    far_reset && !far_reset_q, abort_event};
 
   // SDRAM DOMAIN
