@@ -282,7 +282,8 @@ FPGA view:
      - training result of channel c (``SDRAM_CAPTURE[c]``), quasi-static: its fields change
        only while the channel is not initialized and its done bit is low, and are fixed
        at least 3 ``sdram_clk`` cycles (21 ns) before done or the channel's initialized
-       bit rises
+       bit rises. A rise of the failed bit is no event in the first three core cycles
+       after a core reset
      - two-flop
      - 20 ns
    * - 19

@@ -520,7 +520,8 @@ it.
        rises of the far-side reset (a reset while the far side is still in reset or
        initializing is not counted)
    * - 167 to 169
-     - Staging: read-capture training of channel 0 to 2 failed
+     - Staging: read-capture training of channel 0 to 2 failed (a failure that stands
+       through a core-domain reset is not counted again)
    * - 170 to 172
      - Staging: periodic read-capture check of channel 0 to 2 did not compare
    * - 176 to 181

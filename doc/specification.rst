@@ -1397,8 +1397,11 @@ initialized bit rises, and are valid once done is set.
 stepper has started, and the stepper's counts are reset only at power-on (as is PLL B), so
 they always match the PLL. After the release the clocks are brought to step 18 before
 any command, as in step 1. A core-domain reset leaves the training alone, and the core
-side reads its result again through the synchronizers, so counter 167 + c counts a
-standing failure once more after a core reset.
+side reads its result again through the synchronizers. It takes no rise of the failed bit as
+a failure in the first three core cycles after its reset, because the synchronizer and
+the previous-sample flop hold no samples of the bit before then, so a standing failure is
+not counted again. A failure whose done bit reaches the core side within
+those three cycles is not counted either.
 
 **Time.** A step of one clock takes 7 cycles. The move to step 18 takes at most 31 steps of
 each clock (about 650 cycles) and lies inside the 100 µs wait. After the mode register
