@@ -106,7 +106,8 @@ Met:
   DATA access (`lock_loss_phases`, `lock_loss_host`), a CLOSE swept over a capsule in the
   post FIFO (`close_discard_count`), every hole of the register map (`reg_holes`), the
   periodic check counters through an SDRAM-domain and a core-domain reset
-  (`sdram_check_count`) and host bytes waiting in the bridge through a core-domain reset
+  (`sdram_check_count`), failed read-capture trainings held through a core-domain reset
+  (`sdram_train_count`) and host bytes waiting in the bridge through a core-domain reset
   (`reset_core_bytes`).
 - The testbench asserts on both views that no port takes a transfer while its logic is in
   reset, nor after the bound that the interface note gives for a reset on the other side of
