@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 BUILD  := build
 DEVICE := --85k --package CABGA756 --speed 8
 LPF    := constraints/nvt_top.lpf
-SEED   ?= 1
+SEED   ?= 4
 SEEDS  ?= 1 2 3 4
 CASE   ?= smoke
 
@@ -102,7 +102,7 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/nvt_top.json --lpf $(LPF) --pack-only -l $(BUILD)/pnr/pack.log
 
 # PLACE AND ROUTE, seeds side by side
-# SEED is the committed seed, drawn in the placement picture.
+# SEED is the committed seed, drawn in the placement picture and packed by make bitstream.
 # router1, because router2 stops converging at about 10,000 overused wires on this image
 # while router1 finishes it in 20 to 30 minutes. The analytic placer (heap) gave more margin
 # than the static one on the same netlist and seed. Three threads a seed keep four seeds

@@ -365,11 +365,11 @@ record Line coverage of the CI cases):
      - 96.8 %
      - 98.7 %
 
-At 47824af, with 43 CI cases (the per-domain resets, MDIO, 10 and 100 Mb/s, the error mix
+At dc7b4aa, with 44 CI cases (the per-domain resets, MDIO, 10 and 100 Mb/s, the error mix
 with ECC injection, replay, the read-capture training, the losses of PLL B's lock, the
-register holes and the periodic check counts among them), every case passed under coverage
-and the figure is 97.6 % of 4,635 lines and 99.2 % of the 4,562 lines that are not waived,
-with 73 lines waived.
+register holes and the periodic check and failed training counts among them), every case
+passed under coverage and the figure is 97.8 % of 4,639 lines and 99.3 % of the 4,566
+lines that are not waived, with 73 lines waived.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +383,8 @@ with 73 lines waived.
    * - host
      - 674
      - 62
-     - 90.1 %
-     - 99.2 %
+     - 90.5 %
+     - 99.7 %
    * - lane
      - 885
      - 8
@@ -403,28 +403,27 @@ with 73 lines waived.
    * - staging
      - 1,198
      - 0
-     - 99.3 %
-     - 99.3 %
+     - 99.7 %
+     - 99.7 %
    * - steer, top, trace, common
      - 523
      - 1
      - 99.8 %
      - 100.0 %
    * - wrap
-     - 229
+     - 233
      - 1
      - 98.7 %
      - 99.1 %
    * - total
-     - 4,635
+     - 4,639
      - 73
-     - 97.6 %
-     - 99.2 %
+     - 97.8 %
+     - 99.3 %
 
-The 38 lines still missed at 53b3882 are these:
+The 31 lines still missed at dc7b4aa are these:
 
-- a connection command in the first cycles after a core reset (``conn_mgr.sv``), and reads
-  of ``SDRAM_CAPTURE0`` to 2, which no case makes
+- a connection command in the first cycles after a core reset (``conn_mgr.sv``)
 - two resume points of the PDU walk (a segment that starts after a complete header not
   yet checked, and one that starts at the end of a PDU whose header was checked) and
   seven replay and window-space branches of ``lane_reasm.sv``
@@ -432,6 +431,5 @@ The 38 lines still missed at 53b3882 are these:
   model cannot send, a frame FIFO overflow and the receive FIFO flush of a receive reset
 - the saturation of the pending ECC event count and a host ring access that waits for a
   lane's slot
-- a training that finds no window or fails its confirming trial (``sdram_ctrl.sv``), a
-  staging port's abort count stepping down, and a phase step of the ASIC view's SDRAM PLL
-  model
+- a training that fails its confirming trial (``sdram_ctrl.sv``), a staging port's abort
+  count stepping down, and a phase step of the ASIC view's SDRAM PLL model

@@ -50,7 +50,7 @@ checks the constraint file against the synthesized ports. Its last line is
 | `make pnr` | nextpnr on seeds 1 to 4 side by side, clock summary and placement picture |
 | `make timing` | routed Fmax, hold count and clock crossings of every seed, judged by the release rule |
 | `make paths` | placement of the committed seed without routing, the worst paths of every clock with nextpnr's estimated routing delays |
-| `make bitstream` | ecppack of the committed seed (1) |
+| `make bitstream` | ecppack of the committed seed (4) |
 | `make model` | the Murphi protocol models with rumur, outside CI |
 | `make full` | lint, synthesis, place and route, routed timing, bitstream, long runs, netlist smoke, coverage and models |
 
