@@ -64,11 +64,11 @@ the reference model and traffic generator in `refmodel/`, the traffic cases in
 ## Status
 
 Figures below come from the runs recorded under `runs/`, each named with its commit. The
-place-and-route and timing figures are from commit 64109ad and the netlist smoke run from
-037d92c, whose RTL and synthesized netlist are this commit's (64109ad changed only the
-floorplan). The line coverage is from 47824af, the full-length runs from be9b015 (RTL before
-the reset handshakes of 7296843 and the toggle mend of 037d92c, not run again since) and the
-CI figures from e14f9a9, unless a record says otherwise.
+place-and-route, timing and netlist smoke figures are from commit 34d0067, whose RTL,
+floorplan and synthesized netlist are this commit's. The line coverage is from dc7b4aa (the
+RTL of 34d0067 with the `sdram_train_count` case), the full-length runs from be9b015 (RTL
+before the reset handshakes of 7296843 and the count mends of 037d92c and 34d0067, not run
+again since) and the CI figures from 3054c13, unless a record says otherwise.
 
 Met:
 
@@ -77,17 +77,18 @@ Met:
   training, the MDIO master, the trace unit with 1,024 samples of 360 bits, every one of the
   244 ports with its pin and I/O standard (`doc/pin_plan.rst`, checked against the
   synthesized ports in CI).
-- The full image places and routes on the LFE5U-85F-8BG756 (66,942 of 83,640 logic cells,
-  80 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds, and
-  every seed meets every clock: core_clk 66.3 to 69.7 MHz against 50, sdram_clk 149.5 to
-  161.4 MHz against 142.857, the receive clocks 155.7 to 184.9 MHz and tx_clk 178.4 to
-  191.4 MHz against 125, usb_clk 150.3 to 159.4 MHz against 60. `make timing` passes the
-  release rule: no hold violation reported, every Gray-coded crossing within its bound
-  (3.89 ns at most against 7.0 ns), every other crossing within its row, and every reset
-  crossing landing in a synchronizer that its row of the plan names, with none from the
-  SDRAM or USB domain into the core (`runs/pnr-full.md`, placement in
-  `runs/placement-64109ad-s1.png`). `make bitstream` packs seed 1; the bitstream has not
-  been loaded on a board.
+- The full image places and routes on the LFE5U-85F-8BG756 (66,772 of 83,640 logic cells,
+  80 %, 182 of 208 DP16KD) with no allow-fail option. `make pnr` routed all four seeds.
+  The committed seed 4 and seeds 2 and 3 meet every clock: core_clk 64.0 to 65.9 MHz
+  against 50, sdram_clk 149.8 to 156.2 MHz against 142.857, the receive clocks 161.4 to
+  191.7 MHz and tx_clk 181.2 to 187.8 MHz against 125, usb_clk 145.0 to 149.3 MHz against
+  60. Seed 1 misses sdram_clk at 140.27 MHz (Known issues, item 15). `make timing` passes
+  the release rule (the committed seed and one other): no hold violation reported, every
+  Gray-coded crossing within its bound (3.07 ns at most against 7.0 ns), every other
+  crossing within its row, and every reset crossing landing in a synchronizer that its row
+  of the plan names, with none from the SDRAM or USB domain into the core
+  (`runs/pnr-full.md`, placement in `runs/placement-34d0067-s4.png`). `make bitstream`
+  packs seed 4; the bitstream has not been loaded on a board.
 - The top-level testbench drives the real top level through its pins and checks rings, staged
   data, counters and consumer signatures against the reference model. Every CI case passes on
   the FPGA view and on the ASIC view at staging latencies 2 and 40, from random initial
@@ -127,13 +128,13 @@ Met:
   be9b015). The rates were
   measured at f8741b2 (consumer at 464 to 466 MB/s against 470 MB/s offered, 6.23 M
   entries/s, `runs/long-runs.md`); the rate instrumentation was not run again since.
-- The smoke case passes on the synthesized netlist of 037d92c with the reads of the RTL
+- The smoke case passes on the synthesized netlist of 34d0067 with the reads of the RTL
   (`make netlist-smoke`, `runs/netlist-smoke.md`), and the four-state Icarus run of the top
   level shows no unknown value on any control output from power-up through the SDRAM
   initialization, the MDIO bring-up, one OPEN and two frames (`make fourstate`, in CI,
   `runs/fourstate.md`).
 - Line coverage of the RTL (wrappers of both views included) over the CI cases on both views,
-  merged, is 97.6 % of all 4,635 lines and 99.2 % of the 4,562 lines that are not waived,
+  merged, is 97.8 % of all 4,639 lines and 99.3 % of the 4,566 lines that are not waived,
   against the 90 % target. The 73 waived lines (constant functions run at elaboration,
   unused state codes, a tied-off PLL reset and a word-index limit) are listed with their
   reasons in `tests/coverage_waivers.txt` (`make coverage`, `doc/verification.rst`,
@@ -155,15 +156,16 @@ Met:
   (`runs/ooc-sdram.md`; 184.5 to 196.4 MHz on four seeds with the epoch mend, one of them
   under 190), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
   292.8 and 305.9 MHz, trace unit 103.3 to 108.0 MHz (all grade 8).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at e14f9a9: 63
-  passed, 0 failed, 43 CI cases on three runs each, the planted faults 10 of 10 and the
-  reset plants 24 of 24, in 21 minutes 43 s on this machine.
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at 3054c13: 64
+  passed, 0 failed, 44 CI cases on three runs each, the planted faults 10 of 10 and the
+  reset plants 24 of 24, in 18 minutes 16 s on this machine.
 
 Open:
 
 - RGMII receive closes only with the PHY's receive delay, and the SDRAM read capture rests
   on a training that has run only in simulation (Known issues, item 5).
-- sdram_clk's margin depends on the seed (Known issues, item 15).
+- sdram_clk's margin depends on the seed, and seed 1 of four misses it (Known issues,
+  item 15).
 - Logic and block RAM use exceed the customer's estimates (Known issues, item 2).
 - `replay_alone`: one connection alone at line rate behind a full replay backlog outruns
   replay on the FPGA view (Known issues, item 10).
@@ -178,7 +180,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
 1. The image routes only with router1 and the block RAM floorplan of `flow/floorplan.py`.
    Router2 stops converging at about 9,500 overused wires, and without the floorplan the
    placer scatters each unit's block RAMs over the die (`runs/pnr-full.md`). Routing takes
-   31 to 33 minutes a seed at 64109ad. The floorplan also binds each write-data FIFO's first
+   28 to 34 minutes a seed at 34d0067. The floorplan also binds each write-data FIFO's first
    flop (`mem_copy`) beside its block RAMs, which the placer had put up to 61 columns away,
    a miss of sdram_clk on two seeds of 037d92c. The block RAM's own output register would do
    the same without a floorplan if the inference used it. The SDRAM clock's margin still
@@ -188,7 +190,7 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
    4,500 then (10,365 packed cells out of context after the banked array, `runs/ooc-ring.md`),
    staging memory 8,841 against 5,000 with 24 block RAMs against 12, register bus and host
    side 5,838 against 3,000. The lanes are below their estimate (7,908 against 9,900 each).
-   The whole image packs to 66,942 logic cells at 037d92c against 55,600 LUTs estimated,
+   The whole image packs to 66,772 logic cells at 34d0067 against 55,600 LUTs estimated,
    with the read-capture training (about 1,900 LUT4), the MDIO master and the replay order
    added since, and uses 182 block RAMs against 154.
 3. SDRAM efficiency is about 71 % with the channels saturated and the consumer gets 479 to
@@ -280,11 +282,15 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     OPEN and `reset_core` once through the pins, behind an OPEN that waits for the tail-copy
     clear after a core reset. No top-level case places a field write behind an OPEN that
     does not wait.
-15. sdram_clk's margin depends on the seed. At 64109ad every seed meets it, the worst by
-    4.6 % (149.45 MHz on seed 2), short of the third that a unit keeps out of context. Its
-    worst paths are routing across the SDRAM logic, from a sequencer into channel 0's
-    controller (5.2 ns of routing in 6.7 ns) or from a channel's training logic into its
-    controller. At 15ad0ab seed 2 missed it at 127.39 MHz across channel 2's controller,
+15. sdram_clk's margin depends on the seed. At 34d0067 seed 1 misses it at 140.27 MHz, on
+    a flop of requester 1's sequencer placed beside its FIFOs at row 77 into the arbiter at
+    row 21 (3.47 ns of routing in the first net), and the other seeds meet it by 4.9 to
+    9.4 %, short of the third that a unit keeps out of context. The committed seed moved
+    from 1 to 4 with that run, a choice among the four reported seeds and not a fix. At
+    64109ad, on a netlist that differs by three flops in the core domain, every seed had
+    met it, the worst by 4.6 %. The worst paths are routing across the SDRAM logic, from a
+    sequencer into the arbiter or a channel's controller, or from the training logic into a
+    channel's controller. At 15ad0ab seed 2 missed it at 127.39 MHz across channel 2's controller,
     whose training compare result the placer had put near PLL B at the top while the
     command logic sits near the pins at the bottom. A floorplan region for each channel's
     controller or a register on the compare result is the fix in view. Regions did not
@@ -294,10 +300,10 @@ Each item says why it is open. Test steps that fail are listed in `tests/known_m
     way (`runs/sdram-image.md`).
 16. A slave that answers the register bus after its 4,096-cycle time-out has that answer
     taken for the next transaction waiting on the bus (`doc/interface.rst`), found by
-    reading `regbus_decode.sv` and not fixed; no case reaches it. Line coverage misses 38
-    lines that are not waived (`doc/verification.rst`, Line coverage), among them the
-    reads of `SDRAM_CAPTURE0` to `2`, PHY symbol errors and bad preamble bytes, and ECC
-    event saturation.
+    reading `regbus_decode.sv` and not fixed; no case reaches it. Line coverage misses 31
+    lines that are not waived (`doc/verification.rst`, Line coverage), among them a
+    training that fails only its confirming trial, PHY symbol errors and bad preamble
+    bytes, and ECC event saturation.
 
 17. The routed check finds synchronizers by the end of their instance path and first stages
     by the net name `meta`, which the routed netlist keeps today. A lost name gives a false

@@ -83,3 +83,17 @@ wall time beside four place-and-route seeds:
 four-state watch: 0 unknown values on the checked outputs
 caught  planted unknown on led[3]
 ```
+
+## At 3054c13
+
+`make fourstate` inside CI on a clean clone, with the training count mend of 34d0067 and the
+testbench's training block (unused by this case):
+
+```
+319 passed, 0 failed
+four-state watch: 0 unknown values on the checked outputs
+caught  planted unknown on led[3]
+```
+
+Channel 2's training window again differs from the two-state prediction (register
+4e08080b, run 8 to 14 against 12 to 27), printed and not counted, as above.

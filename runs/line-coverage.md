@@ -227,3 +227,25 @@ waived stay missed, 38 as at 53b3882. The line count fell by 13 against 53b3882:
 wrappers lost 17 lines and the common units gained 4, as the two FIFO cores have shared one
 copy of the reset handshake (`cdc_reset_handshake.sv`, 17 lines) since 7296843 and
 `pulse_sync` gained its settling flops.
+
+## At dc7b4aa
+
+`flow/coverage.sh 4` at dc7b4aa, with the training count mend of 34d0067
+(`runs/train-count.md`) and 44 CI cases (`sdram_train_count` joined the list). Every case
+passed under coverage, and the step passed, in 20 min 33 s beside a routing run and a
+netlist smoke run:
+
+```
+rtl/host                     674     610     90.5      62      99.7     370     305
+rtl/staging                 1198    1194     99.7       0      99.7     608     606
+rtl/wrap                     233     230     98.7       1      99.1     168     165
+total                       4639    4535     97.8      73      99.3    2765    2671
+line coverage 97.8 % of all 4639 lines, 99.3 % of the 4566 lines that are not waived (73 waived)
+PASS: line coverage 99.3 % without waived lines
+```
+
+Every line of the FPGA view's `staging_mem.sv` is hit (99 lines), the settling flops
+among them. The new case reaches the reads of `SDRAM_CAPTURE0` to `2` in the system
+registers and the failure of a training that finds no window in `sdram_ctrl.sv`, so 31
+lines that are not waived stay missed, against 38 at 47824af. A training that fails only
+its confirming trial is still missed.

@@ -76,3 +76,20 @@ PASS smoke: RTL and netlist read identical values (1296 reads)
 
 The run took 27 min 16 s of wall time with 3 compiler jobs, beside four place-and-route
 seeds.
+
+## At 34d0067
+
+`make netlist-smoke` on the netlist of 34d0067 (52,380 LUT4, 39,401 TRELLIS_FF, 3,631 CCU2C,
+758 TRELLIS_DPR16X4, 182 DP16KD; the netlist that `make pnr` routed for the mend of the
+training failure count, `runs/train-count.md`):
+
+```
+PASS smoke rtl: 1301 passed, 0 failed
+PASS smoke netlist: 1296 passed, 0 failed
+PASS smoke: RTL and netlist read identical values (1296 reads)
+3 passed, 0 failed
+```
+
+The run took 28 min 14 s of wall time with 6 compiler jobs beside four place-and-route
+seeds: about 25 minutes for the netlist view, 57 s for the RTL run and 138 s for the
+netlist run, each 1,078.6 µs simulated.

@@ -558,7 +558,65 @@ release rule (committed seed 1 and one other, four seeds reported): met
 verdict: PASS
 ```
 
-`runs/placement-64109ad-s1.png` is seed 1 in the colours above.
+The placement picture of seed 1 of 64109ad was replaced by that of 34d0067 (below).
+
+## make pnr at 34d0067
+
+34d0067 stops the FPGA view's staging memory from counting a standing training failure
+again after a core-domain reset, with three settling flops in the core domain
+(`runs/train-count.md`). Synthesis gave 52,380 LUT4, 39,401 flip-flops, 3,631 CCU2C and
+182 DP16KD, and the netlist packs to 66,772 of 83,640 logic cells (80 %), 39,099
+flip-flops, 182 DP16KD and 244 I/O. `make pnr` with the floorplan of 64109ad, seeds 1 to 4
+side by side, took 47 min 44 s of wall time beside a netlist smoke run and a coverage run.
+Seeds 2, 3 and 4 met every clock, and seed 1 missed sdram_clk:
+
+```
+ERROR: Max frequency for clock '$glbnet$sdram_clk': 140.27 MHz (FAIL at 142.86 MHz)   (seed 1)
+```
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 67.08 | 65.71 | 64.02 | 65.91 |
+| sdram_clk | 142.857 | **140.27** | 152.00 | 149.81 | 156.23 |
+| rx_clk[0] | 125 | 173.61 | 176.43 | 170.79 | 166.86 |
+| rx_clk[1] | 125 | 174.61 | 182.18 | 175.16 | 191.68 |
+| rx_clk[2] | 125 | 164.74 | 161.39 | 166.22 | 170.47 |
+| rx_clk[3] | 125 | 184.23 | 174.19 | 172.03 | 178.19 |
+| tx_clk | 125 | 163.51 | 187.83 | 184.88 | 181.19 |
+| usb_clk | 60 | 155.40 | 149.30 | 144.95 | 147.25 |
+| clk_ref | 25 | 255.82 | 254.07 | 271.08 | 257.67 |
+| Router1 time, s | | 1,696 | 1,719 | 2,057 | 1,945 |
+
+Seed 1's worst path runs from a flop of requester 1's sequencer, placed at row 77 beside
+its FIFOs in the bottom block RAM row, into the arbiter at row 21, with 3.47 ns of its
+7.13 ns in the first net:
+
+```
+clk-to-q   0.395    0.395  (95,77)          u_staging.u_sdram_side.g_seq[1].u_seq.sh_chan_... CLK -> Q [stg_seq.sv:174]
+routing    3.474    3.869  (95,77)->(92,21) net u_staging.u_sdram_side.g_chan[1].u_ctrl.accept_idle_... to D
+setup      0.000    7.129  (93,21)          u_staging.u_sdram_side.u_arbiter.pick_LUT4_Z_15_B_TRELLIS_FF_Q DI [stg_arbiter.sv:44]
+```
+
+The worst paths of the other seeds are the training logic into a channel's controller
+(seeds 2 and 3, 3.6 and 3.3 ns of routing from rows 11 and 16 into rows 64 and 62) and channel
+2's capture done flop into its own controller (seed 4). The mended logic is in the core
+domain and on no seed's worst path. The RTL change is three flops, so the miss is the seed
+dependence of sdram_clk's margin seen at 15ad0ab and 037d92c, not a new path.
+
+The committed seed is now 4, the seed with the most sdram_clk margin (9.4 %), and `make
+timing` on the four seeds passes the release rule. No hold violation is reported, the
+largest Gray-coded crossing is 3.07 ns against 7.0 ns, and every reset crossing (148 lines
+over the four seeds) lands in a synchronizer that its row of the plan names:
+
+```
+  FAIL sdram_clk: 140.27 MHz against 142.857 MHz          (seed 1)
+release rule (committed seed 4 and one other, four seeds reported): met
+verdict: PASS
+```
+
+With seed 1 committed the same check fails (`release rule (committed seed 1 and one
+other, four seeds reported): not met`). `runs/placement-34d0067-s4.png` is seed 4 in the
+colours above.
 
 ## What failed or went unchecked
 
@@ -567,7 +625,9 @@ verdict: PASS
 - The bitstream was not loaded on a board. The read-capture training has run in simulation
   only, not on the routed image's delays.
 - Seed 2 of 15ad0ab missed sdram_clk (127.39 MHz), and seeds 1 and 2 of 037d92c missed it
-  on the write-data FIFO copy. At 64109ad every seed meets it, the worst by 4.6 %.
+  on the write-data FIFO copy. At 64109ad every seed met it, the worst by 4.6 %. At 34d0067
+  seed 1 missed it by 0.129 ns (140.27 MHz) on a sequencer into the arbiter, and the
+  committed seed moved from 1 to 4.
 - The bound copy flops were placed by their names' order, not bit by bit beside the block
   RAM that drives each one; every copy flop lies within three tiles (Manhattan) of one of its block RAMs on seed 1.
 - The half-perimeter tables come from one placement of one seed each, and the placer's
