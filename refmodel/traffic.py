@@ -775,24 +775,30 @@ def cmd_counters(scenario, words):
     host_op(scenario, ("counters", tuple(numbers)))
 
 
-def cmd_check_mismatch(scenario, words):
+def sdram_channels(command, words):
     channels = [parse_int(w) for w in words]
     if not all(0 <= c < 3 for c in channels) or len(set(channels)) != len(channels):
-        raise ValueError("check_mismatch takes different channels of 0 to 2")
+        raise ValueError("%s takes different channels of 0 to 2" % command)
+    return channels
+
+
+def reads_counters_first(scenario, command):
     if scenario.phase.late_ops:
-        raise ValueError("check_mismatch comes before the traffic of its phase, since it reads counters")
+        raise ValueError("%s comes before the traffic of its phase, since it reads counters" % command)
+
+
+def cmd_check_mismatch(scenario, words):
+    channels = sdram_channels("check_mismatch", words)
+    reads_counters_first(scenario, "check_mismatch")
     host_op(scenario, ("check_mismatch", tuple(channels)))
     scenario.check_mismatches = True
 
 
 def cmd_train_fail(scenario, words):
-    channels = [parse_int(w) for w in words]
-    if not all(0 <= c < 3 for c in channels) or len(set(channels)) != len(channels):
-        raise ValueError("train_fail takes different channels of 0 to 2")
+    channels = sdram_channels("train_fail", words)
     if scenario.training_failed:
         raise ValueError("train_fail names every channel at once, so train_mend comes first")
-    if scenario.phase.late_ops:
-        raise ValueError("train_fail comes before the traffic of its phase, since it reads counters")
+    reads_counters_first(scenario, "train_fail")
     host_op(scenario, ("train_fail", tuple(channels)))
     scenario.train_failures = True
     scenario.training_failed = set(channels)
@@ -803,8 +809,7 @@ def cmd_train_mend(scenario, words):
         raise ValueError("train_mend takes no arguments")
     if not scenario.training_failed:
         raise ValueError("train_mend without a train_fail before it")
-    if scenario.phase.late_ops:
-        raise ValueError("train_mend comes before the traffic of its phase, since it reads counters")
+    reads_counters_first(scenario, "train_mend")
     host_op(scenario, ("train_mend",))
     scenario.training_failed = set()
 
