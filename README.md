@@ -68,7 +68,7 @@ place-and-route, timing and netlist smoke figures are from commit 34d0067, whose
 floorplan and synthesized netlist are this commit's. The line coverage is from dc7b4aa (the
 RTL of 34d0067 with the `sdram_train_count` case), the full-length runs from be9b015 (RTL
 before the reset handshakes of 7296843 and the count mends of 037d92c and 34d0067, not run
-again since) and the CI figures from 3054c13, unless a record says otherwise.
+again since) and the CI figures from f7b8e4f, unless a record says otherwise.
 
 Met:
 
@@ -156,9 +156,9 @@ Met:
   (`runs/ooc-sdram.md`; 184.5 to 196.4 MHz on four seeds with the epoch mend, one of them
   under 190), the MDIO master 222.6 and 211.1 MHz, the transmit clock pattern
   292.8 and 305.9 MHz, trace unit 103.3 to 108.0 MHz (all grade 8).
-- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at 3054c13: 64
+- CI (`bash .ci/run`) passes on a clean clone with an empty home folder at f7b8e4f: 64
   passed, 0 failed, 44 CI cases on three runs each, the planted faults 10 of 10 and the
-  reset plants 24 of 24, in 18 minutes 16 s on this machine.
+  reset plants 24 of 24, in 17 minutes 18 s on this machine.
 
 Open:
 
